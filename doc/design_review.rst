@@ -1,0 +1,201 @@
+============================
+Beverley-EBCOT design review
+============================
+
+The plan was reviewed against the requirements before design work began, on the
+requirements and the plan alone. The review worked concrete cases through the
+plan in ordinary operation, at limits, errors and mode changes, and against the
+budgets, and it reported only faults that it could show with a failing case.
+Each finding was checked against the plan and the kit's files, and the plan was
+fixed. Bench runs are named by their ``+test`` argument, and their results are
+recorded in ``runs/``.
+
+.. list-table:: Findings on the plan
+   :header-rows: 1
+   :widths: 5 8 33 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - A column whose row 0 becomes significant in significance propagation,
+       with rows 1 to 3 already significant, has nothing to code in cleanup
+       and is skipped. With visited flags cleared only in visited columns,
+       row 0 is still marked visited in the next plane and its refinement
+       decision is lost.
+     - The visited flag is stored as the parity of the plane that set it, so
+       it expires with its plane whether or not the column is visited.
+     - ``workload`` (coded bytes compared bit for bit with the model) and
+       ``hazards`` (a directed code-block with this column pattern)
+   * - R2
+     - serious
+     - One budget register crosses from the ring. When group g+1 completes
+       soon after group g, a budget written for g+1 lands during the
+       bisection of g, or a late write leaves g+1 with the budget of g, so a
+       group is truncated against the wrong budget.
+     - The budget is latched when a group's first beat is accepted, and
+       status reports each group's number and the budget it used. Enables
+       are sampled only when the loader chooses a coder.
+     - ``budgets`` (a different budget for each group, budget and enables
+       rewritten in every phase of a group, each group's total checked
+       against its own budget)
+   * - R3
+     - serious
+     - Pruning packed the hull points into consecutive words, so their pass
+       numbers were lost, and tag, passes, length and bit-plane (42 bits) did
+       not fit one 32-bit truncation record.
+     - Each pass stays at the word of its pass number, and a slope of 0 marks
+       a pass off the hull. The truncation record is two words, with
+       ``tr_last`` on the second.
+     - Each truncation record compared with the model in ``workload``,
+       ``budgets`` and ``special``, and the model's decoding of each
+       truncated code-block
+   * - R4
+     - serious
+     - A wavelet source that paces its beats at the average sample rate takes
+       4,710 cycles to load a code-block while the coder waits, and the chip
+       rate falls to about 20 M samples/s. Content with 13 coded planes gives
+       about 23.3 M samples/s.
+     - The interface requires each code-block as one burst. The chip rate is
+       claimed for up to 12 coded planes, and the plan derives it.
+     - ``workload`` (``FIGURE mq_decisions_per_cycle``), ``paced`` and
+       ``planes13``, each with its figure recorded
+   * - R5
+     - serious
+     - Choosing ``NUM_CODERS`` by cell count alone picks three coders once a
+       coder exceeds about 7,150 cells (276 M decisions/s, short of
+       25 M samples/s), or five below about 5,550 cells, whose fifth sample
+       buffer fits no macro row.
+     - ``NUM_CODERS`` is the value nearest 31,000 cells among those that meet
+       25 M samples/s and fit the floorplan, so four is expected. If four
+       coders are far from 31,000 cells, the planned size is corrected.
+     - The per-unit cell table of the first synthesis, with the chip rate
+       computed from the ``workload`` figures
+   * - R6
+     - minor
+     - The plan gave 5.2 ns access for every SRAM and 0.15 ns setup. The
+       512x32 macros take 6.4 ns (single port) and 6.6 ns (two port) at the
+       slow corner and the scan flip-flop's setup is about 0.35 ns, which
+       leaves about 1.2 ns after a hull bank or merge FIFO read.
+     - Access time and margin per macro in the plan, a register straight
+       after each read port, and each macro's clock pin on the same leaf as
+       its read registers.
+     - Slow-corner timing report through the SRAM read pins after clock tree
+       synthesis
+   * - R7
+     - serious
+     - An all-zero code-block has no passes, so its coder wrote no record,
+       its group never counted eight finished code-blocks, the bank was never
+       freed and ``wv_ready`` stayed low for good.
+     - Every code-block ends with an end record carrying its pass count, zero
+       included, and the hull counts end records. A code-block with no passes
+       gets a zero truncation record and no tier-2 words.
+     - ``special`` (an all-zero code-block inside a group, a group of only
+       all-zero code-blocks, a 43-pass code-block)
+   * - R8
+     - serious
+     - With ``t2_ready`` low for 10,000 cycles the merge FIFO fills in about
+       5,000 cycles, the FIFO between the A and C stages fills, and the A
+       loop, which had no hold, loses decisions. A pass record refused by a
+       busy hull bank had the same effect.
+     - The whole coder stops through its own clock gate when its credits are
+       used up or a pass record is refused. The gate's enable comes from a
+       register.
+     - ``backpressure`` (``t2_ready`` and ``tr_ready`` low for 20,000 cycles
+       and then random, output compared with the model)
+   * - R9
+     - serious
+     - After ``rst_n`` alone the core's configuration returned to its reset
+       values while the ring still read back the old ones, and nothing sent
+       them again. A ``ring_rst_n`` falling just before the core took a word
+       cleared the holding register in the middle of the transfer.
+     - The holding registers of the crossing have no reset. Configuration and
+       status cross continuously, so both are sent again after either reset,
+       and ``wv_ready`` stays low until the core holds a configuration. The
+       minimum reset lengths cover the handshakes.
+     - ``reset_core``, ``reset_ring`` and ``reset_both`` (each reset alone and
+       both together, at minimum length, from a random start state, in every
+       cycle of a transfer between the clocks, with an access in the first
+       cycle after each reset)
+   * - R10
+     - minor
+     - When a full merge FIFO is released, the output stage reads address k
+       while the merge writes address k in the same cycle, and the two-port
+       macro returns undefined data.
+     - The merge writes only when the FIFO had room at the start of the
+       cycle. Each two-port wrapper asserts that no address is read and
+       written in one cycle.
+     - ``backpressure``, which fills and releases the merge FIFO, with the
+       wrapper's assertion active in all runs
+
+The review also checked the following and found them within budget, as
+estimates from reading and not from runs: the four coder tiles in the outline
+at 52%, the pin counts on each edge and on the ECO's north edge, the MQ
+interval loop at about 5.5 ns and the stripe-column loop at about 6.5 ns with
+scan flip-flops, a clock insertion of about 2.3 ns with the planned trunk, the
+ring and ECO port budgets, the IR drop of the planned grid, scan shift and the
+ECO's disturbance limit.
+
+A second reading of the fixed plan worked the same kinds of cases through the
+fixes and found five more. Each fix is part of the design.
+
+.. list-table:: Cases of the second reading
+   :header-rows: 1
+   :widths: 5 8 33 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - serious
+     - A coder stops while its end record is offered to the hull bank.
+       Because the gate's enable is registered, the grant arrives after the
+       coder's clock has stopped, the record stays offered, and the hull
+       counts the end record twice and closes the group early. A credit
+       returned while the clock is off is lost in the same way.
+     - The pass record output register and the credit counter run on the
+       coder's free-running clock, so each transfer is seen once.
+     - ``backpressure``
+   * - C2
+     - serious
+     - An output stage whose ready input first passes through a register
+       learns of a transfer one cycle late. It then offers the same word
+       again or leaves every other cycle empty.
+     - ``t2_ready`` and ``tr_ready`` drive the load enable of the output
+       register directly, and ``ring_out_ready`` does the same on the ring.
+     - ``backpressure`` (random ready, every word compared with the model)
+       and ``ring``
+   * - C3
+     - serious
+     - At a pass change the first columns of the new pass read their flags
+       while the last flag writes of the previous pass are still in flight.
+       After a short pass that ends near those columns, the new pass codes
+       from stale significance.
+     - At a pass change the coder holds its flag reads until all earlier
+       flag writes are done.
+     - ``hazards`` (directed code-blocks with short passes) and ``workload``
+   * - C4
+     - serious
+     - The ring had no ready and no first-word marker. Words arriving during
+       a ring reset were lost, and the node then took a data word for a
+       header, so messages lost their alignment and a wrong register could be
+       written.
+     - ``ring_in_ready`` is low in reset and for two edges after it, ring
+       words carry a first marker in both directions, and a broken message is
+       forwarded unchanged and writes nothing.
+     - ``ring`` and ``reset_ring``
+   * - C5
+     - serious
+     - The row above the next stripe came from a line register refreshed as
+       columns were visited. A column skipped in the last pass over a stripe
+       kept the entry of the stripe before, and the next stripe formed its
+       contexts from an out-of-date row.
+     - The significance and sign of each stripe's bottom and top rows are
+       held in registers and updated when a sample becomes significant.
+     - ``hazards`` (directed code-blocks with significance on stripe edges)
+       and ``workload``

@@ -1,0 +1,827 @@
+===================================
+Beverley-EBCOT design specification
+===================================
+
+Beverley-EBCOT is the JPEG 2000 tier-1 encoder and rate allocator of a 130 nm
+image encoder chip for digital cinema mastering and medical image archives. The
+chip contains one instance, placed between the wavelet and quantizer stage and
+the tier-2 packetizer. The block codes each 32x32 code-block with the bit-plane
+coder of ITU-T T.800, Annex D and the MQ arithmetic coder of ITU-T T.800,
+Annex C, sends the coded bytes to the packetizer, and chooses for every group of
+up to eight code-blocks the truncation points that meet the group's byte budget.
+It is implemented flat as the block ``ebcot`` in IHP SG13G2 at 115 MHz
+(8.695 ns), with about 31,000 standard cells and 11 SRAM macros, and serves up
+to 25 M samples/s. Ports, handshakes, registers and resets are specified in the
+Beverley-EBCOT interface specification.
+
+
+Data flow and units
+-------------------
+
+Coefficients arrive on the west edge, one stripe column of four samples per
+beat. The loader writes the 256 beats of a code-block into the sample buffer of
+an idle coder and finds the block's most significant bit-plane while doing so.
+Each coder scans its code-block plane by plane in three passes and codes up to
+one MQ decision per cycle. Coded bytes pass through the output merge to the
+tier-2 link on the east edge. The length and distortion reduction of each pass
+go to the hull unit, which keeps the records of one group of code-blocks in one
+of two banks. When a group is complete, the hull unit prunes the passes of each
+code-block to their convex hull, the rate search bisects on slope against the
+group's budget, and one truncation record per code-block leaves on the
+truncation link. Budgets, enables and status travel on the register ring, which
+enters on the south edge on its own clock.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 14 16 52 18
+
+   * - Unit
+     - Module
+     - Function
+     - Planned cells
+   * - Loader
+     - ``ebcot_loader``
+     - Input register stage, coder choice, sample-buffer writes, most
+       significant bit-plane of the block, group and slot numbering
+     - 800
+   * - Coder (``NUM_CODERS``)
+     - ``ebcot_coder``
+     - Bit-plane coder with context formation and the three passes, MQ coder,
+       pass length and distortion, word packing
+     - 6,000 each
+   * - Hull
+     - ``ebcot_hull``
+     - Two hull banks with their arbiters, convex hull of each code-block's
+       passes
+     - 1,200
+   * - Rate search
+     - ``ebcot_rate``
+     - Bisection on slope over one group, truncation records, group status
+     - 1,300
+   * - Output merge
+     - ``ebcot_merge``
+     - Coder credits, merge FIFO, tier-2 output stage
+     - 1,500
+   * - Register ring
+     - ``ebcot_ring``
+     - Ring node, register file, crossings to and from the core
+     - 1,200
+
+With four coders the planned total is 30,000 cells. The cell count is the
+number of logic cells that Yosys reports for the synthesized netlist, with
+buffers and ties left out. These figures are planning estimates, and the
+per-unit table of the first synthesis in ``runs/`` replaces them.
+
+SRAMs, clock gates and synchronizers sit behind wrappers, one module per file.
+The wrappers are ``ebcot_sram_samples``, ``ebcot_sram_flags``,
+``ebcot_sram_hull``, ``ebcot_sram_fifo``, ``ebcot_clock_gate`` and
+``ebcot_sync``.
+
+
+Code-block coding
+-----------------
+
+A code-block is 32x32 samples in sign-magnitude with 15 magnitude bits,
+loaded as 256 beats in the format that the interface specification gives.
+
+The most significant bit-plane is ``msb = floor(log2(M))``, where M is the
+largest magnitude of the block, so msb lies between 0 and 14. The block is coded
+over ``P = msb + 1`` planes. Pass 1 is the cleanup pass of plane msb. It is
+followed, for each plane p from ``msb - 1`` down to 0, by a significance
+propagation pass, a magnitude refinement pass and a cleanup pass. A code-block
+has ``n = 3P - 2`` passes, between 1 and 43. Pass k codes plane
+``p_k = msb - floor((k + 1) / 3)``. For ``k >= 2`` its kind is given by
+``(k - 2) mod 3``, with 0 for significance propagation, 1 for magnitude
+refinement and 2 for cleanup. A code-block whose samples are all zero has no
+passes and reports msb 0.
+
+Coding follows ITU-T T.800, Annex D with all code-block style options off.
+The choices that the standard leaves open or that the coder fixes are these:
+
+* Stripes of four rows are scanned from top to bottom, the columns of a stripe
+  from left to right, and the four samples of a column from top to bottom.
+* Neighbours outside the code-block are insignificant. The vertically causal
+  mode is off, so the stripe below is seen.
+* Contexts 0 to 8 code zero coding with the tables of ITU-T T.800, Table D.1.
+  LL and LH share one table, HL uses it with horizontal and vertical
+  neighbours exchanged, and HH uses the diagonal table. The band comes from
+  ``wv_band``.
+* Contexts 9 to 13 code the sign with Table D.3 and its XOR bit.
+* Contexts 14 to 16 code magnitude refinement after Table D.4. Context 14 is a
+  first refinement with no significant neighbour, 15 a first refinement with at
+  least one significant neighbour and 16 any later refinement.
+* Context 17 is run-length and context 18 is uniform.
+* The 19 contexts are initialised once per code-block. Context 0 starts at
+  state index 4, context 17 at index 3, context 18 at index 46 and all others at
+  index 0, all with MPS 0.
+* The cleanup pass uses run-length coding as the standard defines it. When the
+  four samples of a column are all insignificant, none of them was coded
+  earlier in this plane and all have zero context, the column codes one
+  run-length decision in context 17. If that decision is 1, the row of the
+  first sample that becomes significant follows as two decisions in context
+  18, most significant bit first, then the sign of that sample, and then the
+  remaining samples of the column in the usual way.
+
+
+MQ coder and pass lengths
+-------------------------
+
+The arithmetic coder is the MQ encoder of ITU-T T.800, Annex C, with INITENC,
+ENCODE through CODEMPS and CODELPS with conditional exchange, RENORME, BYTEOUT
+with bit stuffing after 0xFF, and FLUSH with SETBITS (Annex C.2.9). The
+codeword starts with the first byte that BYTEOUT writes and does not include
+the byte before BPST. A final byte equal to 0xFF after FLUSH is dropped.
+``L_final`` is the number of bytes of the codeword, and the tier-2 stream of the
+code-block carries exactly these bytes.
+
+At the end of pass k, ``N_k = max(0, BP - BPST)`` is the number of codeword
+bytes that are final, which are the bytes before the byte B still in progress.
+The raw pass length is::
+
+    R_k = N_k + 3     for k < n
+    R_n = L_final
+
+The constant 3 covers the bytes that a decoder reads beyond the final ones to
+decode through the end of pass k. The reference model checks it on each
+code-block by decoding the first ``L_k`` bytes, padded with 0xFF, and comparing
+the decisions of passes 1 to k. The hull uses ``L_k = min(R_k, R_n)``, which
+never decreases with k.
+
+
+Distortion
+----------
+
+Each pass carries a distortion reduction built from table values. For a sample
+coded in plane p, the contribution T is defined as follows:
+
+* A sample that becomes significant in a significance propagation or cleanup
+  pass contributes ``T_sig = 60 + 24 v``, where v is bits ``p-1`` to ``p-3`` of
+  its magnitude.
+* A sample refined in a magnitude refinement pass contributes ``T_ref[v]``,
+  where v is bits p to ``p-2`` of its magnitude and ``T_ref`` is
+  {40, 24, 8, 0, 0, 8, 24, 40} for v from 0 to 7.
+* Other decisions contribute 0.
+
+Bits below bit 0 read as 0. For each pass, with p the plane of the pass and
+``weight`` the code-block's ``wv_weight``::
+
+    acc   = sum of T over the pass            (at most 18 bits)
+    prod  = acc * weight                      (34 bits)
+    D_lin = (prod << 2p) >> 16                (truncating)
+
+The pass record holds D_lin in a 16-bit floating form D16. D16 is 0 when D_lin
+is 0. Otherwise, with ``q = floor(log2(D_lin))``, the exponent is ``e = 0`` and
+the mantissa ``m = D_lin`` for ``q < 10``, and ``e = q - 9`` and
+``m = D_lin >> e`` for ``q >= 10``. The record holds ``D16 = {e[5:0], m[9:0]}``
+and its value is ``value(D16) = m << e``, which is below 2^46.
+
+
+Pass records and hull banks
+---------------------------
+
+Each of the two hull banks holds one group, with eight slots of 64 words. A bank
+word address is ``{slot[2:0], word[5:0]}``, where the slot is the code-block's
+position in its group.
+
+.. list-table:: Hull bank words of one slot
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Word
+     - Content
+   * - k - 1 (k = 1 to 43)
+     - Pass k. The coder writes the raw record with ``R_k[15:0]`` in [31:16]
+       and D16 in [15:0]. The hull unit replaces it with ``L_k`` in [31:16]
+       and the slope in [15:0].
+   * - 43 to 62
+     - Unused
+   * - 63
+     - End record with the tag in [31:16], the pass count n (0 to 43) in
+       [13:8] and msb in [3:0]. Other bits are 0.
+
+A coder writes its pass records in pass order and the end record last. It
+writes the end record for each code-block, including one with no passes. The
+loader passes each group's block count to the hull unit when the group closes,
+and the group is complete when that many end records have been written to its
+bank.
+
+When a group is complete, the hull unit prunes each slot in place. The slope
+is a difference of quantized base-2 logarithms. For ``x >= 1``, with
+``q = floor(log2(x))`` and f equal to bits ``q-1`` to ``q-8`` of x (bits below
+bit 0 read as 0)::
+
+    log2q(x) = 256 q + f
+
+The cumulative values of a slot are ``L_k = min(R_k, R_n)`` and
+``Dsum_k = value(D16_1) + ... + value(D16_k)``, with ``L_0 = Dsum_0 = 0``.
+Dsum fits 52 bits. The hull is found by gift wrapping from the origin::
+
+    j = 0
+    loop
+        for i = j+1 .. n with dD = Dsum_i - Dsum_j > 0
+            dL = L_i - L_j
+            s_i = 0xFFFE                                          if dL = 0
+            s_i = clamp(log2q(dD) - log2q(dL) + 4096, 1, 0xFFFE)  otherwise
+        if no candidate, stop
+        i = the candidate with the largest s_i, ties to the largest i
+        word i-1 = {L_i, s_i}
+        word m-1 = {L_m, 0} for m = j+1 .. i-1
+        j = i
+    word m-1 = {L_m, 0} for m = j+1 .. n
+
+A slope of 0 marks a pass off the hull, and the word address still
+gives the pass number. Pruning reads the words of a slot in order from ``j + 1``
+on, so it costs at most about 1,000 bank cycles per slot with 43 passes.
+
+
+Rate search
+-----------
+
+Groups are searched strictly in group order, each after all its slots are
+pruned. For a threshold t, ``point(slot, t)`` is the highest pass k from 1 to n
+of the slot whose slope is greater than t, or none. Words beyond pass n still
+hold what an earlier group left in the bank and are never read as hull points.
+The group total is::
+
+    total(t) = sum over the slots of L at point(slot, t)   (0 for none)
+
+``total(t)`` never increases with t and is 0 for ``t = 0xFFFE``, because no slope
+exceeds 0xFFFE. The selected threshold ``t*`` is the smallest t from 0 to 65535
+with ``total(t) <= budget``, where budget is the group's latched budget. The
+rate search finds it in 16 steps::
+
+    x = 0
+    for b = 15 down to 0
+        if total(x | (2^b - 1)) > budget
+            x = x | 2^b
+    t* = x
+
+If ``total(0) <= budget``, ``t*`` is 0 and each code-block keeps all its hull
+points. The selected total ``total(t*)`` never exceeds the budget, and it is the
+highest total that any threshold gives within the budget. The total is formed
+without overflow (19 bits).
+
+The chosen point of each slot is ``point(slot, t*)``. Its pass number k and
+length ``L_k`` form the slot's truncation record, with 0 passes and length 0
+when the slot has no point. Records leave in slot order and groups in group
+order, so they follow the load order of the code-blocks. When a group's search
+is done, its number, budget and selected total become the group status that the
+ring reports.
+
+A search step reads the hull points of all eight slots. With one bank read per
+cycle, pruning and search of a group take at most about 14,000 cycles, against
+about 37,000 cycles that four coders spend on a group of eight 12-plane
+code-blocks. The search of one group finishes while the next group
+is coded, and the loader does not wait for a bank in steady operation.
+
+
+Groups, loader and output merge
+-------------------------------
+
+A group closes after eight code-blocks or after the code-block whose first beat
+carries ``wv_group_end``, whichever comes first. The first group after a core
+reset is group 0, and the group number is 16 bits wide and wraps. Group g uses
+hull bank ``g mod 2``. A bank is free again when all truncation records of its
+group have been accepted on the truncation link. The loader does not accept the
+first beat of a code-block that would open a group whose bank is not yet free.
+
+A group's budget is the core's copy of the BUDGET register at the clock edge at
+which the first beat of the group's first code-block is accepted. A budget
+written later applies to the next group that opens, never to a group already
+open.
+
+When a first beat is accepted, the loader gives the code-block to the
+lowest-numbered coder that is idle and enabled, using the core's copy of ENABLE
+at that edge. A coder disabled while it is busy finishes its code-block and is
+not chosen again until it is enabled. While no coder is idle and enabled, the
+loader does not accept a first beat.
+
+Each coder packs its codeword into 32-bit words with the first byte in [31:24].
+The merge takes words from a coder's staging buffer in segments of one to four
+words of one code-block and writes each segment into the merge FIFO behind a
+header word that holds the tag, the word count and an end flag. The tier-2
+output stage reads the header, then sends the segment's words with the tag on
+``t2_tag``. Code-blocks from different coders interleave only at
+segment boundaries, and the words of one code-block stay in order. When several
+coders have a segment ready, the merge serves them in round robin, one segment
+at a time. A code-block with no passes sends no words. The merge FIFO holds
+coded bytes only.
+
+The merge writes a segment only when the FIFO had room for a whole segment,
+header included, at the start of the cycle. A read in the same cycle makes room
+for the next cycle only, so no word is read in the cycle in which it is written
+and no address is read and written in one cycle.
+
+A coder hands a word to the merge only when it holds a credit. The merge
+returns one credit for each word that it drains from that coder's staging
+buffer, and the credit count covers the words still in flight between the
+coder's byte output and the staging buffer.
+
+
+Coder
+-----
+
+The coder consists of a bit-plane coder and an MQ coder joined by a decision
+FIFO. Its stages run on the coder's gated clock, apart from the credit counter
+and the pass record output register.
+
+.. list-table:: Coder pipeline
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Stage
+     - Work
+   * - Column fetch
+     - Sample and flag reads of one stripe column into registers beside the
+       macros
+   * - Context formation
+     - Three-column flag window, edge-row registers, contexts and decisions of
+       one column for the current pass, distortion table values
+   * - Decision FIFO
+     - Decouples the column rate from the MQ rate
+   * - A stage
+     - Context state, Qe, update and renormalization of A, one decision per
+       cycle
+   * - A to C FIFO
+     - Absorbs the stall of a carry
+   * - C stage
+     - Code register C, bit counter, BYTEOUT with bit stuffing
+   * - Word packing
+     - 32-bit words into the staging buffer, one credit per word
+   * - Pass record
+     - ``R_k`` and D16 at the end of each pass, end record after the last
+
+The bit-plane coder reads one stripe column per cycle from the sample buffer
+and the flags of the same column from the flag buffer. It forms the contexts
+and decisions of that column for the current pass and pushes them into the
+decision FIFO. Columns with nothing to code in the current pass are skipped
+with per-column summary bits held in registers, so a pass costs about as many
+cycles as it has decisions or working columns.
+
+The significance found in column c reaches the contexts of column ``c + 1`` in
+the next cycle. This loop closes in registers, through a window of three
+columns of flags with a bypass from the column being written, and never through
+the flag SRAM. The flag buffer holds four flags per sample (significance, sign,
+refined and visited), one stripe column per word. The visited flag is stored as
+the parity of the plane that set it, so it expires with its plane and a skipped
+column never carries it into the next plane.
+
+The rows above and below a stripe come from registers. The significance and
+sign of the bottom row of stripes 0 to 6 and of the top row of stripes 1 to 7
+are held in registers (896 flip-flops per coder) and updated in the cycle in
+which a sample of those rows becomes significant. A skipped column cannot
+leave a neighbour row out of date. These registers and their update
+logic add roughly 1,500 cells to each coder beyond the planned 6,000, which
+would bring four coders to about 36,000 cells in total. The first synthesis
+settles the figure.
+
+The flag buffer never sees a read and a write of one column in the same cycle.
+A read of the column being written is served from the bypass. At a pass change
+the coder holds its flag reads until all flag writes of the previous pass
+are done.
+
+The MQ coder codes one decision per cycle. Its one-cycle loop is the context
+state read, the probability lookup, the update of the interval register A and
+its renormalization, because the next decision may use the same context. Each
+context register holds its Qe value beside its state index and MPS, and the Qe
+values of both possible next states are looked up in parallel with the A
+arithmetic. The code register C, the bit counter and the byte output follow A by
+one or more pipeline stages, since nothing in the A loop reads them. Byte output
+stalls the C stage for at most the cycle in which a carry is resolved, and a
+short FIFO between the A and C stages absorbs that stall.
+
+The distortion of a pass is accumulated from the table values of the coded
+samples and multiplied by the code-block's weight at the end of the pass. The
+pass record then goes to an output register that offers it to the hull bank of
+the code-block's group.
+
+When the coder cannot hand on its output, because it has no credit left or its
+pass record is refused by the hull bank, the whole coder stops through its own
+clock gate, SRAMs included, and no decision or byte is lost. The gate's enable
+comes from a register and acts one cycle late. The credit counter and the pass
+record output register therefore run on the free-running clock, not behind the
+coder's gate, so each transfer to the merge or the hull bank is seen once.
+
+
+Memories
+--------
+
+All SRAMs are macros of the kit, each behind a wrapper that ties the BIST
+inputs inactive, ties ``A_DLY`` and ``B_DLY`` to 1 and sets all bit-mask bits.
+The macro count is ``2 NUM_CODERS + 3``, which is 11 with four coders.
+
+.. list-table:: SRAM macros
+   :header-rows: 1
+   :widths: 22 34 8 36
+
+   * - Instance
+     - Macro
+     - Count
+     - Use
+   * - ``u_coder[i].u_samples``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 4
+     - One code-block, one stripe column of four samples per word
+   * - ``u_coder[i].u_flags``
+     - ``RM_IHPSG13_2P_256x16_c2_bm_bist``
+     - 4
+     - Four flags per sample, one stripe column per word
+   * - ``u_hull.u_bank[b]``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 2
+     - Pass records and hull points of one group
+   * - ``u_merge.u_fifo``
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 1
+     - Merge FIFO toward tier-2
+
+Read data leave a macro one access time after its clock edge. Each read port
+goes straight into a register placed beside the macro's pins, with no logic in
+between, and the macro's clock pin hangs on the same leaf buffer as its read
+registers. The margin after a read is the period less the setup uncertainty
+(0.26 ns), the scan flip-flop's setup (0.35 ns) and the access time with 5%
+derate. The common leaf keeps the clock's uncommon part, on which the derate
+acts, to the last net, and the margin pays for the wire from the pin to the
+register.
+
+.. list-table:: Read access and margin at the slow corner (1.08 V, 125 C)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Macro
+     - Access (ns)
+     - Derated (ns)
+     - Margin (ns)
+   * - 1P 256x64 (sample buffer)
+     - 5.2
+     - 5.46
+     - 2.6
+   * - 2P 256x16 (flag buffer)
+     - 5.1
+     - 5.36
+     - 2.7
+   * - 1P 512x32 (hull bank)
+     - 6.4
+     - 6.72
+     - 1.4
+   * - 2P 512x32 (merge FIFO)
+     - 6.6
+     - 6.93
+     - 1.2
+
+The access times come from the kit's Liberty models at the load and slew of a
+register beside the pins. Setup at the address, data and enable pins is at most
+about 0.5 ns at the slow corner for a normal input slew, so the write side of
+each macro is an ordinary register path.
+
+The two-port macros have no conflict handling. Neither the flag buffer nor the
+merge FIFO ever reads and writes one address in the same cycle, and each
+two-port wrapper asserts this rule in simulation.
+
+
+Clocks, resets and modes
+------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 16 26 26 32
+
+   * - Clock
+     - Function mode
+     - Scan shift mode
+     - Entry
+   * - ``clk_core``
+     - 8.695 ns (115 MHz)
+     - 40 ns (25 MHz)
+     - Southwest corner pin
+   * - ``ring_clk``
+     - 50 ns (20 MHz), asynchronous to ``clk_core``
+     - 40 ns
+     - South edge
+
+The modes are ``func``, the main mode, and ``shift``. Uncertainty is 0.26 ns
+for setup and 0.05 ns for hold on both clocks in both modes. Setup is signed
+off at the slow corner (1.08 V, 125 C) and hold at the slow and fast corners,
+with 5% OCV derates.
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring. Each is low active,
+asserts asynchronously and is released through a two-flop synchronizer on its
+own clock. In scan mode the internal resets follow the pins directly. The only
+crossings are between the ring and the core, in a four-phase handshake whose
+request and acknowledge pass through ``ebcot_sync``. All crossing paths are
+constrained to a maximum delay of one ``clk_core`` period. The holding registers
+of the crossing have no reset, so a reset in the other domain cannot change a
+word while it is taken. The behaviour of each reset, its minimum length and the
+crossing latency are given in the interface specification.
+
+Clock gating is one level deep. Each coder, the loader, the hull, the rate
+search, the merge and the ring have an integrated clock gate
+(``sg13g2_slgcp_1`` inside ``ebcot_clock_gate``). Its enable comes from a
+register and its test enable is ``scan_en``. No register sees two gates in
+series, which keeps the insertion delay within budget.
+
+Every flip-flop is a scan flip-flop. There are eight chains on ``clk_core`` and
+one on ``ring_clk``. No chain mixes clocks, and no chain ends on the first stage
+of a synchronizer. In ``shift``, ``scan_en`` and ``scan_mode`` are 1, the clock
+gates are open and the internal resets follow the pins. In ``func`` both are 0.
+
+
+Timing budget
+-------------
+
+At the slow corner a ``clk_core`` path has the period of 8.695 ns less 0.26 ns
+uncertainty, about 0.45 ns clock to output, 0.35 ns scan flip-flop setup, 5%
+derate on the path and the local skew. About 7.1 ns remain for logic and wire.
+Long paths are cut in the RTL, and placed timing at the slow corner must be
+within 5% of the period before routing is tried.
+
+.. list-table:: Budget per path class in function mode (planning estimates)
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - Path class
+     - Budget
+     - Plan
+   * - Register to register
+     - About 7.1 ns of logic and wire
+     - Long paths cut in the RTL
+   * - MQ interval loop (A)
+     - About 7.1 ns
+     - About 5.5 ns with scan flip-flops
+   * - Stripe-column loop
+     - About 7.1 ns
+     - About 6.5 ns with scan flip-flops
+   * - SRAM read to register
+     - 1.2 to 2.7 ns of margin per macro (Memories)
+     - Wire only, register beside the pins
+   * - Register to SRAM inputs
+     - About 7 ns, with SRAM setup up to about 0.5 ns
+     - Ordinary logic
+   * - Clock gate enable
+     - About 7.1 ns less the insertion below the gate
+     - Enable straight from a register
+   * - Input port to register
+     - 5.2 ns base, 4.3 ns ECO, less uncertainty and setup
+     - Wire and buffers only
+   * - Register to output port
+     - 5.2 ns base, 4.3 ns ECO, less uncertainty and clock to output
+     - Wire and buffers only
+   * - ``t2_ready`` and ``tr_ready`` to output stage
+     - As an input port
+     - Load enable of about 55 and 35 flip-flops
+   * - Ring ports
+     - 27.5 ns of the 50 ns period
+     - Wire only
+   * - Crossings between ``ring_clk`` and ``clk_core``
+     - 8.695 ns maximum delay
+     - Holding register to capture register
+
+Port budgets count from the mean clock arrival at the registers, because the
+neighbours' clock insertion matches this block's. The external share of the
+period is given below, and the block keeps the rest. Each port meets a
+register with no logic in between, the scan multiplexer aside. The exceptions
+are ``t2_ready``, ``tr_ready`` and ``ring_out_ready``, which drive the load
+enable of their registered output stage.
+
+.. list-table:: Port budgets (external share of the period)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Interface
+     - Base
+     - ECO
+     - Period
+   * - Wavelet input (``wv_*``)
+     - 40%
+     - 50%
+     - 8.695 ns
+   * - Tier-2 and truncation outputs (``t2_*``, ``tr_*``)
+     - 40%
+     - 50%
+     - 8.695 ns
+   * - Register ring (``ring_*``)
+     - 45%
+     - 45%
+     - 50 ns
+   * - Scan ports in function mode (``scan_*``)
+     - 40%
+     - 40%
+     - 8.695 ns
+   * - Every port in scan shift
+     - 40%
+     - 40%
+     - 40 ns
+
+In the ECO the internal share of a wavelet or output path falls from 5.2 ns to
+4.3 ns. After 0.26 ns uncertainty, 0.35 ns setup or 0.45 ns clock to output and
+up to 0.3 ns of the port register's offset from the mean arrival, about 3.3 ns
+remain for wire and buffers. The longest ECO path, from the output stage in the
+east column to a pin in the east half of the north edge, crosses up to about
+1.7 mm.
+
+
+Throughput
+----------
+
+Each coder codes at most one decision per cycle. The workload run
+(``+test=workload``) codes a stream of code-blocks with Laplacian coefficients
+over 10 to 12 bit-planes, with tier-2 always ready, and prints
+``FIGURE mq_decisions_per_cycle X``. X is the number of decisions coded, divided
+by ``NUM_CODERS`` and by the cycles from the first decision to the last. It must
+be at least 0.8.
+
+The chip needs 25 M samples/s, which is 6.25 M samples/s per coder with four
+coders, or 18.4 cycles per sample. At 0.8 decisions per cycle that allows
+14.7 decisions per sample, against about 1.2 decisions per sample and
+bit-plane. A code-block of 12 coded planes needs about 14,700 decisions, or
+18,400 cycles at 0.8 decisions per cycle, and its load adds 256 cycles
+(1.4%). The chip rate with ``NUM_CODERS`` coders, a block of D decisions on
+average and X decisions per cycle is::
+
+    rate = NUM_CODERS * 1024 * 115 MHz / (256 + D / X)
+
+.. list-table:: Chip rate with four coders at 0.8 decisions per cycle (planning estimates)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Case
+     - Cycles per block and coder
+     - Chip rate
+   * - 12 coded planes, blocks in bursts
+     - 18,690
+     - 25.2 M samples/s
+   * - 13 coded planes, blocks in bursts
+     - 20,220
+     - 23.3 M samples/s
+   * - 12 coded planes, source paced at 25 M samples/s
+     - 23,140
+     - 20.4 M samples/s
+
+The chip rate holds for content of up to 12 coded planes delivered in
+bursts. A paced source spends 18.4 cycles on each beat, so a load takes
+4,710 cycles while the coder waits. The bench runs ``workload``, ``planes13`` and
+``paced`` print the measured figures, and ``runs/`` records them.
+
+
+Number of coders
+----------------
+
+``NUM_CODERS`` is a parameter of ``ebcot`` with legal values 3 to 5. After the
+first synthesis it is set to the value whose cell count comes nearest 31,000
+among the values that meet 25 M samples/s on the workload and fit the
+floorplan. The choice is not made by cell count alone. Three coders give at
+most ``3 x 0.8 x 115 M = 276 M`` decisions/s, which is 11 decisions per sample at
+25 M samples/s and short of the 12 to 14.4 that 10 to 12 coded planes need. A
+fifth sample buffer fits neither macro row of the outline. Four coders are
+therefore expected. If four coders come out far from 31,000 cells, the planned
+size in this specification is corrected and the coder count stays. The chip
+rate of the chosen count is computed from the workload's figures with the
+formula above and recorded with the synthesis table.
+
+
+Floorplan
+---------
+
+The outline is a rectangle of aspect 1.5:1 with the long side east-west. Its
+area is set so that the standard cells and macros of the synthesized netlist,
+with scan flip-flops, fill 52% of the core. The outline is fixed at RTL freeze
+from that synthesized scan netlist. The planning figures below derive it from
+the macro sizes and an estimate of 0.72 mm2 for the standard cells.
+
+.. list-table:: Macro area
+   :header-rows: 1
+   :widths: 40 22 14 10 14
+
+   * - Macro
+     - Size (um)
+     - Area (um2)
+     - Count
+     - Total (um2)
+   * - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 784.48 x 118.78
+     - 93,181
+     - 4
+     - 372,722
+   * - ``RM_IHPSG13_2P_256x16_c2_bm_bist``
+     - 419.95 x 136.97
+     - 57,521
+     - 4
+     - 230,082
+   * - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 416.64 x 191.34
+     - 79,720
+     - 2
+     - 159,440
+   * - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 685.49 x 219.77
+     - 150,650
+     - 1
+     - 150,650
+   * - Total
+     -
+     -
+     - 11
+     - 912,894
+
+Macros take 0.91 mm2 and standard cells about 0.72 mm2, so the core is
+``(0.91 + 0.72) / 0.52 = 3.14`` mm2. At 1.5:1 that is about 2,170 um by
+1,450 um. Each further 0.1 mm2 of standard cells adds 0.19 mm2 of core, or
+about 3% to each side.
+
+The SRAMs have all their signal pins on the bottom edge, on Metal2, and their
+supply pins as vertical Metal4 stripes. Macros are placed in orientation R0 or
+MX only, with their pins toward the logic that uses them. Channels between
+macros are at least 40 um wide, and 60 um where both sides have pins.
+
+* Coders 0 and 1 sit along the north edge, each as a tile with its sample
+  buffer at the edge (R0, pins south), its logic below it and its flag buffer
+  under the logic (MX, pins north).
+* Coders 2 and 3 mirror them along the south edge, with the sample buffer at the
+  edge (MX, pins north) and the flag buffer above the logic (R0, pins south).
+* A middle band between the tile rows holds the loader at its west end beside
+  the input pins, the hull banks and the rate search in the middle, and the
+  merge FIFO at the east end, 40 um or more from the east edge.
+* The east column beside the tiles holds the output stages beside the merge
+  FIFO and the ring node in its southern part near the ring pins. Its
+  northeast part is kept at low density, so the ECO's output paths to the
+  north edge have room.
+
+In height, each tile row takes 118.78 um of sample buffer, 136.97 um of flag
+buffer and about 320 um of coder logic between them, or about 575 um. The
+middle band keeps the remaining 300 um for the merge FIFO (219.77 um) and a
+40 um channel on each side. In width, two sample buffers and their channel take
+1,609 um, which leaves about 520 um for the east column after a 40 um channel.
+The middle band holds about 300 um of loader, 873 um for the two hull banks and
+their channel, and 685 um of merge FIFO with its 40 um edge clearance, which
+leaves about 270 um for channels and the hull and rate logic.
+
+.. list-table:: Pins per edge
+   :header-rows: 1
+   :widths: 24 46 10 20
+
+   * - Edge
+     - Ports
+     - Pins
+     - Edge length
+   * - West
+     - ``wv_*``
+     - 102
+     - 1,450 um
+   * - East (base)
+     - ``t2_*``, ``tr_*``
+     - 89
+     - 1,450 um
+   * - South
+     - ``ring_*`` and ``scan_*``
+     - 60
+     - 2,170 um
+   * - Southwest corner
+     - ``clk_core``, ``rst_n``
+     - 2
+     -
+   * - North, east half (ECO)
+     - ``t2_*``, ``tr_*``
+     - 89
+     - 1,085 um
+
+Signals route on Metal1 to Metal5. The power grid has Metal1 rails, horizontal
+Metal5 straps that cross the vertical Metal4 supply pins of the SRAMs, and
+vertical TopMetal1 straps that carry the block's supply pins. TopMetal2 is left
+to the chip. Static IR drop stays within 3% of the supply on each rail, which
+is this block's share of the chip's drop.
+
+
+Clock tree
+----------
+
+``clk_core`` enters at the southwest corner pin, beside the chip's clock pad and
+root buffer. Most flip-flops and all coder SRAMs lie north and east of it. A
+trunk on Metal4 and Metal5 with double width and spacing takes the clock about
+1.8 mm to the center of the middle band, and a balanced tree serves all
+flip-flops and all SRAM clock pins from there. The insertion delay is at most
+3.0 ns and the skew at most 0.6 ns, both over all ``clk_core`` sinks including
+the SRAM clock pins, to balance with the wavelet stage and the packetizer.
+
+The farthest sink lies about 3.6 mm of route from the pin, 1.8 mm of trunk and
+up to 1.8 mm from the band's center to a corner of the core. At roughly
+0.45 ns per mm of buffered wide route at the slow corner, plus the clock gate
+and the leaf buffers, the planning estimate of the insertion delay is about
+2.3 ns, which leaves about 0.7 ns under the cap. The cap leaves no room for a
+deeper tree, which is why each unit has a single clock gate near the root of
+its subtree. The OCV derate acts on the uncommon part of the tree, which is
+longest for paths between units, such as coder to merge, and short for the MQ
+and stripe-column loops and the SRAM reads, whose registers share leaves.
+``ring_clk`` has its own small tree from the
+south edge to the ring node in the east column.
+
+
+ECO revision
+------------
+
+The ECO revision moves the ``t2_*`` and ``tr_*`` pins from the east edge to the
+east half of the north edge and raises the wavelet, tier-2 and truncation port
+budgets from 40% to 50%. The ring budget stays at 45%. The ECO is a Tcl script
+on the routed base database and is proved equivalent to the frozen netlist. It
+adds, removes, resizes and moves no clock buffer or clock gate, keeps insertion
+delay and skew within 20 ps of the base, and adds or moves at most 3% of the
+instances.
