@@ -1,0 +1,30 @@
+module ebcot_sram_hull (
+  input  logic        clk,
+  input  logic        read_enable,
+  input  logic        write_enable,
+  input  logic [8:0]  address,
+  input  logic [31:0] write_data,
+  output logic [31:0] read_data
+);
+
+  RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
+    .A_CLK(clk),
+    .A_MEN(read_enable | write_enable),
+    .A_WEN(write_enable),
+    .A_REN(read_enable),
+    .A_ADDR(address),
+    .A_DIN(write_data),
+    .A_DLY(1'b1),
+    .A_DOUT(read_data),
+    .A_BM({32{1'b1}}),
+    .A_BIST_CLK(1'b0),
+    .A_BIST_EN(1'b0),
+    .A_BIST_MEN(1'b0),
+    .A_BIST_WEN(1'b0),
+    .A_BIST_REN(1'b0),
+    .A_BIST_ADDR(9'd0),
+    .A_BIST_DIN(32'd0),
+    .A_BIST_BM(32'd0)
+  );
+
+endmodule
