@@ -1,0 +1,64 @@
+source [file join [file dirname [info script]] setup.tcl]
+set out [stage_dir floorplan]
+
+load_kit
+read_verilog $build_dir/synth/$design.v
+link_design $design
+read_sdc $sdc_func
+set block [ord::get_db_block]
+
+# buffers that abc sized for an unplaced netlist; repair after placement buffers again
+remove_buffers
+
+# scan flops
+# Every flop becomes its scan twin here, before the power grid, after which scan_replace crashes on this kit.
+# The chains are stitched by location after global placement.
+set_dft_config -max_chains 9 -clock_mixing no_mix
+scan_replace
+
+# outline
+# The core is sized so that standard cells (scan flops in) and macros fill the utilisation, at an aspect
+# of 1.5 with the long side east-west: core area = (cell area + macro area) / utilisation.
+set utilisation [expr {[info exists ::env(UTILISATION)] ? $::env(UTILISATION) : 0.52}]
+set aspect 1.5
+set margin_x 10.08
+set margin_y 11.34
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {($cell_area + $macro_area) / $utilisation}]
+set site_width 0.48
+set row_height 3.78
+set core_width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
+set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+set outline [open $out/outline.txt w]
+puts $outline [format "cell_area_um2 %.0f\nmacro_area_um2 %.0f\nutilisation %.2f\ncore_um %.2f %.2f\ndie_um %.2f %.2f" \
+  $cell_area $macro_area $utilisation $core_width $core_height $die_width $die_height]
+close $outline
+
+# tracks on the cells' grid
+foreach layer $signal_layers {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+set_routing_layers -signal $route_min_layer-$route_max_layer
+
+source $flow_dir/macros.tcl
+source $flow_dir/pins.tcl
+source $flow_dir/pdn.tcl
+
+write_db $out/$design.odb

@@ -1,0 +1,115 @@
+set sample_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set flag_master RM_IHPSG13_2P_256x16_c2_bm_bist
+set bank_master RM_IHPSG13_1P_512x32_c2_bm_bist
+set fifo_master RM_IHPSG13_2P_512x32_c2_bm_bist
+# channels carry one track pitch of allowance, since macros are snapped to the tracks
+set channel 40.5
+set pin_channel 60.5
+set halo 5.0
+set fifo_east_gap 100.0
+
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc coder_index {inst} {
+  if {![regexp {u_coder\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
+    error "macro [$inst getName] belongs to no coder"
+  }
+  return $index
+}
+
+proc master_size {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
+}
+
+# x and y are the lower left corner of the placed outline, in microns
+proc put_macro {inst x y orientation} {
+  set grid 0.005
+  set x [expr {round($x / $grid) * $grid}]
+  set y [expr {round($y / $grid) * $grid}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  $inst setPlacementStatus FIRM
+}
+
+set core [[ord::get_db_block] getCoreArea]
+set core_x0 [ord::dbu_to_microns [$core xMin]]
+set core_y0 [ord::dbu_to_microns [$core yMin]]
+set core_x1 [ord::dbu_to_microns [$core xMax]]
+set core_y1 [ord::dbu_to_microns [$core yMax]]
+set middle_y [expr {($core_y0 + $core_y1) / 2}]
+lassign [master_size $sample_master] sample_width sample_height
+lassign [master_size $flag_master] flag_width flag_height
+lassign [master_size $bank_master] bank_width bank_height
+lassign [master_size $fifo_master] fifo_width fifo_height
+
+# coder tiles
+# Even coders take the west column and odd ones the east column, coders 0 and 1 on the north edge and 2 and 3
+# on the south edge. A sample buffer lies on the core edge with its pins toward its logic, and its flag buffer
+# lies further in, pins toward the same logic. Of a tile's logic height 65% lies between the two buffers and the
+# rest between the flag buffer and the middle band.
+set band_half [expr {$fifo_height / 2 + $pin_channel}]
+set tile_logic [expr {$core_y1 - $middle_y - $band_half - $sample_height - $flag_height}]
+if {$tile_logic < $pin_channel} {
+  error "the outline leaves $tile_logic um of logic height in a coder tile"
+}
+set flag_offset [expr {$band_half + 0.35 * $tile_logic}]
+set samples [macros_of $sample_master]
+set flags [macros_of $flag_master]
+if {[llength $samples] > 4 || [llength $samples] != [llength $flags]} {
+  error "[llength $samples] sample buffers and [llength $flags] flag buffers do not fit the four coder tiles"
+}
+foreach inst $samples {
+  set index [coder_index $inst]
+  set x [expr {$core_x0 + ($index % 2) * ($sample_width + $channel)}]
+  if {$index < 2} {
+    put_macro $inst $x [expr {$core_y1 - $sample_height}] R0
+  } else {
+    put_macro $inst $x $core_y0 MX
+  }
+}
+foreach inst $flags {
+  set index [coder_index $inst]
+  set x [expr {$core_x0 + ($index % 2) * ($sample_width + $channel) + ($sample_width - $flag_width) / 2}]
+  if {$index < 2} {
+    put_macro $inst $x [expr {$middle_y + $flag_offset}] MX
+  } else {
+    put_macro $inst $x [expr {$middle_y - $flag_offset - $flag_height}] R0
+  }
+}
+set tiles_east [expr {$core_x0 + 2 * $sample_width + $channel}]
+
+# hull banks: side by side in the middle of the band under the tiles, pins south toward the rate search
+set banks [macros_of $bank_master]
+set banks_width [expr {[llength $banks] * $bank_width + ([llength $banks] - 1) * $channel}]
+set x [expr {($core_x0 + $tiles_east - $banks_width) / 2}]
+foreach inst $banks {
+  put_macro $inst $x [expr {$middle_y - $bank_height / 2}] R0
+  set x [expr {$x + $bank_width + $channel}]
+}
+
+# merge fifo: east end of the band, pins south toward the tier-2 output stage
+foreach inst [macros_of $fifo_master] {
+  put_macro $inst [expr {$core_x1 - $fifo_east_gap - $fifo_width}] [expr {$middle_y - $fifo_height / 2}] R0
+}
+
+# halos: no rows under a macro or within the halo around it
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# low density northeast
+# The output paths of a later revision cross to the north edge here, so the east column beside the north
+# tiles is kept at half density.
+set northeast_y0 [expr {$middle_y + $band_half}]
+create_blockage -region [list [expr {$tiles_east + $channel}] $northeast_y0 $core_x1 $core_y1] -max_density 50
+
+# macro channels keep their mouths free of dense logic
+set north_channel_x [expr {$core_x0 + $sample_width}]
+create_blockage -region [list $north_channel_x [expr {$core_y1 - $sample_height}] [expr {$north_channel_x + $channel}] $core_y1] -max_density 30
+create_blockage -region [list $north_channel_x $core_y0 [expr {$north_channel_x + $channel}] [expr {$core_y0 + $sample_height}]] -max_density 30

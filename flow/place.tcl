@@ -1,0 +1,48 @@
+source [file join [file dirname [info script]] setup.tcl]
+set out [stage_dir place]
+
+load_kit
+read_db $build_dir/floorplan/$design.odb
+read_sdc $sdc_func
+source $platform_dir/setRC.tcl
+
+# Scan enable and scan mode stay free in the flow, so that repair buffers the scan enable and sees the shift
+# paths at the function mode's period. The modes of sign-off hold them by case analysis.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# tie cells next to their loads
+repair_tie_fanout -separation 0 [get_lib_pins */[join $tie_low /]]
+repair_tie_fanout -separation 0 [get_lib_pins */[join $tie_high /]]
+
+# global placement
+set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.60}]
+global_placement -density $density -routability_driven
+
+source $flow_dir/scan.tcl
+
+# port buffers, electrical repair and a first setup repair
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+estimate_parasitics -placement
+if {![info exists ::env(PLACE_REPAIR_TIMING)] || $::env(PLACE_REPAIR_TIMING)} {
+  repair_timing -setup -setup_margin 0.0 -repair_tns 20 -max_passes 20 -skip_last_gasp
+}
+global_connect
+
+# legal placement
+# The detailed placer takes a partial blockage as a hard one, so they turn soft once global placement has used them.
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    $blockage setSoft
+  }
+}
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+write_db $out/$design.odb
+write_def $out/$design.def

@@ -1,0 +1,144 @@
+source [file join [file dirname [info script]] setup.tcl]
+set stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "place"}]
+set out [stage_dir $stage]
+set failures {}
+
+load_kit
+read_db $build_dir/$stage/$design.odb
+source $platform_dir/setRC.tcl
+set block [ord::get_db_block]
+
+# constraints that match nothing
+# The object queries fail on an empty match while the constraints are read, so every name in them is checked.
+set queries {get_cells get_pins get_ports get_nets get_clocks}
+foreach query $queries {
+  rename $query ::checked_$query
+  proc $query {args} [format {
+    set found [::checked_%1$s {*}$args]
+    if {[llength $found] == 0 && "-quiet" ni $args} {
+      error "%1$s $args matches nothing"
+    }
+    return $found
+  } $query]
+}
+foreach sdc [list $sdc_func] {
+  if {[catch {read_sdc $sdc} message]} {
+    lappend failures "constraints: [file tail $sdc]: $message"
+  }
+}
+foreach query $queries {
+  rename $query {}
+  rename ::checked_$query $query
+}
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  estimate_parasitics -placement
+} else {
+  estimate_parasitics -placement
+}
+
+# unconstrained endpoints, unclocked registers, missing port delays, loops
+check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops > $out/check_setup.txt
+set check_file [open $out/check_setup.txt]
+set check_text [string trim [read $check_file]]
+close $check_file
+if {$check_text ne ""} {
+  lappend failures "check_setup: [lindex [split $check_text "\n"] 0] (see check_setup.txt)"
+}
+
+# macros: inside the core, on the manufacturing grid, R0 or MX, fixed, apart from each other
+set core [$block getCoreArea]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend failures "macro $name lies outside the core"
+  }
+  lassign [$inst getOrigin] x y
+  if {$x % $grid || $y % $grid} {
+    lappend failures "macro $name is off the manufacturing grid"
+  }
+  if {[$inst getOrient] ni {R0 MX}} {
+    lappend failures "macro $name has orientation [$inst getOrient]"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    lappend failures "macro $name is [$inst getPlacementStatus], not fixed"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      lappend failures "macros $name and [$other getName] overlap"
+    }
+  }
+  lappend macros $inst
+}
+
+# supplies: every supply pin on its net, and each net a connected grid
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+      if {$open_supplies <= 5} {
+        lappend failures "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+      }
+    }
+  }
+}
+if {$open_supplies > 5} {
+  lappend failures "$open_supplies supply pins are unconnected"
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net -error_file $out/grid_$net.txt} message]} {
+    lappend failures "grid $net: $message"
+  }
+}
+
+# legal placement of the cells
+if {[catch {check_placement -verbose -report_file_name $out/check_placement.txt} message]} {
+  lappend failures "placement: $message"
+}
+
+# timing: setup at the slow corner, hold at the fast corner
+report_checks -scenes slow -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 3 > $out/setup_slow.txt
+report_checks -scenes fast -path_delay min -group_path_count 20 -digits 3 > $out/hold_fast.txt
+report_checks -scenes slow -path_delay max -group_path_count 200 -endpoint_path_count 1 -format end > $out/setup_slow_endpoints.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt
+
+set metrics [open $out/metrics.txt w]
+set setup_slow [sta::worst_slack_cmd max]
+puts $metrics [format "setup_wns_ns %.3f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $metrics [format "setup_tns_ns %.3f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $metrics [format "hold_wns_ns %.3f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts $metrics [format "hold_tns_ns %.3f" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+set cell_area 0.0
+set cell_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  incr cell_count
+  set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+set macro_area 0.0
+foreach inst $macros {
+  set master [$inst getMaster]
+  set macro_area [expr {$macro_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+puts $metrics [format "cells %d" $cell_count]
+puts $metrics [format "cell_area_um2 %.0f" $cell_area]
+puts $metrics [format "core_area_um2 %.0f" $core_area]
+puts $metrics [format "utilisation_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+close $metrics
+
+set summary [open $out/checks.txt w]
+foreach failure $failures {
+  puts $summary "FAIL $failure"
+  puts "FAIL $failure"
+}
+close $summary
+if {[llength $failures]} {
+  exit 1
+}

@@ -1,0 +1,64 @@
+set design ebcot
+set flow_dir [file normalize [file dirname [info script]]]
+set root_dir [file dirname $flow_dir]
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "$root_dir/build/$design"}]
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+set num_coders [expr {[info exists ::env(NUM_CODERS)] ? $::env(NUM_CODERS) : 4}]
+
+# kit
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set site CoreSite
+
+set sram_masters {
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+  RM_IHPSG13_2P_256x16_c2_bm_bist
+  RM_IHPSG13_1P_512x32_c2_bm_bist
+  RM_IHPSG13_2P_512x32_c2_bm_bist
+}
+set sram_lefs [lmap master $sram_masters { string cat $sram_dir/lef/$master.lef }]
+
+# the macros' fast views are characterised at -55 C, the cells' at -40 C
+set corner_libs [dict create \
+  slow [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    {*}[lmap master $sram_masters { string cat $sram_dir/lib/${master}_slow_1p08V_125C.lib }]] \
+  fast [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    {*}[lmap master $sram_masters { string cat $sram_dir/lib/${master}_fast_1p32V_m55C.lib }]]]
+
+# the platform bars these from mapping and repair; the RTL instantiates sg13g2_slgcp_1 itself
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+
+# constraints
+set sdc_func $root_dir/constraints/ebcot_func.sdc
+set sdc_shift $root_dir/constraints/ebcot_shift.sdc
+
+# layers
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set route_min_layer Metal2
+set route_max_layer Metal5
+
+proc stage_dir {stage} {
+  global build_dir
+  file mkdir $build_dir/$stage
+  return $build_dir/$stage
+}
+
+proc load_kit {} {
+  global tech_lef cell_lef sram_lefs corner_libs threads
+  set_thread_count $threads
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach lef $sram_lefs {
+    read_lef $lef
+  }
+  define_corners {*}[dict keys $corner_libs]
+  dict for {corner libs} $corner_libs {
+    foreach lib $libs {
+      read_liberty -corner $corner $lib
+    }
+  }
+}

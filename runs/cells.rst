@@ -1,0 +1,57 @@
+Cell count per unit
+===================
+
+The count comes from the hierarchical synthesis of ``make synth`` (``flow/synth.tcl``) on the RTL with
+``NUM_CODERS = 4``. Each unit keeps its hierarchy until technology mapping is done, so its cells are counted
+in its own module, and the netlist is flattened afterwards. Logic cells are all standard cells of the mapped
+netlist except buffers and tie cells. Flip-flops and clock gates are included, and SRAM macros are counted
+apart. Logic is mapped with the delay-oriented ABC script, at the slow corner and a target of 8,695 ps.
+
+.. table:: Cells per unit, four coders
+
+   ========== ========= ================ =========== =========== ======= ==== ====== ============
+   unit       instances logic cells each logic cells  flip-flops  buffers ties macros area (um2)
+   ========== ========= ================ =========== =========== ======= ==== ====== ============
+   coder      4         17,405           69,619      8,388       7,910   8    8      1,000,661
+   merge      1         10,238           10,238      2,288       958     2    1      187,166
+   hull       1         4,178            4,178       587         303     2    2      60,774
+   loader     1         2,466            2,466       670         169     1    0      49,356
+   rate       1         2,120            2,120       375         162     1    0      35,702
+   ring       1         1,478            1,478       347         89      1    0      26,976
+   top        1         26               26          7           9       2    0      671
+   total                                 90,125      12,662      9,600   17   11     1,361,306
+   ========== ========= ================ =========== =========== ======= ==== ====== ============
+
+The area is the cells' area before scan replacement. Scan flops add 14.5 um2 for each flip-flop, about
+184,000 um2 in all.
+
+The planned size is 31,000 cells, and the specification's ceiling is 62,000 cells, of which the synthesised
+netlist may hold 1.5 times, that is 93,000 logic cells. Four coders give 90,125 logic cells, 2.9 times the
+plan and 3% under that bar. A coder takes 17,405 cells against the 6,000 planned, and the merge 10,238
+against 1,500. Within a coder, the bit-plane unit holds 1,614 of the 2,097 flip-flops, most of them the
+column summaries and the registered rows of every stripe.
+
+Number of coders
+----------------
+
+A coder codes at most one decision per cycle and must reach 0.8 on the workload, so ``NUM_CODERS`` coders
+give ``NUM_CODERS * 0.8 * 115`` million decisions per second. At 25 M samples/s the chip needs 12 to 14.4
+decisions per sample for content of 10 to 12 coded planes. The cell counts for three and five coders are
+the measured non-coder units plus the measured coder size for each coder.
+
+.. table:: Choice of NUM_CODERS
+
+   ====== =========== ===================== ========================================= ==========
+   coders logic cells decisions per sample  floorplan                                 verdict
+   ====== =========== ===================== ========================================= ==========
+   3      72,700      11.0                  fits                                      too slow
+   4      90,125      14.7                  fits                                      chosen
+   5      107,500     18.4                  a third sample buffer in one edge row     too large
+   ====== =========== ===================== ========================================= ==========
+
+Three coders are nearest to 31,000 cells but fall short of 12 decisions per sample. Five coders put three
+sample buffers of 784.48 um in one edge row (2,433 um with their channels) in a core about 2,850 um wide,
+which leaves no east column for the output stages and the ring node, and their 107,500 cells exceed the
+93,000 that the ceiling allows. ``NUM_CODERS`` therefore stays at 4. Four coders are far from the planned
+31,000 cells, so the planned size in the specification needs correcting, or the coder and merge RTL need
+to shrink toward their estimates.
