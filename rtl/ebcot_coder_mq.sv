@@ -480,8 +480,8 @@ module ebcot_coder_mq (
   assign code_high_next = code[27:16] + 12'd1;
 
   // code register and byte out
-  // The code register takes one shift of the whole decision, masked to the bits left after the byte out,
-  // so the addition meets a single shifter before the register.
+  // the code register takes one shift of the whole decision, masked to the bits left after the byte out,
+  // so the addition meets a single shifter before the register
   always_comb begin
     sum_low = prefix_add(code[15:0], h_add);
     sum = {sum_low[16] ? code_high_next : code[27:16], sum_low[15:0]};

@@ -222,6 +222,7 @@ module ebcot_ring #(
   logic                   config_request_core;
   logic                   config_running;
   logic                   config_armed;
+  logic [1:0]             config_settle;
 
   always_ff @(posedge ring_clk) begin
     if (config_running && !config_request && !config_loaded && !config_acknowledge_ring) begin
@@ -257,16 +258,19 @@ module ebcot_ring #(
   );
 
   // A request already raised when the core reset ended may carry a word loaded before a later write, so it is
-  // acknowledged without being taken.
+  // acknowledged without being taken. The synchroniser reads low for two edges after reset, so the low request
+  // that arms the capture is looked for only after them.
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      config_settle <= 2'b00;
       config_armed <= 1'b0;
       config_acknowledge <= 1'b0;
       config_valid <= 1'b0;
       coder_enable <= '0;
       budget <= 16'd0;
     end else begin
-      if (!config_request_core) begin
+      config_settle <= {config_settle[0], 1'b1};
+      if (config_settle[1] && !config_request_core) begin
         config_armed <= 1'b1;
       end
       if (config_request_core && !config_acknowledge) begin
@@ -299,6 +303,7 @@ module ebcot_ring #(
   logic        status_request_ring;
   logic        status_running;
   logic        status_armed;
+  logic [1:0]  status_settle;
 
   always_ff @(posedge clk_core) begin
     if (status_running && !status_request && !status_loaded && !status_acknowledge_core) begin
@@ -335,6 +340,7 @@ module ebcot_ring #(
 
   always_ff @(posedge ring_clk or negedge ring_reset_n) begin
     if (!ring_reset_n) begin
+      status_settle <= 2'b00;
       status_armed <= 1'b0;
       status_acknowledge <= 1'b0;
       status_core_ready <= 1'b0;
@@ -343,7 +349,8 @@ module ebcot_ring #(
       status_budget_ring <= 16'd0;
       status_total_ring <= 16'd0;
     end else begin
-      if (!status_request_ring) begin
+      status_settle <= {status_settle[0], 1'b1};
+      if (status_settle[1] && !status_request_ring) begin
         status_armed <= 1'b1;
       end
       if (status_request_ring && !status_acknowledge) begin
