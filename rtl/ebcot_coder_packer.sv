@@ -47,7 +47,12 @@ module ebcot_coder_packer (
         held <= {byte_data, 24'd0};
         held_count <= 3'd1;
       end else begin
-        held[8 * (3 - held_count[1:0]) +: 8] <= byte_data;
+        case (held_count[1:0])
+          2'd0: held[31:24] <= byte_data;
+          2'd1: held[23:16] <= byte_data;
+          2'd2: held[15:8] <= byte_data;
+          default: held[7:0] <= byte_data;
+        endcase
         held_count <= held_count + 3'd1;
       end
     end
