@@ -138,11 +138,14 @@ At the end of pass k, ``N_k = max(0, BP - BPST)`` is the number of codeword
 bytes that are final, which are the bytes before the byte B still in progress.
 The raw pass length is::
 
-    R_k = N_k + 3     for k < n
+    R_k = N_k + 5     for k < n
     R_n = L_final
 
-The constant 3 covers the bytes that a decoder reads beyond the final ones to
-decode through the end of pass k. The reference model checks it on each
+The constant 5 covers the bytes that a decoder reads beyond the final ones to
+decode through the end of pass k. Five bytes past the final ones always hold
+the 27 bits of the code register, bit stuffing included. A margin of 3 failed
+the round trip on sparse code-blocks, where a long run of MPS decisions leaves
+the code value near the top of the interval. The reference model checks it on each
 code-block by decoding the first ``L_k`` bytes, padded with 0xFF, and comparing
 the decisions of passes 1 to k. The hull uses ``L_k = min(R_k, R_n)``, which
 never decreases with k.

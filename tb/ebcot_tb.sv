@@ -3,7 +3,7 @@ module ebcot_tb;
   localparam logic [6:0] RING_NODE = 7'h01;
   localparam int CROSSING_RING_CYCLES = 40;
   localparam int STATUS_RING_CYCLES = 42;
-  localparam int CORE_RESET_MIN_CYCLES = 8;
+  localparam int CORE_RESET_MIN_CYCLES = 24;
   localparam int RING_RESET_MIN_CYCLES = 4;
   localparam int CORE_SYNC_EDGES = 3;
   localparam int RING_SYNC_EDGES = 2;
@@ -1262,7 +1262,7 @@ module ebcot_tb;
     assert_core_reset();
     freeze_outputs = 1'b0;
     budget_override_active = 1'b0;
-    length = minimum ? CORE_RESET_MIN_CYCLES : $urandom_range(CORE_RESET_MIN_CYCLES, 40);
+    length = minimum ? CORE_RESET_MIN_CYCLES : $urandom_range(CORE_RESET_MIN_CYCLES, 60);
     #(real'(length) * period_ns);
 
     // in the held variant the budget of the first group sent again is written while the core is in reset
