@@ -23,14 +23,12 @@ module ebcot_merge #(
 );
 
   localparam int STAGE_BITS = $clog2(CREDITS);
-  localparam int CODER_BITS = $clog2(NUM_CODERS);
 
   // words are captured on the free-running clock because they come without a ready
   logic [NUM_CODERS-1:0]       capture_valid;
   logic [NUM_CODERS-1:0][31:0] capture_data;
   logic [NUM_CODERS-1:0][1:0]  capture_bytes;
   logic [NUM_CODERS-1:0]       capture_last;
-  logic [NUM_CODERS-1:0][15:0] capture_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -40,14 +38,12 @@ module ebcot_merge #(
     end
   end
 
+  // the coder holds its word registers between words, so the capture needs no enable
   always_ff @(posedge clk) begin
     for (int i = 0; i < NUM_CODERS; i++) begin
-      if (word_valid[i]) begin
-        capture_data[i] <= word_data[i];
-        capture_bytes[i] <= 2'(word_bytes[i] - 3'd1);
-        capture_last[i] <= word_last[i];
-        capture_tag[i] <= word_tag[i];
-      end
+      capture_data[i] <= word_data[i];
+      capture_bytes[i] <= 2'(word_bytes[i] - 3'd1);
+      capture_last[i] <= word_last[i];
     end
   end
 
@@ -69,8 +65,12 @@ module ebcot_merge #(
       stage_count <= '0;
     end else begin
       for (int i = 0; i < NUM_CODERS; i++) begin
+        for (int e = 0; e < CREDITS; e++) begin
+          if (capture_valid[i] && stage_write_pointer[i] == STAGE_BITS'(e)) begin
+            stage_last[i][e] <= capture_last[i];
+          end
+        end
         if (capture_valid[i]) begin
-          stage_last[i][stage_write_pointer[i]] <= capture_last[i];
           stage_write_pointer[i] <= stage_write_pointer[i] + 1'b1;
         end
         if (stage_pop[i]) begin
@@ -81,12 +81,16 @@ module ebcot_merge #(
     end
   end
 
+  // the tag is read from the coder one cycle after its word, which is safe because
+  // the tag changes only when the coder starts a block, hundreds of cycles after its last word
   always_ff @(posedge gated_clk) begin
     for (int i = 0; i < NUM_CODERS; i++) begin
-      if (capture_valid[i]) begin
-        stage_data[i][stage_write_pointer[i]] <= capture_data[i];
-        stage_bytes[i][stage_write_pointer[i]] <= capture_bytes[i];
-        stage_tag[i][stage_write_pointer[i]] <= capture_tag[i];
+      for (int e = 0; e < CREDITS; e++) begin
+        if (capture_valid[i] && stage_write_pointer[i] == STAGE_BITS'(e)) begin
+          stage_data[i][e] <= capture_data[i];
+          stage_bytes[i][e] <= capture_bytes[i];
+          stage_tag[i][e] <= word_tag[i];
+        end
       end
     end
   end
@@ -95,19 +99,26 @@ module ebcot_merge #(
   logic [NUM_CODERS-1:0]       segment_ready;
   logic [NUM_CODERS-1:0][2:0]  segment_length;
   logic [NUM_CODERS-1:0]       segment_end;
+  logic [NUM_CODERS-1:0][2:0]  head_bytes;
+  logic [NUM_CODERS-1:0][15:0] head_tag;
+  logic [NUM_CODERS-1:0][31:0] head_data;
 
   always_comb begin
     for (int i = 0; i < NUM_CODERS; i++) begin
       segment_ready[i] = stage_count[i] >= (STAGE_BITS + 1)'(4);
       segment_length[i] = 3'd4;
       segment_end[i] = 1'b0;
+      head_bytes[i] = 3'd4;
       for (int p = 3; p >= 0; p--) begin
         if ((STAGE_BITS + 1)'(p) < stage_count[i] && stage_last[i][stage_read_pointer[i] + STAGE_BITS'(p)]) begin
           segment_ready[i] = 1'b1;
           segment_length[i] = 3'(p + 1);
           segment_end[i] = 1'b1;
+          head_bytes[i] = {1'b0, stage_bytes[i][stage_read_pointer[i] + STAGE_BITS'(p)]} + 3'd1;
         end
       end
+      head_tag[i] = stage_tag[i][stage_read_pointer[i]];
+      head_data[i] = stage_data[i][stage_read_pointer[i]];
     end
   end
 
@@ -120,47 +131,66 @@ module ebcot_merge #(
   assign used = write_pointer - read_pointer;
   assign room = used <= 10'd507;
 
-  // segment writer, round robin between coders
-  logic                  writing;
-  logic [CODER_BITS-1:0] writer_coder;
-  logic [2:0]            writer_remaining;
-  logic [CODER_BITS-1:0] last_coder;
-  logic                  choose;
-  logic [CODER_BITS-1:0] chosen;
+  // round robin between coders with a segment, granted only while the writer is idle
+  logic [NUM_CODERS-1:0] grant;
+  logic [NUM_CODERS-1:0] last_grant;
+  logic [NUM_CODERS-1:0] grant_next;
+  logic                  granted;
+  logic                  header_phase;
+  logic                  data_phase;
+  logic                  settle;
+  logic [2:0]            write_remaining;
+  logic                  idle_writer;
+
+  assign idle_writer = !granted && !header_phase && !data_phase && !settle;
 
   always_comb begin
-    choose = 1'b0;
-    chosen = '0;
-    for (int offset = NUM_CODERS; offset >= 1; offset--) begin
-      logic [CODER_BITS-1:0] candidate;
-      candidate = CODER_BITS'((int'(last_coder) + offset) % NUM_CODERS);
-      if (segment_ready[candidate]) begin
-        choose = !writing & room;
-        chosen = candidate;
+    grant_next = '0;
+    for (int j = 0; j < NUM_CODERS; j++) begin
+      if (last_grant[j]) begin
+        for (int offset = NUM_CODERS; offset >= 1; offset--) begin
+          if (segment_ready[(j + offset) % NUM_CODERS]) begin
+            grant_next = '0;
+            grant_next[(j + offset) % NUM_CODERS] = 1'b1;
+          end
+        end
       end
     end
   end
 
-  always_comb begin
-    stage_pop = '0;
-    if (writing) begin
-      stage_pop[writer_coder] = 1'b1;
-    end
-  end
+  assign stage_pop = data_phase ? grant : '0;
 
+  // header from the granted coder, then its words one per cycle
   logic        fifo_write;
   logic [8:0]  fifo_write_address;
   logic [31:0] fifo_write_data;
-  logic [STAGE_BITS-1:0] head;
+  logic [31:0] header_word;
+  logic [31:0] data_word;
+  logic [2:0]  granted_length;
 
-  assign head = stage_read_pointer[chosen];
+  always_comb begin
+    header_word = '0;
+    data_word = '0;
+    granted_length = '0;
+    for (int i = 0; i < NUM_CODERS; i++) begin
+      if (grant[i]) begin
+        header_word = header_word | {head_tag[i], 7'd0, segment_end[i], 1'b0, head_bytes[i], 1'b0, segment_length[i]};
+        data_word = data_word | head_data[i];
+        granted_length = granted_length | segment_length[i];
+      end
+    end
+  end
 
+  // pops reach the segment flags one cycle later, so the writer rests one cycle before the next grant
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      writing <= 1'b0;
-      writer_coder <= '0;
-      writer_remaining <= 3'd0;
-      last_coder <= '0;
+      grant <= '0;
+      last_grant <= NUM_CODERS'(1);
+      granted <= 1'b0;
+      header_phase <= 1'b0;
+      data_phase <= 1'b0;
+      settle <= 1'b0;
+      write_remaining <= 3'd0;
       write_pointer <= 10'd0;
       fifo_write <= 1'b0;
       fifo_write_address <= 9'd0;
@@ -168,35 +198,41 @@ module ebcot_merge #(
     end else begin
       fifo_write <= 1'b0;
       credit_return <= stage_pop;
-      if (choose) begin
-        writing <= 1'b1;
-        writer_coder <= chosen;
-        writer_remaining <= segment_length[chosen];
-        last_coder <= chosen;
+      settle <= 1'b0;
+      granted <= 1'b0;
+      if (idle_writer && room && (|segment_ready)) begin
+        grant <= grant_next;
+        last_grant <= grant_next;
+        granted <= 1'b1;
+      end
+      if (granted) begin
+        header_phase <= 1'b1;
+      end
+      if (header_phase || data_phase) begin
         fifo_write <= 1'b1;
         fifo_write_address <= write_pointer[8:0];
         write_pointer <= write_pointer + 10'd1;
       end
-      if (writing) begin
-        fifo_write <= 1'b1;
-        fifo_write_address <= write_pointer[8:0];
-        write_pointer <= write_pointer + 10'd1;
-        writer_remaining <= writer_remaining - 3'd1;
-        if (writer_remaining == 3'd1) begin
-          writing <= 1'b0;
+      if (header_phase) begin
+        header_phase <= 1'b0;
+        data_phase <= 1'b1;
+        write_remaining <= granted_length;
+      end
+      if (data_phase) begin
+        write_remaining <= write_remaining - 3'd1;
+        if (write_remaining == 3'd1) begin
+          data_phase <= 1'b0;
+          settle <= 1'b1;
         end
       end
     end
   end
 
-  // header: tag, end of block, bytes in the last word, word count
   always_ff @(posedge gated_clk) begin
-    if (choose) begin
-      fifo_write_data <= {stage_tag[chosen][head], 7'd0, segment_end[chosen], 1'b0,
-                          3'(stage_bytes[chosen][head + STAGE_BITS'(segment_length[chosen] - 3'd1)]) + 3'd1,
-                          1'b0, segment_length[chosen]};
-    end else if (writing) begin
-      fifo_write_data <= stage_data[writer_coder][stage_read_pointer[writer_coder]];
+    if (header_phase) begin
+      fifo_write_data <= header_word;
+    end else if (data_phase) begin
+      fifo_write_data <= data_word;
     end
   end
 
@@ -327,8 +363,23 @@ module ebcot_merge #(
   end
 
   // clock request
-  assign clock_request = (|word_valid) | (|capture_valid) | (|segment_ready) | writing | fifo_write
-                       | (read_pointer != write_pointer) | (|read_shift) | fifo_read | (queue_count != 3'd0)
-                       | t2_valid | (|credit_return);
+  // the segment flags reach the request through a register on the free-running clock, and
+  // the cycle after each captured word is covered by capture_seen until that register follows
+  logic capture_seen;
+  logic segment_waiting;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_seen <= 1'b0;
+      segment_waiting <= 1'b0;
+    end else begin
+      capture_seen <= |capture_valid;
+      segment_waiting <= |segment_ready;
+    end
+  end
+
+  assign clock_request = (|word_valid) | (|capture_valid) | capture_seen | segment_waiting | granted | header_phase
+                       | data_phase | settle | fifo_write | (read_pointer != write_pointer) | (|read_shift) | fifo_read
+                       | (queue_count != 3'd0) | t2_valid | (|credit_return);
 
 endmodule
