@@ -85,7 +85,8 @@ early: $(BUILD)/place/done
 ci: place check-floorplan early
 
 picture: $(BUILD)/place/done
-	env PICTURE_ODB=$(BUILD)/place/$(DESIGN).odb $(OPENROAD) -gui scripts/picture.tcl
+	env PICTURE_ODB=$(BUILD)/place/$(DESIGN).odb PICTURE_BOXES=$(BUILD)/place/picture.txt $(OPENROAD) scripts/picture.tcl
+	klayout -zz -rd boxes_file=$(BUILD)/place/picture.txt -rd image_file=runs/placed.png -r scripts/picture.py
 
 clean:
 	rm -rf $(BUILD)

@@ -73,10 +73,13 @@ set_false_path -hold -from $reset_ports
 # The configuration and status words wait in holding registers that stay unchanged until the other side has
 # acknowledged, and each request and acknowledge enters the other domain through a two-flop synchroniser.
 # One core period bounds every such path, and hold does not apply between the asynchronous clocks.
-set crossing_holds [get_cells {u_ring.config_hold*_reg u_ring.status_hold*_reg}]
+set config_hold [get_cells u_ring.config_hold*_reg]
+set status_hold [get_cells u_ring.status_hold*_reg]
 set crossing_syncs [get_pins {u_ring.u_config_request_sync.first_stage*_reg/D u_ring.u_config_acknowledge_sync.first_stage*_reg/D
   u_ring.u_status_request_sync.first_stage*_reg/D u_ring.u_status_acknowledge_sync.first_stage*_reg/D}]
-set_max_delay $core_period -ignore_clock_latency -from $crossing_holds
-set_false_path -hold -from $crossing_holds
+set_max_delay $core_period -ignore_clock_latency -from $config_hold -to [get_clocks clk_core]
+set_false_path -hold -from $config_hold -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from $status_hold -to [get_clocks ring_clk]
+set_false_path -hold -from $status_hold -to [get_clocks ring_clk]
 set_max_delay $core_period -ignore_clock_latency -to $crossing_syncs
 set_false_path -hold -to $crossing_syncs

@@ -10,7 +10,9 @@ source $platform_dir/setRC.tcl
 # paths at the function mode's period. The modes of sign-off hold them by case analysis.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
-set_dont_use $dont_use
+# Repair split large fanouts into chains of the weakest buffer, up to fifteen on one path, so it starts at
+# the next size.
+set_dont_use [concat $dont_use sg13g2_buf_1]
 set block [ord::get_db_block]
 
 # tie cells next to their loads

@@ -5,7 +5,6 @@ set failures {}
 
 load_kit
 read_db $build_dir/$stage/$design.odb
-source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 
 # constraints that match nothing
@@ -30,11 +29,8 @@ foreach query $queries {
   rename $query {}
   rename ::checked_$query $query
 }
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  estimate_parasitics -placement
-} else {
-  estimate_parasitics -placement
-}
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
 
 # unconstrained endpoints, unclocked registers, missing port delays, loops
 check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops > $out/check_setup.txt
@@ -106,6 +102,21 @@ report_checks -scenes slow -path_delay max -group_path_count 20 -fields {slew ca
 report_checks -scenes fast -path_delay min -group_path_count 20 -digits 3 > $out/hold_fast.txt
 report_checks -scenes slow -path_delay max -group_path_count 200 -endpoint_path_count 1 -format end > $out/setup_slow_endpoints.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt
+
+# worst setup endpoints at the slow corner, with the unit of each endpoint
+proc unit_of {name} {
+  if {[regexp {^(u_[a-z_]+(\\?\[\d+\\?\])?)\.} $name -> unit]} {
+    return [string map {\\ {}} $unit]
+  }
+  return top
+}
+set worst [open $out/worst_paths.txt w]
+foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
+  set start [get_full_name [get_property $path_end startpoint]]
+  set end [get_full_name [get_property $path_end endpoint]]
+  puts $worst [format "%8.3f %-12s %s -> %s" [get_property $path_end slack] [unit_of $end] $start $end]
+}
+close $worst
 
 set metrics [open $out/metrics.txt w]
 set setup_slow [sta::worst_slack_cmd max]

@@ -12,24 +12,24 @@ apart. Logic is mapped with the delay-oriented ABC script, at the slow corner an
    ========== ========= ================ =========== =========== ======= ==== ====== ============
    unit       instances logic cells each logic cells  flip-flops  buffers ties macros area (um2)
    ========== ========= ================ =========== =========== ======= ==== ====== ============
-   coder      4         17,405           69,619      8,388       7,910   8    8      1,000,661
-   merge      1         10,238           10,238      2,288       958     2    1      187,166
-   hull       1         4,178            4,178       587         303     2    2      60,774
-   loader     1         2,466            2,466       670         169     1    0      49,356
-   rate       1         2,120            2,120       375         162     1    0      35,702
-   ring       1         1,478            1,478       347         89      1    0      26,976
+   coder      4         14,838           59,350      9,700       6,236   8    8      944,921
+   merge      1         10,244           10,244      2,288       961     2    1      187,373
+   hull       1         4,230            4,230       587         301     2    2      61,195
+   loader     1         2,465            2,465       670         172     1    0      49,428
+   rate       1         2,149            2,149       375         165     1    0      36,050
+   ring       1         1,423            1,423       351         89      1    0      27,099
    top        1         26               26          7           9       2    0      671
-   total                                 90,125      12,662      9,600   17   11     1,361,306
+   total                                 79,887      13,978      7,933   17   11     1,306,737
    ========== ========= ================ =========== =========== ======= ==== ====== ============
 
 The area is the cells' area before scan replacement. Scan flops add 14.5 um2 for each flip-flop, about
-184,000 um2 in all.
+203,000 um2 in all.
 
 The planned size is 31,000 cells, and the specification's ceiling is 62,000 cells, of which the synthesised
-netlist may hold 1.5 times, that is 93,000 logic cells. Four coders give 90,125 logic cells, 2.9 times the
-plan and 3% under that bar. A coder takes 17,405 cells against the 6,000 planned, and the merge 10,238
-against 1,500. Within a coder, the bit-plane unit holds 1,614 of the 2,097 flip-flops, most of them the
-column summaries and the registered rows of every stripe.
+netlist may hold 1.5 times, that is 93,000 logic cells. Four coders give 79,887 logic cells, 2.6 times the
+plan and 14% under that bar. A coder takes 14,838 cells against the 6,000 planned, and the merge 10,244
+against 1,500. Within a coder, the bit-plane unit holds most of the 2,425 flip-flops, largely the column
+summaries and the registered rows of every stripe.
 
 Number of coders
 ----------------
@@ -44,14 +44,14 @@ the measured non-coder units plus the measured coder size for each coder.
    ====== =========== ===================== ========================================= ==========
    coders logic cells decisions per sample  floorplan                                 verdict
    ====== =========== ===================== ========================================= ==========
-   3      72,700      11.0                  fits                                      too slow
-   4      90,125      14.7                  fits                                      chosen
-   5      107,500     18.4                  a third sample buffer in one edge row     too large
+   3      65,050      11.0                  fits                                      too slow
+   4      79,887      14.7                  fits                                      chosen
+   5      94,725      18.4                  a third sample buffer in one edge row     too large
    ====== =========== ===================== ========================================= ==========
 
 Three coders are nearest to 31,000 cells but fall short of 12 decisions per sample. Five coders put three
-sample buffers of 784.48 um in one edge row (2,433 um with their channels) in a core about 2,850 um wide,
-which leaves no east column for the output stages and the ring node, and their 107,500 cells exceed the
+sample buffers of 784.48 um in one edge row (2,433 um with their channels) in a core about 2,830 um wide,
+which leaves no east column for the output stages and the ring node, and their 94,725 cells exceed the
 93,000 that the ceiling allows. ``NUM_CODERS`` therefore stays at 4. Four coders are far from the planned
 31,000 cells, so the planned size in the specification needs correcting, or the coder and merge RTL need
 to shrink toward their estimates.

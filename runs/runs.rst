@@ -1,0 +1,20 @@
+Runs
+====
+
+Each row is a run of ``make place`` on the full RTL with four coders, or an earlier form of it, at the slow
+corner (setup) and the fast corner (hold) with ideal clocks and placement parasitics. Routing was not run,
+so overflow and DRC count are not measured yet. Area is the standard-cell area after placement.
+
+.. table:: Placed runs
+
+   ====================== =============== ======== ========== ================ ========= ===== ============
+   run                    stage reached   WNS (ns) TNS (ns)   hold (ns)        overflow  DRC   area (um2)
+   ====================== =============== ======== ========== ================ ========= ===== ============
+   place_case_analysis    detailed place  -17.02   -43,344    -0.47 (both)     not run   n/a   1,613,963
+   place_scan_free        detailed place  -6.61    -4,398     -0.50 (both)     not run   n/a   1,610,672
+   place_rtl_update       detailed place  -5.24    -3,301     -0.53 (both)     not run   n/a   1,610,871
+   place_no_weak_buffer   detailed place  -2.48    -1,173     -0.17 fast       not run   n/a   1,649,836
+   ====================== =============== ======== ========== ================ ========= ===== ============
+
+The records of the runs that decided something are in ``place_first.rst``. The per-unit cell count and the
+choice of ``NUM_CODERS`` are in ``cells.rst``.
