@@ -681,6 +681,15 @@ size in this specification is corrected and the coder count stays. The chip
 rate of the chosen count is computed from the workload's figures with the
 formula above and recorded with the synthesis table.
 
+The first synthesis gave 90,125 logic cells with four coders, and the RTL of
+the trial netlist gives 79,775 (coder 14,800 each, merge 10,100, hull 4,200,
+loader 2,500, rate 2,100, ring 1,400). Three coders would come to about 65,000
+and still miss the decision rate, and five would exceed both the floorplan and
+the 93,000 logic cells that the specification's ceiling of 62,000 cells allows
+a synthesized netlist. ``NUM_CODERS`` therefore stays at 4, and the planned
+size of the block is corrected from 31,000 to about 80,000 logic cells. The
+outline follows from the synthesized area, so the die grows with it.
+
 
 Floorplan
 ---------
