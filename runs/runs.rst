@@ -16,5 +16,8 @@ so overflow and DRC count are not measured yet. Area is the standard-cell area a
    place_no_weak_buffer   detailed place  -2.48    -1,173     -0.17 fast       not run   n/a   1,649,836
    ====================== =============== ======== ========== ================ ========= ===== ============
 
+The last row is the flow of commit 2d6e37c on the RTL of commit 5cee158. The earlier rows ran on the RTL
+and flow as they stood between commits c59150d and 5cee158, before those changes were committed.
+
 The records of the runs that decided something are in ``place_first.rst``. The per-unit cell count and the
 choice of ``NUM_CODERS`` are in ``cells.rst``.
