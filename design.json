@@ -68,7 +68,8 @@
       "+test=paced",
       "+test=planes13",
       "+test=hazards",
-      "+test=ring"
+      "+test=ring",
+      "+test=directed"
     ]
   },
   "spec": "doc/plan.rst",

@@ -321,8 +321,8 @@ A code-block with at least one pass sends its ``L_final`` codeword bytes on the
 tier-2 link as ``W = ceil(L_final / 4)`` words. Word w (0 to W-1) carries bytes
 4w to 4w+3 of the codeword, the first of them in [31:24]. ``t2_bytes`` is 4 on
 every word except the last, which carries ``L_final - 4(W-1)`` bytes (1 to 4)
-counted from [31:24] downward. The unused low-order bytes of the last word have
-no defined value. ``t2_tag`` carries the code-block's ``wv_tag`` on every word,
+counted from [31:24] downward. The unused low-order bytes of the last word are
+0. ``t2_tag`` carries the code-block's ``wv_tag`` on every word,
 and ``t2_last`` is 1 on the last word only. A code-block with no passes sends no
 words.
 

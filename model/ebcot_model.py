@@ -684,6 +684,7 @@ def laplacian_block(rng, planes, sparsity=0.0):
 
 VISITED_COLUMNS = ((0, 3), (2, 10), (2, 20), (5, 0), (7, 31), (4, 16))
 STRIPE_EDGE_COLUMNS = ((2, 10), (3, 0), (5, 31), (6, 17))
+OPEN_SUMMARY_SAMPLES = ((0, 4), (1, 4), (3, 2), (0, 6), (1, 6), (2, 6), (3, 6))
 
 
 def visited_block(rng):
@@ -723,6 +724,33 @@ def stripe_edge_block(rng):
         samples[top + 3][column] = rng.choice((1, -1)) * rng.randint(0x40, 0x7F)
         samples[top - 1][column] = rng.choice((1, -1)) * rng.randint(0x04, 0x07)
         samples[top + 4][column] = rng.choice((1, -1)) * rng.randint(0x08, 0x0F)
+    return samples
+
+
+def open_summary_block(rng):
+    """Row 3 of column 4 becomes significant in the last cleanup, after columns 3 to 5 are all coded in SPP."""
+    samples = [[0] * SIZE for _ in range(SIZE)]
+    filler = laplacian_block(rng, 10)
+    for row in range(8, SIZE):
+        samples[row] = list(filler[row])
+    for row, column in OPEN_SUMMARY_SAMPLES:
+        samples[row][column] = rng.choice((1, -1)) * 3
+    samples[3][4] = rng.choice((1, -1))
+    return samples
+
+
+def unit_distortion_block(rng):
+    """Odd magnitudes and one lone sample of magnitude 1, so only the last cleanup pass has distortion."""
+    samples = laplacian_block(rng, 9)
+    for row in range(SIZE):
+        for column in range(SIZE):
+            magnitude = abs(samples[row][column])
+            if magnitude:
+                magnitude = max(3, magnitude | 1)
+            if 12 <= row <= 16 and 12 <= column <= 16:
+                magnitude = 0
+            samples[row][column] = -magnitude if samples[row][column] < 0 else magnitude
+    samples[14][14] = 1
     return samples
 
 
@@ -788,6 +816,24 @@ def _check_directed(visited, corner, stripe_edge):
                 seen = True
         if not seen:
             errors.append("C5 column %d/%d: pattern not reached" % (stripe, column))
+    return errors
+
+
+def _check_summary_and_unit(summary, unit):
+    errors = []
+
+    # open column between closed columns
+    last = summary["passes"]
+    (kind, plane), number = _became_significant(summary, 3, 4)
+    if (kind, plane, number) != ("cleanup", 0, last):
+        errors.append("open column: row 3 column 4 not found in the last cleanup")
+    for row, column in ((2, 4), (0, 3), (1, 3), (2, 3), (3, 3), (0, 5), (1, 5), (2, 5), (3, 5)):
+        if not any(event[0] == last - 2 for event in sample_events(summary, row, column)):
+            errors.append("open column: row %d column %d not coded in the last SPP" % (row, column))
+
+    # distortion of the last three passes
+    if [d16 for _, d16 in unit["records"][-3:]] != [0, 0, 1]:
+        errors.append("unit distortion: last records %s" % (unit["records"][-3:],))
     return errors
 
 
@@ -897,6 +943,9 @@ def selftest(count=60, seed=1):
         ("skipped full columns, case C5", stripe_edge_block(rng), 0),
     ]
     cases += directed
+    summary = open_summary_block(rng)
+    unit = unit_distortion_block(rng)
+    cases += [("open column after SPP", summary, 2), ("last pass distortion 1", unit, 0)]
 
     errors = []
     checks = 0
@@ -913,6 +962,9 @@ def selftest(count=60, seed=1):
     # directed blocks must really show their patterns
     checks += 1
     errors += _check_directed(*[encode_block(samples, band, 0x100) for _, samples, band in directed])
+
+    checks += 1
+    errors += _check_summary_and_unit(encode_block(summary, 2, 0x100), encode_block(unit, 0, 0x5DC))
 
     for check in (_check_mq_sequence, lambda: _check_rate_search(rng)):
         checks += 1

@@ -42,6 +42,9 @@ paced        4 code-blocks with 10 coded planes, for a source that paces its bea
 planes13     4 code-blocks with 13 coded planes
 hazards      flag write and read at a pass change in the last row and column, full columns skipped between
              stripes, and 2 Laplacian code-blocks
+directed     3 groups of 4 equal code-blocks, one on each coder: a column left open for cleanup after SPP between
+             two closed columns, 15 coded planes at weight 0xFFFF with a budget that truncates, and a last cleanup
+             pass whose distortion is exactly 1
 ============ =========================================================================================================
 """
 
@@ -99,6 +102,13 @@ def _special(rng):
     return [("keep", first, True), (0x1234, second, True), (0.6, third, True)]
 
 
+def _directed(rng):
+    summary = _block(model.open_summary_block(rng), model.BAND_LH, rng.randint(0x0100, 0xFFFF))
+    exponent = _block(model.laplacian_block(rng, 15), model.BAND_HH, 0xFFFF)
+    unit = _block(model.unit_distortion_block(rng), model.BAND_LL, 0x05DC)
+    return [("keep", [summary] * 4, True), (0.2, [exponent] * 4, True), ("keep", [unit] * 4, True)]
+
+
 def _paced(rng):
     return [("keep", [_laplacian(rng, 10) for _ in range(4)], True)]
 
@@ -126,6 +136,7 @@ CASES = (
     ("paced", 1006, _paced),
     ("planes13", 1007, _planes13),
     ("hazards", 1008, _hazards),
+    ("directed", 1009, _directed),
 )
 
 

@@ -858,6 +858,12 @@ module ebcot_tb;
         break;
       end
     end
+    for (int k = expected_bytes; k < 4; k++) begin
+      if (t2_data[31 - 8 * k -: 8] !== 8'h00) begin
+        fail($sformatf("block %0d (tag %04h) last word %08h: unused byte %0d is not 0", block, t2_tag, t2_data, k));
+        break;
+      end
+    end
     block_position[block] += expected_bytes;
     if (block_position[block] >= length_of(block)) block_t2_done[block] = 1'b1;
     while (first_open_t2 < total_blocks && block_started[first_open_t2] && block_t2_done[first_open_t2]) first_open_t2++;
@@ -1671,7 +1677,7 @@ module ebcot_tb;
     if (!$value$plusargs("held_resets=%d", held_resets)) held_resets = 1;
     if (!$value$plusargs("stall_cycles=%d", stall_cycles)) stall_cycles = 20000;
     if (!(test_is("workload") || test_is("backpressure") || test_is("reset_core") || test_is("reset_ring") || test_is("reset_both") ||
-          test_is("budgets") || test_is("special") || test_is("paced") || test_is("planes13") || test_is("hazards") || test_is("ring"))) begin
+          test_is("budgets") || test_is("special") || test_is("paced") || test_is("planes13") || test_is("hazards") || test_is("ring") || test_is("directed"))) begin
       fail($sformatf("unknown test %s", test_name));
     end
     $display("test %s, seed %0d, clk_core %0.3f ns, ring_clk %0.1f ns from %0.2f ns", test_name, seed, period_ns, RING_PERIOD_NS, ring_phase_ns);
