@@ -238,7 +238,14 @@ module ebcot_rate (
     end
   end
 
-  assign group_sent = tr_valid & tr_ready & tr_group_last;
+  // registered, so tr_ready reaches only the output stage's load enable
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_sent <= 1'b0;
+    end else begin
+      group_sent <= tr_valid & tr_ready & tr_group_last;
+    end
+  end
 
   // search sequence
   always_ff @(posedge clk or negedge rst_n) begin
