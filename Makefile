@@ -24,8 +24,8 @@ PLACE_INPUTS := $(BUILD)/floorplan/$(DESIGN).odb flow/setup.tcl flow/place.tcl f
 REPORT_INPUTS := $(BUILD)/place/$(DESIGN).odb flow/setup.tcl flow/report.tcl $(SDC)
 
 SYNTH_SETTINGS := NUM_CODERS=$(NUM_CODERS) $(shell $(YOSYS) -V)
-FLOORPLAN_SETTINGS := UTILISATION=$(UTILISATION) $(shell $(OPENROAD) -version 2>/dev/null)
-PLACE_SETTINGS := PLACE_DENSITY=$(PLACE_DENSITY) $(shell $(OPENROAD) -version 2>/dev/null)
+FLOORPLAN_SETTINGS := UTILISATION=$(UTILISATION) $(shell openroad -version 2>/dev/null)
+PLACE_SETTINGS := PLACE_DENSITY=$(PLACE_DENSITY) $(shell openroad -version 2>/dev/null)
 
 .PHONY: all synth floorplan place check-floorplan early ci picture clean FORCE
 all: place

@@ -159,8 +159,15 @@ fixes and found five more. Each fix is part of the design.
        counts the end record twice and closes the group early. A credit
        returned while the clock is off is lost in the same way.
      - The pass record output register and the credit counter run on the
-       coder's free-running clock, so each transfer is seen once.
-     - ``backpressure``
+       coder's free-running clock, so each transfer is seen once. In the
+       built coder the end record is never offered while the gate is shut,
+       because the coder leaves its busy state when it pushes the end record.
+       The case is reached instead by pass records, which a gated register
+       would deliver twice.
+     - Coder unit bench (``tests/coder/run.sh``) with records refused and
+       credits returned in every phase of the gate's enable, and
+       ``tests/coder/fault.sh``, which shows the bench failing on copies with
+       the record register or the credit counter on the gated clock
    * - C2
      - serious
      - An output stage whose ready input first passes through a register

@@ -6,10 +6,11 @@ read_db $build_dir/floorplan/$design.odb
 read_sdc $sdc_func
 source $platform_dir/setRC.tcl
 
-# Scan enable and scan mode stay free in the flow, so that repair buffers the scan enable and sees the shift
-# paths at the function mode's period. The modes of sign-off hold them by case analysis.
+# The scan enable stays free in the flow, so that repair sees the shift paths into the scan inputs and
+# repairs their hold. Its own paths, and the reset bypass that scan mode selects, belong to the shift mode at
+# 25 MHz, so they are cut here. Timed at the function period they took every setup repair pass.
 unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports scan_mode]
+set_false_path -from [get_ports scan_en]
 # Repair split large fanouts into chains of the weakest buffer, up to fifteen on one path, so it starts at
 # the next size.
 set_dont_use [concat $dont_use sg13g2_buf_1]
@@ -21,7 +22,7 @@ repair_tie_fanout -separation 0 [get_lib_pins */[join $tie_high /]]
 
 # global placement
 set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.60}]
-global_placement -density $density -routability_driven
+global_placement -density $density -routability_driven -timing_driven
 
 source $flow_dir/scan.tcl
 
@@ -31,7 +32,7 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 estimate_parasitics -placement
 if {![info exists ::env(PLACE_REPAIR_TIMING)] || $::env(PLACE_REPAIR_TIMING)} {
-  repair_timing -setup -setup_margin 0.0 -repair_tns 20 -max_passes 20 -skip_last_gasp
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 50
 }
 global_connect
 
