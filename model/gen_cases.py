@@ -37,11 +37,13 @@ workload     one group of 8 Laplacian code-blocks with 10 to 12 coded planes, ev
 backpressure one group of 8 code-blocks with 5 to 7 coded planes, budget that truncates
 reset        4 groups of 2 code-blocks with 3 to 5 coded planes, each closed by the group end flag
 budgets      4 groups of 2 code-blocks with 5 to 7 coded planes, each with its own budget (one of them 0)
-special      all-zero code-blocks, a 43-pass code-block and the visited-flag pattern, in groups closed early
+special      all-zero code-blocks, a 43-pass code-block and the visited-flag pattern, in groups closed early, then a
+             code-block of weight 0 and one whose last three passes carry no distortion
 paced        4 code-blocks with 10 coded planes, for a source that paces its beats
 planes13     4 code-blocks with 13 coded planes
 hazards      flag write and read at a pass change in the last row and column, full columns skipped between
-             stripes, and 2 Laplacian code-blocks
+             stripes, 2 Laplacian code-blocks, and a sample in the last column of stripe 0 that becomes significant in a
+             significance pass through its neighbour in stripe 1
 directed     3 groups of 4 equal code-blocks, one on each coder: a column left open for cleanup after SPP between
              two closed columns, 15 coded planes at weight 0xFFFF with a budget that truncates, and a last cleanup
              pass whose distortion is exactly 1
@@ -66,6 +68,27 @@ def _full_scale(rng):
     samples[rng.randrange(32)][rng.randrange(32)] = -0x7FFF
     samples[rng.randrange(32)][rng.randrange(32)] = 0x4000
     return _block(samples, model.BAND_HH, rng.randint(0x0100, 0xFFFF))
+
+
+def _weightless(rng):
+    return _block(model.laplacian_block(rng, 6), rng.randrange(4), 0)
+
+
+def _odd_tail(rng):
+    samples = model.laplacian_block(rng, 6)
+    for row in samples:
+        for column, value in enumerate(row):
+            if value:
+                magnitude = max(3, abs(value) | 1)
+                row[column] = magnitude if value > 0 else -magnitude
+    return _block(samples, rng.randrange(4), rng.randint(0x0100, 0xFFFF))
+
+
+def _stripe_end(rng):
+    samples = model.laplacian_block(rng, 0)
+    samples[4][31] = rng.choice((1, -1)) * rng.randint(0x40, 0x7F)
+    samples[3][31] = rng.choice((1, -1)) * rng.randint(0x10, 0x1F)
+    return _block(samples, model.BAND_LH, rng.randint(0x0100, 0xFFFF))
 
 
 def _workload(rng):
@@ -99,7 +122,8 @@ def _special(rng):
     ]
     second = [_zero(rng) for _ in range(3)]
     third = [_laplacian(rng, 8)]
-    return [("keep", first, True), (0x1234, second, True), (0.6, third, True)]
+    fourth = [_weightless(rng), _odd_tail(rng)]
+    return [("keep", first, True), (0x1234, second, True), (0.6, third, True), ("keep", fourth, True)]
 
 
 def _directed(rng):
@@ -123,6 +147,7 @@ def _hazards(rng):
         _block(model.stripe_edge_block(rng), model.BAND_LL, rng.randint(0x0100, 0xFFFF)),
         _laplacian(rng, 8),
         _laplacian(rng, 9),
+        _stripe_end(rng),
     ]
     return [("keep", blocks, True)]
 

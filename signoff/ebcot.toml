@@ -36,3 +36,19 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 # merge fifo
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# unreachable code
+[[coverage.exclude]]
+module = "ebcot_hull"
+text = ["default: begin"]
+reason = "prune_state only ever holds its twelve named codes, so no input leads to the default arm of its case"
+
+[[coverage.exclude]]
+module = "ebcot_hull"
+text = ["difference < 17'sd1", "difference > 17'sd65534"]
+reason = "dL is a 16-bit length and dD is below 2^52, so log2q(dL) is at most 4095 and log2q(dD) at most 13311; the difference plus 4096 therefore lies between 1 and 17407 and never meets either clamp"
+
+[[coverage.exclude]]
+module = "ebcot_rate"
+text = ["default: begin"]
+reason = "the rate search state only ever holds its thirteen named codes, so no input leads to the default arm of its case"

@@ -925,6 +925,8 @@ module ebcot_tb;
         t2_next = random_ready(50) && core_edge_count >= t2_stall_until;
         tr_next = random_ready(50) && core_edge_count >= tr_stall_until;
       end
+      // records of the second group one word in 40 cycles, slower than the rate search makes them
+      if (record_index < 2 * total_blocks && group_of(record_index / 2) == case_groups) tr_next = (core_edge_count % 40) == 0;
     end else if (test_is("hazards")) begin
       if (tr_valid && record_index < 2 * total_blocks && record_index % 2 == 0) begin
         int group;
@@ -1643,6 +1645,59 @@ module ebcot_tb;
     end
   endtask
 
+  // resets in scan mode, where the internal resets follow the pins without their synchronizers
+  function automatic string reset_values();
+    string problem;
+    problem = "";
+    if (wv_ready !== 1'b0 || t2_valid !== 1'b0 || t2_last !== 1'b0 || tr_valid !== 1'b0 || tr_last !== 1'b0) begin
+      problem = $sformatf("wv_ready=%b t2_valid=%b t2_last=%b tr_valid=%b tr_last=%b", wv_ready, t2_valid, t2_last, tr_valid, tr_last);
+    end
+    if (ring_in_ready !== 1'b0 || ring_out_valid !== 1'b0 || ring_out_first !== 1'b0) begin
+      problem = {problem, $sformatf(" ring_in_ready=%b ring_out_valid=%b ring_out_first=%b", ring_in_ready, ring_out_valid, ring_out_first)};
+    end
+    return problem;
+  endfunction
+
+  task automatic scan_mode_reset();
+    string problem;
+    realtime release_time;
+    bit ready_seen;
+    scan_mode = 1'b1;
+    repeat (RING_RESET_MIN_CYCLES + 2) begin
+      @(posedge ring_clk);
+      problem = reset_values();
+      if (problem != "") fail({"in scan mode during both resets: ", problem});
+    end
+
+    // both released in scan mode, with no traffic offered
+    wait_ring_phase(0.3);
+    ring_rst_n = 1'b1;
+    wait_core_phase(0.3);
+    rst_n = 1'b1;
+    release_time = $realtime;
+    ready_seen = 1'b0;
+    while ($realtime < release_time + CROSSING_RING_CYCLES * RING_PERIOD_NS + 4.0 * period_ns && !ready_seen) begin
+      @(posedge clk_core);
+      if (t2_valid !== 1'b0 || tr_valid !== 1'b0 || ring_out_valid !== 1'b0) begin
+        fail($sformatf("in scan mode after the release with no traffic: t2_valid=%b tr_valid=%b ring_out_valid=%b", t2_valid, tr_valid, ring_out_valid));
+      end
+      ready_seen = wv_ready === 1'b1;
+    end
+    if (!ready_seen) fail("in scan mode wv_ready did not rise within the crossing bound after both resets ended");
+
+    // asserted between clock edges, the outputs take their reset values at once
+    wait_core_phase(0.4);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #(0.1 * period_ns);
+    problem = reset_values();
+    if (problem != "") fail({"in scan mode just after both resets were asserted, before a clock edge: ", problem});
+    repeat (CORE_RESET_MIN_CYCLES) @(posedge clk_core);
+    wait_core_phase(0.5);
+    scan_mode = 1'b0;
+    $display("%0.3f ns: resets in scan mode checked", $realtime);
+  endtask
+
   // main
   function automatic string default_case(input string test);
     case (test)
@@ -1693,6 +1748,7 @@ module ebcot_tb;
     // both resets from time zero
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
+    if (test_is("special")) scan_mode_reset();
     run_started = 1'b1;
     repeat (6) @(posedge ring_clk);
     #(0.3 * RING_PERIOD_NS);
