@@ -219,7 +219,7 @@ module ebcot_rate (
       end
       if (load) begin
         tr_valid <= queue_count != 2'd0;
-        tr_last <= queue[queue_read_pointer][32];
+        tr_last <= queue[queue_read_pointer][32] & (queue_count != 2'd0);
         tr_group_last <= queue[queue_read_pointer][33] & (queue_count != 2'd0);
         if (queue_count != 2'd0) begin
           queue_read_pointer <= !queue_read_pointer;
