@@ -1,6 +1,7 @@
 DESIGN := ebcot
 BUILD := build/$(DESIGN)
 THREADS ?= 8
+ROUTE_THREADS ?= 12
 NUM_CODERS ?= 4
 UTILISATION ?= 0.52
 PLACE_DENSITY ?= 0.60
@@ -8,7 +9,7 @@ YOSYS ?= yosys
 OPENROAD ?= openroad -no_init -no_splash -exit
 SIGNOFF ?= signoff
 
-export THREADS NUM_CODERS UTILISATION PLACE_DENSITY
+export THREADS ROUTE_THREADS NUM_CODERS UTILISATION PLACE_DENSITY
 
 # yosys-abc hangs with a long TMPDIR when no terminal type is set
 export TMPDIR := /tmp
@@ -27,12 +28,17 @@ SYNTH_SETTINGS := NUM_CODERS=$(NUM_CODERS) $(shell $(YOSYS) -V)
 FLOORPLAN_SETTINGS := UTILISATION=$(UTILISATION) $(shell openroad -version 2>/dev/null)
 PLACE_SETTINGS := PLACE_DENSITY=$(PLACE_DENSITY) $(shell openroad -version 2>/dev/null)
 
-.PHONY: all synth floorplan place check-floorplan early ci picture clean FORCE
-all: place
+.PHONY: all synth floorplan place cts grt route final gds check-floorplan early ci picture signoff own-checks clean FORCE
+all: gds
 
 synth: $(BUILD)/synth/done
 floorplan: $(BUILD)/floorplan/done
 place: $(BUILD)/place/report.done
+cts: $(BUILD)/cts/report.done
+grt: $(BUILD)/grt/report.done
+route: $(BUILD)/route/done
+final: $(BUILD)/final/report.done
+gds: $(BUILD)/final/$(DESIGN).gds
 
 # A stage reruns when the content of its inputs or its settings change, never on dates alone: each stage
 # depends on a hash file that is rewritten only when the hash differs.
@@ -75,6 +81,63 @@ $(BUILD)/place/report.done: $(BUILD)/place/report.sha
 	$(call run_stage,env REPORT_STAGE=place $(OPENROAD) flow/report.tcl,$(BUILD)/place/report.log)
 	@cat $(BUILD)/place/metrics.txt
 	@touch $@
+
+# later stages: each reads the database of the one before, and reports on its own
+define later_stage
+$(BUILD)/$(1)/inputs.sha: $(BUILD)/$(2)/done FORCE
+	$$(call update_hash,$(BUILD)/$(2)/$(DESIGN).odb flow/setup.tcl flow/$(1).tcl $(SDC),$(PLACE_SETTINGS))
+
+$(BUILD)/$(1)/done: $(BUILD)/$(1)/inputs.sha
+	$$(call run_stage,$(OPENROAD) flow/$(1).tcl,$(BUILD)/$(1)/$(1).log)
+	@touch $$@
+
+$(BUILD)/$(1)/report.sha: $(BUILD)/$(1)/done FORCE
+	$$(call update_hash,$(BUILD)/$(1)/$(DESIGN).odb flow/setup.tcl flow/report.tcl $(SDC),$(PLACE_SETTINGS))
+
+$(BUILD)/$(1)/report.done: $(BUILD)/$(1)/report.sha
+	$$(call run_stage,env REPORT_STAGE=$(1) $(OPENROAD) flow/report.tcl,$(BUILD)/$(1)/report.log)
+	@cat $(BUILD)/$(1)/metrics.txt
+	@touch $$@
+endef
+$(eval $(call later_stage,cts,place))
+$(eval $(call later_stage,grt,cts))
+$(eval $(call later_stage,route,grt))
+$(eval $(call later_stage,final,route))
+
+# GDS: cell and macro layouts merged under the routed DEF, with a technology file that finds the LEFs by full path
+KLAYOUT_TECH := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
+SRAM_MASTERS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist \
+  RM_IHPSG13_2P_512x32_c2_bm_bist
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+GDS_INPUTS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(m).gds)
+LEF_INPUTS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(m).lef)
+PYTHON_EXE ?= python3
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/report.done
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) --output $(BUILD)/final/klayout.lyt \
+	  --lef-files $(LEF_INPUTS) --reference-dir $(abspath $(BUILD)/final) \
+	  --map-files $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map > $(BUILD)/final/klayout_tech.log 2>&1
+	$(call run_stage,klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(abspath $(BUILD)/final/$(DESIGN).def) \
+	  -rd in_files="$(GDS_INPUTS)" -rd seal_file= -rd out_file=$(abspath $@) -rd tech_file=$(abspath $(BUILD)/final/klayout.lyt) \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py,$(BUILD)/final/gds.log)
+	@grep -i "warn\|error" $(BUILD)/final/gds.log | head -5 || true
+
+# full sign-off on the routed layout, then the project's own checks; each check runs even when an earlier one
+# fails, and the target fails if any did
+signoff: $(BUILD)/final/$(DESIGN).gds
+	@status=0; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+own-checks:
+	@status=0; \
+	scripts/scan_shift.sh $(BUILD)/final/$(DESIGN).odb || status=1; \
+	scripts/xprop.sh $(BUILD)/synth/$(DESIGN).v || status=1; \
+	env CLOCK_TREE_ODB=$(BUILD)/final/$(DESIGN).odb $(OPENROAD) scripts/clock_tree.tcl || status=1; \
+	env UTILIZATION_ODB=$(BUILD)/floorplan/$(DESIGN).odb $(OPENROAD) scripts/utilization.tcl || status=1; \
+	exit $$status
 
 check-floorplan: $(BUILD)/place/done
 	env CHECK_ODB=$(BUILD)/place/$(DESIGN).odb $(OPENROAD) scripts/check_floorplan.tcl

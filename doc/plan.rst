@@ -751,21 +751,25 @@ macros are at least 40 um wide, and 60 um where both sides have pins.
 * Coders 2 and 3 mirror them along the south edge, with the sample buffer at the
   edge (MX, pins north) and the flag buffer above the logic (R0, pins south).
 * A middle band between the tile rows holds the loader at its west end beside
-  the input pins, the hull banks and the rate search in the middle, and the
-  merge FIFO at the east end, 40 um or more from the east edge.
-* The east column beside the tiles holds the output stages beside the merge
-  FIFO and the ring node in its southern part near the ring pins. Its
-  northeast part is kept at low density, so the ECO's output paths to the
-  north edge have room.
+  the input pins and the hull, rate and merge logic further east. It holds no
+  macro, because over an SRAM only Metal5, a horizontal layer, is free for
+  signals, and a row of macros across the band walls off the vertical wires
+  between the tile rows and the band.
+* The east column beside the tiles holds the two hull banks side by side at
+  the north edge (R0, pins south) and the merge FIFO at the south edge (MX,
+  pins north), each 40 um or more from the east edge. The output stages lie
+  between them near the east pins, and the ring node in the southern part
+  near the ring pins. The northeast part is kept at low density. The hull
+  banks take 873 um of the north edge there, so the ECO's output paths to the
+  north edge must pass west of them or cross above them on Metal5.
 
 In height, each tile row takes 118.78 um of sample buffer, 136.97 um of flag
 buffer and about 320 um of coder logic between them, or about 575 um. The
-middle band keeps the remaining 300 um for the merge FIFO (219.77 um) and a
-40 um channel on each side. In width, two sample buffers and their channel take
-1,609 um, which leaves about 520 um for the east column after a 40 um channel.
-The middle band holds about 300 um of loader, 873 um for the two hull banks and
-their channel, and 685 um of merge FIFO with its 40 um edge clearance, which
-leaves about 270 um for channels and the hull and rate logic.
+middle band keeps the remaining 300 um. In width, two sample buffers and their
+channel take 1,609 um, which leaves about 520 um for the east column after a
+40 um channel at the planning outline. At the outline of the synthesized
+netlist (2,605 um by 1,739 um) the east column is about 950 um wide, enough for
+the two hull banks and their channel (873 um) and for the merge FIFO (685 um).
 
 .. list-table:: Pins per edge
    :header-rows: 1

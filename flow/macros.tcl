@@ -6,7 +6,6 @@ set fifo_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set channel 40.5
 set pin_channel 60.5
 set halo 5.0
-set fifo_east_gap 100.0
 
 proc macros_of {master_name} {
   set found {}
@@ -33,8 +32,8 @@ proc master_size {master_name} {
 # x and y are the lower left corner of the placed outline, in microns
 proc put_macro {inst x y orientation} {
   set grid 0.005
-  set x [expr {round($x / $grid) * $grid}]
-  set y [expr {round($y / $grid) * $grid}]
+  set x [expr {floor($x / $grid) * $grid}]
+  set y [expr {floor($y / $grid) * $grid}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
 }
@@ -86,18 +85,20 @@ foreach inst $flags {
 }
 set tiles_east [expr {$core_x0 + 2 * $sample_width + $channel}]
 
-# hull banks: side by side in the middle of the band under the tiles, pins south toward the rate search
+# hull banks and merge fifo at the east column's edges
+# Kept in the middle band they walled it off, so that the band overflowed in global routing by about 150,000
+# track edges. At the north and south edges of the east column they leave the band to the logic and to the
+# wires between the tile rows.
 set banks [macros_of $bank_master]
 set banks_width [expr {[llength $banks] * $bank_width + ([llength $banks] - 1) * $channel}]
-set x [expr {($core_x0 + $tiles_east - $banks_width) / 2}]
+set x [expr {$core_x1 - $channel - $banks_width}]
 foreach inst $banks {
-  put_macro $inst $x [expr {$middle_y - $bank_height / 2}] R0
+  put_macro $inst $x [expr {$core_y1 - $bank_height}] R0
   set x [expr {$x + $bank_width + $channel}]
 }
-
-# merge fifo: east end of the band, pins south toward the tier-2 output stage
+set fifo_x0 [expr {$core_x1 - $channel - $fifo_width}]
 foreach inst [macros_of $fifo_master] {
-  put_macro $inst [expr {$core_x1 - $fifo_east_gap - $fifo_width}] [expr {$middle_y - $fifo_height / 2}] R0
+  put_macro $inst $fifo_x0 $core_y0 MX
 }
 
 # halos: no rows under a macro or within the halo around it

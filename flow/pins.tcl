@@ -17,7 +17,7 @@ set_io_pin_constraint -pin_names [concat [get_ports t2_*] [get_ports tr_*]] \
 
 # register ring and scan: south edge under the east column, clear of the south sample buffers
 set south_x0 [expr {$tiles_east + $channel}]
-set south_x1 [expr {$die_x1 - $channel}]
+set south_x1 [expr {$fifo_x0 - $channel}]
 set south_middle [expr {($south_x0 + $south_x1) / 2}]
 set_io_pin_constraint -pin_names [get_ports ring_*] -region [edge_range bottom $south_middle $south_x1]
 set_io_pin_constraint -pin_names [get_ports scan_*] -region [edge_range bottom $south_x0 $south_middle]

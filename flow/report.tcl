@@ -20,6 +20,9 @@ foreach query $queries {
     return $found
   } $query]
 }
+if {$stage ne "place"} {
+  set ::clock_tree_built 1
+}
 foreach sdc [list $sdc_func] {
   if {[catch {read_sdc $sdc} message]} {
     lappend failures "constraints: [file tail $sdc]: $message"
@@ -30,7 +33,25 @@ foreach query $queries {
   rename ::checked_$query $query
 }
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+
+# parasitics by stage: placement estimate, global route estimate, or extraction of the routed wires
+switch $stage {
+  place -
+  cts {
+    estimate_parasitics -placement
+  }
+  grt {
+    estimate_parasitics -global_routing
+  }
+  default {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+    write_spef $out/$design.spef
+    foreach corner [dict keys $corner_libs] {
+      read_spef -corner $corner $out/$design.spef
+    }
+  }
+}
 
 # unconstrained endpoints, unclocked registers, missing port delays, loops
 check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops > $out/check_setup.txt

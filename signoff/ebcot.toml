@@ -1,5 +1,7 @@
 include = "signoff/ebcot.limits.toml"
 design = "design.json"
+# about 100,000 placed cells and 11 SRAMs, flat
+patience = 3
 
 [files]
 synth = "build/ebcot/synth/ebcot.v"

@@ -1,0 +1,71 @@
+source [file join [file dirname [info script]] setup.tcl]
+set out [stage_dir cts]
+
+load_kit
+read_db $build_dir/place/$design.odb
+read_sdc $sdc_func
+source $platform_dir/setRC.tcl
+# The scan enable stays free in the flow, so that repair sees the shift paths into the scan inputs and
+# repairs their hold. Its own paths, and the reset bypass that scan mode selects, belong to the shift mode at
+# 25 MHz, so they are cut here. Timed at the function period they took every setup repair pass.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+set_dont_use [concat $dont_use sg13g2_buf_1]
+set block [ord::get_db_block]
+
+# clock trees
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters stay at eight sinks.
+clock_tree_synthesis \
+  -root_buf sg13g2_buf_16 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_enable \
+  -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 \
+  -balance_levels \
+  -repair_clock_nets \
+  -apply_ndr none
+
+# trunk of clk_core at double width and spacing, from the pin through its repeaters up to the first branch
+create_ndr -name clock_trunk -width *2 -spacing *2
+set trunk_nets {}
+set net [[$block findBTerm clk_core] getNet]
+while {$net ne "NULL"} {
+  lappend trunk_nets [$net getName]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    break
+  }
+  set inst [[lindex $loads 0] getInst]
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    break
+  }
+  set net [[$inst findITerm X] getNet]
+}
+foreach name $trunk_nets {
+  assign_ndr -ndr clock_trunk -net $name
+}
+set trunk_report [open $out/trunk.txt w]
+puts $trunk_report [join $trunk_nets "\n"]
+close $trunk_report
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc $sdc_func
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+estimate_parasitics -placement
+
+# setup and hold repair at both corners
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 50
+repair_timing -hold -hold_margin 0.10 -max_buffer_percent 10
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+global_connect
+
+write_db $out/$design.odb
