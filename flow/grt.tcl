@@ -10,10 +10,6 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 set_dont_use [concat $dont_use sg13g2_buf_1]
 
-# fill cells before routing; decap cells stay out because they break rule M1.b on this kit
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-check_placement -verbose
-
 # global route
 # The middle band overflows by about 120,000 track edges even with the full track capacity, so the
 # adjustments stay small and the router stops after a bounded number of rip-up rounds, leaving the overflow
@@ -21,11 +17,14 @@ check_placement -verbose
 set_routing_layers -signal $route_min_layer-$route_max_layer
 set_global_routing_layer_adjustment Metal2-Metal3 0.10
 set_global_routing_layer_adjustment Metal4-Metal5 0.05
-global_route -guide_file $out/$design.guide -congestion_iterations 10 -allow_congestion \
+global_route -guide_file $out/$design.guide -congestion_iterations 6 -allow_congestion \
   -congestion_report_file $out/congestion.rpt -verbose
 
 # antennas, with a margin because the global route only estimates the final wires
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+
+# fill cells once the diodes are placed; decap cells stay out because they break rule M1.b on this kit
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 estimate_parasitics -global_routing
 global_connect
