@@ -11,9 +11,9 @@ set_false_path -from [get_ports scan_en]
 set_dont_use [concat $dont_use sg13g2_buf_1]
 
 # global route
-# The middle band overflows by about 120,000 track edges even with the full track capacity, so the
+# The rows of flag buffers in the coder tiles still overflow by about 21,000 track edges, so the
 # adjustments stay small and the router stops after a bounded number of rip-up rounds, leaving the overflow
-# for the detailed router and the report.
+# for the report.
 set_routing_layers -signal $route_min_layer-$route_max_layer
 set_global_routing_layer_adjustment Metal2-Metal3 0.10
 set_global_routing_layer_adjustment Metal4-Metal5 0.05

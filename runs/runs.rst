@@ -1,11 +1,12 @@
 Runs
 ====
 
-Each row is a run of ``make place`` on the full RTL with four coders, or an earlier form of it, at the slow
-corner (setup) and the fast corner (hold) with ideal clocks and placement parasitics. Routing was not run,
-so overflow and DRC count are not measured yet. Area is the standard-cell area after placement.
+Each row is a run of the flow on the full RTL with four coders, or an earlier form of it, up to the stage
+it names. Setup is at the slow corner and hold at the worst of both corners, with ideal clocks before the
+tree and propagated clocks after it, and with placement parasitics. Area is the standard-cell area at that
+stage. No run has reached detailed routing, so the DRC count is not measured yet.
 
-.. table:: Placed runs
+.. table:: Flow runs
 
    ====================== =============== ======== ========== ================ ========= ===== ============
    run                    stage reached   WNS (ns) TNS (ns)   hold (ns)        overflow  DRC   area (um2)
@@ -16,13 +17,19 @@ so overflow and DRC count are not measured yet. Area is the standard-cell area a
    place_no_weak_buffer   detailed place  -2.48    -1,173     -0.17 fast       not run   n/a   1,649,836
    place_rate_registered  detailed place  -1.65    -1,063     -0.40 (both)     not run   n/a   1,638,401
    place_timing_driven    detailed place  -0.046   -0.07      -0.43 (both)     not run   n/a   1,620,785
+   east_column_macros     detailed place  -0.023   -0.04      -0.36 (both)     35,232 *  n/a   1,609,788
+   east_column_macros     clock tree      -0.044   -0.04      -0.013           not run   n/a   1,771,277
+   grt_antenna_stall      global route    n/a      n/a        n/a              21,115    n/a   n/a
    ====================== =============== ======== ========== ================ ========= ===== ============
 
-The row place_rate_registered is commit de6e559. The row place_timing_driven is the flow of the commit that adds
-``place_timing_driven.rst`` on the RTL of de6e559. The row place_no_weak_buffer is the flow of commit 2d6e37c
-on the RTL of commit 5cee158. The earlier rows ran on the RTL and flow as they stood between commits c59150d
-and 5cee158, before those changes were committed.
+The rows east_column_macros are commit 43835cb. The overflow of the first of them (*) comes from a
+three-round global route of its placed database, and the clock-tree row's hold is after hold repair at both
+corners. The row grt_antenna_stall is commit 0e1cd7f on the RTL of 4889884, and was stopped in antenna
+repair. The row place_rate_registered is commit de6e559. The row place_timing_driven is the flow of commit
+19be6b4 on the RTL of de6e559. The row place_no_weak_buffer is the flow of commit 2d6e37c on the RTL of
+commit 5cee158. The earlier rows ran on the RTL and flow as they stood between commits c59150d and
+5cee158, before those changes were committed.
 
-The records of the runs that decided something are in ``place_first.rst``, ``place_rate_registered.rst`` and
-``place_timing_driven.rst``. The per-unit cell count and the
-choice of ``NUM_CODERS`` are in ``cells.rst``.
+Records of the runs that decided something are ``place_first.rst``, ``place_rate_registered.rst``,
+``place_timing_driven.rst``, ``grt_middle_band.rst`` (floorplan trials in global routing) and
+``grt_antenna_stall.rst``. The per-unit cell count and the choice of ``NUM_CODERS`` are in ``cells.rst``.
