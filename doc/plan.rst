@@ -746,10 +746,11 @@ MX only, with their pins toward the logic that uses them. Channels between
 macros are at least 40 um wide, and 60 um where both sides have pins.
 
 * Coders 0 and 1 sit along the north edge, each as a tile with its sample
-  buffer at the edge (R0, pins south), its logic below it and its flag buffer
-  under the logic (MX, pins north).
+  buffer at the edge (R0, pins south), its flag buffer just below it across a
+  60 um pin channel (R0, pins south) and its logic below both. The sample
+  buffer's wires leave the channel on both sides of the narrower flag buffer.
 * Coders 2 and 3 mirror them along the south edge, with the sample buffer at the
-  edge (MX, pins north) and the flag buffer above the logic (R0, pins south).
+  edge and the flag buffer above it (both MX, pins north).
 * A middle band between the tile rows holds the loader at its west end beside
   the input pins and the hull, rate and merge logic further east. It holds no
   macro, because over an SRAM only Metal5, a horizontal layer, is free for
@@ -763,9 +764,12 @@ macros are at least 40 um wide, and 60 um where both sides have pins.
   banks take 873 um of the north edge there, so the ECO's output paths to the
   north edge must pass west of them or cross above them on Metal5.
 
-In height, each tile row takes 118.78 um of sample buffer, 136.97 um of flag
-buffer and about 320 um of coder logic between them, or about 575 um. The
-middle band keeps the remaining 300 um. In width, two sample buffers and their
+In height, each tile row takes 118.78 um of sample buffer, a 60 um channel,
+136.97 um of flag buffer and about 260 um of coder logic below them, or about
+575 um. The middle band keeps the remaining 300 um, and coder logic spreads
+into it where the tile is full. A flag buffer placed inside the tile's logic
+walls off the vertical wires there, as a row of macros across the band
+does. In width, two sample buffers and their
 channel take 1,609 um, which leaves about 520 um for the east column after a
 40 um channel at the planning outline. At the outline of the synthesized
 netlist (2,605 um by 1,739 um) the east column is about 950 um wide, enough for

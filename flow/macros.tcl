@@ -52,14 +52,13 @@ lassign [master_size $fifo_master] fifo_width fifo_height
 # coder tiles
 # Even coders take the west column and odd ones the east column, coders 0 and 1 on the north edge and 2 and 3
 # on the south edge. A sample buffer lies on the core edge with its pins toward its logic, and its flag buffer
-# lies further in, pins toward the same logic. Of a tile's logic height 65% lies between the two buffers and the
-# rest between the flag buffer and the middle band.
+# lies just inside it, across a pin channel, with its pins toward the same logic. Placed inside the tile's
+# logic, the flag buffers walled off the vertical wires there and left 35,000 track edges of overflow.
 set band_half [expr {$fifo_height / 2 + $pin_channel}]
 set tile_logic [expr {$core_y1 - $middle_y - $band_half - $sample_height - $flag_height}]
 if {$tile_logic < $pin_channel} {
   error "the outline leaves $tile_logic um of logic height in a coder tile"
 }
-set flag_offset [expr {$band_half + 0.35 * $tile_logic}]
 set samples [macros_of $sample_master]
 set flags [macros_of $flag_master]
 if {[llength $samples] > 4 || [llength $samples] != [llength $flags]} {
@@ -78,9 +77,9 @@ foreach inst $flags {
   set index [coder_index $inst]
   set x [expr {$core_x0 + ($index % 2) * ($sample_width + $channel) + ($sample_width - $flag_width) / 2}]
   if {$index < 2} {
-    put_macro $inst $x [expr {$middle_y + $flag_offset}] MX
+    put_macro $inst $x [expr {$core_y1 - $sample_height - $pin_channel - $flag_height}] R0
   } else {
-    put_macro $inst $x [expr {$middle_y - $flag_offset - $flag_height}] R0
+    put_macro $inst $x [expr {$core_y0 + $sample_height + $pin_channel}] MX
   }
 }
 set tiles_east [expr {$core_x0 + 2 * $sample_width + $channel}]

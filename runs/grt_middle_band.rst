@@ -18,7 +18,7 @@ an SRAM only Metal5, a horizontal layer, is free, so each row of macros is a wal
 hull banks and the merge FIFO covered 1,560 um of the band's 2,605 um, and the wires between the tile rows
 and the band's own logic had to pass through the gaps.
 
-Five floorplans were tried at placement and a three-round global route with adjustments of 0.10, 0.10
+Six floorplans were tried at placement and a three-round global route with adjustments of 0.10, 0.10
 and 0.05. The RTL was that of commit 19be6b4 unless noted.
 
 .. table:: Overflow by floorplan
@@ -32,6 +32,8 @@ and 0.05. The RTL was that of commit 19be6b4 unless noted.
    east column, flag buffers as before
    the same, 40 um from the east edge (RTL of commit 4889884)    16.0       35,232     -0.023 ns
    the same, flag buffers moved next to the band                 15.9       72,671     -0.099 ns
+   fourth row, flag buffers next to the sample buffers across    13.2       4,409      -0.024 ns
+   a 60 um pin channel (RTL of commit 4889884)
    ============================================================= ========== ========== ===========
 
 The second row was routed with adjustments of 0.30, 0.30 and 0.15 and is to be compared with the 216,676
@@ -39,6 +41,8 @@ of the first floorplan at those settings. Moving the band's macros to the east c
 overflow by 3.5 times and the wire by 9%. What remains lies along the flag buffer rows, across the full
 width of the tiles.
 
-The fourth row is the floorplan that the flow now builds. Moving the flag buffers next to the band put
-them back in the way of the wires between the tile logic and the band, and doubled the overflow. The
-remaining 35,000 units along the flag rows are left to the detailed router in the first full pass.
+Moving the flag buffers next to the band put them back in the way of the wires between the tile logic
+and the band, and doubled the overflow. The remaining 35,000 units of the fourth row lay along the flag
+rows, across the full width of the tiles. With each flag buffer just inside its sample buffer, across a
+pin channel, no row of macros crosses the logic, and overflow fell to 4,409 and wire to 13.2 m. The last
+row is the floorplan that the flow now builds.

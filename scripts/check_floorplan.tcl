@@ -69,7 +69,7 @@ foreach inst $macros {
     expect {$orient eq ($in_north ? "R0" : "MX")} "sample buffer $name faces away from its logic ($orient)"
   }
   if {$master eq "RM_IHPSG13_2P_256x16_c2_bm_bist"} {
-    expect {$orient eq ($in_north ? "MX" : "R0")} "flag buffer $name faces away from its logic ($orient)"
+    expect {$orient eq ($in_north ? "R0" : "MX")} "flag buffer $name faces away from its logic ($orient)"
   }
   if {$master eq "RM_IHPSG13_2P_512x32_c2_bm_bist"} {
     expect {[um [expr {[$core xMax] - [$box xMax]}]] >= 40.0} "merge fifo $name is closer than 40 um to the east edge"
