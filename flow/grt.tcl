@@ -26,7 +26,6 @@ repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 # fill cells once the diodes are placed; decap cells stay out because they break rule M1.b on this kit
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
-estimate_parasitics -global_routing
 global_connect
 
 write_db $out/$design.odb

@@ -37,11 +37,9 @@ source $platform_dir/setRC.tcl
 # parasitics by stage: placement estimate, global route estimate, or extraction of the routed wires
 switch $stage {
   place -
-  cts {
-    estimate_parasitics -placement
-  }
+  cts -
   grt {
-    estimate_parasitics -global_routing
+    estimate_parasitics -placement
   }
   default {
     define_process_corner -ext_model_index 0 X

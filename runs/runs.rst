@@ -22,6 +22,7 @@ stage. No run has reached detailed routing, so the DRC count is not measured yet
    grt_antenna_stall      global route    n/a      n/a        n/a              21,115    n/a   n/a
    flags_beside_samples   detailed place  -0.024   -0.06      -0.48 (both)     4,409 *   n/a   1,601,937
    flags_beside_samples   clock tree      -0.013   -0.01      +0.031           not run   n/a   1,765,313
+   flags_beside_samples   global route    n/a      n/a        n/a              2         n/a   n/a
    ====================== =============== ======== ========== ================ ========= ===== ============
 
 The rows east_column_macros are commit 43835cb. The overflow of the first of them (*) comes from a
@@ -35,4 +36,4 @@ commit 5cee158. The earlier rows ran on the RTL and flow as they stood between c
 
 Records of the runs that decided something are ``place_first.rst``, ``place_rate_registered.rst``,
 ``place_timing_driven.rst``, ``grt_middle_band.rst`` (floorplan trials in global routing) and
-``grt_antenna_stall.rst``. The per-unit cell count and the choice of ``NUM_CODERS`` are in ``cells.rst``.
+``grt_antenna_stall.rst`` and ``grt_flags_beside_samples.rst``. The per-unit cell count and the choice of ``NUM_CODERS`` are in ``cells.rst``.
