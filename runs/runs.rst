@@ -22,14 +22,15 @@ stage. No run has reached detailed routing, so the DRC count is not measured yet
    grt_antenna_stall      global route    n/a      n/a        n/a              21,115    n/a   n/a
    flags_beside_samples   detailed place  -0.024   -0.06      -0.48 (both)     4,409 *   n/a   1,601,937
    flags_beside_samples   clock tree      -0.013   -0.01      +0.031           not run   n/a   1,765,313
-   flags_beside_samples   global route    n/a      n/a        n/a              2         n/a   n/a
+   flags_beside_samples   global route    -0.014   -0.01      +0.031           2         n/a   1,765,313 +
    ====================== =============== ======== ========== ================ ========= ===== ============
 
 The rows east_column_macros are commit 43835cb. The overflow of the first of them (*) comes from a
 three-round global route of its placed database, and the clock-tree row's hold is after hold repair at both
 corners. The row grt_antenna_stall is commit 0e1cd7f on the RTL of 4889884, and was stopped in antenna
 repair. The rows flags_beside_samples are commit 279fe3d, with overflow (*) again from a three-round
-global route of the placed database. The row place_rate_registered is commit de6e559. The row place_timing_driven is the flow of commit
+global route of the placed database. The global-route row (aaa8243) times with placement parasitics, and
+its area (+) is that of the clock-tree stage, without the diodes and fill cells. The row place_rate_registered is commit de6e559. The row place_timing_driven is the flow of commit
 19be6b4 on the RTL of de6e559. The row place_no_weak_buffer is the flow of commit 2d6e37c on the RTL of
 commit 5cee158. The earlier rows ran on the RTL and flow as they stood between commits c59150d and
 5cee158, before those changes were committed.
