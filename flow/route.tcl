@@ -8,12 +8,12 @@ if {![grt::have_routes]} {
 }
 
 # detailed route
-# The first pass over the congested band is bounded to ten rounds of repair, so that it ends with its
-# violations counted rather than running for hours.
+# Bounded to thirty rounds of repair, so that a route that cannot converge still ends with its violations
+# counted and its database written; a clean route stops as soon as no violation is left.
 set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : $threads}]
 set_routing_layers -signal $route_min_layer-$route_max_layer
-detailed_route -output_drc $out/drc.rpt -bottom_routing_layer $route_min_layer -top_routing_layer $route_max_layer \
-  -droute_end_iter 10 -verbose 1
+detailed_route -output_drc $out/drc.rpt \
+  -droute_end_iter 30 -verbose 1
 check_antennas -report_file $out/antenna.rpt
 
 write_db $out/$design.odb
