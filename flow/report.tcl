@@ -122,6 +122,24 @@ report_checks -scenes fast -path_delay min -group_path_count 20 -digits 3 > $out
 report_checks -scenes slow -path_delay max -group_path_count 200 -endpoint_path_count 1 -format end > $out/setup_slow_endpoints.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt
 
+# finding R6 of the design review: slow-corner paths from the read ports of the hull banks (single port) and
+# the merge FIFO (two port), the worst through each macro
+close [open $out/sram_reads.txt w]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}} continue
+  set pins [get_pins -quiet "[$inst getName]/*_DOUT*"]
+  if {[llength $pins] == 0} {
+    lappend failures "no read pins found on [$inst getName]"
+    continue
+  }
+  set handle [open $out/sram_reads.txt a]
+  puts $handle "read port of [$inst getName] ($master)"
+  close $handle
+  report_checks -scenes slow -path_delay max -through $pins -format full_clock_expanded -fields {slew capacitance} \
+    -digits 3 >> $out/sram_reads.txt
+}
+
 # worst setup endpoints at the slow corner, with the unit of each endpoint
 proc unit_of {name} {
   if {[regexp {^(u_[a-z_]+(\\?\[\d+\\?\])?)\.} $name -> unit]} {
