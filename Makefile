@@ -85,7 +85,7 @@ $(BUILD)/place/report.done: $(BUILD)/place/report.sha
 # later stages: each reads the database of the one before, and reports on its own
 define later_stage
 $(BUILD)/$(1)/inputs.sha: $(BUILD)/$(2)/done FORCE
-	$$(call update_hash,$(BUILD)/$(2)/$(DESIGN).odb flow/setup.tcl flow/$(1).tcl $(SDC),$(PLACE_SETTINGS))
+	$$(call update_hash,$(BUILD)/$(2)/$(DESIGN).odb flow/setup.tcl flow/$(1).tcl $(3) $(SDC),$(PLACE_SETTINGS))
 
 $(BUILD)/$(1)/done: $(BUILD)/$(1)/inputs.sha
 	$$(call run_stage,$(OPENROAD) flow/$(1).tcl,$(BUILD)/$(1)/$(1).log)
@@ -99,7 +99,7 @@ $(BUILD)/$(1)/report.done: $(BUILD)/$(1)/report.sha
 	@cat $(BUILD)/$(1)/metrics.txt
 	@touch $$@
 endef
-$(eval $(call later_stage,cts,place))
+$(eval $(call later_stage,cts,place,flow/clock_gates.tcl))
 $(eval $(call later_stage,grt,cts))
 $(eval $(call later_stage,route,grt))
 $(eval $(call later_stage,final,route))

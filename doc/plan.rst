@@ -827,8 +827,19 @@ up to 1.8 mm from the band's center to a corner of the core. At roughly
 0.45 ns per mm of buffered wide route at the slow corner, plus the clock gate
 and the leaf buffers, the planning estimate of the insertion delay is about
 2.3 ns, which leaves about 0.7 ns under the cap. The cap leaves no room for a
-deeper tree, which is why each unit has a single clock gate near the root of
-its subtree. The OCV derate acts on the uncommon part of the tree, which is
+deeper tree, so no register sees two gates in series.
+
+Each unit has one clock gate in the RTL, but a unit's registers spread over up
+to 2.3 mm: the loader's budget registers, for one, sit beside the ring node in
+the east column, about 1 mm from the rest of the loader. A tree built behind a
+single gate was four or five buffer levels deep, and the tree builder delayed
+every other branch to match it. The clock-tree stage therefore clones each
+gate before the tree is built, one clone for each group of about 64 of its
+sinks, grouped by location, with each clone at the centre of its group. The
+clones share the gate's clock, enable and test enable, so the logic is
+unchanged. The balanced tree from the band's center then reaches about 200
+gates and the free-running registers, and each gate drives a local tree of one
+or two levels. The OCV derate acts on the uncommon part of the tree, which is
 longest for paths between units, such as coder to merge, and short for the MQ
 and stripe-column loops and the SRAM reads, whose registers share leaves.
 ``ring_clk`` has its own small tree from the

@@ -13,14 +13,29 @@ set_false_path -from [get_ports scan_en]
 set_dont_use [concat $dont_use sg13g2_buf_1]
 set block [ord::get_db_block]
 
+# clock gate clones, one for each group of about 64 sinks, legalised; the enable nets that now reach them
+# are buffered like any other net
+source [file join [file dirname [info script]] clock_gates.tcl]
+set report [open $out/clock_gates.txt w]
+puts "clock gate clones added: [clone_clock_gates sg13g2_slgcp_1 64 $report]"
+close $report
+detailed_placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
 # clock trees
-# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters stay at eight sinks.
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters stay at eight sinks. The tree
+# builder takes clock gates as macro sinks, which it would group by four over up to 1.5 mm; the clones are
+# grouped by eight within 150 um instead, like the register clusters one level down.
 clock_tree_synthesis \
   -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \
+  -macro_clustering_size 8 \
+  -macro_clustering_max_diameter 150 \
   -balance_levels \
   -repair_clock_nets \
   -apply_ndr none

@@ -1,0 +1,131 @@
+# Clock gate cloning ahead of the clock tree.
+#
+# Each unit has one clock gate in the RTL, and a unit's registers spread over up to 2.3 mm (the loader's
+# budget registers sit beside the ring, 1 mm east of the loader's gate). Built from one gate, each such tree
+# was four or five buffer levels deep behind the gate, and the tree builder then delayed every other branch
+# to match it, so that insertion reached 3.95 ns and the spread 1.5 ns at the slow corner. Here each gate is
+# cloned once for every group of about `target` sinks, the sinks are grouped by location, and each clone is
+# placed at the centre of its group. The clones share the original's clock, enable and test enable, so the
+# logic is unchanged; the root tree then reaches every clone, and each clone drives a short local tree.
+
+# Groups the points {x y} into k clusters by Lloyd's algorithm on Manhattan distance, seeded at even steps
+# along the order of x + y. Returns the cluster index of each point and the cluster centres.
+proc cluster_points {points k} {
+  set n [llength $points]
+  set order [lsort -integer -indices [lmap p $points {expr {[lindex $p 0] + [lindex $p 1]}}]]
+  set centres {}
+  for {set c 0} {$c < $k} {incr c} {
+    lappend centres [lindex $points [lindex $order [expr {int(($c + 0.5) * $n / $k)}]]]
+  }
+  set assignment {}
+  for {set round 0} {$round < 30} {incr round} {
+    set assignment {}
+    foreach p $points {
+      set best 0
+      set best_distance inf
+      set c 0
+      foreach q $centres {
+        set distance [expr {abs([lindex $p 0] - [lindex $q 0]) + abs([lindex $p 1] - [lindex $q 1])}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $c
+        }
+        incr c
+      }
+      lappend assignment $best
+    }
+    set sum_x [lrepeat $k 0]
+    set sum_y [lrepeat $k 0]
+    set count [lrepeat $k 0]
+    foreach p $points c $assignment {
+      lset sum_x $c [expr {[lindex $sum_x $c] + [lindex $p 0]}]
+      lset sum_y $c [expr {[lindex $sum_y $c] + [lindex $p 1]}]
+      lset count $c [expr {[lindex $count $c] + 1}]
+    }
+    set moved {}
+    for {set c 0} {$c < $k} {incr c} {
+      if {[lindex $count $c] == 0} {
+        lappend moved [lindex $centres $c]
+      } else {
+        lappend moved [list [expr {[lindex $sum_x $c] / [lindex $count $c]}] [expr {[lindex $sum_y $c] / [lindex $count $c]}]]
+      }
+    }
+    if {$moved eq $centres} {
+      break
+    }
+    set centres $moved
+  }
+  return [list $assignment $centres]
+}
+
+# Clones every instance of the clock gate cell so that each copy drives about `target` sinks. Returns the
+# number of clones added and writes one line for each gate to `report`.
+proc clone_clock_gates {cell target report} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    error "clock gate cell $cell not found"
+  }
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $master} {
+      lappend gates $inst
+    }
+  }
+  if {[llength $gates] == 0} {
+    error "no instance of $cell"
+  }
+  set added 0
+  foreach gate $gates {
+    set output_net [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    set points {}
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lappend sinks $iterm
+        set box [$iterm getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    set k [expr {int(ceil(double([llength $sinks]) / $target))}]
+    if {$k < 2} {
+      puts $report "[$gate getName] [llength $sinks] sinks, not cloned"
+      continue
+    }
+    lassign [cluster_points $points $k] assignment centres
+    set clock_net [[$gate findITerm CLK] getNet]
+    set enable_net [[$gate findITerm GATE] getNet]
+    set test_net [[$gate findITerm SCE] getNet]
+    set sizes {}
+    for {set c 0} {$c < $k} {incr c} {
+      set members [lsearch -all -exact $assignment $c]
+      if {[llength $members] == 0} {
+        continue
+      }
+      lappend sizes [llength $members]
+      if {$c == 0} {
+        # the first group keeps the original gate and its net
+        set inst $gate
+      } else {
+        set inst [odb::dbInst_create $block $master "[$gate getName]_clone$c"]
+        set net [odb::dbNet_create $block "[$output_net getName]_clone$c"]
+        $net setSigType CLOCK
+        [$inst findITerm CLK] connect $clock_net
+        [$inst findITerm GATE] connect $enable_net
+        [$inst findITerm SCE] connect $test_net
+        [$inst findITerm GCLK] connect $net
+        foreach index $members {
+          set iterm [lindex $sinks $index]
+          $iterm disconnect
+          $iterm connect $net
+        }
+        incr added
+      }
+      lassign [lindex $centres $c] x y
+      $inst setLocation [expr {int($x)}] [expr {int($y)}]
+      $inst setPlacementStatus PLACED
+    }
+    puts $report "[$gate getName] [llength $sinks] sinks, [llength $sizes] gates of [join $sizes { }] sinks"
+  }
+  return $added
+}
