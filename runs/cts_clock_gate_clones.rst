@@ -21,7 +21,7 @@ figures are higher than the script's):
 ======================================================== ============== ============ ==========
 tree                                                     sinks min (ns) max (ns)     spread
 ======================================================== ============== ============ ==========
-one gate per unit (flow of 279fe3d)                      2.44           4.14         1.70
+one gate per unit (flow of 279fe3d)                      2.56           4.14         1.58
 gates cloned, one for each 64 sinks                      2.50           3.18         0.68
 as above, gates clustered by 8 within 150 um             2.50           3.06         0.56
 ======================================================== ============== ============ ==========
