@@ -2,6 +2,9 @@ DESIGN := ebcot
 BUILD := build/$(DESIGN)
 THREADS ?= 8
 ROUTE_THREADS ?= 12
+ROUTE_ITERATIONS ?= 30
+EMPTY :=
+SPACE := $(EMPTY) $(EMPTY)
 NUM_CODERS ?= 4
 UTILISATION ?= 0.52
 PLACE_DENSITY ?= 0.60
@@ -9,7 +12,7 @@ YOSYS ?= yosys
 OPENROAD ?= openroad -no_init -no_splash -exit
 SIGNOFF ?= signoff
 
-export THREADS ROUTE_THREADS NUM_CODERS UTILISATION PLACE_DENSITY
+export THREADS ROUTE_THREADS ROUTE_ITERATIONS NUM_CODERS UTILISATION PLACE_DENSITY
 
 # yosys-abc hangs with a long TMPDIR when no terminal type is set
 export TMPDIR := /tmp
@@ -27,6 +30,7 @@ REPORT_INPUTS := $(BUILD)/place/$(DESIGN).odb flow/setup.tcl flow/report.tcl $(S
 SYNTH_SETTINGS := NUM_CODERS=$(NUM_CODERS) $(shell $(YOSYS) -V)
 FLOORPLAN_SETTINGS := UTILISATION=$(UTILISATION) $(shell openroad -version 2>/dev/null)
 PLACE_SETTINGS := PLACE_DENSITY=$(PLACE_DENSITY) $(shell openroad -version 2>/dev/null)
+ROUTE_SETTINGS := $(SPACE)ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 
 .PHONY: all synth floorplan place cts grt route final gds check-floorplan early ci picture signoff own-checks clean FORCE
 all: gds
@@ -85,7 +89,7 @@ $(BUILD)/place/report.done: $(BUILD)/place/report.sha
 # later stages: each reads the database of the one before, and reports on its own
 define later_stage
 $(BUILD)/$(1)/inputs.sha: $(BUILD)/$(2)/done FORCE
-	$$(call update_hash,$(BUILD)/$(2)/$(DESIGN).odb flow/setup.tcl flow/$(1).tcl $(3) $(SDC),$(PLACE_SETTINGS))
+	$$(call update_hash,$(BUILD)/$(2)/$(DESIGN).odb flow/setup.tcl flow/$(1).tcl $(3) $(SDC),$(PLACE_SETTINGS)$(4))
 
 $(BUILD)/$(1)/done: $(BUILD)/$(1)/inputs.sha
 	$$(call run_stage,$(OPENROAD) flow/$(1).tcl,$(BUILD)/$(1)/$(1).log)
@@ -101,7 +105,7 @@ $(BUILD)/$(1)/report.done: $(BUILD)/$(1)/report.sha
 endef
 $(eval $(call later_stage,cts,place,flow/clock_gates.tcl))
 $(eval $(call later_stage,grt,cts))
-$(eval $(call later_stage,route,grt))
+$(eval $(call later_stage,route,grt,,$(ROUTE_SETTINGS)))
 $(eval $(call later_stage,final,route))
 
 # GDS: cell and macro layouts merged under the routed DEF, with a technology file that finds the LEFs by full path
