@@ -117,12 +117,14 @@ GDS_INPUTS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds $(foreach
 LEF_INPUTS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(m).lef)
 PYTHON_EXE ?= python3
+# the kit's SRAM layouts hold edge, corner and tap cells of the bit array that have no shapes
+SRAM_EMPTY_CELLS := RM_IHPSG13_[12]P_BITKIT_16x2_.*
 
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/report.done
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) --output $(BUILD)/final/klayout.lyt \
 	  --lef-files $(LEF_INPUTS) --reference-dir $(abspath $(BUILD)/final) \
 	  --map-files $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map > $(BUILD)/final/klayout_tech.log 2>&1
-	$(call run_stage,klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(abspath $(BUILD)/final/$(DESIGN).def) \
+	$(call run_stage,env GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(abspath $(BUILD)/final/$(DESIGN).def) \
 	  -rd in_files="$(GDS_INPUTS)" -rd seal_file= -rd out_file=$(abspath $@) -rd tech_file=$(abspath $(BUILD)/final/klayout.lyt) \
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py,$(BUILD)/final/gds.log)
 	@grep -i "warn\|error" $(BUILD)/final/gds.log | head -5 || true
