@@ -973,7 +973,8 @@ module ebcot_tb;
     logic tr_valid;
     logic [31:0] tr_data;
     logic tr_last;
-    logic [8:0] scan_out;
+    // chains 0 to 7 end on clk_core registers; chain 8 ends on ring_clk and is sampled with the ring
+    logic [7:0] scan_out_core;
   } core_outputs_t;
 
   core_outputs_t core_mid_sample;
@@ -995,7 +996,7 @@ module ebcot_tb;
     sample.tr_valid = tr_valid;
     sample.tr_data = tr_data;
     sample.tr_last = tr_last;
-    sample.scan_out = scan_out;
+    sample.scan_out_core = scan_out[7:0];
     return sample;
   endfunction
 
@@ -1077,6 +1078,8 @@ module ebcot_tb;
     logic ring_out_valid;
     logic ring_out_first;
     logic [15:0] ring_out_data;
+    // the end of the scan chain on ring_clk
+    logic scan_out_ring;
   } ring_outputs_t;
 
   ring_outputs_t ring_mid_sample;
@@ -1092,6 +1095,7 @@ module ebcot_tb;
     sample.ring_out_valid = ring_out_valid;
     sample.ring_out_first = ring_out_first;
     sample.ring_out_data = ring_out_data;
+    sample.scan_out_ring = scan_out[8];
     return sample;
   endfunction
 
