@@ -23,6 +23,25 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement; the RTL ties scan_out low and leaves scan_in unread"
 
+# clock-domain crossings, all in the ring node (Beverley-EBCOT interface, "Crossing between the ring and the
+# core"): configuration and status cross between ring_clk and clk_core by four-phase handshakes with held
+# words
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.config_request_reg", "u_ring.config_acknowledge_reg", "u_ring.status_request_reg", "u_ring.status_acknowledge_reg"]
+reason = "request and acknowledge of the four-phase handshakes, each into a two-stage synchroniser of the other clock (ebcot_sync)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.config_hold[*]_reg", "u_ring.status_hold[*]_reg"]
+reason = "each held word is written only while its request and acknowledge are both low, stays unchanged until the acknowledge has returned, and is loaded on the other side only while the synchronised request is high and before the acknowledge rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through its own two-stage synchroniser (ebcot_reset_sync)"
+
 # sample buffers
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
