@@ -129,3 +129,77 @@ proc clone_clock_gates {cell target report} {
   }
   return $added
 }
+
+# Clones each clock buffer that drives more than `limit` pins, once for every `limit` of them, cutting its
+# loads into groups of equal size along the longer side of their bounding box. The copies stand beside the
+# original, at the root of the local tree, so that the driver ahead sees no longer wire. The copies share the buffer's input,
+# so every sink keeps its number of levels. The tree builder gives the root buffer of a small tree up to
+# sixteen leaf buffers, against the kit's fanout limit of eight. Returns the number of copies added.
+proc split_clock_fanout {limit report} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm getIoType] eq "INPUT"} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] <= $limit} continue
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {![string match sg13g2_buf_* [$master getName]]} continue
+    set input_net [[$inst findITerm A] getNet]
+    set points {}
+    foreach iterm $loads {
+      set box [$iterm getBBox]
+      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    # groups of equal size along the longer side of the loads' bounding box
+    set xs [lmap p $points {lindex $p 0}]
+    set ys [lmap p $points {lindex $p 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set order [lsort -integer -indices [lmap p $points {lindex $p $axis}]]
+    set k [expr {int(ceil(double([llength $loads]) / $limit))}]
+    set size [expr {int(ceil(double([llength $loads]) / $k))}]
+    set assignment [lrepeat [llength $loads] 0]
+    set position 0
+    foreach index $order {
+      lset assignment $index [expr {$position / $size}]
+      incr position
+    }
+    # the copies together present about the input load of the original, so the driver ahead keeps its delay
+    if {[$master getName] eq "sg13g2_buf_16" && $k == 2} {
+      set master [[ord::get_db] findMaster sg13g2_buf_8]
+      $inst swapMaster $master
+    }
+    set sizes {}
+    for {set c 0} {$c < $k} {incr c} {
+      set members [lsearch -all -exact $assignment $c]
+      if {[llength $members] == 0} continue
+      lappend sizes [llength $members]
+      if {$c > 0} {
+        # the first group stays on the original
+        set copy [odb::dbInst_create $block $master "[$inst getName]_split$c"]
+        $copy setLocation {*}[$inst getLocation]
+        $copy setPlacementStatus PLACED
+        set copy_net [odb::dbNet_create $block "[$net getName]_split$c"]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect $input_net
+        [$copy findITerm X] connect $copy_net
+        foreach index $members {
+          set iterm [lindex $loads $index]
+          $iterm disconnect
+          $iterm connect $copy_net
+        }
+        incr added
+      }
+    }
+    puts $report "[$inst getName] [llength $loads] loads split into [join $sizes { }]"
+  }
+  return $added
+}

@@ -40,6 +40,12 @@ clock_tree_synthesis \
   -repair_clock_nets \
   -apply_ndr none
 
+# the kit's fanout limit of eight on the roots of the small trees behind the clock gate clones
+set report [open $out/clock_fanout.txt w]
+puts "clock buffers split for fanout: [split_clock_fanout 8 $report]"
+close $report
+detailed_placement
+
 # trunk of clk_core at double width and spacing, from the pin through its repeaters up to the first branch
 create_ndr -name clock_trunk -width *2 -spacing *2
 set trunk_nets {}
