@@ -740,6 +740,50 @@ Macros take 0.91 mm2 and standard cells about 0.72 mm2, so the core is
 1,450 um. Each further 0.1 mm2 of standard cells adds 0.19 mm2 of core, or
 about 3% to each side.
 
+RTL freeze and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 4889884, the last commit that changed ``rtl/``.
+From then on an RTL change needs a reason from a report, a review or a failing
+test, named in its commit. The outline below is fixed with it.
+
+The outline is derived from the scan-inserted synthesized netlist of the frozen
+RTL, as the floorplan stage builds it: Yosys's netlist with the buffers that
+synthesis sized for an unplaced netlist removed and every flip-flop replaced by
+its scan twin.
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - Standard cells of the scan-inserted netlist
+     - 1,440,586 um2
+   * - Macros (table above)
+     - 912,894 um2
+   * - Core area at 52%: ``(1,440,586 + 912,894) / 0.52``
+     - 4,525,923 um2
+   * - Core width: ``sqrt(4,525,923 x 1.5)`` = 2,605.55 um, rounded up to
+       the 0.48 um site
+     - 2,605.92 um (5,429 sites)
+   * - Core height: ``2,605.92 / 1.5`` = 1,737.28 um, rounded up to the
+       3.78 um row
+     - 1,738.80 um (460 rows)
+   * - Core area, and its fill by cells and macros
+     - 4,531,174 um2, 51.94%
+   * - Die: core plus 10.08 um (21 sites) east and west and 11.34 um (3 rows)
+       north and south
+     - 2,626.08 um by 1,761.48 um
+   * - Die area
+     - 4.626 mm2
+
+The floorplan stage (``flow/floorplan.tcl``) computes the same outline from the
+netlist and writes it to ``outline.txt`` in its build folder, and
+``scripts/utilization.tcl`` checks the fill of the floorplan database against
+52%. The core is 1.44 times the planning estimate above, since the logic came
+out at about 80,000 cells instead of 31,000 (see Number of coders).
+
 The SRAMs have all their signal pins on the bottom edge, on Metal2, and their
 supply pins as vertical Metal4 stripes. Macros are placed in orientation R0 or
 MX only, with their pins toward the logic that uses them. Channels between
