@@ -32,7 +32,7 @@ FLOORPLAN_SETTINGS := UTILISATION=$(UTILISATION) $(shell openroad -version 2>/de
 PLACE_SETTINGS := PLACE_DENSITY=$(PLACE_DENSITY) $(shell openroad -version 2>/dev/null)
 ROUTE_SETTINGS := $(SPACE)ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 
-.PHONY: all synth floorplan place cts grt route final gds check-floorplan early ci picture signoff own-checks clean FORCE
+.PHONY: all synth floorplan place cts grt route final gds check-floorplan early ci picture routed-picture signoff own-checks clean FORCE
 all: gds
 
 synth: $(BUILD)/synth/done
@@ -156,6 +156,9 @@ ci: place check-floorplan early
 picture: $(BUILD)/place/done
 	env PICTURE_ODB=$(BUILD)/place/$(DESIGN).odb PICTURE_BOXES=$(BUILD)/place/picture.txt $(OPENROAD) scripts/picture.tcl
 	klayout -zz -rd boxes_file=$(BUILD)/place/picture.txt -rd image_file=runs/placed.png -r scripts/picture.py
+
+routed-picture: $(BUILD)/final/$(DESIGN).gds
+	klayout -zz -rd gds_file=$(BUILD)/final/$(DESIGN).gds -rd image_file=runs/routed.png -r scripts/routed_picture.py
 
 clean:
 	rm -rf $(BUILD)

@@ -4,26 +4,30 @@ Runs
 Each row is a run of the flow on the full RTL with four coders, or an earlier form of it, up to the stage
 it names. Setup is at the slow corner and hold at the worst of both corners, with ideal clocks before the
 tree and propagated clocks after it, and with placement parasitics. Area is the standard-cell area at that
-stage. No run has reached detailed routing, so the DRC count is not measured yet.
+stage. The DRC column is the detailed router's own count.
 
 .. table:: Flow runs
 
-   ====================== =============== ======== ========== ================ ========= ===== ============
-   run                    stage reached   WNS (ns) TNS (ns)   hold (ns)        overflow  DRC   area (um2)
-   ====================== =============== ======== ========== ================ ========= ===== ============
-   place_case_analysis    detailed place  -17.02   -43,344    -0.47 (both)     not run   n/a   1,613,963
-   place_scan_free        detailed place  -6.61    -4,398     -0.50 (both)     not run   n/a   1,610,672
-   place_rtl_update       detailed place  -5.24    -3,301     -0.53 (both)     not run   n/a   1,610,871
-   place_no_weak_buffer   detailed place  -2.48    -1,173     -0.17 fast       not run   n/a   1,649,836
-   place_rate_registered  detailed place  -1.65    -1,063     -0.40 (both)     not run   n/a   1,638,401
-   place_timing_driven    detailed place  -0.046   -0.07      -0.43 (both)     not run   n/a   1,620,785
-   east_column_macros     detailed place  -0.023   -0.04      -0.36 (both)     35,232 *  n/a   1,609,788
-   east_column_macros     clock tree      -0.044   -0.04      -0.013           not run   n/a   1,771,277
-   grt_antenna_stall      global route    n/a      n/a        n/a              21,115    n/a   n/a
-   flags_beside_samples   detailed place  -0.024   -0.06      -0.48 (both)     4,409 *   n/a   1,601,937
-   flags_beside_samples   clock tree      -0.013   -0.01      +0.031           not run   n/a   1,765,313
-   flags_beside_samples   global route    -0.014   -0.01      +0.031           2         n/a   1,765,313 +
-   ====================== =============== ======== ========== ================ ========= ===== ============
+   ====================== =============== ======== ========== ================ ========= ========= ===============
+   run                    stage reached   WNS (ns) TNS (ns)   hold (ns)        overflow  DRC       area (um2)
+   ====================== =============== ======== ========== ================ ========= ========= ===============
+   place_case_analysis    detailed place  -17.02   -43,344    -0.47 (both)     not run   n/a       1,613,963
+   place_scan_free        detailed place  -6.61    -4,398     -0.50 (both)     not run   n/a       1,610,672
+   place_rtl_update       detailed place  -5.24    -3,301     -0.53 (both)     not run   n/a       1,610,871
+   place_no_weak_buffer   detailed place  -2.48    -1,173     -0.17 fast       not run   n/a       1,649,836
+   place_rate_registered  detailed place  -1.65    -1,063     -0.40 (both)     not run   n/a       1,638,401
+   place_timing_driven    detailed place  -0.046   -0.07      -0.43 (both)     not run   n/a       1,620,785
+   east_column_macros     detailed place  -0.023   -0.04      -0.36 (both)     35,232 *  n/a       1,609,788
+   east_column_macros     clock tree      -0.044   -0.04      -0.013           not run   n/a       1,771,277
+   grt_antenna_stall      global route    n/a      n/a        n/a              21,115    n/a       n/a
+   flags_beside_samples   detailed place  -0.024   -0.06      -0.48 (both)     4,409 *   n/a       1,601,937
+   flags_beside_samples   clock tree      -0.013   -0.01      +0.031           not run   n/a       1,765,313
+   flags_beside_samples   global route    -0.014   -0.01      +0.031           2         n/a       1,765,313 +
+   flags_beside_samples   detailed route  not run  not run    not run          n/a       250,699 # n/a
+   clock_gate_clones      clock tree      +0.007   0.00       +0.052           not run   n/a       1,785,112
+   clock_gate_clones      global route    +0.005   0.00       +0.052           2         n/a       1,785,112 +
+   clock_gate_clones      detailed route  -3.896   -2,172     -0.838           n/a       254,857 # 1,785,112 +
+   ====================== =============== ======== ========== ================ ========= ========= ===============
 
 The rows east_column_macros are commit 43835cb. The overflow of the first of them (*) comes from a
 three-round global route of its placed database, and the clock-tree row's hold is after hold repair at both
@@ -35,6 +39,13 @@ its area (+) is that of the clock-tree stage, without the diodes and fill cells.
 commit 5cee158. The earlier rows ran on the RTL and flow as they stood between commits c59150d and
 5cee158, before those changes were committed.
 
+The rows clock_gate_clones are the flow of commit bc3e50e (clock gates cloned before the tree), with the
+detailed route of commit 27d0918 run with ``ROUTE_ITERATIONS=1`` (two rounds) and timed by the final
+stage's report with extracted parasitics of that unfinished route. Its DRC count (#) is the router's own
+after its last round, as is that of the stopped route of flags_beside_samples (#, after two of thirty
+rounds). The first full sign-off run read the clock_gate_clones layout (``signoff_first.rst``).
+
 Records of the runs that decided something are ``place_first.rst``, ``place_rate_registered.rst``,
 ``place_timing_driven.rst``, ``grt_middle_band.rst`` (floorplan trials in global routing) and
-``grt_antenna_stall.rst`` and ``grt_flags_beside_samples.rst``. The per-unit cell count and the choice of ``NUM_CODERS`` are in ``cells.rst``.
+``grt_antenna_stall.rst``, ``grt_flags_beside_samples.rst``, ``cts_clock_gate_clones.rst``,
+``route_first.rst``, ``grt_vertical_capacity.rst`` and ``signoff_first.rst``. The per-unit cell count and the choice of ``NUM_CODERS`` are in ``cells.rst``.

@@ -1,0 +1,33 @@
+Global-route trials on vertical capacity
+========================================
+
+The detailed routes of ``route_first.rst`` left about 195,000 of their 290,000 violations on Metal2, shorts
+and spacing, against a global route that used 69% of Metal2 at an adjustment of 0.10. Each cell pin is
+reached from Metal2, so at that adjustment the global route leaves Metal2 no room for pin access. These
+trials ask how much the global route overflows when Metal2 is left room, and what would give the room
+back. Each is ``global_route`` alone (``-allow_congestion``, 2 threads) with Metal3 at 0.10 and Metal4 and
+Metal5 at 0.05; the overflow is the tool's total in track edges.
+
+==================================================== ================ ========= ======== ==========
+database, layers                                     Metal2 adjust.   rounds    overflow wire (m)
+==================================================== ================ ========= ======== ==========
+clock tree (bc3e50e), Metal2-Metal5, the flow's run  0.10             20        2        15.5
+clock tree (bc3e50e), Metal2-Metal5                  0.40             3         44,938   16.1
+clock tree (bc3e50e), Metal2-TopMetal1 (0.2)         0.40             3         15,023   15.5
+clock tree (bc3e50e), Metal2-TopMetal1 (0.2)         0.55             15        51,949   19.0
+placed (bc3e50e), density 0.60                       0.40             3         45,213   14.9
+placed, density 0.50, no setup repair                0.40             3         49,337   15.7
+==================================================== ================ ========= ======== ==========
+
+Usage of the clock-tree trial at 0.40 on Metal2 to Metal5 was 78.8% of Metal2, 58.3% of Metal3, 72.6% of
+Metal4 and 21.0% of Metal5: the overflow is vertical (Metal2 and Metal4), while the horizontal layers keep
+room. TopMetal1, vertical and free between the supply straps (4 um wide every 25 um), took 68,000 of
+demand and cut the overflow to a third, but not near zero, and at 0.55 the route detoured to 19 m.
+Spreading the cells (density 0.50) lengthened the wire by 5% and overflowed more, so the congestion is
+global, not local packing.
+
+The outline is fixed by the fill rule, so the room must come from the grid or from the wire. The core
+grid joins its Metal1 rails straight to the TopMetal1 straps, and each of those via stacks blocks about
+4 um of Metal2 and Metal4 at every row, which is about 16% of the vertical tracks. Not tried yet: a grid
+whose via stacks leave the vertical tracks free, TopMetal1 for signals together with that, and the
+router's own time on a global route that leaves Metal2 room.
