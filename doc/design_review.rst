@@ -83,8 +83,13 @@ recorded in ``runs/``.
      - Access time and margin per macro in the plan, a register straight
        after each read port, and each macro's clock pin on the same leaf as
        its read registers.
-     - Slow-corner timing report through the SRAM read pins after clock tree
-       synthesis
+     - Every stage's report writes the worst slow-corner path through the
+       read pins of each hull bank and of the merge FIFO
+       (``sram_reads.txt``). On the final database of the first full
+       sign-off run (extracted parasitics) they have 1.24 ns and 1.32 ns
+       (hull banks) and 1.14 ns (merge FIFO) of slack
+       (``runs/signoff_first.rst``). Each macro's clock pin shares a clock
+       gate clone with its read registers but not a leaf buffer.
    * - R7
      - serious
      - An all-zero code-block has no passes, so its coder wrote no record,
@@ -130,6 +135,14 @@ recorded in ``runs/``.
        written in one cycle.
      - ``backpressure``, which fills and releases the merge FIFO, with the
        wrapper's assertion active in all runs
+
+Every bench run named above also runs on the synthesized netlist and on the
+final netlist of the layout, from three random starts and from all ones
+(``gatesim`` of the sign-off). In the first full sign-off run seven runs
+failed on the final netlist only, because the bench compared ``scan_out[8]``,
+which ends the scan chain on ``ring_clk``, between ``clk_core`` edges; with
+that bench error fixed all 24 pass on the same netlist
+(``runs/signoff_first.rst``).
 
 The review also checked the following and found them within budget, as
 estimates from reading and not from runs: the four coder tiles in the outline
