@@ -126,8 +126,10 @@ Fixed since, on the same layout
   9ab60ba; ``signoff run --only crossings`` then passed 5 of 5.
 - electrical fanout: the roots of the small trees behind the gate clones drove sixteen leaf buffers. The
   flow of d37189d splits them (``cts_clock_gate_clones.rst``); not yet through a full run.
-- record: ``runs/signoff.csv`` was written by a ``--record`` run of the checks that give the main figures,
-  on the same layout (commit named in the README).
+- record: ``runs/signoff.csv`` is generated, written by ``signoff run signoff/ebcot.toml --only
+  bench,size,placement,routing,power,slack,exceptions,constrained --record`` on the same layout and
+  configuration of commit d37189d. Its 22 figures equal those of the full run (setup -4.696 ns, hold
+  -0.813 ns, power 148.5 mW, wire 13.05 m, die 4.626 mm2).
 
 Open, with their cause
 ----------------------

@@ -1,0 +1,23 @@
+name,figure,value
+ebcot,bench_cycles,179183
+ebcot,bench_mq_decisions_per_cycle,0.8212
+ebcot,bench_paced_mq_decisions_per_cycle,0.4642
+ebcot,bench_paced_samples_per_us,18.725
+ebcot,bench_planes13_mq_decisions_per_cycle,0.8216
+ebcot,bench_planes13_samples_per_us,24.458
+ebcot,bench_workload_end_ns,1.55999e+06
+ebcot,bench_workload_samples_per_us,31.548
+ebcot,bench_workload_start_ns,1994.9
+ebcot,cell_area_um2,1.79249e+06
+ebcot,core_area_um2,4.53117e+06
+ebcot,die_area_um2,4.62579e+06
+ebcot,excepted_endpoints,21794
+ebcot,exceptions,20
+ebcot,hold_slack_ns,-0.812972
+ebcot,max_delays_ns,8.695
+ebcot,period_ns,8.695
+ebcot,power_mw,148.516
+ebcot,setup_slack_ns,-4.69639
+ebcot,synth_cells,87679
+ebcot,timed_endpoints,78912
+ebcot,wire_length_um,1.30548e+07
