@@ -11,11 +11,13 @@ set_false_path -from [get_ports scan_en]
 set_dont_use [concat $dont_use sg13g2_buf_1]
 
 # global route
-# The adjustments stay small, since a three-round trial of the placed design still overflowed by about
-# 4,400 track edges at these values. The rip-up rounds are bounded so that a run that cannot converge ends
-# with its overflow in the report.
+# Metal2 keeps 40% of its tracks back for the access to the cells' pins: at 0.10 the detailed route left
+# about 210,000 shorts and spacing violations on Metal2. The other layers stay near full use, since the
+# vertical capacity is short. The rip-up rounds are bounded so that a run that cannot converge ends with its
+# overflow in the report.
 set_routing_layers -signal $route_min_layer-$route_max_layer
-set_global_routing_layer_adjustment Metal2-Metal3 0.10
+set_global_routing_layer_adjustment Metal2 0.40
+set_global_routing_layer_adjustment Metal3 0.10
 set_global_routing_layer_adjustment Metal4-Metal5 0.05
 global_route -guide_file $out/$design.guide -congestion_iterations 20 -allow_congestion \
   -congestion_report_file $out/congestion.rpt -verbose

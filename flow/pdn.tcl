@@ -11,7 +11,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 21.0 -pitch 50.0 -offset 15.0 -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Each rail-to-strap via stack blocks Metal2 to Metal5 under it at every row. Two columns of cuts, in place
+# of as many as the 4 um strap holds, leave about 15% more vertical tracks on Metal2 and Metal4 free for
+# signals; the drop through the remaining cuts is small at this block's current.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 
 # memories
 # The SRAMs bring VDD!, VDDARRAY! and VSS! up on Metal4 columns. Metal5 straps cross them at a pitch that puts
