@@ -31,3 +31,24 @@ grid joins its Metal1 rails straight to the TopMetal1 straps, and each of those 
 4 um of Metal2 and Metal4 at every row, which is about 16% of the vertical tracks. Not tried yet: a grid
 whose via stacks leave the vertical tracks free, TopMetal1 for signals together with that, and the
 router's own time on a global route that leaves Metal2 room.
+
+Grid with two via columns, full flow to global route
+----------------------------------------------------
+
+A further trial took the clock-tree flow of bc3e50e with ``-max_columns 2`` on the core grid's rail-to-
+strap connection and Metal2 adjusted by 0.40 (Metal3 0.10, Metal4 and Metal5 0.05) from the floorplan to
+the global route (commit 2b0af4e). Placement met setup by 0.072 ns,
+the clock tree by 0.012 ns (placement parasitics). The global route's twenty rounds took 27.6 minutes and
+ended at::
+
+   Layer   Resource   Demand    Usage   Overflow
+   Metal2   596,690   420,882   70.5%         61
+   Metal3 1,054,185   584,959   55.5%          0
+   Metal4   950,337   590,325   62.1%         38
+   Metal5 1,113,152   229,243   20.6%          1
+   Total wire length 15,871,579 um
+
+against a Metal2 demand of 531,179 in the route of ``route_first.rst``: about 110,000 fewer Metal2 track
+edges, moved to Metal4. Antenna repair then found 2,433 and 1,295 violations in its first two rounds,
+about 20 minutes each, and had not ended when this record was written, so no detailed route of this grid
+has run yet.
