@@ -850,8 +850,10 @@ the two hull banks and their channel (873 um) and for the merge FIFO (685 um).
 
 Signals route on Metal1 to Metal5. The power grid has Metal1 rails, horizontal
 Metal5 straps that cross the vertical Metal4 supply pins of the SRAMs, and
-vertical TopMetal1 straps that carry the block's supply pins. TopMetal2 is left
-to the chip. Static IR drop stays within 3% of the supply on each rail, which
+vertical TopMetal1 straps that carry the block's supply pins. Each Metal1 rail
+joins a TopMetal1 strap through two columns of cuts, which leaves most of the
+Metal2 and Metal4 tracks under the 4 um straps free for signals. TopMetal2 is
+left to the chip. Static IR drop stays within 3% of the supply on each rail, which
 is this block's share of the chip's drop.
 
 
