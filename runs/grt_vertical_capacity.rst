@@ -52,3 +52,24 @@ against a Metal2 demand of 531,179 in the route of ``route_first.rst``: about 11
 edges, moved to Metal4. Antenna repair then found 2,433 and 1,295 violations in its first two rounds,
 about 20 minutes each, and had not ended when this record was written, so no detailed route of this grid
 has run yet.
+
+First detailed-route round on the new grid
+------------------------------------------
+
+A trial script (not a flow stage) took the clock-tree database of 2b0af4e, routed it globally with the
+flow's adjustments in ten rounds (439 track edges of overflow), placed the fill cells and ran one round of
+detailed routing, without antenna repair, at 14 threads::
+
+   [INFO DRT-0199]   Number of violations = 114534.       round 0, 13 min
+   Viol/Layer      Metal1   Via1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
+   Metal Spacing        0      0  16475      0    430      0   1557      0     38
+   Recheck            219      0  14981      0   9539      0   5244      0   1413
+   Short                0    195  41477    231  14265     19   8010     10    411
+   Total wire length = 12298714 um.
+
+against 290,492 after the same round on the old grid (``route_first.rst``): Metal2 shorts fell from
+158,626 to 41,477 and Metal2 spacing errors from 37,514 to 16,475, and the round took 13 minutes instead
+of 35. The violations written by the router (10,000 of each kind at most) lie mostly between y = 400 and
+1,200 um, across the coders' logic and the middle band, with the densest 200 um squares in the west
+(the loader) and along y = 600 and 1,000 um. The route is still far from clean, and more rounds have not
+been run.
