@@ -83,3 +83,9 @@ load_ff = 15.0
 [[goal]]
 figure = "bench_mq_decisions_per_cycle"
 min = 0.8
+
+# outline fixed at RTL freeze: 1.5:1 core filled to 52% by the scan-inserted
+# synthesized netlist and the macros, die 2,626.08 um x 1,761.48 um
+[[goal]]
+figure = "die_area_um2"
+max = 4625788
