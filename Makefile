@@ -6,13 +6,12 @@ ROUTE_ITERATIONS ?= 30
 EMPTY :=
 SPACE := $(EMPTY) $(EMPTY)
 NUM_CODERS ?= 4
-UTILISATION ?= 0.52
 PLACE_DENSITY ?= 0.60
 YOSYS ?= yosys
 OPENROAD ?= openroad -no_init -no_splash -exit
 SIGNOFF ?= signoff
 
-export THREADS ROUTE_THREADS ROUTE_ITERATIONS NUM_CODERS UTILISATION PLACE_DENSITY
+export THREADS ROUTE_THREADS ROUTE_ITERATIONS NUM_CODERS PLACE_DENSITY
 
 # yosys-abc hangs with a long TMPDIR when no terminal type is set
 export TMPDIR := /tmp
@@ -28,7 +27,7 @@ PLACE_INPUTS := $(BUILD)/floorplan/$(DESIGN).odb flow/setup.tcl flow/place.tcl f
 REPORT_INPUTS := $(BUILD)/place/$(DESIGN).odb flow/setup.tcl flow/report.tcl $(SDC)
 
 SYNTH_SETTINGS := NUM_CODERS=$(NUM_CODERS) $(shell $(YOSYS) -V)
-FLOORPLAN_SETTINGS := UTILISATION=$(UTILISATION) $(shell openroad -version 2>/dev/null)
+FLOORPLAN_SETTINGS := $(shell openroad -version 2>/dev/null)
 PLACE_SETTINGS := PLACE_DENSITY=$(PLACE_DENSITY) $(shell openroad -version 2>/dev/null)
 ROUTE_SETTINGS := $(SPACE)ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 

@@ -778,10 +778,13 @@ its scan twin.
    * - Die area
      - 4.626 mm2
 
-The floorplan stage (``flow/floorplan.tcl``) computes the same outline from the
-netlist and writes it to ``outline.txt`` in its build folder, and
-``scripts/utilization.tcl`` checks the fill of the floorplan database against
-52%. The core is 1.44 times the planning estimate above, since the logic came
+The floorplan stage (``flow/floorplan.tcl``) places the die and core at these
+numbers, so that no later change of synthesis, scan or repair moves them. It
+writes the fill that the netlist gives to ``outline.txt`` in its build folder,
+and ``scripts/utilization.tcl`` checks the fill of the floorplan database
+against 52%. Since the change to ABC's speed script (Synthesis settings below),
+the scan netlist holds 1,454,425 um2 of standard cells, and the fill is
+52.25%. The core is 1.44 times the planning estimate above, since the logic came
 out at about 80,000 cells instead of 31,000 (see Number of coders).
 
 The SRAMs have all their signal pins on the bottom edge, on Metal2, and their
@@ -856,6 +859,88 @@ Metal2 and Metal4 tracks under the 4 um straps free for signals. TopMetal2 is
 left to the chip. Static IR drop stays within 3% of the supply on each rail, which
 is this block's share of the chip's drop.
 
+Power grid
+~~~~~~~~~~
+
+The block draws about 124 mA (148.5 mW on the workload at the typical corner,
+first full sign-off run at 508dd36). The drop from a TopMetal1 strap to a cell
+has three parts: the Metal1 rail between two straps of its net, the via stack
+that joins the rail to the strap, and the local current of the cells around a
+point. A rail carries the current of the two rows beside it, about 0.26 uA per
+um on average over the rows that the macros leave free. Its drop between
+straps at a pitch P is ``j r P^2 / 8`` with ``r`` = 0.135 ohm/sq / 0.44 um =
+0.31 ohm/um. A stack has two cuts on each of Via1 to Via4 at the technology
+LEF's 20 ohm a cut and two TopVia1 cuts, about 42 ohm, and carries ``j P``.
+
+.. list-table:: Drop estimates by strap pitch (one net)
+   :header-rows: 1
+
+   * - Pitch
+     - Rail drop
+     - Stack drop
+     - Worst drop, slow corner trial
+     - Average drop, slow corner trial
+   * - 50 um
+     - 0.03 mV
+     - 0.55 mV
+     - 2.30% (VDD), 2.49% (VSS)
+     - 0.37 mV
+   * - 150 um
+     - 0.22 mV
+     - 1.6 mV
+     - 2.65% (VDD), 2.15% (VSS)
+     - 1.68 mV
+   * - 200 um
+     - 0.40 mV
+     - 2.2 mV
+     - 2.91% (VDD)
+     - 2.85 mV
+
+The trial is OpenROAD's ``analyze_power_grid`` on the clock-tree database of
+2b0af4e with the grid rebuilt at each pitch, at the slow corner with the
+default activity, which gives 352 mW, 2.4 times the workload's power. The
+worst point is the same in every case: a cluster of clock buffers beside coder
+0's flag buffer, whose own current sets the drop there more than the pitch
+does. The straps are placed at a 150 um pitch for each net, so a strap every
+75 um, which keeps the worst drop under 3% even at 2.4 times the workload's
+power. The 4 um strap width is kept, since TopMetal1 carries no signals. The
+pitch closes 35 columns of via stacks across the core instead of 104, which
+returns about two thirds of the Metal2 and Metal4 tracks that the stacks held.
+Sign-off measures the drop again on the routed layout.
+
+
+Synthesis settings
+~~~~~~~~~~~~~~~~~~
+
+The outline is fixed, so fewer cells and pins leave the router more room.
+Synthesis maps logic with one of the platform's ABC scripts, each given the
+slow corner and the 8,695 ps period. The speed script was taken over the area
+script because it gives 16% fewer logic cells for the same placed timing.
+
+.. list-table:: ABC scripts, same RTL and floorplan
+   :header-rows: 1
+
+   * - Script
+     - Logic cells
+     - Scan netlist area
+     - Placed cells
+     - Setup after placement repair
+   * - area (``abc_area.script``, maps for delay)
+     - 79,887
+     - 1,440,586 um2
+     - 97,305
+     - -0.024 ns
+   * - speed (``abc_speed.script``)
+     - 66,955
+     - 1,454,425 um2
+     - 84,732
+     - +0.020 ns
+
+The area-script row is ``make place`` at 2b0af4e, the speed-script row the
+same stage on the netlist of ``abc_speed.script``, with the fixed outline and
+before the padding of pin-dense gates. A pure area mapping
+(``map -a``) was also synthesized and gave 77,084 logic cells, too few fewer
+to be worth its slower logic, so it was not placed.
 
 Clock tree
 ----------
@@ -890,6 +975,16 @@ longest for paths between units, such as coder to merge, and short for the MQ
 and stripe-column loops and the SRAM reads, whose registers share leaves.
 ``ring_clk`` has its own small tree from the
 south edge to the ring node in the east column.
+
+The tree uses ``sg13g2_buf_16`` at the root, ``sg13g2_buf_8`` in the branches
+and ``sg13g2_buf_4`` where a leaf cluster allows it. Left to choose, the tree
+builder took ``sg13g2_buf_16`` for all of its 3,384 buffers, 153,000 um2 or a
+tenth of the placed cell area, where a leaf drives eight flip-flops within
+60 um. With the sizes named, the same placement gave 3,529 buffers in
+96,000 um2, insertion 2.41 to 2.79 ns and a spread of 0.38 ns at the slow
+corner (0.26 ns fast), against 2.23 to 2.67 ns and 0.44 ns before, both with
+placement parasitics (``scripts/clock_tree.tcl``), and 541 hold buffers
+instead of 715.
 
 
 ECO revision

@@ -27,10 +27,14 @@ detailed_placement
 # clock trees
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters stay at eight sinks. The tree
 # builder takes clock gates as macro sinks, which it would group by four over up to 1.5 mm; the clones are
-# grouped by eight within 150 um instead, like the register clusters one level down.
+# grouped by eight within 150 um instead, like the register clusters one level down. Left to itself the
+# builder used sg13g2_buf_16 for every one of its 3,384 buffers (153,000 um2, a tenth of the cell area), where
+# a leaf drives eight flops within 60 um.
 clock_tree_synthesis \
   -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -tree_buf sg13g2_buf_8 \
+  -sink_clustering_buffer sg13g2_buf_4 \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \

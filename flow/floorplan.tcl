@@ -17,12 +17,18 @@ set_dft_config -max_chains 9 -clock_mixing no_mix
 scan_replace
 
 # outline
-# The core is sized so that standard cells (scan flops in) and macros fill the utilisation, at an aspect
-# of 1.5 with the long side east-west: core area = (cell area + macro area) / utilisation.
-set utilisation [expr {[info exists ::env(UTILISATION)] ? $::env(UTILISATION) : 0.52}]
-set aspect 1.5
+# Fixed at RTL freeze from the scan-inserted netlist at 52% (Beverley-EBCOT plan, Outline), so that no later
+# change of synthesis, scan or repair moves it.
+set core_width 2605.92
+set core_height 1738.80
 set margin_x 10.08
 set margin_y 11.34
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -34,19 +40,10 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilisation}]
-set site_width 0.48
-set row_height 3.78
-set core_width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-initialize_floorplan -site $site \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 set outline [open $out/outline.txt w]
-puts $outline [format "cell_area_um2 %.0f\nmacro_area_um2 %.0f\nutilisation %.2f\ncore_um %.2f %.2f\ndie_um %.2f %.2f" \
-  $cell_area $macro_area $utilisation $core_width $core_height $die_width $die_height]
+puts $outline [format "cell_area_um2 %.0f\nmacro_area_um2 %.0f\nutilisation %.4f\ncore_um %.2f %.2f\ndie_um %.2f %.2f" \
+  $cell_area $macro_area [expr {($cell_area + $macro_area) / ($core_width * $core_height)}] \
+  $core_width $core_height $die_width $die_height]
 close $outline
 
 # tracks on the cells' grid

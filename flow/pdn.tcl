@@ -8,9 +8,11 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid: Metal1 rails under TopMetal1 straps, which carry the block's supply pins
+# The strap pitch is set by the drop budget (Beverley-EBCOT plan, Power grid), not by the straps' own
+# resistance: each strap's via stack closes Metal2 to Metal5 at every row it crosses.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 21.0 -pitch 50.0 -offset 15.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 71.0 -pitch 150.0 -offset 15.0 -extend_to_boundary
 # Each rail-to-strap via stack blocks Metal2 to Metal5 under it at every row. Two columns of cuts, in place
 # of as many as the 4 um strap holds, leave about 15% more vertical tracks on Metal2 and Metal4 free for
 # signals; the drop through the remaining cuts is small at this block's current.

@@ -20,6 +20,30 @@ set block [ord::get_db_block]
 repair_tie_fanout -separation 0 [get_lib_pins */[join $tie_low /]]
 repair_tie_fanout -separation 0 [get_lib_pins */[join $tie_high /]]
 
+# padding of the pin-dense gates
+# Gates with more than 0.4 signal pins per um2 (two- to four-input nand, nor, and-or-invert and
+# or-and-invert) are 43% of the cells. One free site on each side leaves Metal2 room to reach their pins:
+# most violations of the first detailed routes were Metal2 shorts and spacing in the densest logic.
+set dense_masters {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    set pins 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        incr pins
+      }
+    }
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {$pins / $area > 0.4} {
+      lappend dense_masters [$master getName]
+    }
+  }
+}
+set_placement_padding -masters $dense_masters -left 1 -right 1
+
 # global placement
 set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.60}]
 global_placement -density $density -routability_driven -timing_driven
