@@ -369,6 +369,16 @@ refined and visited), one stripe column per word. The visited flag is stored as
 the parity of the plane that set it, so it expires with its plane and a skipped
 column never carries it into the next plane.
 
+The significance of the right neighbour, column ``c + 1`` of the same stripe,
+is taken from the column one stage behind column c in the pipeline, and is
+taken as zero when that stage holds another column or none. The column finder
+therefore issues a column that holds a significant sample directly after its
+left neighbour whenever the left neighbour codes a decision, with no other
+column or empty cycle between them. A neighbour with no significant sample
+that becomes a candidate of a significance propagation pass only through a
+sample of column c that has just become significant is not issued yet, so the
+finder restarts at ``c + 1``.
+
 The rows above and below a stripe come from registers. The significance and
 sign of the bottom row of stripes 0 to 6 and of the top row of stripes 1 to 7
 are held in registers (896 flip-flops per coder) and updated in the cycle in
@@ -522,6 +532,55 @@ search, the merge and the ring have an integrated clock gate
 (``sg13g2_slgcp_1`` inside ``ebcot_clock_gate``). Its enable comes from a
 register and its test enable is ``scan_en``. No register sees two gates in
 series, which keeps the insertion delay within budget.
+
+The enable register runs on the free clock of its domain and takes the unit's
+request in every cycle, so a gate opens or shuts one cycle after the request
+changes. The gates serve two purposes. A coder's gate stops the coder while it
+cannot hand on its output (see Coder) and is open in every other cycle,
+whether the coder is busy or idle. The gates of the loader, the hull, the rate
+search, the merge and the ring save power, and each of these units requests
+its clock only while it has work: an input offered to it, a state other than
+idle, or an output that has not yet been taken.
+
+.. list-table:: When each unit's clock runs in function mode
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Clock enabled
+   * - Coder
+     - In every cycle, except while the coder holds a word with no credit
+       left or a pass record that its hull bank has refused
+   * - Loader
+     - While ``wv_ready`` is high or about to rise, since a beat can arrive
+       at any edge and meets a register of the loader, and while beats it has
+       taken are written, a code-block start is passed on or a bank release
+       is taken in
+   * - Hull
+     - While a coder offers a record, a complete group waits for pruning or
+       is pruned, the rate search reads a bank, a bank release is taken in,
+       or a bank access is in flight
+   * - Rate search
+     - While a pruned group waits for its search, a search or its records
+       are in progress, or a truncation word is offered
+   * - Merge
+     - While a coder hands on words or has words staged, a segment is written
+       to or read from the merge FIFO, words wait for the output register,
+       ``t2_valid`` is high or a credit is returned
+   * - Ring
+     - While a ring word is taken, held in the node or offered on
+       ``ring_out``
+
+When every tier-2 word and truncation record has been taken, no code-block is
+offered, every coder is disabled and the node holds no ring word, the loader,
+hull, rate search, merge and ring have no work, and their clocks stay stopped.
+Only the coders and the registers on the free clocks (the enable registers,
+the synchronizers and the crossing) are clocked then.
+
+The enable registers reset to 1, so every gate of a domain is open while the
+domain is in reset and at the first edge after the reset ends, as in scan
+shift. No unit then waits for its gate in the first cycle after a reset, and
+from the second edge on the enable follows the request.
 
 Every flip-flop is a scan flip-flop. There are eight chains on ``clk_core`` and
 one on ``ring_clk``. No chain mixes clocks, and no chain ends on the first stage
