@@ -623,6 +623,16 @@ module ebcot_coder_tb;
   endfunction
 
   task automatic finish_bench();
+    $display("column checks: %0d bound, %0d coded columns, %0d with a significant right neighbour",
+             ebcot_monitor::column_checks, ebcot_monitor::columns_checked, ebcot_monitor::right_neighbours_significant);
+    if (ebcot_monitor::column_checks != 1) begin
+      fail($sformatf("%0d column checks bound to the coder, expected 1", ebcot_monitor::column_checks));
+    end else if (ebcot_monitor::right_neighbours_significant == 0) begin
+      fail("the column check saw no coded column with a significant right neighbour");
+    end
+    if (ebcot_monitor::column_errors != 0) begin
+      fail($sformatf("%0d coded columns missed a significant right neighbour", ebcot_monitor::column_errors));
+    end
     if (errors == 0) begin
       $display("PASS coder blocks=%0d records=%0d end_records=%0d words=%0d credits=%0d cycles=%0d",
                blocks, reference_records.size(), end_records, reference_words.size(), credits_returned, cycle);

@@ -18,6 +18,7 @@ cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 sources=(
+  "$root/tb/ebcot_monitor_pkg.sv"
   "$rtl/ebcot_coder.sv"
   "$rtl/ebcot_coder_column.sv"
   "$rtl/ebcot_coder_distortion.sv"
@@ -33,6 +34,7 @@ sources=(
   "$srams/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
   "$cells/sg13g2_udp.v"
   "$cells/sg13g2_stdcell.v"
+  "$root/tb/ebcot_column_check.sv"
   "$here/ebcot_coder_tb.sv"
 )
 for file in "${sources[@]}"; do
