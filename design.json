@@ -49,6 +49,7 @@
   "bench": {
     "top": "ebcot_tb",
     "files": [
+      "tb/ebcot_monitor_pkg.sv",
       "tb/ebcot_tb.sv"
     ],
     "inc": [],

@@ -1,5 +1,7 @@
 module ebcot_tb;
 
+  import ebcot_monitor::*;
+
   localparam logic [6:0] RING_NODE = 7'h01;
   localparam int CROSSING_RING_CYCLES = 40;
   localparam int STATUS_RING_CYCLES = 42;
@@ -1172,6 +1174,91 @@ module ebcot_tb;
     previous_ring_out_ready = ring_out_ready;
   end
 
+  // clock gates open during a reset: an edge counts when its reset was already low at the falling edge before it
+  localparam int QUIET_CYCLES = 64;
+  bit core_reset_at_fall = 1'b0;
+  bit core_reset_at_edge = 1'b0;
+  realtime core_edge_time = -1.0;
+  bit ring_reset_at_fall = 1'b0;
+  bit ring_reset_at_edge = 1'b0;
+  realtime ring_edge_time = -1.0;
+  longint gate_reset_edges = 0;
+  bit ring_quiet = 1'b0;
+  int gates_required = 0;
+
+  always @(posedge clk_core) begin
+    core_reset_at_edge = core_reset_at_fall && !rst_n;
+    core_edge_time = $realtime;
+  end
+
+  always @(negedge clk_core) begin
+    if (core_reset_at_edge) begin
+      gate_reset_edges++;
+      for (int unit = 0; unit < UNITS; unit++) begin
+        if (unit != RING && gates[unit] > 0 && last_edge[unit] != core_edge_time) begin
+          fail($sformatf("the %s clock did not run at the clk_core edge of %0.3f ns during a core reset", unit_name(unit), core_edge_time));
+        end
+      end
+    end
+    core_reset_at_fall = !rst_n;
+  end
+
+  always @(posedge ring_clk) begin
+    ring_reset_at_edge = ring_reset_at_fall && !ring_rst_n;
+    ring_edge_time = $realtime;
+  end
+
+  always @(negedge ring_clk) begin
+    if (ring_reset_at_edge && gates[RING] > 0 && last_edge[RING] != ring_edge_time) begin
+      fail($sformatf("the ring clock did not run at the ring_clk edge of %0.3f ns during a ring reset", ring_edge_time));
+    end
+    ring_reset_at_fall = !ring_rst_n;
+  end
+
+  // with every coder disabled and nothing offered or left to send, only the coders' clocks may run
+  task automatic quiet_check();
+    realtime start;
+    ring_quiet = 1'b1;
+    enable_wanted = 16'h0000;
+    while (ring_enable_model != 16'h0000 || ring_expect_queue.size() != 0 || ring_tx_queue.size() != 0 || ring_presenting || reads_outstanding.size() != 0) begin
+      @(posedge ring_clk);
+    end
+    ring_cycles(CROSSING_RING_CYCLES);
+    start = $realtime;
+    repeat (QUIET_CYCLES) @(posedge clk_core);
+    @(negedge clk_core);
+    if (wv_ready !== 1'b0) fail("wv_ready is high with every coder disabled");
+    foreach (gates[unit]) begin
+      if (unit < CODER && last_edge[unit] >= start) begin
+        fail($sformatf("the %s clock ran in the %0d cycles after the block fell quiet, last at %0.3f ns", unit_name(unit), QUIET_CYCLES, last_edge[unit]));
+      end
+    end
+    $display("clock gates: open at %0d edges in a core reset, shut for %0d cycles once quiet", gate_reset_edges, QUIET_CYCLES);
+  endtask
+
+  // the monitor is bound only where it may reach inside the design, and +gates=1 says that it must be
+  function automatic void gates_seen();
+    if (!gates_required) begin
+      $display("clock gates not monitored in this run");
+      return;
+    end
+    if (unknown_gates != 0) fail($sformatf("%0d clock gates belong to no known unit, such as %s", unknown_gates, unknown_path));
+    for (int unit = 0; unit < CODER + num_coders; unit++) begin
+      if (gates[unit] == 0) fail($sformatf("no clock gate of the %s reported to the monitor", unit_name(unit)));
+    end
+    if (gate_reset_edges == 0) fail("no clk_core edge in a core reset was checked");
+
+    // the column check binds to the RTL's coders and finds none in a flat netlist
+    if (column_checks == 0) begin
+      $display("column checks: none bound, the design is a flat netlist");
+    end else if (column_checks != num_coders) begin
+      fail($sformatf("%0d column checks bound for %0d coders", column_checks, num_coders));
+    end else begin
+      $display("column checks: %0d coded columns, %0d with a significant right neighbour", columns_checked, right_neighbours_significant);
+      if (column_errors != 0) fail($sformatf("%0d coded columns missed a significant right neighbour", column_errors));
+    end
+  endfunction
+
   // resets
   task automatic wait_core_phase(input real fraction);
     @(posedge clk_core);
@@ -1553,7 +1640,7 @@ module ebcot_tb;
         ring_write(RING_NODE, REG_ENABLE, enable_wanted);
       end else if (ring_rst_n && enable_test_state != 0) begin
         enable_test_step();
-      end else if (ring_rst_n && !resets_active()) begin
+      end else if (ring_rst_n && !resets_active() && !ring_quiet) begin
         ring_extras();
         ring_cycles($urandom_range(1, 8));
       end else begin
@@ -1735,6 +1822,7 @@ module ebcot_tb;
     if (!$value$plusargs("idle_limit=%d", idle_limit)) idle_limit = 60000;
     if (!$value$plusargs("held_resets=%d", held_resets)) held_resets = 1;
     if (!$value$plusargs("stall_cycles=%d", stall_cycles)) stall_cycles = 20000;
+    void'($value$plusargs("gates=%d", gates_required));
     if (!(test_is("workload") || test_is("backpressure") || test_is("reset_core") || test_is("reset_ring") || test_is("reset_both") ||
           test_is("budgets") || test_is("special") || test_is("paced") || test_is("planes13") || test_is("hazards") || test_is("ring") || test_is("directed"))) begin
       fail($sformatf("unknown test %s", test_name));
@@ -1790,6 +1878,8 @@ module ebcot_tb;
       while (ring_expect_queue.size() != 0 || ring_tx_queue.size() != 0 || ring_presenting) @(posedge ring_clk);
       ring_cycles(4);
     end
+    if (gates_required) quiet_check();
+    gates_seen();
 
     if (test_is("budgets")) begin
       $display("budget and enable writes by phase of the oldest group: loading %0d, coding %0d, search %0d, records %0d, idle %0d", phase_writes[0], phase_writes[1], phase_writes[2], phase_writes[3], phase_writes[4]);
