@@ -45,4 +45,4 @@ timeout 600 "$out/obj/scan_shift_tb" +verilator+rand+reset+2 +verilator+seed+7 $
   > "$out/shift.log" 2>&1 || fail "simulation failed, see $out/shift.log"
 cat "$out/shift.log"
 grep -q '^SHIFT PASS' "$out/shift.log" || fail "$(grep '^SHIFT FAIL' "$out/shift.log" || echo 'no verdict in the simulation log')"
-echo "PASS scan_shift $(awk '{ printf "%s%s", sep, $4; sep = "/" }' "$out/chains.txt") flops shifted through 9 chains of $odb"
+echo "PASS scan_shift $(awk '{ printf "%s%s", sep, $4; sep = "/" }' "$out/chains.txt") flops shifted through 9 chains of $odb, twice, each from the first edge after both resets were released in scan mode"
