@@ -511,7 +511,10 @@ Resets
 Both resets are low active. Each asserts asynchronously, so the outputs of its
 domain take their reset values without a clock edge, and each is released
 through a two-flop synchronizer on its own clock. Both clocks run while a reset
-is asserted. In scan mode the internal resets follow the pins directly.
+is asserted. In scan mode the internal resets follow the pins directly, so
+with ``scan_mode`` at 1 a domain leaves reset at the first edge after its pin
+rises, and an empty node raises ``ring_in_ready`` at the first ``ring_clk``
+edge after ``ring_rst_n`` rises instead of the third.
 
 .. list-table:: Effect of each reset alone
    :header-rows: 1

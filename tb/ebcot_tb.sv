@@ -1760,9 +1760,13 @@ module ebcot_tb;
       if (problem != "") fail({"in scan mode during both resets: ", problem});
     end
 
-    // both released in scan mode, with no traffic offered
+    // both released in scan mode, with no traffic offered; the ring's internal reset follows its pin, so the
+    // node is ready at the first ring_clk edge instead of the third
     wait_ring_phase(0.3);
     ring_rst_n = 1'b1;
+    @(posedge ring_clk);
+    #(0.1 * RING_PERIOD_NS);
+    if (ring_in_ready !== 1'b1) fail($sformatf("in scan mode ring_in_ready=%b after the first ring_clk edge that followed the release of ring_rst_n, expected 1", ring_in_ready));
     wait_core_phase(0.3);
     rst_n = 1'b1;
     release_time = $realtime;
