@@ -82,3 +82,14 @@ top = "ebcot_tb"
 files = ["tb/ebcot_monitor_pkg.sv", "tb/ebcot_clock_monitor.sv", "tb/ebcot_column_check.sv", "tb/ebcot_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=directed +gates=1", "+test=special +gates=1"]
+
+# faults that the project's own tests must catch
+[[fault]]
+patch = "tests/faults/no_scan_bypass.patch"
+fails = "bench"
+
+[[fault]]
+name = "column_bubble"
+patch = "tests/faults/column_bubble.patch"
+command = "tests/coder/run.sh build/coder_fault"
+says = "right neighbour taken as insignificant"
