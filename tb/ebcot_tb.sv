@@ -1236,10 +1236,11 @@ module ebcot_tb;
     $display("clock gates: open at %0d edges in a core reset, shut for %0d cycles once quiet", gate_reset_edges, QUIET_CYCLES);
   endtask
 
-  // the monitor is bound only where it may reach inside the design, and +gates=1 says that it must be
-  function automatic void gates_seen();
+  // the monitors are bound only in the extra bench, where they may reach inside the design, and +gates=1 says
+  // that they must be there
+  function automatic void monitors_report();
     if (!gates_required) begin
-      $display("clock gates not monitored in this run");
+      $display("clock gates and coded columns not monitored in this run");
       return;
     end
     if (unknown_gates != 0) fail($sformatf("%0d clock gates belong to no known unit, such as %s", unknown_gates, unknown_path));
@@ -1248,9 +1249,9 @@ module ebcot_tb;
     end
     if (gate_reset_edges == 0) fail("no clk_core edge in a core reset was checked");
 
-    // the column check binds to the RTL's coders and finds none in a flat netlist
+    // the column check binds to the RTL's coders, and the flat design of the mutation check has none
     if (column_checks == 0) begin
-      $display("column checks: none bound, the design is a flat netlist");
+      $display("column checks: none bound, no coder of the RTL in this build");
     end else if (column_checks != num_coders) begin
       fail($sformatf("%0d column checks bound for %0d coders", column_checks, num_coders));
     end else begin
@@ -1883,7 +1884,7 @@ module ebcot_tb;
       ring_cycles(4);
     end
     if (gates_required) quiet_check();
-    gates_seen();
+    monitors_report();
 
     if (test_is("budgets")) begin
       $display("budget and enable writes by phase of the oldest group: loading %0d, coding %0d, search %0d, records %0d, idle %0d", phase_writes[0], phase_writes[1], phase_writes[2], phase_writes[3], phase_writes[4]);
