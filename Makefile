@@ -160,5 +160,55 @@ picture: $(BUILD)/place/done
 routed-picture: $(BUILD)/final/$(DESIGN).gds
 	klayout -zz -rd gds_file=$(BUILD)/final/$(DESIGN).gds -rd image_file=runs/routed.png -r scripts/routed_picture.py
 
+# hand-off views
+# Each revision's views are written from its final folder into build/REVISION/views, and rewritten when the
+# content of their inputs changes. A revision whose database or constraints are missing stops the build.
+VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
+VIEW_SETTINGS := $(shell openroad -version 2>/dev/null)
+VIEW_SCRIPTS := flow/setup.tcl flow/views.tcl
+
+# targets that write each revision's final folder
+FINAL_TARGET_ebcot := $(BUILD)/final/$(DESIGN).gds
+FINAL_TARGET_ebcot_eco ?=
+
+define need_files
+	@for file in $(1); do test -f $$file || { echo "$$file is missing, so the $(2) views can't be written"; exit 1; }; done
+endef
+
+# revision, view file, inputs, command
+define view_rule
+build/$(1)/views/$(2).sha: $(FINAL_TARGET_$(1)) $(filter build/$(1)/views/%,$(3)) FORCE
+	$$(call need_files,$(3),$(1))
+	$$(call update_hash,$(3),$(VIEW_SETTINGS))
+
+build/$(1)/views/$(2): build/$(1)/views/$(2).sha
+	$$(call run_stage,$(4),build/$(1)/views/$(2).log)
+	@test -s $$@ || { echo "$$@ was not written, see build/$(1)/views/$(2).log"; exit 1; }
+	@touch $$@
+
+views-$(1): build/$(1)/views/$(2)
+endef
+
+# revision, extra files copied from its final folder
+define revision_views
+$(call view_rule,$(1),$(DESIGN).gds,build/$(1)/final/$(DESIGN).gds,cp build/$(1)/final/$(DESIGN).gds build/$(1)/views/$(DESIGN).gds)
+$(call view_rule,$(1),$(DESIGN).lef,build/$(1)/final/$(DESIGN).odb $(VIEW_SCRIPTS),env VIEWS_REVISION=$(1) VIEWS_VIEW=lef $(OPENROAD) flow/views.tcl)
+$(call view_rule,$(1),$(DESIGN).v,build/$(1)/final/$(DESIGN).odb $(VIEW_SCRIPTS),env VIEWS_REVISION=$(1) VIEWS_VIEW=verilog $(OPENROAD) flow/views.tcl)
+$(call view_rule,$(1),$(DESIGN).spef,build/$(1)/final/$(DESIGN).odb $(VIEW_SCRIPTS),env VIEWS_REVISION=$(1) VIEWS_VIEW=spef $(OPENROAD) flow/views.tcl)
+$(foreach mode,$(VIEW_MODES),
+$(call view_rule,$(1),$(DESIGN)_$(mode).sdc,build/$(1)/final/$(DESIGN).odb build/$(1)/views/$(DESIGN).spef constraints/$(1)_$(mode).sdc $(VIEW_SCRIPTS),env VIEWS_REVISION=$(1) VIEWS_VIEW=sdc VIEWS_MODE=$(mode) $(OPENROAD) flow/views.tcl)
+$(foreach corner,$(VIEW_CORNERS),
+$(call view_rule,$(1),$(DESIGN)_$(mode)_$(corner).lib,build/$(1)/final/$(DESIGN).odb build/$(1)/views/$(DESIGN).spef constraints/$(1)_$(mode).sdc $(VIEW_SCRIPTS),env VIEWS_REVISION=$(1) VIEWS_VIEW=liberty VIEWS_MODE=$(mode) VIEWS_CORNER=$(corner) $(OPENROAD) flow/views.tcl)))
+$(foreach file,$(2),
+$(call view_rule,$(1),$(file),build/$(1)/final/$(file),cp build/$(1)/final/$(file) build/$(1)/views/$(file)))
+endef
+
+.PHONY: views views-ebcot views-ebcot_eco
+$(eval $(call revision_views,ebcot))
+$(eval $(call revision_views,ebcot_eco,touched_cells.tsv))
+views: views-ebcot views-ebcot_eco
+signoff: views-ebcot
+
 clean:
 	rm -rf $(BUILD)

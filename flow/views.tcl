@@ -1,0 +1,124 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+set revision [expr {[info exists ::env(VIEWS_REVISION)] ? $::env(VIEWS_REVISION) : $design}]
+set view $::env(VIEWS_VIEW)
+set final_dir [file join [file dirname $build_dir] $revision final]
+set out [file join [file dirname $build_dir] $revision views]
+file mkdir $out
+set_thread_count $threads
+
+if {![file exists $final_dir/$design.odb]} {
+  error "no database $final_dir/$design.odb: the $revision revision has not been built"
+}
+
+# corners of the views; the macros' fast views are characterised at -55 C, the cells' at -40 C
+set view_libs [dict create \
+  slow [dict get $corner_libs slow] \
+  typical [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    {*}[lmap master $sram_masters { string cat $sram_dir/lib/${master}_typ_1p20V_25C.lib }]] \
+  fast [dict get $corner_libs fast]]
+
+# The platform has one extraction rule set for all corners, which the flow's reports use too, so one SPEF
+# serves every corner.
+set extraction_rules $platform_dir/IHP_rcx_patterns.rules
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $sram_lefs {
+  read_lef $lef
+}
+
+switch $view {
+  lef {
+    read_db $final_dir/$design.odb
+    write_abstract_lef -bloat_occupied_layers $out/$design.lef.full
+
+    # The abstract obstructs every layer that holds shapes, TopMetal1 too, where the block has only its supply
+    # straps. The chip's vias land on those straps, so the TopMetal1 obstruction is removed and the straps
+    # stay as pins.
+    set handle [open $out/$design.lef.full]
+    set text [read $handle]
+    close $handle
+    if {[regsub {\n *LAYER TopMetal1 ;\n *RECT [^\n]*;(?=\n *END\n)} $text {} text] != 1} {
+      error "the abstract has no single TopMetal1 obstruction to remove"
+    }
+    set handle [open $out/$design.lef w]
+    puts -nonewline $handle $text
+    close $handle
+    file delete $out/$design.lef.full
+  }
+
+  verilog {
+    read_db $final_dir/$design.odb
+    set physical {}
+    foreach lib [[ord::get_db] getLibs] {
+      foreach master [$lib getMasters] {
+        if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+          lappend physical [$master getName]
+        }
+      }
+    }
+    write_verilog -remove_cells $physical $out/$design.v
+  }
+
+  spef {
+    read_db $final_dir/$design.odb
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $extraction_rules
+    write_spef $out/$design.spef
+  }
+
+  liberty {
+    set corner $::env(VIEWS_CORNER)
+    set mode $::env(VIEWS_MODE)
+    foreach lib [dict get $view_libs $corner] {
+      read_liberty $lib
+    }
+    read_db $final_dir/$design.odb
+    read_spef $out/$design.spef
+
+    # The chip's timing adds its own port drivers, so the model is written from a copy of the mode's SDC without
+    # set_driving_cell, which write_timing_model would count into every arc.
+    set source_file [open $root_dir/constraints/${revision}_$mode.sdc]
+    set command ""
+    set kept {}
+    foreach line [split [read $source_file] \n] {
+      append command $line \n
+      if {![info complete $command]} continue
+      if {![regexp {^\s*set_driving_cell\M} $command]} {
+        append kept $command
+      }
+      set command ""
+    }
+    close $source_file
+    set model_sdc $out/model_${mode}_$corner.sdc
+    set handle [open $model_sdc w]
+    puts -nonewline $handle $kept
+    close $handle
+
+    set ::clock_tree_built 1
+    read_sdc $model_sdc
+    write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $out/${design}_${mode}_$corner.lib
+  }
+
+  sdc {
+    set mode $::env(VIEWS_MODE)
+    define_corners {*}[dict keys $corner_libs]
+    dict for {corner libs} $corner_libs {
+      foreach lib $libs {
+        read_liberty -corner $corner $lib
+      }
+    }
+    read_db $final_dir/$design.odb
+    foreach corner [dict keys $corner_libs] {
+      read_spef -corner $corner $out/$design.spef
+    }
+    set ::clock_tree_built 1
+    read_sdc $root_dir/constraints/${revision}_$mode.sdc
+    write_sdc -no_timestamp $out/${design}_$mode.sdc
+  }
+
+  default {
+    error "unknown view $view"
+  }
+}
