@@ -170,7 +170,7 @@ VIEW_SCRIPTS := flow/setup.tcl flow/views.tcl
 
 # targets that write each revision's final folder
 FINAL_TARGET_ebcot := $(BUILD)/final/$(DESIGN).gds
-FINAL_TARGET_ebcot_eco ?=
+FINAL_TARGET_ebcot_eco := build/$(DESIGN)_eco/final/$(DESIGN).gds
 
 define need_files
 	@for file in $(1); do test -f $$file || { echo "$$file is missing, so the $(2) views can't be written"; exit 1; }; done
@@ -197,9 +197,9 @@ $(call view_rule,$(1),$(DESIGN).lef,build/$(1)/final/$(DESIGN).odb $(VIEW_SCRIPT
 $(call view_rule,$(1),$(DESIGN).v,build/$(1)/final/$(DESIGN).odb $(VIEW_SCRIPTS),env VIEWS_REVISION=$(1) VIEWS_VIEW=verilog $(OPENROAD) flow/views.tcl)
 $(call view_rule,$(1),$(DESIGN).spef,build/$(1)/final/$(DESIGN).odb $(VIEW_SCRIPTS),env VIEWS_REVISION=$(1) VIEWS_VIEW=spef $(OPENROAD) flow/views.tcl)
 $(foreach mode,$(VIEW_MODES),
-$(call view_rule,$(1),$(DESIGN)_$(mode).sdc,build/$(1)/final/$(DESIGN).odb build/$(1)/views/$(DESIGN).spef constraints/$(1)_$(mode).sdc $(VIEW_SCRIPTS),env VIEWS_REVISION=$(1) VIEWS_VIEW=sdc VIEWS_MODE=$(mode) $(OPENROAD) flow/views.tcl)
+$(call view_rule,$(1),$(DESIGN)_$(mode).sdc,build/$(1)/final/$(DESIGN).odb build/$(1)/views/$(DESIGN).spef $(sort constraints/$(DESIGN)_$(mode).sdc constraints/$(1)_$(mode).sdc) $(VIEW_SCRIPTS),env VIEWS_REVISION=$(1) VIEWS_VIEW=sdc VIEWS_MODE=$(mode) $(OPENROAD) flow/views.tcl)
 $(foreach corner,$(VIEW_CORNERS),
-$(call view_rule,$(1),$(DESIGN)_$(mode)_$(corner).lib,build/$(1)/final/$(DESIGN).odb build/$(1)/views/$(DESIGN).spef constraints/$(1)_$(mode).sdc $(VIEW_SCRIPTS),env VIEWS_REVISION=$(1) VIEWS_VIEW=liberty VIEWS_MODE=$(mode) VIEWS_CORNER=$(corner) $(OPENROAD) flow/views.tcl)))
+$(call view_rule,$(1),$(DESIGN)_$(mode)_$(corner).lib,build/$(1)/final/$(DESIGN).odb build/$(1)/views/$(DESIGN).spef $(sort constraints/$(DESIGN)_$(mode).sdc constraints/$(1)_$(mode).sdc) $(VIEW_SCRIPTS),env VIEWS_REVISION=$(1) VIEWS_VIEW=liberty VIEWS_MODE=$(mode) VIEWS_CORNER=$(corner) $(OPENROAD) flow/views.tcl)))
 $(foreach file,$(2),
 $(call view_rule,$(1),$(file),build/$(1)/final/$(file),cp build/$(1)/final/$(file) build/$(1)/views/$(file)))
 endef
@@ -209,6 +209,7 @@ $(eval $(call revision_views,ebcot))
 $(eval $(call revision_views,ebcot_eco,touched_cells.tsv))
 views: views-ebcot views-ebcot_eco
 signoff: views-ebcot
+signoff-eco: views-ebcot_eco
 
 clean:
 	rm -rf $(BUILD)

@@ -77,28 +77,46 @@ switch $view {
     read_db $final_dir/$design.odb
     read_spef $out/$design.spef
 
-    # The chip's timing adds its own port drivers, so the model is written from a copy of the mode's SDC without
-    # set_driving_cell, which write_timing_model would count into every arc.
-    set source_file [open $root_dir/constraints/${revision}_$mode.sdc]
-    set command ""
-    set kept {}
-    foreach line [split [read $source_file] \n] {
-      append command $line \n
-      if {![info complete $command]} continue
-      if {![regexp {^\s*set_driving_cell\M} $command]} {
-        append kept $command
-      }
-      set command ""
+    # The chip's timing adds its own port drivers, so set_driving_cell, which write_timing_model would count
+    # into every arc, is skipped while the mode's SDC is read, in the files that it sources too.
+    set ::skipped_drivers 0
+    rename ::set_driving_cell ::views_set_driving_cell
+    proc ::set_driving_cell {args} {
+      incr ::skipped_drivers
     }
-    close $source_file
-    set model_sdc $out/model_${mode}_$corner.sdc
-    set handle [open $model_sdc w]
-    puts -nonewline $handle $kept
-    close $handle
-
     set ::clock_tree_built 1
-    read_sdc $model_sdc
-    write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $out/${design}_${mode}_$corner.lib
+    read_sdc $root_dir/constraints/${revision}_$mode.sdc
+    rename ::set_driving_cell {}
+    rename ::views_set_driving_cell ::set_driving_cell
+    if {$::skipped_drivers == 0} {
+      error "no set_driving_cell was skipped in the $mode constraints of $revision"
+    }
+
+    set lib_file $out/${design}_${mode}_$corner.lib
+    write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $lib_file
+
+    # supply pins
+    # The model lists VDD and VSS as signal inputs. They are made supply pins at the corner's voltage, as the
+    # abstract and the netlist have them.
+    set handle [open $lib_file]
+    set text [read $handle]
+    close $handle
+    if {![regexp {\n *nom_voltage *: *([0-9.]+);} $text -> voltage]} {
+      error "the model of the $corner corner states no voltage"
+    }
+    set map ""
+    foreach {net type volts} [list VDD primary_power $voltage VSS primary_ground 0.0] {
+      set pattern "(\n *)pin\\(\"$net\"\\) \\x7b\n *direction : input;\n *capacitance : \[0.\]+;\n"
+      set replacement "\\1pg_pin(\"$net\") \x7b\\1  voltage_name : $net;\\1  pg_type : $type;\n"
+      if {[regsub $pattern $text $replacement text] != 1} {
+        error "the model has no single pin $net to make a supply pin"
+      }
+      append map "  voltage_map ($net, $volts);\n"
+    }
+    regsub {\n( *nom_voltage *:[^\n]*\n)} $text "\n\\1$map" text
+    set handle [open $lib_file w]
+    puts -nonewline $handle $text
+    close $handle
   }
 
   sdc {
