@@ -48,4 +48,5 @@ rounds). The first full sign-off run read the clock_gate_clones layout (``signof
 Records of the runs that decided something are ``place_first.rst``, ``place_rate_registered.rst``,
 ``place_timing_driven.rst``, ``grt_middle_band.rst`` (floorplan trials in global routing) and
 ``grt_antenna_stall.rst``, ``grt_flags_beside_samples.rst``, ``cts_clock_gate_clones.rst``,
-``route_first.rst``, ``grt_vertical_capacity.rst`` and ``signoff_first.rst``. The per-unit cell count and the choice of ``NUM_CODERS`` are in ``cells.rst``.
+``route_first.rst``, ``grt_vertical_capacity.rst`` and ``signoff_first.rst``. The per-unit cell count and the choice of ``NUM_CODERS`` are in ``cells.rst``. The first hand-off views, written from
+the final database of 508dd36, are checked in ``views_trial.rst``.

@@ -1,0 +1,554 @@
+==========================
+Beverley-EBCOT integration
+==========================
+
+The block ``ebcot`` is a hard macro of 2,626.08 um by 1,761.48 um in IHP
+SG13G2, placed in the chip between the wavelet and quantizer stage and the
+tier-2 packetizer. It runs on ``clk_core`` at 115 MHz and on its own register
+ring clock ``ring_clk`` at 20 MHz, contains 11 SRAM macros, routes its signals
+on Metal1 to Metal5 and takes its supplies from TopMetal1 straps. Its ports,
+handshakes and registers are specified in the Beverley-EBCOT interface, and its
+floorplan and clocking in the Beverley-EBCOT design specification.
+
+Two revisions are delivered. The chip uses one of them, depending on where the
+packetizer is placed.
+
+.. list-table:: Revisions
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Revision
+     - Constraints
+     - Difference
+   * - ``ebcot``
+     - ``ebcot_func.sdc``, ``ebcot_shift.sdc``
+     - Base. Tier-2 and truncation pins on the east edge, wavelet, tier-2 and
+       truncation budgets at 40% of the period.
+   * - ``ebcot_eco``
+     - ``ebcot_eco_func.sdc``, ``ebcot_eco_shift.sdc``
+     - Made by a script on the routed base. Tier-2 and truncation pins in the
+       east half of the north edge, the same three budgets at 50%. The clock
+       tree is that of the base, unchanged.
+
+
+Hand-off views
+--------------
+
+``make views`` writes the views of both revisions from their final databases
+into ``build/ebcot/views`` and ``build/ebcot_eco/views``. Each view is written
+in an OpenROAD session of its own and is written again only when the content
+of its inputs changes. The views of the ECO revision need its final database
+and stop the build when it is missing.
+
+.. list-table:: Views of each revision
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``ebcot.gds``
+     - Final layout with the cell and SRAM layouts merged, top cell ``ebcot``
+   * - ``ebcot.lef``
+     - Abstract. Signal pins, VDD and VSS pins on the TopMetal1 straps, and
+       obstructions over the whole outline on Metal1 to Metal5
+   * - ``ebcot_MODE_CORNER.lib``
+     - Timing model of mode ``func`` or ``shift`` at corner ``slow``,
+       ``typical`` or ``fast``, cell ``ebcot``, with VDD and VSS as supply
+       pins at the corner's voltage
+   * - ``ebcot.v``
+     - Netlist without fill and antenna diode cells, and without supply
+       connections
+   * - ``ebcot.spef``
+     - Parasitics of the routed block, one extraction for every corner
+   * - ``ebcot_func.sdc``, ``ebcot_shift.sdc``
+     - The block's constraints of each mode as read on the final database, with
+       every name resolved
+   * - ``touched_cells.tsv``
+     - ECO revision only. Every instance that the ECO added, removed, resized
+       or moved, with its master before and after
+
+.. list-table:: Corners of the timing models
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Corner
+     - Standard cells
+     - SRAM macros
+     - Used for
+   * - ``slow``
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - Setup and hold
+   * - ``typical``
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - Power and IR drop
+   * - ``fast``
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - Hold
+
+Each model is written in a session that loads only its own corner, from the
+mode's constraints without ``set_driving_cell``, so that no driver delay of the
+block's own constraints enters the arcs. The models carry no derate and no
+clock uncertainty, so the chip applies its own. Every clock-to-output arc
+includes the block's clock insertion, and ``clk_core`` and ``ring_clk`` carry
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. OpenSTA drops the
+insertion from these arcs when the clock is ideal, so the chip must be timed
+with propagated clocks. The function and shift models differ only at
+``rst_n`` and ``ring_rst_n``, which reach every register in shift. ``scan_en``
+and ``scan_mode`` are constants in both modes and have no arcs.
+
+The platform has one extraction rule set for all corners, and the block's flow
+extracts with it. The SPEF therefore holds one extraction. On the base
+database of commit 508dd36 its total wire capacitance was 2,737.55 pF, the
+sign-off's typical figure of the same layout, while the sign-off timed the slow
+and fast corners with 3,066.06 pF and 2,409.04 pF, 12% either side. A chip that
+reads this SPEF at the slow or fast corner must apply its own corner scaling to
+match the block's sign-off. The abstract gives no antenna areas for its pins,
+so the chip's nets into the block must be protected by the chip.
+
+
+Pins
+----
+
+Signal pins lie on the die edge, 0.72 um deep. Pins on the west and east
+edges are on Metal3 at a pitch of 2.10 um or more, and pins on the south edge
+on Metal2 at 2.40 um or more. Within its span the order of an interface's pins is
+set by the pin placer and does not follow the bit index. The LEF of each revision gives
+every position, and the spans below come from the base database of commit
+508dd36.
+
+.. list-table:: Pins of the base revision
+   :header-rows: 1
+   :widths: 34 12 10 12 32
+
+   * - Ports
+     - Edge
+     - Layer
+     - Pins
+     - Span (um)
+   * - ``clk_core``, ``rst_n``
+     - West
+     - Metal3
+     - 2
+     - y 141.12 and 143.22, by the southwest corner
+   * - ``wv_*``
+     - West
+     - Metal3
+     - 102
+     - y 687.12 to 899.22
+   * - ``t2_*``, ``tr_*``
+     - East
+     - Metal3
+     - 89
+     - y 861.42 to 1,046.22
+   * - ``scan_*``
+     - South
+     - Metal2
+     - 20
+     - x 1,661.28 to 1,706.88
+   * - ``ring_*``
+     - South
+     - Metal2
+     - 40
+     - x 1,754.88 to 1,848.48
+   * - VDD, VSS
+     - Top
+     - TopMetal1
+     - 52 straps each
+     - See Supplies
+
+The ECO revision keeps every pin of the base except the 89 ``t2_*`` and
+``tr_*`` pins, which move to the east half of the north edge (x from
+1,313.04 um to the east corner). No signal layer crosses the SRAMs under that
+edge, so the pins stand in the two gaps beside the hull banks, on Metal4, as
+the Beverley-EBCOT design specification derives them under ECO revision. The
+LEF of the ECO revision gives every position.
+
+.. list-table:: Moved pins of the ECO revision
+   :header-rows: 1
+   :widths: 20 10 30 12 28
+
+   * - Ports
+     - Pins
+     - Gap on the north edge (x, um)
+     - Pitch
+     - Order from west to east
+   * - ``t2_*``
+     - 54
+     - 1,619.62 to 1,702.02, between the coder 1 sample buffer and hull
+       bank 0
+     - 1.44 um
+     - ``t2_data``, ``t2_tag``, ``t2_bytes`` by bit, then ``t2_last``,
+       ``t2_valid``, ``t2_ready``
+   * - ``tr_*``
+     - 35
+     - 2,575.62 to 2,616.00, between hull bank 1 and the core's east edge
+     - 0.96 um
+     - ``tr_data`` by bit, then ``tr_last``, ``tr_valid``, ``tr_ready``
+
+
+Port timing
+-----------
+
+Every port budget is the external share of the period, counted from the mean
+clock arrival at the block's registers, because the neighbours' clock
+insertion matches this block's. The block keeps the rest of the period. Each
+input meets a register with no logic in between, and each output comes straight
+from a register, apart from the scan multiplexer. The exceptions are
+``t2_ready``, ``tr_ready`` and ``ring_out_ready``, which drive the load enable
+of their output registers.
+
+.. list-table:: External share of each port budget
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Ports
+     - Clock
+     - Base
+     - ECO
+     - Period
+   * - ``wv_*``
+     - ``clk_core``
+     - 3.478 ns (40%)
+     - 4.348 ns (50%)
+     - 8.695 ns
+   * - ``t2_*``, ``tr_*``
+     - ``clk_core``
+     - 3.478 ns (40%)
+     - 4.348 ns (50%)
+     - 8.695 ns
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 22.5 ns (45%)
+     - 22.5 ns (45%)
+     - 50 ns
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``, ``scan_mode`` in
+       function mode
+     - ``clk_core``
+     - 3.478 ns (40%)
+     - 3.478 ns (40%)
+     - 8.695 ns
+   * - ``scan_in[8]``, ``scan_out[8]`` in function mode
+     - ``ring_clk``
+     - 20 ns (40%)
+     - 20 ns (40%)
+     - 50 ns
+   * - Every port in scan shift
+     - Its chain's clock
+     - 16 ns (40%)
+     - 16 ns (40%)
+     - 40 ns
+
+The minimum external delay is 0 ns on every port. ``rst_n`` and
+``ring_rst_n`` carry no budget of a clock. They are synchronized inside the
+block, which bounds their paths by one ``clk_core`` period from the pin.
+
+The block was signed off with the drivers and loads below, which stand in the
+specification's limits. The timing models take the chip's own drivers and
+loads instead.
+
+.. list-table:: Drivers and loads assumed at sign-off
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Ports
+     - Assumption
+   * - ``clk_core``, ``ring_clk``
+     - Driven by ``sg13g2_buf_8``
+   * - Every other input
+     - Driven by ``sg13g2_buf_4``
+   * - Every output
+     - 15 fF of load
+
+Most inputs present 3 to 11 fF in the slow model. The exceptions are
+``clk_core`` (144 fF), ``ring_clk`` (116 fF), ``rst_n`` (181 fF),
+``wv_group_end`` (229 fF) and ``scan_mode`` (53 fF), each measured in the
+views trial on the database of commit 508dd36.
+
+
+Clocks
+------
+
+``clk_core`` enters at the west edge by the southwest corner, beside the chip's
+clock pad and root buffer, and a trunk on Metal4 and Metal5 takes it to the
+middle of the block. ``ring_clk`` enters on the south edge and has its own
+small tree to the ring node. The specification limits the insertion of
+``clk_core`` to 3.0 ns and its skew to 0.6 ns over every sink, SRAM clock pins
+included, so that the wavelet stage and the packetizer can be balanced to the
+block. In the ECO revision the tree is that of the base, and the specification
+keeps its insertion and skew within 20 ps of the base.
+
+The chip balances the clocks of the block's neighbours to the mean arrival at
+the block's registers. No route of the block is clean yet, so the figures below
+come either from placement parasitics or from the extracted wires of an
+unfinished route, and neither is a sign-off figure.
+
+.. list-table:: Clock figures of the base
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk_core`` insertion, placement parasitics (a)
+     - 2.229 to 2.668 ns
+     - not measured
+     - 1.097 to 1.452 ns
+   * - ``clk_core`` skew, placement parasitics (a)
+     - 0.439 ns
+     - not measured
+     - 0.355 ns
+   * - ``clk_core`` insertion, unfinished route (b)
+     - 2.162 to 3.765 ns
+     - not measured
+     - 1.055 to 2.255 ns
+   * - ``clk_core`` skew, unfinished route (b)
+     - 1.603 ns
+     - not measured
+     - 1.200 ns
+   * - ``clk_core`` mean arrival at the registers, unfinished route (c)
+     - 3.012 ns
+     - 2.019 ns
+     - 1.434 ns
+   * - ``ring_clk`` mean arrival at the registers, unfinished route (c)
+     - 0.811 ns
+     - 0.519 ns
+     - 0.351 ns
+   * - ``clk_core`` clock tree path of the models, unfinished route (d)
+     - 1.979 to 3.644 ns
+     - 1.362 to 2.752 ns
+     - 0.997 to 2.216 ns
+   * - ``ring_clk`` clock tree path of the models, unfinished route (d)
+     - 0.605 to 0.788 ns
+     - 0.396 to 0.526 ns
+     - 0.276 to 0.372 ns
+
+(a) ``scripts/clock_tree.tcl`` on the clock-tree database of commit bc3e50e.
+(b) ``scripts/clock_tree.tcl`` on the final database of the first full
+sign-off run, commit 508dd36. (c) The sign-off's timing of the same run. (d) The
+views trial on the same database, with the views of commit e99b4a6.
+
+On the same unfinished route the sign-off found the registers on port paths
+spread by 0.563 ns at the slow corner, against its limit of 0.5 ns. The
+figures of a clean route will replace all of these.
+
+
+Supplies
+--------
+
+VDD and VSS are pins on vertical TopMetal1 straps, 4 um wide, that run the
+full height of the die. The straps of each net stand at a pitch of 50 um, VDD
+from x 48.08 um and VSS from x 23.08 um, 52 of each. Two short VSS straps at
+x 2,587.26 um cover the east macros. The chip joins the straps with its own
+horizontal TopMetal2 straps, which belong to the chip, through TopVia2 on the
+block's straps. Inside the block the straps reach the Metal1 rails and,
+through Metal5 straps, the SRAMs' supply pins.
+
+The specification allows the block 3% static IR drop on each rail, from its
+TopMetal1 pins to its cells. The drop of the chip's grid up to those pins adds
+to it and belongs to the chip's share. The first full sign-off run (commit
+508dd36) measured 3.72 mV (0.31%) on VDD and 1.06 mV (0.09%) on VSS at the
+typical corner, with the TopMetal1 pins as ideal supplies, and 148.52 mW on the
+workload run. Both figures come from an unfinished route.
+
+
+Resets
+------
+
+``rst_n`` resets the core and ``ring_rst_n`` the register ring. Both are low
+active, assert asynchronously and are released through a two-flop synchronizer
+on their own clock, so each domain leaves reset at the second rising edge of
+its clock after the pin rises. Both clocks must run while a reset is asserted.
+The chip starts the block as follows:
+
+#. Assert ``rst_n`` and ``ring_rst_n`` with both clocks running.
+#. Hold each low for at least its minimum length.
+#. Release them in either order.
+#. Wait for ``wv_ready``. The core takes its first configuration word from the
+   ring within 40 ``ring_clk`` cycles of the later release, and ``wv_ready``
+   stays low until then.
+
+.. list-table:: Minimum reset length
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Reset
+     - Minimum low time
+     - In time
+   * - ``rst_n``
+     - 24 ``clk_core`` cycles
+     - 209 ns
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - 200 ns
+
+``ring_in_ready`` stays low during a ring reset and for the first two
+``ring_clk`` edges after ``ring_rst_n`` rises. The ring's registers come out of
+reset with every coder enabled and a budget of 0xFFFF, so the block codes
+without any ring write. The effect of each reset alone is given in the
+Beverley-EBCOT interface, Resets. With ``scan_mode`` at 1 both resets bypass
+their synchronizers and reach every register directly, so the chip must hold
+them high while the chains shift.
+
+
+Scan and test mode
+------------------
+
+Every flip-flop is a scan flip-flop. The flow stitches nine chains by location,
+eight on ``clk_core`` and one on ``ring_clk``, and no chain mixes clocks.
+
+.. list-table:: Scan chains of the base (placement of commit 508dd36)
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - Chains
+     - Ports
+     - Clock
+     - Length
+   * - 0 to 6
+     - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk_core``
+     - 1,706 each
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``clk_core``
+     - 1,705
+   * - 8
+     - ``scan_in[8]``, ``scan_out[8]``
+     - ``ring_clk``
+     - 271
+
+The chains hold 13,918 flip-flops. ``scripts/scan_shift.sh`` shifted through
+all nine on the final database of the same run. The chains of the ECO revision
+have not been checked.
+
+.. list-table:: Test signals
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Mode
+     - ``scan_en``
+     - ``scan_mode``
+     - Clocks and resets
+   * - ``func``
+     - 0
+     - 0
+     - ``clk_core`` at 8.695 ns, ``ring_clk`` at 50 ns
+   * - ``shift``
+     - 1
+     - 1
+     - Both clocks at 40 ns, clock gates open, ``rst_n`` and ``ring_rst_n``
+       held high
+
+``scan_en`` drives the test enable of every clock gate and the shift enable of
+every chain. The block is signed off in these two modes only. A capture cycle,
+with ``scan_en`` at 0 and ``scan_mode`` at 1, is not among them and has not
+been timed.
+
+
+Register ring
+-------------
+
+The block is one node of the chip's register ring, with node address 0x01
+fixed in its netlist. Words enter on ``ring_in_*`` from the previous node and
+leave on ``ring_out_*`` to the next one, with a valid/ready handshake on
+``ring_clk``. The node forwards every word, answers reads and takes writes
+addressed to it, and no other node of the ring may use its address. The
+message format and the registers (ID, ENABLE, BUDGET, STATUS, GROUP,
+GROUP_BUDGET and GROUP_TOTAL) are given in the Beverley-EBCOT interface,
+Register ring. A write reaches the core, and a status change reaches the ring,
+within 40 ``ring_clk`` cycles.
+
+
+Macros
+------
+
+The block contains 11 SRAM macros of the kit. Their layouts are merged into the
+block's GDS, and the chip sees them only through the block's abstract. Their
+BIST inputs are tied inactive and their ``A_DLY`` and ``B_DLY`` inputs tied to 1
+inside the block, so the chip has no access to them.
+
+.. list-table:: SRAM macros of the base (positions of commit 508dd36)
+   :header-rows: 1
+   :widths: 30 30 10 30
+
+   * - Instances
+     - Macro
+     - Orientation
+     - Lower left corner (um)
+   * - ``u_coder[0]``, ``u_coder[1]`` sample buffers
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - R0
+     - (10.50, 1631.36), (835.14, 1631.36)
+   * - ``u_coder[2]``, ``u_coder[3]`` sample buffers
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - MX
+     - (10.50, 11.34), (835.14, 11.34)
+   * - ``u_coder[0]``, ``u_coder[1]`` flag buffers
+     - ``RM_IHPSG13_2P_256x16_c2_bm_bist``
+     - R0
+     - (192.56, 1433.89), (1017.68, 1433.89)
+   * - ``u_coder[2]``, ``u_coder[3]`` flag buffers
+     - ``RM_IHPSG13_2P_256x16_c2_bm_bist``
+     - MX
+     - (192.56, 190.62), (1017.68, 190.62)
+   * - ``u_hull.u_bank[0]``, ``u_hull.u_bank[1]``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - R0
+     - (1702.02, 1558.80), (2158.98, 1558.80)
+   * - ``u_merge.u_fifo``
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - MX
+     - (1890.32, 11.34)
+
+The macros are timed with the kit's Liberty views at all three corners. The
+touched-cell list of the ECO revision names every instance that the ECO moved.
+
+
+State of each revision
+----------------------
+
+Neither revision is signed off. Only a sign-off run that ends in
+``SIGNOFF PASS``, with the project's own checks passing, signs a revision off.
+
+The base had one full sign-off run, at commit 508dd36, on a layout whose
+detailed route was stopped after two rounds with 254,857 violations. It ended
+in ``SIGNOFF FAIL``. The checks of the RTL, the bench, coverage, equivalence of
+the final netlist, synthesis size, placement, macros, the power grid, power,
+IR drop and the constraints passed. The simulation of the final netlist and
+the list of clock-domain crossings failed there and have passed on the same
+layout since their fixes. The open items stand in the sign-off's pending
+list.
+
+.. list-table:: Open items of the base
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Check
+     - State
+   * - Routing
+     - The detailed route does not converge. Until it does, routing, antennas,
+       DRC, LVS and the timing of the extracted wires fail on the unfinished
+       wires.
+   * - Antennas
+     - 2,485 nets over the ratio on the unfinished route.
+   * - DRC and LVS
+     - 13 DRC rules and 1,331 shorts, all from the unfinished route.
+   * - Slack
+     - Setup -4.696 ns and hold -0.813 ns on the unfinished route. Setup and
+       hold were met before routing.
+   * - Clocks
+     - Port register skew 0.563 ns against 0.5 ns, and the insertion and skew
+       of the table under Clocks, on the unfinished route.
+   * - Electrical
+     - Slew and capacitance over their limits on the unfinished route.
+   * - Mutants
+     - 25 of 30 drawn mutants caught, against a bar of 26.
+
+No sign-off run of the ECO revision has been made. Its equivalence to the
+frozen netlist, its timing against the 50% budgets and the moved pins, its
+disturbance of the base (at most 3% of the instances added or moved) and its
+clock insertion and skew against the base are not yet measured.
