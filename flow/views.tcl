@@ -11,17 +11,6 @@ if {![file exists $final_dir/$design.odb]} {
   error "no database $final_dir/$design.odb: the $revision revision has not been built"
 }
 
-# corners of the views; the macros' fast views are characterised at -55 C, the cells' at -40 C
-set view_libs [dict create \
-  slow [dict get $corner_libs slow] \
-  typical [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-    {*}[lmap master $sram_masters { string cat $sram_dir/lib/${master}_typ_1p20V_25C.lib }]] \
-  fast [dict get $corner_libs fast]]
-
-# The platform has one extraction rule set for all corners, which the flow's reports use too, so one SPEF
-# serves every corner.
-set extraction_rules $platform_dir/IHP_rcx_patterns.rules
-
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $sram_lefs {
@@ -63,14 +52,24 @@ switch $view {
 
   spef {
     read_db $final_dir/$design.odb
+
+    # The platform has one extraction rule set for all corners, which the flow's reports use too, so one SPEF
+    # serves every corner.
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $extraction_rules
+    extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
     write_spef $out/$design.spef
   }
 
   liberty {
     set corner $::env(VIEWS_CORNER)
     set mode $::env(VIEWS_MODE)
+
+    # one corner a session, so that no arc takes another corner's delays
+    set view_libs [dict create \
+      slow [dict get $corner_libs slow] \
+      typical [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+        {*}[lmap master $sram_masters { string cat $sram_dir/lib/${master}_typ_1p20V_25C.lib }]] \
+      fast [dict get $corner_libs fast]]
     foreach lib [dict get $view_libs $corner] {
       read_liberty $lib
     }
