@@ -10,7 +10,9 @@ were not written.
 
 The twelve views of the base took 8 minutes 44 seconds on two threads: about 80 seconds for the extraction,
 60 seconds for each Liberty model, 75 seconds for each SDC, and 10 seconds or less for the LEF, netlist and
-GDS. The checks below were run on the views of e99b4a6.
+GDS. The checks below were run on the views of e99b4a6. Commit 62c62fc only moved two settings within
+``flow/views.tcl``, and its rebuild (9 minutes 22 seconds) gave the same files byte for byte, apart from the
+date in the SPEF's header.
 
 Changes between the two runs
 ----------------------------
@@ -77,6 +79,9 @@ Checks of each file
    ``ebcot_func.sdc``               read on the final database and the view's     setup WNS -3.896 ns, TNS -2,171.606 ns,
                                     SPEF at the slow corner, against the          hold -0.713 ns with either; ``t2_valid``
                                     committed SDC                                 slack 3.710 ns against 3.756 ns
+   ``ebcot_shift.sdc``              as above                                      setup WNS 2.755 ns, TNS 0, hold -0.713 ns
+                                                                                  with either; ``t2_valid`` slack 22.493 ns
+                                                                                  against 22.539 ns
    six Liberty models               OpenSTA ``read_liberty``, the model linked    all read and timed, VDD and VSS read as
                                     under a top module, propagated clocks, 15 fF  supply pins; figures below
                                     on outputs
@@ -85,7 +90,7 @@ Checks of each file
 The written SDC gives the same setup and hold figures as the committed one. Its port delays name the
 reference register that ``at_mean_arrival`` chose in a session with the slow and fast corners, while the
 committed SDC chooses again in each session, so a port's slack can differ by a few tens of picoseconds
-(0.046 ns on ``t2_valid`` here).
+(0.046 ns on ``t2_valid`` in both modes here).
 
 The SPEF's total capacitance is 2,737.549 pF over 102,196 nets, which equals the sign-off's typical wire
 capacitance of the same layout (``wire_capacitance_typ_1p20V_25C_pf`` in the report of the first full
@@ -153,7 +158,6 @@ Not checked
 -----------
 
 - Every view of the ECO revision on its own database, which did not exist.
-- ``ebcot_shift.sdc`` was written but not read back and compared with the committed shift SDC.
 - The netlist against the GDS (LVS) and the abstract's pin access in a chip route.
 - The abstract carries no antenna areas for its pins, and nothing here measures what the chip's nets need.
 - Figures on a clean route, which does not exist yet.
