@@ -37,8 +37,8 @@ Hand-off views
 ``make views`` writes the views of both revisions from their final databases
 into ``build/ebcot/views`` and ``build/ebcot_eco/views``. Each view is written
 in an OpenROAD session of its own and is written again only when the content
-of its inputs changes. The views of the ECO revision need its final database
-and stop the build when it is missing.
+of its inputs changes. The views of the ECO revision follow the ECO stage, and
+the build stops when that stage or its database is missing.
 
 .. list-table:: Views of each revision
    :header-rows: 1
@@ -161,8 +161,8 @@ every position, and the spans below come from the base database of commit
 
 The ECO revision keeps every pin of the base except the 89 ``t2_*`` and
 ``tr_*`` pins, which move to the east half of the north edge (x from
-1,313.04 um to the east corner). No signal layer crosses the SRAMs under that
-edge, so the pins stand in the two gaps beside the hull banks, on Metal4, as
+1,313.04 um to the east corner). No vertical signal layer crosses the SRAMs
+under that edge, so the pins stand in the two gaps beside the hull banks, on Metal4, as
 the Beverley-EBCOT design specification derives them under ECO revision. The
 LEF of the ECO revision gives every position.
 
@@ -326,10 +326,11 @@ unfinished route, and neither is a sign-off figure.
      - 0.396 to 0.526 ns
      - 0.276 to 0.372 ns
 
-(a) ``scripts/clock_tree.tcl`` on the clock-tree database of commit bc3e50e.
-(b) ``scripts/clock_tree.tcl`` on the final database of the first full
-sign-off run, commit 508dd36. (c) The sign-off's timing of the same run. (d) The
-views trial on the same database, with the views of commit e99b4a6.
+Figures marked (a) come from ``scripts/clock_tree.tcl`` on the clock-tree
+database of commit bc3e50e, and those marked (b) from the same script on the
+final database of the first full sign-off run (commit 508dd36). Those marked (c)
+come from the sign-off's timing of that run, and those marked (d) from the
+views trial on its database, with the views of commit e99b4a6.
 
 On the same unfinished route the sign-off found the registers on port paths
 spread by 0.563 ns at the slow corner, against its limit of 0.5 ns. The
