@@ -154,10 +154,27 @@ The first OpenSTA check timed the models with ideal clocks and gave 0.277 ns fro
 tree path out of each clock-to-output arc. With propagated clocks the arc is 3.921 ns at 15 fF. The chip
 must therefore time the block with propagated clocks, and the integration notes say so.
 
+Trial database of the ECO stage
+-------------------------------
+
+A database written by a trial of the ECO stage, not yet committed, was copied with its touched-cell list
+into ``build/ebcot_eco/final``, and the ECO's two SDC files beside the base's. That trial had stopped after
+writing the database, when its own SPEF failed to read. ``flow/views.tcl`` wrote the ECO's LEF, netlist and
+SPEF. The LEF has the 54 ``t2_*`` pins on Metal4 in the north edge from x 1,622.88 to 1,699.20 um and the
+35 ``tr_*`` pins from x 2,579.52 to 2,612.16 um, each link in bit order from west to east with its handshake
+at the east end, and every other pin where the base has it. The slow function model then stopped::
+
+   [ERROR STA-1670] .../build/ebcot_eco/views/ebcot.spef line 2592889, syntax error
+
+In that SPEF the net ``clk_core`` has wires but an empty ``*CONN`` section, where the base's lists the port
+and the input of the root buffer. The trial database still connects the port to the root buffer
+(``wire38270/A``), so the extraction found neither terminal on the rerouted wire. The views of the ECO
+therefore wait for an ECO database whose extraction reads, and stop where it doesn't.
+
 Not checked
 -----------
 
-- Every view of the ECO revision on its own database, which did not exist.
+- The views of the ECO revision on a finished ECO database, which did not exist.
 - The netlist against the GDS (LVS) and the abstract's pin access in a chip route.
 - The abstract carries no antenna areas for its pins, and nothing here measures what the chip's nets need.
 - Figures on a clean route, which does not exist yet.
