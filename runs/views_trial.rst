@@ -168,7 +168,8 @@ at the east end, and every other pin where the base has it. The slow function mo
 
 In that SPEF the net ``clk_core`` has wires but an empty ``*CONN`` section, where the base's lists the port
 and the input of the root buffer. The trial database still connects the port to the root buffer
-(``wire38270/A``), so the extraction found neither terminal on the rerouted wire. The views of the ECO
+(``wire38270/A``), so the extraction found neither terminal on the net's wire, which is not the base's
+(0.127801 pF of capacitance against 0.12788 pF, and other node numbers). The views of the ECO
 therefore wait for an ECO database whose extraction reads, and stop where it doesn't.
 
 Not checked
