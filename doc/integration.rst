@@ -99,8 +99,10 @@ with propagated clocks. The function and shift models differ only at
 ``rst_n`` and ``ring_rst_n``, which reach every register in shift. ``scan_en``
 and ``scan_mode`` are constants in both modes and have no arcs.
 
-The platform has one extraction rule set for all corners, and the block's flow
-extracts with it. The SPEF therefore holds one extraction. On the base
+The flow platform has one extraction rule set for all corners, and the block's
+flow extracts with it. The kit also holds minimum, nominal and maximum rule sets
+made with other tools, which its own flow configuration leaves unused, and the
+block uses none of them. The SPEF therefore holds one extraction. On the base
 database of commit 508dd36 its total wire capacitance was 2,737.55 pF, the
 sign-off's typical figure of the same layout, while the sign-off timed the slow
 and fast corners with 3,066.06 pF and 2,409.04 pF, 12% either side. A chip that
@@ -114,10 +116,10 @@ Pins
 
 Signal pins lie on the die edge, 0.72 um deep. Pins on the west and east
 edges are on Metal3 at a pitch of 2.10 um or more, and pins on the south edge
-on Metal2 at 2.40 um or more. Within its span the order of an interface's pins is
-set by the pin placer and does not follow the bit index. The LEF of each revision gives
-every position, and the spans below come from the base database of commit
-508dd36.
+on Metal2 at 2.40 um or more. Within its span the order of an interface's
+pins is set by the pin placer and does not follow the bit index. The LEF of
+each revision gives every position, and the spans below come from the base
+database of commit 508dd36.
 
 .. list-table:: Pins of the base revision
    :header-rows: 1

@@ -95,8 +95,11 @@ committed SDC chooses again in each session, so a port's slack can differ by a f
 The SPEF's total capacitance is 2,737.549 pF over 102,196 nets, which equals the sign-off's typical wire
 capacitance of the same layout (``wire_capacitance_typ_1p20V_25C_pf`` in the report of the first full
 sign-off run). The same report gives 3,066.055 pF slow and 2,409.043 pF fast, 12% either side. The
-platform has one extraction rule set (``IHP_rcx_patterns.rules``), so the views carry this one extraction
-for every corner.
+flow platform has one extraction rule set (``IHP_rcx_patterns.rules``), so the views carry this one
+extraction for every corner. The kit's LibreLane configuration names the same file and leaves its
+``ihp-sg13g2.min``, ``nom`` and ``max.magic.rules`` commented out; their tables split ground and coupling
+capacitance differently from the platform's (at Metal3 over substrate, 0.2 um wide, 0.21 um apart:
+0.118 against 0.448 fF/um of coupling), so they were not used.
 
 The integration notes also take these figures from the report of the first full sign-off run: the mean
 ``clk_core`` arrival at the registers in function mode (``clock_arrival_clk_core_func_*``) of 3.012 ns slow,
