@@ -11,15 +11,14 @@ set_false_path -from [get_ports scan_en]
 set_dont_use [concat $dont_use sg13g2_buf_1]
 
 # global route
-# Metal2 keeps half of its tracks back for the access to the cells' pins: at 0.10 the detailed route left
-# about 210,000 shorts and spacing violations on Metal2. Metal3 and Metal5 run east-west and have room to
-# spare; Metal4 is the only other vertical layer, so it stays near full use. The rip-up rounds are bounded
-# so that a run that cannot converge ends with its overflow in the report.
+# Metal2 keeps 40% of its tracks back for the access to the cells' pins: at 0.10 the detailed route left
+# about 210,000 shorts and spacing violations on Metal2. The vertical capacity is short, so Metal4 stays
+# near full use; at 0.50 on Metal2 and 0.10 on Metal4 the route overflowed by 49,601 track edges. The
+# rip-up rounds are bounded so that a run that cannot converge ends with its overflow in the report.
 set_routing_layers -signal $route_min_layer-$route_max_layer
-set_global_routing_layer_adjustment Metal2 0.50
-set_global_routing_layer_adjustment Metal3 0.20
-set_global_routing_layer_adjustment Metal4 0.10
-set_global_routing_layer_adjustment Metal5 0.20
+set_global_routing_layer_adjustment Metal2 0.40
+set_global_routing_layer_adjustment Metal3 0.10
+set_global_routing_layer_adjustment Metal4-Metal5 0.05
 global_route -guide_file $out/$design.guide -congestion_iterations 20 -allow_congestion \
   -congestion_report_file $out/congestion.rpt -verbose
 
