@@ -27,6 +27,9 @@ stage. The DRC column is the detailed router's own count.
    clock_gate_clones      clock tree      +0.007   0.00       +0.052           not run   n/a       1,785,112
    clock_gate_clones      global route    +0.005   0.00       +0.052           2         n/a       1,785,112 +
    clock_gate_clones      detailed route  -3.896   -2,172     -0.838           n/a       254,857 # 1,785,112 +
+   cells_grid             clock tree      +0.038   0.00       +0.100           not run   n/a       1,743,435
+   cells_grid_m2_050      global route    not run  not run    not run          49,601 %  n/a       1,743,435 +
+   cells_grid             global route    +0.037   0.00       +0.098           0         n/a       1,743,435 +
    ====================== =============== ======== ========== ================ ========= ========= ===============
 
 The rows east_column_macros are commit 43835cb. The overflow of the first of them (*) comes from a
@@ -45,8 +48,13 @@ stage's report with extracted parasitics of that unfinished route. Its DRC count
 after its last round, as is that of the stopped route of flags_beside_samples (#, after two of thirty
 rounds). The first full sign-off run read the clock_gate_clones layout (``signoff_first.rst``).
 
+The rows cells_grid are the flow of 36a2987 (speed-script synthesis, 150 um strap pitch, sized clock
+buffers, padded dense gates; ``closure_cells_grid.rst``). The row cells_grid_m2_050 is the same clock-tree
+database routed globally by the flow of b39824b (Metal2 0.50, Metal3 0.20, Metal4 0.10, Metal5 0.20),
+stopped after forty rounds (%) before antenna repair.
+
 Records of the runs that decided something are ``place_first.rst``, ``place_rate_registered.rst``,
 ``place_timing_driven.rst``, ``grt_middle_band.rst`` (floorplan trials in global routing) and
 ``grt_antenna_stall.rst``, ``grt_flags_beside_samples.rst``, ``cts_clock_gate_clones.rst``,
-``route_first.rst``, ``grt_vertical_capacity.rst`` and ``signoff_first.rst``. The per-unit cell count and the choice of ``NUM_CODERS`` are in ``cells.rst``. The first hand-off views, written from
+``route_first.rst``, ``grt_vertical_capacity.rst``, ``signoff_first.rst`` and ``closure_cells_grid.rst``. The per-unit cell count and the choice of ``NUM_CODERS`` are in ``cells.rst``. The first hand-off views, written from
 the final database of 508dd36, are checked in ``views_trial.rst``.
