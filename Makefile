@@ -135,6 +135,7 @@ signoff: $(BUILD)/final/$(DESIGN).gds
 	@status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
 own-checks:
@@ -159,6 +160,50 @@ picture: $(BUILD)/place/done
 
 routed-picture: $(BUILD)/final/$(DESIGN).gds
 	klayout -zz -rd gds_file=$(BUILD)/final/$(DESIGN).gds -rd image_file=runs/routed.png -r scripts/routed_picture.py
+
+# top-level ECO: the tier-2 and truncation pins on the north edge and 50% port budgets, as a script on the
+# routed base; its own sign-off configuration and checks against the base
+ECO_BUILD := build/$(DESIGN)_eco
+ECO_ROUTE_ITERATIONS ?= 30
+export ECO_ROUTE_ITERATIONS
+ECO_SDC := constraints/ebcot_eco_func.sdc constraints/ebcot_eco_shift.sdc
+ECO_INPUTS := $(BUILD)/final/$(DESIGN).odb flow/setup.tcl flow/eco.tcl constraints/ebcot_func.sdc $(ECO_SDC)
+ECO_SETTINGS := ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) $(shell openroad -version 2>/dev/null)
+
+.PHONY: eco signoff-eco own-checks-eco
+eco: $(ECO_BUILD)/final/$(DESIGN).gds
+
+$(ECO_BUILD)/final/inputs.sha: $(BUILD)/final/done FORCE
+	$(call update_hash,$(ECO_INPUTS),$(ECO_SETTINGS))
+
+$(ECO_BUILD)/final/done: $(ECO_BUILD)/final/inputs.sha
+	$(call run_stage,$(OPENROAD) flow/eco.tcl,$(ECO_BUILD)/final/eco.log)
+	@touch $@
+
+$(ECO_BUILD)/final/$(DESIGN).gds: $(ECO_BUILD)/final/done
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) --output $(ECO_BUILD)/final/klayout.lyt \
+	  --lef-files $(LEF_INPUTS) --reference-dir $(abspath $(ECO_BUILD)/final) \
+	  --map-files $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map > $(ECO_BUILD)/final/klayout_tech.log 2>&1
+	$(call run_stage,env GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(abspath $(ECO_BUILD)/final/$(DESIGN).def) \
+	  -rd in_files="$(GDS_INPUTS)" -rd seal_file= -rd out_file=$(abspath $@) -rd tech_file=$(abspath $(ECO_BUILD)/final/klayout.lyt) \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py,$(ECO_BUILD)/final/gds.log)
+	@grep -i "warn\|error" $(ECO_BUILD)/final/gds.log | head -5 || true
+
+signoff-eco: $(ECO_BUILD)/final/$(DESIGN).gds
+	@status=0; \
+	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml --out build/signoff/$(DESIGN)_eco || status=1; \
+	$(MAKE) --no-print-directory own-checks-eco || status=1; \
+	exit $$status
+
+own-checks-eco:
+	@status=0; \
+	env BUILD_DIR=$(ECO_BUILD) scripts/scan_shift.sh $(ECO_BUILD)/final/$(DESIGN).odb || status=1; \
+	env BUILD_DIR=$(ECO_BUILD) CLOCK_TREE_ODB=$(ECO_BUILD)/final/$(DESIGN).odb $(OPENROAD) scripts/clock_tree.tcl || status=1; \
+	env ECO_BASE_ODB=$(BUILD)/final/$(DESIGN).odb ECO_ODB=$(ECO_BUILD)/final/$(DESIGN).odb $(OPENROAD) scripts/eco_clock_tree.tcl \
+	  || status=1; \
+	env ECO_BASE_ODB=$(BUILD)/final/$(DESIGN).odb ECO_ODB=$(ECO_BUILD)/final/$(DESIGN).odb $(OPENROAD) scripts/eco_disturbance.tcl \
+	  || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)
