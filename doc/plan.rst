@@ -895,10 +895,230 @@ south edge to the ring node in the east column.
 ECO revision
 ------------
 
-The ECO revision moves the ``t2_*`` and ``tr_*`` pins from the east edge to the
-east half of the north edge and raises the wavelet, tier-2 and truncation port
-budgets from 40% to 50%. The ring budget stays at 45%. The ECO is a Tcl script
-on the routed base database and is proved equivalent to the frozen netlist. It
-adds, removes, resizes and moves no clock buffer or clock gate, keeps insertion
-delay and skew within 20 ps of the base, and adds or moves at most 3% of the
-instances.
+The ECO revision serves the top-level floorplan that places the tier-2
+packetizer north of the block. It moves the ``t2_*`` and ``tr_*`` pins from the
+east edge to the east half of the north edge and raises the wavelet, tier-2 and
+truncation port budgets from 40% to 50% of the period. The ring keeps 45% and
+scan shift 40%. The base and the ECO revision are both delivered, since that
+floorplan is not yet approved.
+
+The ECO is a script on the routed base database (``flow/eco.tcl``). It changes
+no logic, so its final netlist is proved equivalent to the base's synthesized
+netlist. It adds, removes, resizes and moves no clock buffer or clock gate,
+keeps the clock insertion delay and skew within 20 ps of the base's at the slow
+and fast corners, and adds or moves at most 3% of the instances.
+
+Pins on the north edge
+~~~~~~~~~~~~~~~~~~~~~~
+
+The east half of the north edge runs from x = 1,313.04 um to the die's corner
+at 2,626.08 um. The table gives what lies under it, from the base floorplan.
+
+.. list-table:: North edge, east half
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - x (um)
+     - Under the edge
+     - Width (um)
+   * - 1,313.04 to 1,619.62
+     - Coder 1 sample buffer
+     - 306.58
+   * - 1,619.62 to 1,702.02
+     - West gap
+     - 82.40
+   * - 1,702.02 to 2,118.66
+     - Hull bank 0
+     - 416.64
+   * - 2,118.66 to 2,158.98
+     - Channel between the banks
+     - 40.32
+   * - 2,158.98 to 2,575.62
+     - Hull bank 1
+     - 416.64
+   * - 2,575.62 to 2,616.00
+     - East gap
+     - 40.38
+   * - 2,616.00 to 2,626.08
+     - Die margin
+     - 10.08
+
+No vertical signal layer crosses an SRAM, because the macros block Metal1 to
+Metal4 and Metal5 runs east-west. A pin above a macro could be reached only
+along the 11.34 um strip between the core and the die edge, so the pins stand
+where no macro lies under the edge. The tier-2 link takes the west gap, and
+the truncation link the east gap, which is nearest the rate search's output
+registers. The channel between the banks is no wider than the east gap and lies
+farther from the output stages, so it is left free.
+
+The pins are on Metal4, the vertical layer above the cells' pin access, with a
+quarter of the resistance of Metal2 (0.63 against 2.54 ohm/um in the kit's
+estimates). Metal2 was the crowded layer of the base route. Each pin is
+0.20 um by 0.72 um, as in the base, centred on a Metal4 track (0.48 um pitch).
+The tier-2 pins are three tracks apart, which fills 76.3 um of the 82.4 um
+gap. The truncation pins are two tracks apart and fill 32.6 um of the 40.4 um
+gap, where three tracks (50.4 um) would not fit. The top level thus keeps two
+free tracks between tier-2 pins and one between truncation pins. Each link
+runs in bit order from west to east, data first, with its handshake at the
+east end, nearest the output stages.
+
+.. list-table:: North pins
+   :header-rows: 1
+   :widths: 28 10 14 14 34
+
+   * - Link
+     - Pins
+     - Gap
+     - Pitch
+     - Order from west to east, x of the first and last pin
+   * - Tier-2 (``t2_*``)
+     - 54
+     - West
+     - 1.44 um
+     - ``t2_data[0]`` to ``[31]``, ``t2_tag[0]`` to ``[15]``,
+       ``t2_bytes[0]`` to ``[2]``, ``t2_last``, ``t2_valid``, ``t2_ready``;
+       1,622.88 to 1,699.20 um
+   * - Truncation (``tr_*``)
+     - 35
+     - East
+     - 0.96 um
+     - ``tr_data[0]`` to ``[31]``, ``tr_last``, ``tr_valid``, ``tr_ready``;
+       2,579.52 to 2,612.16 um
+
+Each pin's wire runs south on Metal4 through its gap, which is free of macros
+down to the lower edge of the hull banks (y = 1,558.8 um), and then across the
+northern part of the east column, which the floorplan keeps at half density for
+these wires, to the output stages at x = 2,370 to 2,600 um and y = 800 to
+1,060 um. Every port keeps its buffer, which moves to the top cell rows under
+its pin, and the long wires get repeaters.
+
+Moved paths
+~~~~~~~~~~~
+
+The outside share of each port is now 4.35 ns, counted from the mean clock
+arrival, and the block keeps 4.35 ns less 0.26 ns of setup uncertainty,
+4.09 ns. A wire from a tier-2 output register to its pin is up to about
+1.7 mm of Manhattan route (840 um west and 830 um north), and from a
+truncation register to the east gap about 0.9 mm. A repeated wire costs about
+0.45 ns per mm at the slow corner.
+
+.. list-table:: Moved paths, slow corner (planning estimates)
+   :header-rows: 1
+   :widths: 30 46 12 12
+
+   * - Path
+     - Delay in the block
+     - Needs
+     - Margin
+   * - Tier-2 register to north pin
+     - 0.3 ns clock offset, 0.45 ns clock to output, 0.75 ns for 1.7 mm,
+       0.2 ns port buffer
+     - 1.7 ns
+     - 2.4 ns
+   * - Truncation register to north pin
+     - As above with 0.4 ns for 0.9 mm
+     - 1.35 ns
+     - 2.7 ns
+   * - ``t2_ready`` to the tier-2 output registers
+     - 0.3 ns clock offset, port buffer and 1.7 mm of wire 0.35 ns, NOR
+       gate at the far end 0.7 ns, five-level buffer tree of the load
+       enable 1.2 ns, multiplexer 0.75 ns, 0.35 ns setup
+     - 3.65 ns
+     - 0.45 ns
+   * - ``tr_ready`` to the truncation output registers
+     - As above with 0.9 mm of wire and a two-level enable
+     - 2.9 ns
+     - 1.2 ns
+
+The ``t2_ready`` path is the tight one, because its load enable reaches the
+54 tier-2 output registers through the base's buffer tree. The ECO may size
+and buffer every cell between ``t2_ready`` or ``tr_ready`` and their
+registers, and repairs these paths to a margin of 0.3 ns before routing. The
+``t2_ready`` row takes its gate, tree and multiplexer delays from the trial on
+the unfinished base (``runs/eco_trial.rst``), which measured +2.06 ns on the outputs,
++0.44 ns on ``t2_ready`` and +1.21 ns on ``tr_ready`` with placement
+parasitics before routing. Its routed figures come from an unfinished route
+and do not count.
+
+Clock tree and disturbance
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO edits no clock net. Repair runs with every net and cell held, except
+the nets of the moved ports, the nets between ``t2_ready`` or ``tr_ready`` and
+their registers, and the cells on those nets. Register sizes are barred, since
+a register is a clock sink. The legalizer places new and moved cells while
+every other cell is locked. The clock's insertion delay and skew are measured
+over every ``clk_core`` sink, SRAM clock pins included, on both databases at
+each corner by the same method as the base's clock check, and compared within
+20 ps.
+
+The disturbance count covers every instance of the database except filler
+cells (LEF class CORE SPACER): logic cells, registers, clock buffers and gates,
+tie cells, antenna diodes and macros. The kit needs no tap cells. Fill is left
+out because the ECO removes it before its edits and fills the gaps again
+afterwards. An instance is added if its name is not in the base database, and
+moved if its origin or orientation differs from the base's. Added and moved
+instances together must not exceed 3% of the base's count, which is 3,130 of
+the 104,364 instances of the trial base. A cell resized in place or removed is
+listed but not counted.
+
+ECO stage
+~~~~~~~~~
+
+``make eco`` runs ``flow/eco.tcl`` on ``build/ebcot/final/ebcot.odb`` and
+streams the GDS as the base does. The stage reruns when the base database, the
+script or the constraints change. It removes the fill, starts an incremental
+global route from the base's guides, places the pins and moves the port
+buffers, repairs design rules and setup on the moved paths as described above,
+and legalizes. Before routing it places an antenna diode beside every gate pin
+of a rerouted net whose pins span more than 100 um, since a single layer
+exceeds the kit's antenna ratio of 200 on the smallest gates at a few hundred
+micrometres, and detours add to the span. The kit's ``repair_antennas`` is not
+used, since it also takes the base's own nets.
+The stage then removes the wires of every net whose pins moved or were added,
+ends the incremental global route and routes in detail, bounded to
+``ECO_ROUTE_ITERATIONS`` rounds (30 by default, as the base). A rerouted net
+that is still over the antenna ratio gets a diode at each violating pin and is
+routed again. Fill and supply connections follow.
+
+The detailed router can rewire nets that it was not asked to route. In the
+trials on the unfinished base it dropped the Metal3 stub between the
+``clk_core`` pin and its first via, which left the clock open. The stage
+therefore copies the wire of every clock net before each detailed route and
+puts the base's wire back on any clock net that the router changed, and lists
+those nets in ``clock_wires.txt``.
+
+.. list-table:: ECO stage outputs in ``build/ebcot_eco/final``
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``ebcot.odb``, ``ebcot.def``
+     - Routed and filled database
+   * - ``ebcot.v``
+     - Final netlist without fill
+   * - ``ebcot.gds``
+     - Layout with the cells' and macros' layouts merged
+   * - ``touched_cells.tsv``
+     - Each added, removed, resized or moved cell with its master before and
+       after, fill left out
+   * - ``pins.txt``
+     - Layer and position of each moved pin
+   * - ``clock_wires.txt``
+     - Clock nets whose base wire was restored after routing
+   * - ``ebcot.spef``
+     - Parasitics extracted for the stage's own timing report
+   * - ``outputs_*.txt``, ``inputs_*.txt``
+     - Timing of the moved paths, before routing and with extracted
+       parasitics
+
+The ECO is signed off by ``signoff/ebcot_eco.toml``, which includes the same
+locked limits as the base, reads the base's synthesized netlist and the ECO's
+database and GDS, and holds the logic, clock tree and outline to the base
+database. Its port entries give 50% for ``wv_*``, ``t2_*`` and ``tr_*``, but
+the locked entries of 40% for the same ports match first and bind, so the
+sign-off holds the ECO constraints to 40% only. The 50% budgets are set by
+``constraints/ebcot_eco_func.sdc``, which meets both.
+``scripts/eco_disturbance.tcl`` and ``scripts/eco_clock_tree.tcl`` measure the
+disturbance and the clock tree against the base.
