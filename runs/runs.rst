@@ -27,6 +27,7 @@ stage. The DRC column is the detailed router's own count.
    clock_gate_clones      clock tree      +0.007   0.00       +0.052           not run   n/a       1,785,112
    clock_gate_clones      global route    +0.005   0.00       +0.052           2         n/a       1,785,112 +
    clock_gate_clones      detailed route  -3.896   -2,172     -0.838           n/a       254,857 # 1,785,112 +
+   eco_trial              ECO route       -4.62 x  not run    -0.09 x          n/a       263,946 # not run
    ====================== =============== ======== ========== ================ ========= ========= ===============
 
 The rows east_column_macros are commit 43835cb. The overflow of the first of them (*) comes from a
@@ -44,6 +45,11 @@ detailed route of commit 27d0918 run with ``ROUTE_ITERATIONS=1`` (two rounds) an
 stage's report with extracted parasitics of that unfinished route. Its DRC count (#) is the router's own
 after its last round, as is that of the stopped route of flags_beside_samples (#, after two of thirty
 rounds). The first full sign-off run read the clock_gate_clones layout (``signoff_first.rst``).
+
+The row eco_trial is the ECO stage (``flow/eco.tcl``) on the final database of clock_gate_clones, with
+``ECO_ROUTE_ITERATIONS=0`` (one round). Its setup and hold (x) are the worst of the moved tier-2 and
+truncation paths only, with extracted parasitics of that unfinished route; before routing they were
++0.44 ns and +0.31 ns. Its record is ``eco_trial.rst``.
 
 Records of the runs that decided something are ``place_first.rst``, ``place_rate_registered.rst``,
 ``place_timing_driven.rst``, ``grt_middle_band.rst`` (floorplan trials in global routing) and
