@@ -389,7 +389,7 @@ if {[llength $violating]} {
       odb::dbWire_destroy $wire
     }
   }
-  global_route -end_incremental -allow_congestion
+  global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_antenna.rpt
   route_holding_clocks $block $out/drc_antenna.rpt $clock_report
   check_antennas -report_file $out/antenna.rpt
   puts "antenna violations on rerouted nets after diodes: [llength [violating_pins $block $out/antenna.rpt $rerouted]]"
