@@ -1074,7 +1074,7 @@ and legalizes. Before routing it places an antenna diode beside every gate pin
 of a rerouted net whose pins span more than 100 um, since a single layer
 exceeds the kit's antenna ratio of 200 on the smallest gates at a few hundred
 micrometres, and detours add to the span. The kit's ``repair_antennas`` is not
-used, since it also takes the base's own nets.
+used, since it also takes the base's own nets and stops on the held ones.
 The stage then removes the wires of every net whose pins moved or were added,
 ends the incremental global route and routes in detail, bounded to
 ``ECO_ROUTE_ITERATIONS`` rounds (30 by default, as the base). A rerouted net

@@ -36,12 +36,9 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.05
 global_route -start_incremental -allow_congestion
 
 # pin spans on the north edge
-# The hull banks hold the north edge from x 1702 to 2576 um and the coder 1 sample buffer the part west of
-# them, and none lets a vertical signal layer cross. The pins therefore stand in the two gaps on either side
-# of the banks, on Metal4, which runs north-south and is less crowded than Metal2: the tier-2 link in the gap
-# between the sample buffer and the west bank, the truncation link between the east bank and the core's
-# east edge. Each bus runs in bit order from west to east, with its handshake at the east end, nearest the
-# output stages.
+# No vertical signal layer crosses an SRAM, so the pins stand in the two gaps beside the hull banks, on
+# Metal4: the tier-2 link west of the banks, the truncation link east of them. Each bus runs in bit order
+# from west to east, with its handshake at the east end, nearest the output stages.
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_y1 [microns [$die yMax]]
@@ -269,10 +266,10 @@ foreach inst $touched {
   }
 }
 # antenna diodes on the long rerouted nets
-# repair_antennas would also take the base's own nets, so the ECO places its own diodes before routing: one
-# beside each gate pin of a rerouted net whose pins span more than 100 um. At a 200 um span the trials left two
-# pins at a ratio of 200.15 on Metal2, against the limit of 200, on routes that detoured. A net still over the
-# ratio after routing gets a diode at each violating pin and is routed again.
+# repair_antennas would also take the base's own nets and stops on held ones, so the ECO places its own
+# diodes: before routing, one beside each gate pin of a rerouted net whose pins span more than 100 um; after
+# routing, one at each pin still over the ratio (two in the trial, at 200.15 against 200), whose nets are
+# then routed again.
 set diode_count 0
 proc add_diodes {block pins} {
   set master [[ord::get_db] findMaster sg13g2_antennanp]

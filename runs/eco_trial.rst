@@ -27,7 +27,8 @@ reading it back failed::
    [ERROR STA-1670] .../ebcot_eco/final/ebcot.spef line 2592889, syntax error
 
 Trials 2 and 3 placed diodes before routing, beside each gate pin of a rerouted net with a span of more than
-200 um (325 diodes), which left two pins over the ratio instead of 59. The router changed ``clk_core``
+200 um (325 diodes), which left two pins over the ratio instead of 59. Trial 4 lowered the span to 100 um;
+that added no diode, and the same two pins remained. The router changed ``clk_core``
 again. Trial 3 kept a copy of each clock net's wire on a net of its own during routing; the router's count
 doubled to 513,933, most likely from the copies overlapping their originals, and the second routing pass crashed in
 ``drt::FlexDR::main``. In trial 4 the copies are wires detached from any net, out of the router's sight. A
