@@ -104,7 +104,7 @@ gave ``SIGNOFF PARTIAL``, with all five checks passing::
 The sign-off's ``cells_added`` leaves out the antenna diodes, which the project's count includes. A second
 run, ``--only sdc,antenna``, failed antenna on 2,480 nets (the base has 2,485, worst 661 against 200 on
 ``_000019_``), none of them rerouted by the ECO by its own ``check_antennas``. The result of its check
-``sdc`` is given under Port budgets. ``scripts/scan_shift.sh`` passed on the ECO database (1,706 flops on
+``sdc`` passed 23 of 23 items on the ECO database. ``scripts/scan_shift.sh`` passed on the ECO database (1,706 flops on
 each of seven core chains, 1,705 on the eighth and 271 on the ring chain).
 
 The project's own checks against the base::
