@@ -30,10 +30,12 @@ set base_state [snapshot $block]
 remove_fillers
 
 # incremental global route from the base's guides, with the base's layer adjustments
+# The incremental route writes its congestion report at its end to the file named at its start; named only
+# at the end, it went to a file with an unprintable name in the working directory.
 set_global_routing_layer_adjustment Metal2 0.40
 set_global_routing_layer_adjustment Metal3 0.10
 set_global_routing_layer_adjustment Metal4-Metal5 0.05
-global_route -start_incremental -allow_congestion
+global_route -start_incremental -allow_congestion -congestion_report_file $out/congestion.rpt
 
 # pin spans on the north edge
 # No vertical signal layer crosses an SRAM, so the pins stand in the two gaps beside the hull banks, on
@@ -307,7 +309,7 @@ foreach net [dict values $rerouted] {
   }
 }
 puts "nets to reroute: [dict size $rerouted]"
-global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion.rpt
+global_route -end_incremental -allow_congestion
 
 # detailed route
 # ECO_ROUTE_ITERATIONS bounds the router's rounds; on a base that still has violations of its own, each round
@@ -376,7 +378,7 @@ check_antennas -report_file $out/antenna_first.rpt
 set violating [violating_pins $block $out/antenna_first.rpt $rerouted]
 puts "antenna violations on rerouted nets after routing: [llength $violating]"
 if {[llength $violating]} {
-  global_route -start_incremental -allow_congestion
+  global_route -start_incremental -allow_congestion -congestion_report_file $out/congestion_antenna.rpt
   set diodes [add_diodes $block $violating]
   global_connect
   legalise $block $diodes
@@ -386,7 +388,7 @@ if {[llength $violating]} {
       odb::dbWire_destroy $wire
     }
   }
-  global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_antenna.rpt
+  global_route -end_incremental -allow_congestion
   route_holding_clocks $block $out/drc_antenna.rpt $clock_report
   check_antennas -report_file $out/antenna.rpt
   puts "antenna violations on rerouted nets after diodes: [llength [violating_pins $block $out/antenna.rpt $rerouted]]"

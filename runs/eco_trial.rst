@@ -87,6 +87,13 @@ wire, against 0.30 pF estimated, so the wire took a long detour through the base
 (``_136034_``) takes 2.23 ns instead of 0.69. The extracted clock arrivals of the unfinished base are also
 0.8 ns later than with placement parasitics. These figures will be taken again on the clean base.
 
+``make eco`` with the same settings at commit eb06f13 (comments and one report name changed since trial 4)
+ran again in 29 minutes and gave the same pins, the same ``touched_cells.tsv`` and the same router and
+antenna counts. Its incremental global route of the antenna pass still wrote its congestion report to a
+file with an unprintable name in the working directory, because the route takes the report's name at its
+start, not at its end; the commit after it names the file at the start (checked in a short session on the
+base database, where the report then went to the named file).
+
 Checks on the trial-4 database
 ------------------------------
 
