@@ -30,6 +30,7 @@ stage. The DRC column is the detailed router's own count.
    cells_grid             clock tree      +0.038   0.00       +0.100           not run   n/a       1,743,435
    cells_grid_m2_050      global route    not run  not run    not run          49,601 %  n/a       1,743,435 +
    cells_grid             global route    +0.037   0.00       +0.098           0         n/a       1,743,435 +
+   eco_trial              ECO route       -4.62 x  not run    -0.09 x          n/a       263,946 # not run
    ====================== =============== ======== ========== ================ ========= ========= ===============
 
 The rows east_column_macros are commit 43835cb. The overflow of the first of them (*) comes from a
@@ -52,6 +53,11 @@ The rows cells_grid are the flow of 36a2987 (speed-script synthesis, 150 um stra
 buffers, padded dense gates; ``closure_cells_grid.rst``). The row cells_grid_m2_050 is the same clock-tree
 database routed globally by the flow of b39824b (Metal2 0.50, Metal3 0.20, Metal4 0.10, Metal5 0.20),
 stopped after forty rounds (%) before antenna repair.
+
+The row eco_trial is the ECO stage (``flow/eco.tcl``) on the final database of clock_gate_clones, with
+``ECO_ROUTE_ITERATIONS=0`` (one round). Its setup and hold (x) are the worst of the moved tier-2 and
+truncation paths only, with extracted parasitics of that unfinished route; before routing they were
++0.44 ns and +0.31 ns. Its record is ``eco_trial.rst``.
 
 Records of the runs that decided something are ``place_first.rst``, ``place_rate_registered.rst``,
 ``place_timing_driven.rst``, ``grt_middle_band.rst`` (floorplan trials in global routing) and
