@@ -8,16 +8,16 @@ ebcot,bench_planes13_samples_per_us,24.458
 ebcot,bench_workload_end_ns,1.55999e+06
 ebcot,bench_workload_samples_per_us,31.548
 ebcot,bench_workload_start_ns,1994.9
-ebcot,cell_area_um2,1.79249e+06
+ebcot,cell_area_um2,1.75988e+06
 ebcot,core_area_um2,4.53117e+06
 ebcot,die_area_um2,4.62579e+06
-ebcot,excepted_endpoints,21794
+ebcot,excepted_endpoints,21796
 ebcot,exceptions,20
-ebcot,hold_slack_ns,-0.812972
+ebcot,hold_slack_ns,-0.367023
 ebcot,max_delays_ns,8.695
 ebcot,period_ns,8.695
-ebcot,power_mw,148.516
-ebcot,setup_slack_ns,-4.69639
-ebcot,synth_cells,87679
-ebcot,timed_endpoints,78912
-ebcot,wire_length_um,1.30548e+07
+ebcot,power_mw,128.343
+ebcot,setup_slack_ns,-4.53992
+ebcot,synth_cells,77085
+ebcot,timed_endpoints,78913
+ebcot,wire_length_um,1.26282e+07
