@@ -31,7 +31,7 @@ FLOORPLAN_SETTINGS := $(shell openroad -version 2>/dev/null)
 PLACE_SETTINGS := PLACE_DENSITY=$(PLACE_DENSITY) $(shell openroad -version 2>/dev/null)
 ROUTE_SETTINGS := $(SPACE)ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 
-.PHONY: all synth floorplan place cts grt route final gds check-floorplan early ci picture routed-picture signoff own-checks clean FORCE
+.PHONY: all synth floorplan place cts grt route postroute final gds check-floorplan early ci picture routed-picture signoff own-checks clean FORCE
 all: gds
 
 synth: $(BUILD)/synth/done
@@ -40,6 +40,7 @@ place: $(BUILD)/place/report.done
 cts: $(BUILD)/cts/report.done
 grt: $(BUILD)/grt/report.done
 route: $(BUILD)/route/done
+postroute: $(BUILD)/postroute/done
 final: $(BUILD)/final/report.done
 gds: $(BUILD)/final/$(DESIGN).gds
 
@@ -105,7 +106,8 @@ endef
 $(eval $(call later_stage,cts,place,flow/clock_gates.tcl))
 $(eval $(call later_stage,grt,cts))
 $(eval $(call later_stage,route,grt,,$(ROUTE_SETTINGS)))
-$(eval $(call later_stage,final,route))
+$(eval $(call later_stage,postroute,route,flow/incremental.tcl,$(ROUTE_SETTINGS)))
+$(eval $(call later_stage,final,postroute))
 
 # GDS: cell and macro layouts merged under the routed DEF, with a technology file that finds the LEFs by full path
 KLAYOUT_TECH := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
@@ -216,7 +218,7 @@ ECO_BUILD := build/$(DESIGN)_eco
 ECO_ROUTE_ITERATIONS ?= 30
 export ECO_ROUTE_ITERATIONS
 ECO_SDC := constraints/ebcot_eco_func.sdc constraints/ebcot_eco_shift.sdc
-ECO_INPUTS := $(BUILD)/final/$(DESIGN).odb flow/setup.tcl flow/eco.tcl constraints/ebcot_func.sdc $(ECO_SDC)
+ECO_INPUTS := $(BUILD)/final/$(DESIGN).odb flow/setup.tcl flow/incremental.tcl flow/eco.tcl constraints/ebcot_func.sdc $(ECO_SDC)
 ECO_SETTINGS := ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) $(shell openroad -version 2>/dev/null)
 
 .PHONY: eco signoff-eco own-checks-eco

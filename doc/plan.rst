@@ -1046,6 +1046,79 @@ placement parasitics (``scripts/clock_tree.tcl``), and 541 hold buffers
 instead of 715.
 
 
+Post-route repair
+-----------------
+
+The route of 36a2987 was clean, but its extracted timing was not: setup
+-4.54 ns at the slow corner on 4,182 endpoints, and 1,600 pins over the 300 fF
+capacitance limit, where the flow's own report at global route had said
++0.037 ns with placement parasitics. The post-route repair stage
+(``flow/postroute.tcl``) works on the routed database and hands a routed
+database to the final stage. It puts the scan chains in location order,
+repairs with parasitics from a global route of the whole design, and routes
+again only the nets whose pins changed or moved.
+
+Scan order
+~~~~~~~~~~
+
+The placement stage stitches eight ``clk_core`` chains in vertical strips of
+equal flop count, each meant as a serpentine of 30 um bands. Its sort takes the
+position along the band last, so each chain runs up and down the full height
+of its strip between neighbours in x. On the route of 36a2987 the median hop
+was 328 um, 11,399 of 13,909 hops were longer than 100 um and the hops summed
+to 5.56 m of pin span. No vertical signal layer crosses an SRAM, so a hop that
+crosses a macro row is routed around it: net
+``u_coder[2].u_planes.hold_samples[15]`` spans 1,110 um and was routed 5.2 mm
+long, 1,265 fF against 0.19 pF estimated at placement. 1,571 of the 1,600
+pins over the capacitance limit were register outputs that carried such a hop
+beside their functional loads.
+
+The repair stage traces each chain from its scan input, keeps its flops and
+its ends, and puts the flops between the ends in serpentine order. This gives
+a median hop of 17 um, 104 hops over 100 um (the steps between bands where a
+macro leaves a band of the strip empty) and 0.28 m in all. Buffers that served
+only the old hops, and the antenna diodes of every rewired net, are removed.
+The chain lengths do not change, so the scan shift check reads the same chain
+report. The placement stage's sort is left as it is, so that the stages up to
+the route rebuild the database that the repair stage was written for.
+
+The ends are registers on port paths, which sign-off holds within 500 ps of
+the mean clock arrival; on the route of 36a2987 the head of chain 4 was 513 ps
+early. After the reorder the same ends were 373 ps from the mean at most
+(first trial of this stage, below), since the clock wires lost most of their
+coupling to the old hops and the mean arrival fell from 3.10 to 2.71 ns at the
+slow corner, so the ends stay where they are.
+
+Parasitics for repair
+~~~~~~~~~~~~~~~~~~~~~
+
+The routed database keeps the guides of the first global route, and the
+global router takes stored guides or wires as its routes, so a net whose pins
+changed is then missing a pin. The stage therefore clears the guides, sets
+every wire aside, routes the whole design globally, repairs with global-route
+parasitics, and puts each wire back unless its net changed. Extraction is not
+used for this: it rewrites the routed wires (it drops the router's patches),
+and wires set aside after it came back with diagonal segments. The platform's
+layer values are scaled to the extraction of the route of 36a2987: 12.63 m of
+detailed route extracted to 2,884 pF at the slow corner and 2,266 pF at the
+fast corner, which the layer values price at 2,054 pF, and the global route of
+the same placement was 14.37 m long. Global-route capacitance is therefore
+scaled by 2,884 / 2,054 / 1.138 = 1.234 at the slow corner and by 0.970 at
+the fast corner.
+
+Repair runs in three steps, each followed by legal places for the new and
+changed cells only: electrical repair with 20% margins, setup repair with
+0.1 ns margin, and hold repair with 0.3 ns margin. Registers keep their size,
+since each is a clock sink. The hold margin is the one figure set by a trial:
+with 0.1 ns the first trial still missed hold by 0.17 ns at the fast corner on
+the extracted wires, on scan hops and a scan input. The nets to route again
+are found by comparing every net's pins with the route's, which also catches
+pin swaps and removed buffers that move no cell. After the detailed route, a
+pin of a rerouted net over the antenna ratio gets a diode beside it and its
+net is routed again, for up to three rounds. The router's own clock wires are
+kept: putting back the clock wires that it had moved left 73 shorts in the
+first trial (run record "Post-route repair trials").
+
 ECO revision
 ------------
 

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/incremental.tcl
 set eco_dir [expr {[info exists ::env(ECO_BUILD_DIR)] ? $::env(ECO_BUILD_DIR) : "$root_dir/build/${design}_eco"}]
 file mkdir $eco_dir/final
 set out $eco_dir/final
@@ -12,19 +13,9 @@ source $platform_dir/setRC.tcl
 set_dont_use [concat $dont_use sg13g2_buf_1]
 set_routing_layers -signal $route_min_layer-$route_max_layer
 
-proc microns {value} { ord::dbu_to_microns $value }
-proc dbu {value} { ord::microns_to_dbu $value }
-
 # base state of every instance but fill, for the list of touched cells
-proc snapshot {block} {
-  set state [dict create]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
-    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $state
-}
 set base_state [snapshot $block]
+set base_pins [net_pins $block]
 
 # fill makes way for the new cells and returns after routing
 remove_fillers
@@ -120,10 +111,13 @@ dict for {name x} $pin_x {
   set bterm [$block findBTerm $name]
   set net [$bterm getNet]
   lappend eco_nets $net
+  # the base's antenna diodes on the port net served its old wire; the ECO places its own
   set buffer ""
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+      odb::dbInst_destroy $inst
+    } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
       set buffer $inst
     }
   }
@@ -206,36 +200,7 @@ repair_design -slew_margin 20 -cap_margin 20
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.3 -max_passes 20 -skip_pin_swap
 
-# legal places for new and moved cells only; every other cell is locked meanwhile
-proc touched_since {block base_state} {
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
-    if {![dict exists $base_state $name] || [dict get $base_state $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
-      lappend touched $inst
-    }
-  }
-  return $touched
-}
-proc legalise {block movable} {
-  set free [dict create]
-  foreach inst $movable {
-    dict set free $inst 1
-  }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free $inst]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-}
+# legal places for new and moved cells only
 legalise $block [touched_since $block $base_state]
 
 # timing of the moved paths before routing
@@ -253,143 +218,47 @@ report_checks -path_delay max -to $eco_outputs -format full_clock_expanded -fiel
 report_checks -path_delay max -from $eco_inputs -format full_clock_expanded -fields {slew capacitance fanout} -digits 3 \
   > $out/inputs_worst_placed.txt
 
-# nets to reroute: every net whose pins moved or were added
+# nets to reroute: the moved nets, every net whose pins moved, and every net whose pins changed
 set touched [touched_since $block $base_state]
-set rerouted {}
+set rerouted [nets_to_reroute $block $base_pins $touched]
 foreach net $eco_nets {
   dict set rerouted [$net getName] $net
-}
-foreach inst $touched {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set rerouted [$net getName] $net
-    }
-  }
 }
 # antenna diodes on the long rerouted nets
 # repair_antennas would also take the base's own nets and stops on held ones, so the ECO places its own
 # diodes: before routing, one beside each gate pin of a rerouted net whose pins span more than 100 um; after
 # routing, one at each pin still over the ratio (two in the trial, at 200.15 against 200), whose nets are
 # then routed again.
-set diode_count 0
-proc add_diodes {block pins} {
-  set master [[ord::get_db] findMaster sg13g2_antennanp]
-  set diodes {}
-  foreach iterm $pins {
-    set inst [$iterm getInst]
-    set diode [odb::dbInst_create $block $master "eco_antenna_[incr ::diode_count]"]
-    [$diode findITerm A] connect [$iterm getNet]
-    $diode setLocation {*}[$inst getLocation]
-    $diode setPlacementStatus PLACED
-    lappend diodes $diode
-  }
-  return $diodes
-}
-set long_pins {}
-foreach net [dict values $rerouted] {
-  set box [$net getTermBBox]
-  if {[microns [expr {[$box dx] + [$box dy]}]] <= 100.0} continue
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend long_pins $iterm
-    }
-  }
-}
-set diodes [add_diodes $block $long_pins]
+set diodes [add_diodes $block [long_net_inputs [dict values $rerouted] 100.0] eco_antenna]
 puts "antenna diodes before routing: [llength $diodes]"
 global_connect
 legalise $block $diodes
 
 # old wires of the rerouted nets
-foreach net [dict values $rerouted] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+unroute [dict values $rerouted]
 puts "nets to reroute: [dict size $rerouted]"
 global_route -end_incremental -allow_congestion
 
 # detailed route
 # ECO_ROUTE_ITERATIONS bounds the router's rounds; on a base that still has violations of its own, each round
-# works on all of them, so trials set it low. The router may also rewire a clock net that it was not asked
-# to route: in the trials it dropped the Metal3 stub between the clk_core pin and its first via, which left
-# the clock open. Each clock net's wire is therefore copied and set aside, out of the router's sight, and put
-# back where the router changed it.
+# works on all of them, so trials set it low.
 set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : $threads}]
 set iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 30}]
-proc route_holding_clocks {block drc_report report} {
-  global iterations
-  set held [dict create]
-  set scratch [odb::dbNet_create $block eco_clock_copy]
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
-    set copy [odb::dbWire_create $scratch]
-    $copy append [$net getWire]
-    $copy detach
-    dict set held [$net getName] $copy
-  }
-  odb::dbNet_destroy $scratch
-  detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
-  set scratch [odb::dbNet_create $block eco_clock_copy]
-  set restored 0
-  dict for {name copy} $held {
-    set net [$block findNet $name]
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [$wire count] != [$copy count] || [$wire length] != [$copy length]} {
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      $copy attach $net
-      puts $report "$name rewired by the router, base wire restored"
-      incr restored
-    } else {
-      $copy attach $scratch
-      odb::dbWire_destroy $copy
-    }
-  }
-  odb::dbNet_destroy $scratch
-  puts "clock nets restored after routing: $restored of [dict size $held]"
-}
 set clock_report [open $out/clock_wires.txt w]
-route_holding_clocks $block $out/drc.rpt $clock_report
+route_holding_clocks $block $out/drc.rpt $iterations $clock_report
 
 # antennas left on the rerouted nets
-proc violating_pins {block report nets} {
-  set found {}
-  set net ""
-  set pin ""
-  set handle [open $report]
-  while {[gets $handle line] >= 0} {
-    if {[regexp {^Net: (\S+)} $line -> net]} {
-      set pin ""
-    } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+)} $line -> inst_name pin_name]} {
-      set pin [[$block findInst $inst_name] findITerm $pin_name]
-    } elseif {$pin ne "" && [string match *VIOLATED* $line] && [dict exists $nets $net]} {
-      lappend found $pin
-      set pin ""
-    }
-  }
-  close $handle
-  return $found
-}
 check_antennas -report_file $out/antenna_first.rpt
 set violating [violating_pins $block $out/antenna_first.rpt $rerouted]
 puts "antenna violations on rerouted nets after routing: [llength $violating]"
 if {[llength $violating]} {
   global_route -start_incremental -allow_congestion -congestion_report_file $out/congestion_antenna.rpt
-  set diodes [add_diodes $block $violating]
+  set diodes [add_diodes $block $violating eco_antenna]
   global_connect
   legalise $block $diodes
-  foreach iterm $violating {
-    set wire [[$iterm getNet] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
+  unroute [lmap iterm $violating { $iterm getNet }]
   global_route -end_incremental -allow_congestion
-  route_holding_clocks $block $out/drc_antenna.rpt $clock_report
+  route_holding_clocks $block $out/drc_antenna.rpt $iterations $clock_report
   check_antennas -report_file $out/antenna.rpt
   puts "antenna violations on rerouted nets after diodes: [llength [violating_pins $block $out/antenna.rpt $rerouted]]"
 }

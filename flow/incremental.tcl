@@ -1,0 +1,216 @@
+# procedures of the stages that change a routed database: the post-route repair and the ECO
+
+proc microns {value} { ord::dbu_to_microns $value }
+proc dbu {value} { ord::microns_to_dbu $value }
+
+# master, location and orientation of every instance but fill
+proc snapshot {block} {
+  set state [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+proc touched_since {block base_state} {
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    if {![dict exists $base_state $name] || [dict get $base_state $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+      lappend touched $inst
+    }
+  }
+  return $touched
+}
+
+# legal places for the given cells only; every other cell is locked meanwhile
+proc legalise {block movable} {
+  set free [dict create]
+  foreach inst $movable {
+    dict set free $inst 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# signal nets on the pins of the given cells
+proc nets_of {insts} {
+  set nets [dict create]
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return $nets
+}
+
+# one antenna diode beside each given gate pin
+proc add_diodes {block pins prefix} {
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set diodes {}
+  foreach iterm $pins {
+    set inst [$iterm getInst]
+    set diode [odb::dbInst_create $block $master "${prefix}_[incr ::diode_count]"]
+    [$diode findITerm A] connect [$iterm getNet]
+    $diode setLocation {*}[$inst getLocation]
+    $diode setPlacementStatus PLACED
+    lappend diodes $diode
+  }
+  return $diodes
+}
+set ::diode_count 0
+
+# gate pins of the nets whose pins span more than the given length
+proc long_net_inputs {nets span} {
+  set pins {}
+  foreach net $nets {
+    set box [$net getTermBBox]
+    if {[microns [expr {[$box dx] + [$box dy]}]] <= $span} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+# pins over the antenna ratio in a check_antennas report, on the given nets only
+proc violating_pins {block report nets} {
+  set found {}
+  set net ""
+  set pin ""
+  set handle [open $report]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+)} $line -> inst_name pin_name]} {
+      set pin [[$block findInst $inst_name] findITerm $pin_name]
+    } elseif {$pin ne "" && [string match *VIOLATED* $line] && [dict exists $nets $net]} {
+      lappend found $pin
+      set pin ""
+    }
+  }
+  close $handle
+  return $found
+}
+
+# detailed route of the unrouted nets, with every clock net's wire kept
+# The router may also rewire a clock net that it was not asked to route: in a trial it dropped the Metal3 stub
+# between the clk_core pin and its first via, which left the clock open. Each clock net's wire is therefore
+# copied and set aside, out of the router's sight, and put back where the router changed it.
+proc route_holding_clocks {block drc_report iterations report} {
+  set held [dict create]
+  set scratch [odb::dbNet_create $block clock_wire_copy]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    set copy [odb::dbWire_create $scratch]
+    $copy append [$net getWire]
+    $copy detach
+    dict set held [$net getName] $copy
+  }
+  odb::dbNet_destroy $scratch
+  detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
+  set scratch [odb::dbNet_create $block clock_wire_copy]
+  set restored 0
+  dict for {name copy} $held {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$wire count] != [$copy count] || [$wire length] != [$copy length]} {
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      $copy attach $net
+      puts $report "$name rewired by the router, wire restored"
+      incr restored
+    } else {
+      $copy attach $scratch
+      odb::dbWire_destroy $copy
+    }
+  }
+  odb::dbNet_destroy $scratch
+  puts "clock nets restored after routing: $restored of [dict size $held]"
+}
+
+# old wires of the nets to reroute
+proc unroute {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
+# the routed wires of every net, detached and kept, so that the global router routes the whole design again
+proc wires_aside {block} {
+  set held [dict create]
+  set scratch [odb::dbNet_create $block wire_copy]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} continue
+    set copy [odb::dbWire_create $scratch]
+    $copy append $wire
+    $copy detach
+    odb::dbWire_destroy $wire
+    dict set held [$net getName] $copy
+  }
+  odb::dbNet_destroy $scratch
+  return $held
+}
+
+# kept wires back on their nets, but for the nets to reroute and the nets that are gone
+proc wires_back {block held rerouted} {
+  set scratch [odb::dbNet_create $block wire_copy]
+  set restored 0
+  dict for {name copy} $held {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![dict exists $rerouted $name]} {
+      $copy attach $net
+      incr restored
+    } else {
+      $copy attach $scratch
+      odb::dbWire_destroy $copy
+    }
+  }
+  odb::dbNet_destroy $scratch
+  return $restored
+}
+
+# pins of every signal net, to find the nets that a change rewired
+proc net_pins {block} {
+  set state [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+    lappend pins {*}[lmap bterm [$net getBTerms] { $bterm getName }]
+    dict set state [$net getName] [lsort $pins]
+  }
+  return $state
+}
+
+# nets that are new or whose pins changed since the given state, and the nets of the given cells
+proc nets_to_reroute {block base_pins touched} {
+  set nets [nets_of $touched]
+  dict for {name pins} [net_pins $block] {
+    if {![dict exists $base_pins $name] || [dict get $base_pins $name] ne $pins} {
+      dict set nets $name [$block findNet $name]
+    }
+  }
+  return $nets
+}

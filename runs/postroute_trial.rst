@@ -1,0 +1,96 @@
+Post-route repair trials
+========================
+
+The sign-off of the clean route of 36a2987 (``route_clean.rst``) failed on timing with extracted
+parasitics, and 1,571 of its 1,600 pins over the capacitance limit drove a scan hop beside their functional
+loads. These runs built the post-route repair stage (``flow/postroute.tcl``) on that route's database, each
+with ``THREADS=10 ROUTE_THREADS=11 ROUTE_ITERATIONS=30``.
+
+Attempts that stopped early
+---------------------------
+
+- A buffer beside the driver of every scan hop longer than 100 um was the first idea, to take the hop off
+  the functional net. The stage counted 11,238 such hops and was stopped before the global route: so many
+  long hops pointed at the scan order itself. A count on the final database gave a median hop of 346 um
+  (328 um between chain neighbours as traced), and the placement stage's serpentine turned out to sort by
+  the position along the band last.
+- The reorder alone, with the routed wires in place: ``global_route`` returned at once and
+  ``estimate_parasitics -global_routing`` warned of missing routes, since the router took the stored
+  guides of the first global route as its routes. Repair then stopped on RSZ-0074 ("found route to 6 pins,
+  expected 7" on ``net26056``; with the guides kept and the rewired nets unrouted, "1 pins, expected 2" on
+  ``_061192_``).
+- With every wire set aside during the global route, repair ran, and the detailed route stopped on
+  DRT-0206 (``_054260_``, one pin not visited): the nets to reroute were those of moved or resized cells,
+  and repair's pin swaps change a net's pins without either. The stage now compares every net's pins with
+  the route's.
+
+First trial
+-----------
+
+The reorder, the global route with all wires aside (the guides still in the database), repair with 0.1 ns
+hold margin, a diode beside every gate pin of each rerouted net longer than 100 um, and each clock net's
+wire kept aside during the detailed route and put back where the router changed it. Hop summary from the
+stage's ``scan_hops.txt``::
+
+   before: hops 13909, median 328.4 um, longest 1466.6 um, over 100 um 11399, total 5564397 um
+   after: hops 13909, median 17.0 um, longest 1523.5 um, over 100 um 104, total 282730 um
+   nets rewired 14116, buffers removed 347, antenna diodes removed 2713
+
+Repair with global-route parasitics went from -1.74 ns setup and -0.23 ns hold to -0.36 and +0.10 ns
+(92 buffers for slew, capacitance and fanout, 70 for setup, 632 for hold). The detailed route of the 15,087
+changed nets converged in five rounds (24,893, 4,516, 3,957, 39, 0), about 10 minutes; 70 of 3,894 clock
+nets were put back. The final stage's report gave +0.822 ns setup and -0.274 ns hold with its single
+extraction corner. ``signoff run signoff/ebcot.toml --only routing,antenna,slack,clocks,electrical`` on it:
+
+.. list-table:: First trial of the post-route repair against the route of 36a2987
+   :header-rows: 1
+
+   * - Figure
+     - Route of 36a2987
+     - First trial
+   * - Setup, func, slow
+     - -4.540 ns, 4,182 endpoints
+     - +0.547 ns
+   * - Hold, slow / fast
+     - -0.367 / -0.260 ns
+     - -0.224 / -0.172 ns, 27 endpoints (fast)
+   * - Pins over capacitance, slow
+     - 1,600
+     - 1 (304.6 fF)
+   * - Pins over slew, slow
+     - 4,623
+     - 10 (SRAM data inputs of coder 2's sample memory)
+   * - Port skew, slow
+     - 0.513 ns (mean 3.103 ns)
+     - 0.373 ns (mean 2.709 ns)
+   * - Clock slew, typical
+     - 206 ps, 1 pin
+     - 98 ps
+   * - Nets over the antenna ratio
+     - 0
+     - 11
+   * - Router's checker
+     - 0
+     - 73 shorts (112 Metal2, 11 Metal3 markers), all with clock nets
+   * - Wire length
+     - 12.63 m
+     - 5.02 m
+
+The worst hold paths at the fast corner were scan hops (``_062992_`` to ``u_loader.side_weight[15]_reg``,
+-0.172 ns) and the scan input of chain 0 (-0.073 ns). The shorts were the clock wires put back after the
+router had moved them for new neighbours. The 8,628 diodes placed before routing did not prevent 11 nets
+over the ratio after the one round of diodes that followed.
+
+Changes for the next run: the router's clock wires are kept, diodes go only where the check after routing
+finds a pin over the ratio (up to three rounds), the hold margin is 0.3 ns and the electrical margins 20%.
+
+Second trial
+------------
+
+The second trial added two things that the first trial turned out not to need: chain ends chosen among
+flops within 200 ps of the mean clock arrival, and a leaf buffer for each of the 12 registers on clock branch
+nets. To know the arrivals it extracted the route first. The detailed route then stopped on DRT-1010
+("Unsupported non-orthogonal wire", for example on ``net731`` and on the clock net
+``clknet_1_1__leaf_u_coder[0].gated_clk_clone18``): extraction rewrites the routed wires, and wires set
+aside after it came back bent. Since the first trial passed the clock checks with the old ends and without
+leaf buffers, both were dropped and the stage does not extract.
