@@ -400,8 +400,12 @@ them high while the chains shift.
 Scan and test mode
 ------------------
 
-Every flip-flop is a scan flip-flop. The flow stitches nine chains by location,
-eight on ``clk_core`` and one on ``ring_clk``, and no chain mixes clocks.
+Every flip-flop is a scan flip-flop. The flow stitches nine chains by location
+after placement, eight on ``clk_core`` and one on ``ring_clk``, and no chain
+mixes clocks. After the route, the post-route repair keeps each chain's flops
+and ends and puts the flops between the ends in serpentine order of 30 um
+bands, so the order of the flops within a chain is that of the final
+netlist.
 
 .. list-table:: Scan chains of the base (placement of commit 508dd36)
    :header-rows: 1

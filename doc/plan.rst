@@ -1108,16 +1108,33 @@ the fast corner.
 
 Repair runs in three steps, each followed by legal places for the new and
 changed cells only: electrical repair with 20% margins, setup repair with
-0.1 ns margin, and hold repair with 0.3 ns margin. Registers keep their size,
-since each is a clock sink. The hold margin is the one figure set by a trial:
-with 0.1 ns the first trial still missed hold by 0.17 ns at the fast corner on
-the extracted wires, on scan hops and a scan input. The nets to route again
+0.1 ns margin, and hold repair with 0.1 ns margin. Registers keep their size,
+since each is a clock sink. The nets to route again
 are found by comparing every net's pins with the route's, which also catches
 pin swaps and removed buffers that move no cell. After the detailed route, a
 pin of a rerouted net over the antenna ratio gets a diode beside it and its
 net is routed again, for up to three rounds. The router's own clock wires are
-kept: putting back the clock wires that it had moved left 73 shorts in the
-first trial (run record "Post-route repair trials").
+kept, but for the clock nets of the ports: putting back every clock wire that
+it had moved left 73 shorts in the first trial (run record "Post-route repair
+trials"), and left to itself the router rewired ``clk_core`` between its pin
+and its input buffer so that extraction found no pin on the net. The wires of
+``clk_core`` and ``ring_clk`` are therefore kept aside during each detailed
+route and put back where the router changed them.
+
+Hold on extracted wires
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Global-route parasitics do not hold hold: with 0.1 ns margin the first trial
+of the repair stage still missed hold by 0.22 ns (slow) and 0.17 ns (fast) at
+sign-off, on scan hops and a scan input, and a 0.3 ns margin put 24,791
+endpoints under repair, which then ran for over 15 minutes without finishing
+a pass. The hold stage (``flow/hold.tcl``) therefore extracts the repaired
+route in a session of its own, since extraction rewrites the routed wires,
+and repairs hold in a second session on that extraction with 0.05 ns margin.
+The nets that it adds or changes have no parasitics until they are routed,
+which shortens their delay and keeps the repair on the safe side for hold. It
+then routes the changed nets and mends their antennas as the repair stage
+does.
 
 ECO revision
 ------------

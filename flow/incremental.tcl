@@ -110,15 +110,20 @@ proc violating_pins {block report nets} {
   return $found
 }
 
-# detailed route of the unrouted nets, with every clock net's wire kept
+# detailed route of the unrouted nets, with every clock net's wire kept, or those of the given nets
 # The router may also rewire a clock net that it was not asked to route: in a trial it dropped the Metal3 stub
 # between the clk_core pin and its first via, which left the clock open. Each clock net's wire is therefore
 # copied and set aside, out of the router's sight, and put back where the router changed it.
-proc route_holding_clocks {block drc_report iterations report} {
+# The post-route stages keep only the clock nets of the ports (clock_port_nets): putting back every clock
+# wire that the router had moved for new neighbours left 73 shorts in the first trial of the post-route repair.
+proc route_holding_clocks {block drc_report iterations report {nets {}}} {
+  if {![llength $nets]} {
+    set nets [lmap net [$block getNets] { if {[$net getSigType] ne "CLOCK"} continue; set net }]
+  }
   set held [dict create]
   set scratch [odb::dbNet_create $block clock_wire_copy]
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+  foreach net $nets {
+    if {[$net getWire] eq "NULL"} continue
     set copy [odb::dbWire_create $scratch]
     $copy append [$net getWire]
     $copy detach
@@ -210,6 +215,18 @@ proc nets_to_reroute {block base_pins touched} {
   dict for {name pins} [net_pins $block] {
     if {![dict exists $base_pins $name] || [dict get $base_pins $name] ne $pins} {
       dict set nets $name [$block findNet $name]
+    }
+  }
+  return $nets
+}
+
+# clock nets on a port, whose pin stub the router dropped when it rewired them
+proc clock_port_nets {block} {
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      lappend nets $net
     }
   }
   return $nets

@@ -204,8 +204,9 @@ report_worst_slack -min >> $out/before.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical_before.txt
 
 # electrical repair, then setup and hold, each followed by legal places for the changed cells and their routes
-# Registers keep their size, since each is a clock sink of the built tree. With a 0.1 ns hold margin the
-# first trial of this stage still left hold at -0.17 ns (fast) on the extracted wires, so the margin is 0.3 ns.
+# Registers keep their size, since each is a clock sink of the built tree. Hold is repaired again on the
+# extracted wires by the next stage: at 0.3 ns margin here, 24,791 endpoints fell under it and the repair
+# ran for over 15 minutes without a pass.
 set_dont_use [concat $dont_use sg13g2_buf_1 sg13g2_*df*]
 global_route -start_incremental -allow_congestion -congestion_report_file $out/congestion_design.rpt
 repair_design -slew_margin 20 -cap_margin 20
@@ -214,7 +215,7 @@ global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 global_route -start_incremental -allow_congestion -congestion_report_file $out/congestion_incremental.rpt
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 50
-repair_timing -hold -hold_margin 0.3 -max_buffer_percent 10
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 5
 legalise $block [touched_since $block $base_state]
 
 set touched [touched_since $block $base_state]
@@ -232,7 +233,8 @@ set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREAD
 set iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 30}]
 set rerouted [nets_to_reroute $block $base_pins [touched_since $block $base_state]]
 puts "wires restored: [wires_back $block $routed_wires $rerouted] of [dict size $routed_wires]"
-detailed_route -output_drc $out/drc.rpt -droute_end_iter $iterations -verbose 1
+set clock_report [open $out/clock_wires.txt w]
+route_holding_clocks $block $out/drc.rpt $iterations $clock_report [clock_port_nets $block]
 
 # antennas on the rerouted nets: a diode beside each pin over the ratio, and its net routed again, up to
 # three rounds
@@ -247,8 +249,9 @@ for {set round 1} {$round <= 3} {incr round} {
   legalise $block $diodes
   unroute [lsort -unique [lmap iterm $violating { $iterm getNet }]]
   global_route -end_incremental -allow_congestion
-  detailed_route -output_drc $out/drc_antenna_$round.rpt -droute_end_iter $iterations -verbose 1
+  route_holding_clocks $block $out/drc_antenna_$round.rpt $iterations $clock_report [clock_port_nets $block]
 }
+close $clock_report
 check_antennas -report_file $out/antenna.rpt
 
 # fill and supplies

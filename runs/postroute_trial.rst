@@ -94,3 +94,28 @@ nets. To know the arrivals it extracted the route first. The detailed route then
 ``clknet_1_1__leaf_u_coder[0].gated_clk_clone18``): extraction rewrites the routed wires, and wires set
 aside after it came back bent. Since the first trial passed the clock checks with the old ends and without
 leaf buffers, both were dropped and the stage does not extract.
+
+Third trial
+-----------
+
+The stage as changed after the first trial, with a 0.3 ns hold margin. Global-route parasitics put 24,791
+endpoints under the margin (against 650 at 0.1 ns), and the hold repair ran for over 15 minutes without
+printing a pass, so the run was stopped. Hold moved to a stage of its own on extracted wires
+(``flow/hold.tcl``), and the repair stage went back to 0.1 ns. A probe of that idea on the first trial's
+final database, with its SPEF read at both corners, found 509 endpoints under a 0.05 ns margin (worst
+-0.274 ns) and closed them with 9 buffers, to +0.050 ns hold and +0.82 ns setup on that same SPEF; the
+stage uses 0.1 ns, since sign-off extracts each corner with its own scaling and the flow has one model.
+
+Fourth trial
+------------
+
+The stage as committed with 0.1 ns hold margin, the router's clock wires kept, diodes only after routing.
+Repair with global-route parasitics went from -1.74 / -0.23 ns to +0.05 / +0.10 ns (101 buffers and 5
+resized cells for electrical rules, 72 buffers and 19 resized cells for setup, 632 hold buffers; 874 cells
+added, 24 resized, 11 moved and 3,104 removed, most of them diodes). The detailed route of the changed nets
+converged in five rounds (22,143, 3,623, 2,999, 71, 0); the antenna rounds found 57, 7 and 5 pins, and 4
+nets stayed over the ratio. The hold stage's extraction then wrote a SPEF that OpenSTA could not read
+(STA-1670): the net ``clk_core`` had no pin in it. The router had rewired ``clk_core`` between its pin and
+its input buffer, as the first trial's record of put-back clock wires also shows (``clk_core`` was the first
+of its 70). The stage now keeps the wires of the two clock port nets aside and puts them back where the
+router changed them; the hold stage mends antennas on every net.

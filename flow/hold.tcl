@@ -1,0 +1,96 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/incremental.tcl
+set out [stage_dir hold]
+
+load_kit
+read_db $build_dir/postroute/$design.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $sdc_func
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+set_routing_layers -signal $route_min_layer-$route_max_layer
+
+# hold repair on the extracted wires of the post-route repair
+# Global-route parasitics missed hold by up to 0.22 ns at sign-off (first trial of the post-route repair),
+# while a margin that covered it put 24,791 endpoints under repair. Extraction rewrites the routed wires,
+# so it runs in a session of its own (HOLD_STEP=extract) and this session reads its SPEF.
+if {[info exists ::env(HOLD_STEP)] && $::env(HOLD_STEP) eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+  write_spef $out/postroute.spef
+} else {
+  foreach corner [dict keys $corner_libs] {
+    read_spef -corner $corner $out/postroute.spef
+  }
+  report_worst_slack -max > $out/before.txt
+  report_worst_slack -min >> $out/before.txt
+
+  set base_state [snapshot $block]
+  set base_pins [net_pins $block]
+  remove_fillers
+
+  # Nets that repair adds or changes have no parasitics until they are routed, which leaves their delay
+  # short and the repair on the safe side for hold.
+  set_dont_use [concat $dont_use sg13g2_buf_1 sg13g2_*df*]
+  repair_timing -hold -hold_margin 0.1 -max_buffer_percent 2
+  legalise $block [touched_since $block $base_state]
+  report_worst_slack -max > $out/repaired.txt
+  report_worst_slack -min >> $out/repaired.txt
+
+  # global route of the whole design with every wire set aside, for the guides of the changed nets
+  set routed_wires [wires_aside $block]
+  foreach net [$block getNets] {
+    $net clearGuides
+  }
+  set_global_routing_layer_adjustment Metal2 0.40
+  set_global_routing_layer_adjustment Metal3 0.10
+  set_global_routing_layer_adjustment Metal4-Metal5 0.05
+  global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $out/congestion.rpt
+
+  # detailed route of the changed nets
+  set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : $threads}]
+  set iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 30}]
+  set rerouted [nets_to_reroute $block $base_pins [touched_since $block $base_state]]
+  puts "cells touched: [llength [touched_since $block $base_state]], nets to reroute: [dict size $rerouted]"
+  puts "wires restored: [wires_back $block $routed_wires $rerouted] of [dict size $routed_wires]"
+  set clock_report [open $out/clock_wires.txt w]
+  route_holding_clocks $block $out/drc.rpt $iterations $clock_report [clock_port_nets $block]
+
+  # antennas, as in the post-route repair, on every net: the route's own nets were clean, so what is over
+  # the ratio is a net rerouted here or by the repair stage, whose last round left 5 pins over it
+  set all_nets [dict create]
+  foreach net [$block getNets] {
+    dict set all_nets [$net getName] $net
+  }
+  for {set round 1} {$round <= 3} {incr round} {
+    check_antennas -report_file $out/antenna_$round.rpt
+    set violating [violating_pins $block $out/antenna_$round.rpt $all_nets]
+    puts "antenna round $round: [llength $violating] pins over the ratio on rerouted nets"
+    if {![llength $violating]} break
+    global_route -start_incremental -allow_congestion -congestion_report_file $out/congestion_antenna_$round.rpt
+    set diodes [add_diodes $block $violating hold_antenna]
+    global_connect
+    legalise $block $diodes
+    unroute [lsort -unique [lmap iterm $violating { $iterm getNet }]]
+    global_route -end_incremental -allow_congestion
+    route_holding_clocks $block $out/drc_antenna_$round.rpt $iterations $clock_report [clock_port_nets $block]
+  }
+  close $clock_report
+  check_antennas -report_file $out/antenna.rpt
+
+  # fill and supplies
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  check_placement -verbose
+  global_connect
+
+  # added and resized cells
+  set added [open $out/touched_cells.tsv w]
+  puts $added "instance\tmaster"
+  foreach inst [touched_since $block $base_state] {
+    puts $added "[$inst getName]\t[[$inst getMaster] getName]"
+  }
+  close $added
+
+  write_db $out/$design.odb
+}
