@@ -31,7 +31,7 @@ FLOORPLAN_SETTINGS := $(shell openroad -version 2>/dev/null)
 PLACE_SETTINGS := PLACE_DENSITY=$(PLACE_DENSITY) $(shell openroad -version 2>/dev/null)
 ROUTE_SETTINGS := $(SPACE)ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 
-.PHONY: all synth floorplan place cts grt route postroute hold final gds check-floorplan early ci picture routed-picture signoff own-checks clean FORCE
+.PHONY: all synth floorplan place cts grt route postroute trunk hold final gds check-floorplan early ci picture routed-picture signoff own-checks clean FORCE
 all: gds
 
 synth: $(BUILD)/synth/done
@@ -41,6 +41,7 @@ cts: $(BUILD)/cts/report.done
 grt: $(BUILD)/grt/report.done
 route: $(BUILD)/route/done
 postroute: $(BUILD)/postroute/done
+trunk: $(BUILD)/trunk/done
 hold: $(BUILD)/hold/done
 final: $(BUILD)/final/report.done
 gds: $(BUILD)/final/$(DESIGN).gds
@@ -109,8 +110,9 @@ $(eval $(call later_stage,grt,cts))
 $(eval $(call later_stage,route,grt,,$(ROUTE_SETTINGS)))
 $(eval $(call later_stage,postroute,route,flow/incremental.tcl,$(ROUTE_SETTINGS)))
 
-# hold repair on the extracted wires of the post-route repair; extraction rewrites the wires, so it runs in a
-# session of its own
+# hold repair on the extracted wires of the post-route repair, a trial stage outside the chain to the GDS:
+# its first detailed route broke the clock trunk net38497 (runs/postroute_trial.rst); extraction rewrites
+# the wires, so it runs in a session of its own
 $(BUILD)/hold/inputs.sha: $(BUILD)/postroute/done FORCE
 	$(call update_hash,$(BUILD)/postroute/$(DESIGN).odb flow/setup.tcl flow/incremental.tcl flow/hold.tcl $(SDC),$(PLACE_SETTINGS)$(ROUTE_SETTINGS))
 
@@ -119,7 +121,9 @@ $(BUILD)/hold/done: $(BUILD)/hold/inputs.sha
 	$(call run_stage,$(OPENROAD) flow/hold.tcl,$(BUILD)/hold/hold.log)
 	@touch $@
 
-$(eval $(call later_stage,final,hold))
+# the clock trunk routed again on its own after the repair's routes (flow/trunk.tcl)
+$(eval $(call later_stage,trunk,postroute,flow/incremental.tcl,$(ROUTE_SETTINGS)))
+$(eval $(call later_stage,final,trunk))
 
 # GDS: cell and macro layouts merged under the routed DEF, with a technology file that finds the LEFs by full path
 KLAYOUT_TECH := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt

@@ -1121,6 +1121,18 @@ and its input buffer so that extraction found no pin on the net. The wires of
 ``clk_core`` and ``ring_clk`` are therefore kept aside during each detailed
 route and put back where the router changed them.
 
+Clock trunk
+~~~~~~~~~~~
+
+The detailed routes of the repair stage rip up wires of nets that they were
+not asked to route, and the wide wire of the clock trunk (``net38497``, from
+the ``clk_core`` input buffer to the root of the tree, the one net with a
+non-default rule besides the clock port's) came out in two pieces. Put back
+as it was, it shorted with new neighbours in the first trial. The trunk stage
+(``flow/trunk.tcl``) therefore unroutes it after the repair and routes it alone
+from a fresh global route of that net, with every other wire in place; in a
+trial this converged in four rounds with the net connected.
+
 Hold on extracted wires
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1130,11 +1142,13 @@ sign-off, on scan hops and a scan input, and a 0.3 ns margin put 24,791
 endpoints under repair, which then ran for over 15 minutes without finishing
 a pass. The hold stage (``flow/hold.tcl``) therefore extracts the repaired
 route in a session of its own, since extraction rewrites the routed wires,
-and repairs hold in a second session on that extraction with 0.05 ns margin.
+and repairs hold in a second session on that extraction with 0.1 ns margin.
 The nets that it adds or changes have no parasitics until they are routed,
 which shortens their delay and keeps the repair on the safe side for hold. It
 then routes the changed nets and mends their antennas as the repair stage
-does.
+does. The stage is not yet in the chain to the GDS (``make hold`` runs it
+alone): both of its trials stopped in the detailed route on the open clock
+trunk that the repair stage had left, before the trunk stage existed.
 
 ECO revision
 ------------

@@ -117,7 +117,8 @@ dict for {name x} $pin_x {
     set inst [$iterm getInst]
     if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
       odb::dbInst_destroy $inst
-    } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    } elseif {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      # the base's hold repair may put a delay cell between a port and its buffer
       set buffer $inst
     }
   }

@@ -30,6 +30,10 @@ if {[info exists ::env(HOLD_STEP)] && $::env(HOLD_STEP) eq "extract"} {
   set base_pins [net_pins $block]
   remove_fillers
 
+  # The global router takes the guides stored by the repair stage as its routes and routes the changed nets
+  # again at the end; the other nets keep their wires, which are never set aside here.
+  global_route -start_incremental -allow_congestion -congestion_report_file $out/congestion.rpt
+
   # Nets that repair adds or changes have no parasitics until they are routed, which leaves their delay
   # short and the repair on the safe side for hold.
   set_dont_use [concat $dont_use sg13g2_buf_1 sg13g2_*df*]
@@ -38,22 +42,13 @@ if {[info exists ::env(HOLD_STEP)] && $::env(HOLD_STEP) eq "extract"} {
   report_worst_slack -max > $out/repaired.txt
   report_worst_slack -min >> $out/repaired.txt
 
-  # global route of the whole design with every wire set aside, for the guides of the changed nets
-  set routed_wires [wires_aside $block]
-  foreach net [$block getNets] {
-    $net clearGuides
-  }
-  set_global_routing_layer_adjustment Metal2 0.40
-  set_global_routing_layer_adjustment Metal3 0.10
-  set_global_routing_layer_adjustment Metal4-Metal5 0.05
-  global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $out/congestion.rpt
-
   # detailed route of the changed nets
   set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : $threads}]
   set iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 30}]
   set rerouted [nets_to_reroute $block $base_pins [touched_since $block $base_state]]
   puts "cells touched: [llength [touched_since $block $base_state]], nets to reroute: [dict size $rerouted]"
-  puts "wires restored: [wires_back $block $routed_wires $rerouted] of [dict size $routed_wires]"
+  unroute [dict values $rerouted]
+  global_route -end_incremental -allow_congestion
   set clock_report [open $out/clock_wires.txt w]
   route_holding_clocks $block $out/drc.rpt $iterations $clock_report [clock_port_nets $block]
 

@@ -119,3 +119,20 @@ nets stayed over the ratio. The hold stage's extraction then wrote a SPEF that O
 its input buffer, as the first trial's record of put-back clock wires also shows (``clk_core`` was the first
 of its 70). The stage now keeps the wires of the two clock port nets aside and puts them back where the
 router changed them; the hold stage mends antennas on every net.
+
+Fifth trial and the clock trunk
+-------------------------------
+
+The stage with the clock port wires kept: the same repair and route figures as the fourth trial, with
+``clk_core`` put back after each detailed route ("clock nets restored after routing: 1 of 2"). The hold
+stage's repair on its extraction found 410 endpoints under 0.1 ns (worst -0.28 ns) and closed them with 7
+buffers and resized cells, 375 cells touched and 750 nets to reroute, but its detailed route stopped on
+DRT-0206 for ``net38497`` ("3 pin not visited"), with every wire set aside and put back as in the repair
+stage, and again with the wires left in place and only the changed nets unrouted. The sign-off of the
+repair stage's own database (run ``build/signoff/ebcot``, 17:59) found the same net open: "net38497
+(clkbuf_0_clk_core/A on Metal1 at 1315.490 886.615 um does not reach wire38506/X)", LVS "net38497 is in 2
+pieces", and four Min_Area markers on it. ``net38497`` is the clock trunk, one of the two nets with a
+non-default rule. A trial that unrouted it alone on the repair stage's database and routed it from an
+incremental global route converged in four rounds (49, 1, 1, 0 violations) without a connectivity error.
+The trunk stage (``flow/trunk.tcl``) does that after the repair stage, and the hold stage stays out of the
+chain to the GDS until it has run on a connected trunk.
