@@ -283,9 +283,8 @@ block. In the ECO revision the tree is that of the base, and the specification
 keeps its insertion and skew within 20 ps of the base.
 
 The chip balances the clocks of the block's neighbours to the mean arrival at
-the block's registers. No route of the block is clean yet, so the figures below
-come either from placement parasitics or from the extracted wires of an
-unfinished route, and neither is a sign-off figure.
+the block's registers. The figures below come from the final database of the
+base built by the flow of commit 9be1290, whose route is clean.
 
 .. list-table:: Clock figures of the base
    :header-rows: 1
@@ -295,48 +294,29 @@ unfinished route, and neither is a sign-off figure.
      - Slow
      - Typical
      - Fast
-   * - ``clk_core`` insertion, placement parasitics (a)
-     - 2.229 to 2.668 ns
+   * - ``clk_core`` insertion over all sinks (a)
+     - 2.130 to 2.989 ns
      - not measured
-     - 1.097 to 1.452 ns
-   * - ``clk_core`` skew, placement parasitics (a)
-     - 0.439 ns
+     - 0.990 to 1.514 ns
+   * - ``clk_core`` skew over all sinks (a)
+     - 0.859 ns
      - not measured
-     - 0.355 ns
-   * - ``clk_core`` insertion, unfinished route (b)
-     - 2.162 to 3.765 ns
+     - 0.524 ns
+   * - ``clk_core`` mean arrival at the port registers (b)
+     - 2.746 ns
+     - 1.796 ns
+     - 1.243 ns
+   * - Port register skew, ``clk_core`` (b)
+     - 0.381 ns
      - not measured
-     - 1.055 to 2.255 ns
-   * - ``clk_core`` skew, unfinished route (b)
-     - 1.603 ns
      - not measured
-     - 1.200 ns
-   * - ``clk_core`` mean arrival at the registers, unfinished route (c)
-     - 3.012 ns
-     - 2.019 ns
-     - 1.434 ns
-   * - ``ring_clk`` mean arrival at the registers, unfinished route (c)
-     - 0.811 ns
-     - 0.519 ns
-     - 0.351 ns
-   * - ``clk_core`` clock tree path of the models, unfinished route (d)
-     - 1.979 to 3.644 ns
-     - 1.362 to 2.752 ns
-     - 0.997 to 2.216 ns
-   * - ``ring_clk`` clock tree path of the models, unfinished route (d)
-     - 0.605 to 0.788 ns
-     - 0.396 to 0.526 ns
-     - 0.276 to 0.372 ns
 
-Figures marked (a) come from ``scripts/clock_tree.tcl`` on the clock-tree
-database of commit bc3e50e, and those marked (b) from the same script on the
-final database of the first full sign-off run (commit 508dd36). Those marked (c)
-come from the sign-off's timing of that run, and those marked (d) from the
-views trial on its database, with the views of commit e99b4a6.
-
-On the same unfinished route the sign-off found the registers on port paths
-spread by 0.563 ns at the slow corner, against its limit of 0.5 ns. The
-figures of a clean route will replace all of these.
+Figures marked (a) come from ``scripts/clock_tree.tcl`` on that database's
+SPEF, and those marked (b) from its sign-off run. The skew over all sinks is
+over the specification's 0.6 ns at the slow corner, and the insertion is
+within 11 ps of its 3.0 ns cap; both are open. The views' Liberty models
+still come from the views trial on an earlier database until ``make views``
+runs on this one.
 
 
 Supplies
@@ -521,14 +501,11 @@ State of each revision
 Neither revision is signed off. Only a sign-off run that ends in
 ``SIGNOFF PASS``, with the project's own checks passing, signs a revision off.
 
-The base had one full sign-off run, at commit 508dd36, on a layout whose
-detailed route was stopped after two rounds with 254,857 violations. It ended
-in ``SIGNOFF FAIL``. The checks of the RTL, the bench, coverage, equivalence of
-the final netlist, synthesis size, placement, macros, the power grid, power,
-IR drop and the constraints passed. The simulation of the final netlist and
-the list of clock-domain crossings failed there and have passed on the same
-layout since their fixes. The open items stand in the sign-off's pending
-list.
+The base's final database (flow of commit 9be1290 after the route of
+36a2987) is routed clean: the sign-off run of 9be1290 found no router
+violation and no open net, LVS clean and no DRC violation without waiver. Setup is met in both modes
+at every corner, and the port registers and clock-pin slew meet their
+limits. The open items stand in the sign-off's pending list.
 
 .. list-table:: Open items of the base
    :header-rows: 1
@@ -536,26 +513,25 @@ list.
 
    * - Check
      - State
-   * - Routing
-     - The detailed route does not converge. Until it does, routing, antennas,
-       DRC, LVS and the timing of the extracted wires fail on the unfinished
-       wires.
-   * - Antennas
-     - 2,485 nets over the ratio on the unfinished route.
-   * - DRC and LVS
-     - 13 DRC rules and 1,331 shorts, all from the unfinished route.
    * - Slack
-     - Setup -4.696 ns and hold -0.813 ns on the unfinished route. Setup and
-       hold were met before routing.
-   * - Clocks
-     - Port register skew 0.563 ns against 0.5 ns, and the insertion and skew
-       of the table under Clocks, on the unfinished route.
+     - Hold -0.260 ns (slow), -0.228 ns (typical) and -0.194 ns (fast) on
+       scan hops, 68 endpoints at the fast corner. These paths run only in
+       scan shift or from a scan flop to the next; the repair on extracted
+       wires that closes them is written but not yet in the flow's chain.
+   * - Antennas
+     - 4 nets over the ratio, three on SRAM data inputs.
    * - Electrical
-     - Slew and capacitance over their limits on the unfinished route.
+     - Slew over on 4 SRAM data inputs of coder 2's sample memory and
+       capacitance over on 3 pins at the slow corner.
+   * - Clock tree
+     - Skew over all ``clk_core`` sinks 0.859 ns (slow) against 0.6 ns, and
+       insertion up to 2.989 ns against 3.0 ns, from the project's own
+       check on the extracted wires.
    * - Mutants
-     - 25 of 30 drawn mutants caught, against a bar of 26.
+     - A release counts the design's own bench alone: 25 of 30 drawn
+       mutants, below the 85% bar (27 of 30 with the extra bench).
 
-No sign-off run of the ECO revision has been made. Its equivalence to the
-frozen netlist, its timing against the 50% budgets and the moved pins, its
-disturbance of the base (at most 3% of the instances added or moved) and its
-clock insertion and skew against the base are not yet measured.
+The ECO revision's stage has run on this base, but its sign-off, its
+disturbance count and its clock insertion and skew against the base have
+not. Its figures so far come from its trial on an unfinished base: 0.46% of
+the instances added or moved, and clock insertion within 7 ps of that base.

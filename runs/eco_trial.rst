@@ -149,3 +149,26 @@ base's wires, as they do for the base. The GDS of trial 4 was streamed by ``make
 the DRC deck. The ECO has not run on a clean base, and the moved paths' timing after routing, the clock
 figures after a full route and the router's treatment of clock nets over 30 rounds are still to be seen
 there.
+
+ECO on the repaired base
+------------------------
+
+``make eco THREADS=4 ROUTE_THREADS=4`` on the final database of the base built by the flow of 9be1290
+(post-route repair and trunk stage on the route of 36a2987) ran in 33 minutes. The base's hold repair had
+put a delay cell between ``tr_ready`` and its port buffer, which the stage's check of a port's first cell
+now accepts. It rerouted 238 nets with 320 diodes before routing; the router ended without a violation,
+one pin was over the antenna ratio after routing and none after its diode. The router rewired ``clk_core``
+and the clock trunk ``net38497``, whose base wires the stage put back. The moved paths on the stage's own
+extraction (single model; the stage's reports)::
+
+   outputs, setup (slow)    worst +1.96 ns   t2_tag[13]
+   inputs to load enables   worst +1.48 ns   u_rate.tr_data[19]_reg/D
+   outputs, hold (fast)     worst +0.45 ns   t2_data[17]
+   inputs, hold (fast)      worst +0.05 ns   u_rate.group_sent_reg/D
+
+``make own-checks-eco``: scan shift through all nine chains PASS; ``scripts/eco_disturbance.tcl`` PASS,
+381 added and 89 moved, 470 of 91,456 base instances (0.51%, limit 3%), 1 resized, none removed;
+``scripts/eco_clock_tree.tcl`` PASS, slow insertion 2.130 to 2.989 ns and spread 0.859 ns against the
+same figures of the base, fast 0.990 to 1.514 ns and 0.524 ns against the same, within 20 ps;
+``scripts/clock_tree.tcl`` FAIL on the ECO as on the base (slow spread 0.859 ns against 0.6). The
+sign-off of this ECO database was started after these checks and is recorded when it ends.

@@ -31,6 +31,8 @@ stage. The DRC column is the detailed router's own count.
    cells_grid_m2_050      global route    not run  not run    not run          49,601 %  n/a       1,743,435 +
    cells_grid             global route    +0.037   0.00       +0.098           0         n/a       1,743,435 +
    eco_trial              ECO route       -4.62 x  not run    -0.09 x          n/a       263,946 # not run
+   cells_grid             detailed route  -4.540 e not run    -0.367 e         n/a       0         1,759,883
+   post_route_repair      final           +0.606 e 0.00       -0.260 e         n/a       0         1,749,693
    frontend_trial         detailed place  +0.646   0.00       -0.400           not run   n/a       1,612,350
    frontend_trial         clock tree      +0.457   0.00       +0.100           not run   n/a       1,741,485
    frontend_base_routes   global route    -3.321 r -4,414     -0.836 r         0         n/a       1,750,869 -
@@ -62,6 +64,10 @@ The row eco_trial is the ECO stage (``flow/eco.tcl``) on the final database of c
 ``ECO_ROUTE_ITERATIONS=0`` (one round). Its setup and hold (x) are the worst of the moved tier-2 and
 truncation paths only, with extracted parasitics of that unfinished route; before routing they were
 +0.44 ns and +0.31 ns. Its record is ``eco_trial.rst``.
+
+The row cells_grid at the detailed route is the clean route of 36a2987 (``route_clean.rst``), timed by the
+sign-off with extracted parasitics (e). The row post_route_repair is the final database of the flow of
+9be1290 on that route (post-route repair and trunk stage), timed by its sign-off (``signoff_closure.rst``).
 
 The rows frontend_trial are the flow of c0db2a4 on the branch ``frontend`` (scan chains stitched to near
 neighbours at placement, repair on the global routes; ``frontend_trial.rst``), which is not yet part of the
