@@ -182,3 +182,13 @@ Not checked
 - The netlist against the GDS (LVS) and the abstract's pin access in a chip route.
 - The abstract carries no antenna areas for its pins, and nothing here measures what the chip's nets need.
 - Figures on a clean route, which does not exist yet.
+
+Views of the repaired base and its ECO
+--------------------------------------
+
+``make views-ebcot THREADS=2`` and ``make views-ebcot_eco THREADS=2`` after the sign-off of the final
+database of 9be1290 and the ECO on it wrote every view of both revisions into ``build/ebcot/views`` and
+``build/ebcot_eco/views``, 8 and 8 minutes, each exit status 0: GDS, LEF (``MACRO ebcot``, ``SIZE 2626.08 BY
+1761.48``), the netlist, one SPEF, the SDC of each mode and six Liberty models (two modes by three corners),
+and for the ECO its ``touched_cells.tsv``. The checks of this record's first section (reading each view
+back) were not run again on these files.

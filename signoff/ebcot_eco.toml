@@ -95,3 +95,12 @@ reason = "dL is a 16-bit length and dD is below 2^52, so log2q(dL) is at most 40
 module = "ebcot_rate"
 text = ["default: begin"]
 reason = "the rate search state only ever holds its thirteen named codes, so no input leads to the default arm of its case"
+
+# the bench again, with monitors bound inside the design where the bench itself may not reach: the clock gates'
+# edges (Beverley-EBCOT plan, "Clocks, resets and modes") and the right neighbour of each coded column
+# (Beverley-EBCOT plan, "Coder"); as for the base, whose RTL and bench the ECO shares
+[[extra_bench]]
+top = "ebcot_tb"
+files = ["tb/ebcot_monitor_pkg.sv", "tb/ebcot_clock_monitor.sv", "tb/ebcot_column_check.sv", "tb/ebcot_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=directed +gates=1", "+test=special +gates=1"]
