@@ -531,7 +531,8 @@ limits. The open items stand in the sign-off's pending list.
      - A release counts the design's own bench alone: 25 of 30 drawn
        mutants, below the 85% bar (27 of 30 with the extra bench).
 
-The ECO revision's stage has run on this base, but its sign-off, its
-disturbance count and its clock insertion and skew against the base have
-not. Its figures so far come from its trial on an unfinished base: 0.46% of
-the instances added or moved, and clock insertion within 7 ps of that base.
+The ECO revision's stage, its own checks and its sign-off have run on this
+base. It added or moved 0.51% of the base's instances, its clock insertion and
+skew equal the base's within 20 ps at both corners, its netlist is proved
+equivalent and its logic, clock tree and outline are those of the base. Its
+layout is clean like the base's, and it carries the base's open items above.

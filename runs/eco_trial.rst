@@ -170,5 +170,13 @@ extraction (single model; the stage's reports)::
 381 added and 89 moved, 470 of 91,456 base instances (0.51%, limit 3%), 1 resized, none removed;
 ``scripts/eco_clock_tree.tcl`` PASS, slow insertion 2.130 to 2.989 ns and spread 0.859 ns against the
 same figures of the base, fast 0.990 to 1.514 ns and 0.524 ns against the same, within 20 ps;
-``scripts/clock_tree.tcl`` FAIL on the ECO as on the base (slow spread 0.859 ns against 0.6). The
-sign-off of this ECO database was started after these checks and is recorded when it ends.
+``scripts/clock_tree.tcl`` FAIL on the ECO as on the base (slow spread 0.859 ns against 0.6). 
+``signoff run signoff/ebcot_eco.toml --out build/signoff/ebcot_eco --record`` on this ECO database (paused for
+about 25 minutes while the base's sign-off finished its DRC) gave ``SIGNOFF FAIL`` with 22 checks passed,
+among them equiv, frozen (logic, clock tree and outline kept against the base's final database), sdc and
+goals. Routing (no violation, no open), DRC (0, no waiver), LVS and clocks (port skew 0.377 ns, clock slew
+98 ps) failed only on their pending rows, which are removed. Open: antenna (the base's 4 nets), slack (hold
+-0.259 ns slow, -0.194 ns fast on 80 endpoints, the base's scan hops; setup +0.610 / +2.237 / +2.900 ns func
+slow / typical / fast), electrical (the base's 7 pins) and mutants, 25 of 30: the ECO's configuration had no
+extra bench. With the base's extra bench added to it, ``signoff run signoff/ebcot_eco.toml --only mutants``
+caught 27 of 30 (90%) and 19 of 20 control mutants. IR drop 0.52%, power 121.9 mW on the workload.
