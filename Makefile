@@ -95,7 +95,7 @@ $(BUILD)/$(1)/done: $(BUILD)/$(1)/inputs.sha
 	@touch $$@
 
 $(BUILD)/$(1)/report.sha: $(BUILD)/$(1)/done FORCE
-	$$(call update_hash,$(BUILD)/$(1)/$(DESIGN).odb flow/setup.tcl flow/report.tcl $(SDC),$(PLACE_SETTINGS))
+	$$(call update_hash,$(BUILD)/$(1)/$(DESIGN).odb flow/setup.tcl flow/report.tcl flow/wire_rc.tcl $(SDC),$(PLACE_SETTINGS))
 
 $(BUILD)/$(1)/report.done: $(BUILD)/$(1)/report.sha
 	$$(call run_stage,env REPORT_STAGE=$(1) $(OPENROAD) flow/report.tcl,$(BUILD)/$(1)/report.log)
@@ -103,7 +103,7 @@ $(BUILD)/$(1)/report.done: $(BUILD)/$(1)/report.sha
 	@touch $$@
 endef
 $(eval $(call later_stage,cts,place,flow/clock_gates.tcl))
-$(eval $(call later_stage,grt,cts))
+$(eval $(call later_stage,grt,cts,flow/wire_rc.tcl))
 $(eval $(call later_stage,route,grt,,$(ROUTE_SETTINGS)))
 $(eval $(call later_stage,final,route))
 

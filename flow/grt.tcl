@@ -5,7 +5,7 @@ load_kit
 read_db $build_dir/cts/$design.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
-source $platform_dir/setRC.tcl
+source $flow_dir/wire_rc.tcl
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 set_dont_use [concat $dont_use sg13g2_buf_1]
@@ -19,8 +19,35 @@ set_routing_layers -signal $route_min_layer-$route_max_layer
 set_global_routing_layer_adjustment Metal2 0.40
 set_global_routing_layer_adjustment Metal3 0.10
 set_global_routing_layer_adjustment Metal4-Metal5 0.05
-global_route -guide_file $out/$design.guide -congestion_iterations 20 -allow_congestion \
-  -congestion_report_file $out/congestion.rpt -verbose
+global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $out/congestion.rpt -verbose
+
+# timing on the global routes
+# Placement parasitics missed long wires that the router takes around the SRAMs, so repair now times the
+# routes themselves, with the layer capacitance scaled to extraction. The resizer routes the nets that it
+# changes; the placer's moves are routed again between the incremental marks.
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -violators > $out/electrical_routed.txt
+
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/congestion_repair_design.rpt
+
+# The margins cover the spread of single nets around the scaled capacitance, and the clock wires, whose
+# extracted delay differs most from the estimate.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.10 -repair_tns 100 -max_passes 50
+repair_timing -hold -hold_margin 0.10 -max_buffer_percent 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/congestion_repair_timing.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
 
 # antennas, with a margin because the global route only estimates the final wires
 # Each round reroutes the repaired nets globally, which took over 20 minutes a round here; the routed stage
@@ -32,4 +59,5 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
 
+write_guides $out/$design.guide
 write_db $out/$design.odb
