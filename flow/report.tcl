@@ -34,12 +34,21 @@ foreach query $queries {
 }
 source $platform_dir/setRC.tcl
 
-# parasitics by stage: placement estimate, global route estimate, or extraction of the routed wires
+# parasitics by stage: placement estimate, global routes with the scaled layer capacitance, or extraction of
+# the routed wires
 switch $stage {
   place -
-  cts -
-  grt {
+  cts {
     estimate_parasitics -placement
+    set parasitics placement
+  }
+  grt {
+    if {![grt::have_routes]} {
+      lappend failures "parasitics: the database holds no global routes"
+    }
+    source $flow_dir/wire_rc.tcl
+    estimate_parasitics -global_routing
+    set parasitics "global_routing capacitance_x$capacitance_scale"
   }
   default {
     define_process_corner -ext_model_index 0 X
@@ -48,6 +57,7 @@ switch $stage {
     foreach corner [dict keys $corner_libs] {
       read_spef -corner $corner $out/$design.spef
     }
+    set parasitics extracted
   }
 }
 
@@ -156,16 +166,25 @@ foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_cou
 close $worst
 
 set metrics [open $out/metrics.txt w]
+puts $metrics "parasitics $parasitics"
 set setup_slow [sta::worst_slack_cmd max]
 puts $metrics [format "setup_wns_ns %.3f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $metrics [format "setup_tns_ns %.3f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $metrics [format "hold_wns_ns %.3f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 puts $metrics [format "hold_tns_ns %.3f" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+puts $metrics "max_slew_violations [sta::max_slew_violation_count]"
+puts $metrics "max_capacitance_violations [sta::max_capacitance_violation_count]"
+# fill cells are counted apart
 set cell_area 0.0
 set cell_count 0
+set fill_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
+  if {[string match sg13g2_fill_* [$master getName]]} {
+    incr fill_count
+    continue
+  }
   incr cell_count
   set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
@@ -176,6 +195,7 @@ foreach inst $macros {
   set macro_area [expr {$macro_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 puts $metrics [format "cells %d" $cell_count]
+puts $metrics [format "fill_cells %d" $fill_count]
 puts $metrics [format "cell_area_um2 %.0f" $cell_area]
 puts $metrics [format "core_area_um2 %.0f" $core_area]
 puts $metrics [format "utilisation_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
