@@ -22,9 +22,9 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.05
 global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $out/congestion.rpt -verbose
 
 # timing on the global routes
-# Placement parasitics missed long wires that the router takes around the SRAMs, so repair now times the
-# routes themselves, with the layer capacitance scaled to extraction. The resizer routes the nets that it
-# changes; the placer's moves are routed again between the incremental marks.
+# Placement parasitics miss the wires that the router takes around the SRAMs, so repair times the routes
+# themselves, with the layer capacitance scaled to extraction. The resizer routes the nets that it changes,
+# and the cells that legalization moves are routed again between the incremental marks.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -36,8 +36,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repair_design.rpt
 
-# The margins cover the spread of single nets around the scaled capacitance, and the clock wires, whose
-# extracted delay differs most from the estimate.
+# the margins cover the spread of single nets around the scaled capacitance
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.10 -repair_tns 100 -max_passes 50
 repair_timing -hold -hold_margin 0.10 -max_buffer_percent 10

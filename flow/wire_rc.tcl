@@ -1,10 +1,9 @@
 source $platform_dir/setRC.tcl
 
 # layer capacitance on the global routes
-# Extraction of the routed base gave 1.40 times the wire capacitance that the platform's layer values give
-# for the same wires, and its global route was 1.14 times longer than the detailed one. An estimate on the
-# global routes therefore falls short of extraction by 1.40 / 1.14 = 1.23, and the layer capacitance is
-# scaled by 1.25 wherever timing uses the global routes (Beverley-EBCOT plan, Global route).
+# On the routed base an estimate on the global routes fell about 23% short of extracted wire capacitance,
+# so timing on the global routes scales the platform's layer capacitance by 1.25 (Beverley-EBCOT plan,
+# Global route).
 set capacitance_scale 1.25
 foreach corner [dict keys $corner_libs] {
   set scene [sta::find_scene $corner]
