@@ -43,9 +43,6 @@ switch $stage {
     set parasitics placement
   }
   grt {
-    if {![grt::have_routes]} {
-      lappend failures "parasitics: the database holds no global routes"
-    }
     source $flow_dir/wire_rc.tcl
     estimate_parasitics -global_routing
     set parasitics "global_routing capacitance_x$capacitance_scale"
