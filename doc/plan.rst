@@ -1046,6 +1046,95 @@ placement parasitics (``scripts/clock_tree.tcl``), and 541 hold buffers
 instead of 715.
 
 
+
+Scan chains
+-----------
+
+The scan chains are stitched after global placement, from the positions of the
+flip-flops, so that each scan hop is a short local wire. A scan hop shares the
+net of a register output, so a long hop adds its length to a functional net
+and to the vertical routing demand. Over an SRAM only Metal5, a horizontal
+layer, is free for signals, so a hop that crosses a macro is routed far
+longer than its span.
+
+The ``clk_core`` flip-flops are put in one path. It starts at the flip-flop
+nearest the southwest corner and always goes on to the nearest flip-flop not
+yet taken. A hop whose straight line crosses a macro counts 1,000 um more than
+its length, so it is taken only where no other flip-flop lies that close. A
+2-opt pass then joins near flip-flops and reverses the stretch between them
+wherever that shortens the path, trying the two free ends of the path as well.
+The path is cut into eight chains of equal flip-flop count. The ``ring_clk``
+flip-flops are ordered the same way into the ninth chain. A synchronizer's
+first stage that would end a chain is moved ahead of the chain's last
+flip-flop, so that no chain ends on one.
+
+.. list-table:: Scan hops between flip-flop centres, clk_core and ring_clk chains
+   :header-rows: 1
+
+   * - Order
+     - Hop wire
+     - Longest hop
+     - Hops over 100 um
+     - Hops across a macro
+   * - Vertical strips of 30 um bands (placed database of 33c735d)
+     - 5.56 m
+     - 1,467 um
+     - 11,400
+     - 575
+   * - Nearest neighbour and 2-opt (placement stage, 7e299f1)
+     - 0.204 m
+     - 578 um
+     - 20
+     - 0
+
+The strips' figures are traced on their placed database, those of the path
+are the placement stage's own count (``scan_chains.txt``).
+
+Global route
+------------
+
+Every stage before the global route times with wires estimated from the
+placement. The global-route stage therefore estimates the parasitics again on
+its routes and repairs the design on them: slew and capacitance, then setup
+and hold. The resizer routes each net that it changes, and the cells that
+legalization then moves are routed again incrementally. Antenna repair
+follows.
+
+The platform's layer resistance and capacitance come from a correlation on
+other designs. On the routed base (36a2987) extraction gave 1.40 times the
+wire capacitance of those layer values, and the global route was 14% longer
+than the detailed one. The estimate on the global routes therefore falls
+short of extraction by about 23%, and the layer capacitance is scaled by 1.25
+wherever timing uses the global routes.
+
+.. list-table:: Layer capacitance scale for the global routes
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Quantity
+     - Value
+   * - Extracted wire capacitance, slow corner, routed base
+     - 2,884 pF
+   * - Detailed route length
+     - 12.63 m
+   * - Layer values for the same wires
+     - about 2,053 pF
+   * - Extraction over layer values, ``2,884 / 2,053``
+     - 1.40
+   * - Global route length
+     - 14.37 m
+   * - Global route over detailed route, ``14.37 / 12.63``
+     - 1.14
+   * - Shortfall of the global-route estimate, ``1.40 / 1.14``
+     - 1.23
+   * - Layer capacitance scale used
+     - 1.25
+
+Repair at the global route keeps margins on the scaled estimate: 20% on slew
+and capacitance, 0.10 ns on setup and 0.10 ns on hold. The scale is a mean
+over all wires, and the margins cover the spread of single nets around it.
+The scale is to be measured again on the first clean route of this flow.
+
 ECO revision
 ------------
 
