@@ -31,6 +31,10 @@ stage. The DRC column is the detailed router's own count.
    cells_grid_m2_050      global route    not run  not run    not run          49,601 %  n/a       1,743,435 +
    cells_grid             global route    +0.037   0.00       +0.098           0         n/a       1,743,435 +
    eco_trial              ECO route       -4.62 x  not run    -0.09 x          n/a       263,946 # not run
+   frontend_trial         detailed place  +0.646   0.00       -0.400           not run   n/a       1,612,350
+   frontend_trial         clock tree      +0.457   0.00       +0.100           not run   n/a       1,741,485
+   frontend_base_routes   global route    -3.321 r -4,414     -0.836 r         0         n/a       1,750,869 -
+   frontend_trial         global route    +0.068 r 0.00       +0.100 r         0         n/a       1,746,059 -
    ====================== =============== ======== ========== ================ ========= ========= ===============
 
 The rows east_column_macros are commit 43835cb. The overflow of the first of them (*) comes from a
@@ -59,8 +63,13 @@ The row eco_trial is the ECO stage (``flow/eco.tcl``) on the final database of c
 truncation paths only, with extracted parasitics of that unfinished route; before routing they were
 +0.44 ns and +0.31 ns. Its record is ``eco_trial.rst``.
 
+The rows frontend_trial are the flow of c0db2a4 (scan chains stitched to near neighbours, repair on the
+global routes; ``frontend_trial.rst``). The row frontend_base_routes is the flow of 36a2987 rerun up to
+the global route. Both global-route rows time on the global routes with the layer capacitance scaled by
+1.25 (r), and only the frontend_trial stage repairs on them. Their areas (-) exclude the fill cells.
+
 Records of the runs that decided something are ``place_first.rst``, ``place_rate_registered.rst``,
 ``place_timing_driven.rst``, ``grt_middle_band.rst`` (floorplan trials in global routing) and
 ``grt_antenna_stall.rst``, ``grt_flags_beside_samples.rst``, ``cts_clock_gate_clones.rst``,
-``route_first.rst``, ``grt_vertical_capacity.rst``, ``signoff_first.rst`` and ``closure_cells_grid.rst``. The per-unit cell count and the choice of ``NUM_CODERS`` are in ``cells.rst``. The first hand-off views, written from
+``route_first.rst``, ``grt_vertical_capacity.rst``, ``signoff_first.rst``, ``closure_cells_grid.rst`` and ``frontend_trial.rst``. The per-unit cell count and the choice of ``NUM_CODERS`` are in ``cells.rst``. The first hand-off views, written from
 the final database of 508dd36, are checked in ``views_trial.rst``.
