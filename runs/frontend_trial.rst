@@ -179,8 +179,9 @@ Open and not checked
   reason for it.
 - No detailed route, extraction or sign-off has run on this flow.
 
-Checks run on the final databases of c0db2a4: ``make check-floorplan`` (620 checks, 0 failed, 13918 scan flops in
-9 chains) and ``scripts/scan_shift.sh build/ebcot/grt/ebcot.odb``::
+Checks run on the final databases of c0db2a4: ``make check-floorplan`` (620 checks, 0 failed, 13918 scan
+flops in 9 chains), ``make early`` on the placed database (``SIGNOFF PARTIAL``, lock, constrained, sdc and
+exceptions passed) and ``scripts/scan_shift.sh build/ebcot/grt/ebcot.odb``::
 
    PASS scan_shift 1706/1706/1706/1706/1706/1706/1706/1705/271 flops shifted through 9 chains of
      build/ebcot/grt/ebcot.odb, twice, each from the first edge after both resets were released in scan mode
