@@ -31,7 +31,7 @@ FLOORPLAN_SETTINGS := $(shell openroad -version 2>/dev/null)
 PLACE_SETTINGS := PLACE_DENSITY=$(PLACE_DENSITY) $(shell openroad -version 2>/dev/null)
 ROUTE_SETTINGS := $(SPACE)ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 
-.PHONY: all synth floorplan place cts grt route postroute trunk hold final gds check-floorplan early ci picture routed-picture signoff own-checks clean FORCE
+.PHONY: all synth floorplan place cts grt route hold trunk final gds check-floorplan early ci picture routed-picture signoff own-checks clean FORCE
 all: gds
 
 synth: $(BUILD)/synth/done
@@ -40,7 +40,6 @@ place: $(BUILD)/place/report.done
 cts: $(BUILD)/cts/report.done
 grt: $(BUILD)/grt/report.done
 route: $(BUILD)/route/done
-postroute: $(BUILD)/postroute/done
 trunk: $(BUILD)/trunk/done
 hold: $(BUILD)/hold/done
 final: $(BUILD)/final/report.done
@@ -98,7 +97,7 @@ $(BUILD)/$(1)/done: $(BUILD)/$(1)/inputs.sha
 	@touch $$@
 
 $(BUILD)/$(1)/report.sha: $(BUILD)/$(1)/done FORCE
-	$$(call update_hash,$(BUILD)/$(1)/$(DESIGN).odb flow/setup.tcl flow/report.tcl $(SDC),$(PLACE_SETTINGS))
+	$$(call update_hash,$(BUILD)/$(1)/$(DESIGN).odb flow/setup.tcl flow/report.tcl flow/wire_rc.tcl $(SDC),$(PLACE_SETTINGS))
 
 $(BUILD)/$(1)/report.done: $(BUILD)/$(1)/report.sha
 	$$(call run_stage,env REPORT_STAGE=$(1) $(OPENROAD) flow/report.tcl,$(BUILD)/$(1)/report.log)
@@ -106,15 +105,13 @@ $(BUILD)/$(1)/report.done: $(BUILD)/$(1)/report.sha
 	@touch $$@
 endef
 $(eval $(call later_stage,cts,place,flow/clock_gates.tcl))
-$(eval $(call later_stage,grt,cts))
+$(eval $(call later_stage,grt,cts,flow/wire_rc.tcl))
 $(eval $(call later_stage,route,grt,,$(ROUTE_SETTINGS)))
-$(eval $(call later_stage,postroute,route,flow/incremental.tcl,$(ROUTE_SETTINGS)))
 
-# hold repair on the extracted wires of the post-route repair, a trial stage outside the chain to the GDS:
-# its first detailed route broke the clock trunk net38497 (runs/postroute_trial.rst); extraction rewrites
-# the wires, so it runs in a session of its own
-$(BUILD)/hold/inputs.sha: $(BUILD)/postroute/done FORCE
-	$(call update_hash,$(BUILD)/postroute/$(DESIGN).odb flow/setup.tcl flow/incremental.tcl flow/hold.tcl $(SDC),$(PLACE_SETTINGS)$(ROUTE_SETTINGS))
+# repair on the extracted wires of the route: extraction rewrites the routed wires, so it runs in a session
+# of its own, and the repair session reads its SPEF at every corner (flow/hold.tcl)
+$(BUILD)/hold/inputs.sha: $(BUILD)/route/done FORCE
+	$(call update_hash,$(BUILD)/route/$(DESIGN).odb flow/setup.tcl flow/incremental.tcl flow/hold.tcl $(SDC),$(PLACE_SETTINGS)$(ROUTE_SETTINGS))
 
 $(BUILD)/hold/done: $(BUILD)/hold/inputs.sha
 	$(call run_stage,env HOLD_STEP=extract $(OPENROAD) flow/hold.tcl,$(BUILD)/hold/extract.log)
@@ -122,7 +119,7 @@ $(BUILD)/hold/done: $(BUILD)/hold/inputs.sha
 	@touch $@
 
 # the clock trunk routed again on its own after the repair's routes (flow/trunk.tcl)
-$(eval $(call later_stage,trunk,postroute,flow/incremental.tcl,$(ROUTE_SETTINGS)))
+$(eval $(call later_stage,trunk,hold,flow/incremental.tcl,$(ROUTE_SETTINGS)))
 $(eval $(call later_stage,final,trunk))
 
 # GDS: cell and macro layouts merged under the routed DEF, with a technology file that finds the LEFs by full path
@@ -147,12 +144,15 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/report.done
 	@grep -i "warn\|error" $(BUILD)/final/gds.log | head -5 || true
 
 # full sign-off on the routed layout, then the project's own checks; each check runs even when an earlier one
-# fails, and the target fails if any did
+# fails, and the target fails if any did. The ECO revision is built and signed off meanwhile, beside the
+# base's sign-off, with its output in build/signoff/ebcot_eco.log.
 signoff: $(BUILD)/final/$(DESIGN).gds
-	@status=0; \
+	@mkdir -p build/signoff; status=0; \
+	$(MAKE) --no-print-directory signoff-eco > build/signoff/$(DESIGN)_eco.log 2>&1 & eco=$$!; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	wait $$eco || status=1; \
+	cat build/signoff/$(DESIGN)_eco.log; \
 	exit $$status
 
 own-checks:

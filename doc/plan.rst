@@ -1046,109 +1046,125 @@ placement parasitics (``scripts/clock_tree.tcl``), and 541 hold buffers
 instead of 715.
 
 
-Post-route repair
------------------
 
-The route of 36a2987 was clean, but its extracted timing was not: setup
--4.54 ns at the slow corner on 4,182 endpoints, and 1,600 pins over the 300 fF
-capacitance limit, where the flow's own report at global route had said
-+0.037 ns with placement parasitics. The post-route repair stage
-(``flow/postroute.tcl``) works on the routed database and hands a routed
-database to the final stage. It puts the scan chains in location order,
-repairs with parasitics from a global route of the whole design, and routes
-again only the nets whose pins changed or moved.
+Scan chains
+-----------
 
-Scan order
-~~~~~~~~~~
+The scan chains are stitched after global placement, from the positions of the
+flip-flops, so that each scan hop is a short local wire. A scan hop shares the
+net of a register output, so a long hop adds its length to a functional net
+and to the vertical routing demand. Over an SRAM only Metal5, a horizontal
+layer, is free for signals, so a hop that crosses a macro is routed far
+longer than its span.
 
-The placement stage stitches eight ``clk_core`` chains in vertical strips of
-equal flop count, each meant as a serpentine of 30 um bands. Its sort takes the
-position along the band last, so each chain runs up and down the full height
-of its strip between neighbours in x. On the route of 36a2987 the median hop
-was 328 um, 11,399 of 13,909 hops were longer than 100 um and the hops summed
-to 5.56 m of pin span. No vertical signal layer crosses an SRAM, so a hop that
-crosses a macro row is routed around it: net
-``u_coder[2].u_planes.hold_samples[15]`` spans 1,110 um and was routed 5.2 mm
-long, 1,265 fF against 0.19 pF estimated at placement. 1,571 of the 1,600
-pins over the capacitance limit were register outputs that carried such a hop
-beside their functional loads.
+The ``clk_core`` flip-flops are put in one path. It starts at the flip-flop
+nearest the southwest corner and always goes on to the nearest flip-flop not
+yet taken. A hop whose straight line crosses a macro counts 1,000 um more than
+its length, so it is taken only where no other flip-flop lies that close. A
+2-opt pass then joins near flip-flops and reverses the stretch between them
+wherever that shortens the path, trying the two free ends of the path as well.
+The path is cut into eight chains of equal flip-flop count. The ``ring_clk``
+flip-flops are ordered the same way into the ninth chain. A synchronizer's
+first stage that would end a chain is moved ahead of the chain's last
+flip-flop, so that no chain ends on one.
 
-The repair stage traces each chain from its scan input, keeps its flops and
-its ends, and puts the flops between the ends in serpentine order. This gives
-a median hop of 17 um, 104 hops over 100 um (the steps between bands where a
-macro leaves a band of the strip empty) and 0.28 m in all. Buffers that served
-only the old hops, and the antenna diodes of every rewired net, are removed.
-The chain lengths do not change, so the scan shift check reads the same chain
-report. The placement stage's sort is left as it is, so that the stages up to
-the route rebuild the database that the repair stage was written for.
+.. list-table:: Scan hops between flip-flop centres, clk_core and ring_clk chains
+   :header-rows: 1
 
-The ends are registers on port paths, which sign-off holds within 500 ps of
-the mean clock arrival; on the route of 36a2987 the head of chain 4 was 513 ps
-early. After the reorder the same ends were 373 ps from the mean at most
-(first trial of this stage, below), since the clock wires lost most of their
-coupling to the old hops and the mean arrival fell from 3.10 to 2.71 ns at the
-slow corner, so the ends stay where they are.
+   * - Order
+     - Hop wire
+     - Longest hop
+     - Hops over 100 um
+     - Hops across a macro
+   * - Vertical strips of 30 um bands (placed database of 33c735d)
+     - 5.56 m
+     - 1,467 um
+     - 11,400
+     - 575
+   * - Nearest neighbour and 2-opt (placement stage, 7e299f1)
+     - 0.204 m
+     - 578 um
+     - 20
+     - 0
 
-Parasitics for repair
-~~~~~~~~~~~~~~~~~~~~~
+The strips' figures are traced on their placed database, those of the path
+are the placement stage's own count (``scan_chains.txt``).
 
-The routed database keeps the guides of the first global route, and the
-global router takes stored guides or wires as its routes, so a net whose pins
-changed is then missing a pin. The stage therefore clears the guides, sets
-every wire aside, routes the whole design globally, repairs with global-route
-parasitics, and puts each wire back unless its net changed. Extraction is not
-used for this: it rewrites the routed wires (it drops the router's patches),
-and wires set aside after it came back with diagonal segments. The platform's
-layer values are scaled to the extraction of the route of 36a2987: 12.63 m of
-detailed route extracted to 2,884 pF at the slow corner and 2,266 pF at the
-fast corner, which the layer values price at 2,054 pF, and the global route of
-the same placement was 14.37 m long. Global-route capacitance is therefore
-scaled by 2,884 / 2,054 / 1.138 = 1.234 at the slow corner and by 0.970 at
-the fast corner.
+Global route
+------------
 
-Repair runs in three steps, each followed by legal places for the new and
-changed cells only: electrical repair with 20% margins, setup repair with
-0.1 ns margin, and hold repair with 0.1 ns margin. Registers keep their size,
-since each is a clock sink. The nets to route again
-are found by comparing every net's pins with the route's, which also catches
-pin swaps and removed buffers that move no cell. After the detailed route, a
-pin of a rerouted net over the antenna ratio gets a diode beside it and its
-net is routed again, for up to three rounds. The router's own clock wires are
-kept, but for the clock nets of the ports: putting back every clock wire that
-it had moved left 73 shorts in the first trial (run record "Post-route repair
-trials"), and left to itself the router rewired ``clk_core`` between its pin
-and its input buffer so that extraction found no pin on the net. The wires of
-``clk_core`` and ``ring_clk`` are therefore kept aside during each detailed
-route and put back where the router changed them.
+Every stage before the global route times with wires estimated from the
+placement. The global-route stage therefore estimates the parasitics again on
+its routes and repairs the design on them: slew and capacitance, then setup
+and hold. The resizer routes each net that it changes, and the cells that
+legalization then moves are routed again incrementally. Antenna repair
+follows.
 
-Clock trunk
-~~~~~~~~~~~
+The platform's layer resistance and capacitance come from a correlation on
+other designs. On the routed base (36a2987) extraction gave 1.40 times the
+wire capacitance of those layer values, and the global route was 14% longer
+than the detailed one. The estimate on the global routes therefore falls
+short of extraction by about 23%, and the layer capacitance is scaled by 1.25
+wherever timing uses the global routes.
 
-The detailed routes of the repair stage rip up wires of nets that they were
-not asked to route, and the wide wire of the clock trunk (``net38497``, from
-the ``clk_core`` input buffer to the root of the tree, the one net with a
-non-default rule besides the clock port's) came out in two pieces. Put back
-as it was, it shorted with new neighbours in the first trial. The trunk stage
-(``flow/trunk.tcl``) therefore unroutes it after the repair and routes it alone
-from a fresh global route of that net, with every other wire in place; in a
-trial this converged in four rounds with the net connected.
+.. list-table:: Layer capacitance scale for the global routes
+   :header-rows: 1
+   :widths: 70 30
 
-Hold on extracted wires
-~~~~~~~~~~~~~~~~~~~~~~~
+   * - Quantity
+     - Value
+   * - Extracted wire capacitance, slow corner, routed base
+     - 2,884 pF
+   * - Detailed route length
+     - 12.63 m
+   * - Layer values for the same wires
+     - about 2,053 pF
+   * - Extraction over layer values, ``2,884 / 2,053``
+     - 1.40
+   * - Global route length
+     - 14.37 m
+   * - Global route over detailed route, ``14.37 / 12.63``
+     - 1.14
+   * - Shortfall of the global-route estimate, ``1.40 / 1.14``
+     - 1.23
+   * - Layer capacitance scale used
+     - 1.25
 
-Global-route parasitics do not hold hold: with 0.1 ns margin the first trial
-of the repair stage still missed hold by 0.22 ns (slow) and 0.17 ns (fast) at
-sign-off, on scan hops and a scan input, and a 0.3 ns margin put 24,791
-endpoints under repair, which then ran for over 15 minutes without finishing
-a pass. The hold stage (``flow/hold.tcl``) therefore extracts the repaired
-route in a session of its own, since extraction rewrites the routed wires,
-and repairs hold in a second session on that extraction with 0.1 ns margin.
-The nets that it adds or changes have no parasitics until they are routed,
-which shortens their delay and keeps the repair on the safe side for hold. It
-then routes the changed nets and mends their antennas as the repair stage
-does. The stage is not yet in the chain to the GDS (``make hold`` runs it
-alone): both of its trials stopped in the detailed route on the open clock
-trunk that the repair stage had left, before the trunk stage existed.
+Repair at the global route keeps margins on the scaled estimate: 20% on slew
+and capacitance, 0.10 ns on setup and 0.10 ns on hold. The scale is a mean
+over all wires, and the margins cover the spread of single nets around it.
+The scale is to be measured again on the first clean route of this flow.
+
+Repair on extracted wires
+-------------------------
+
+After the detailed route the hold stage (``flow/hold.tcl``) extracts the
+routed wires in a session of its own, since extraction rewrites them, and
+repairs in a second session that reads that extraction at every corner: slew
+and capacitance with 10% margins, setup with 0.05 ns margin, then hold with
+0.10 ns margin. Registers keep their size, since each is a clock sink. The
+nets that repair adds or changes have no parasitics until they are routed:
+this shortens their delay, which keeps hold repair on the safe side and leaves
+setup and electrical repair a little optimistic on those nets. The nets whose
+pins changed are found by comparing every net's pins with the route's, which
+also catches pin swaps, and only those are routed again; the clock port nets'
+wires are kept aside meanwhile, since the router rewired ``clk_core`` between
+its pin and its input buffer when it was left to itself. A pin over the
+antenna ratio then gets a diode at the pin, and its net is routed again, for
+up to three rounds.
+
+The detailed routes of a repair rip up wires of nets that they were not asked
+to route, and the wide wire of the clock trunk (the net with a non-default
+rule from the ``clk_core`` input buffer to the root of the tree) came out in
+two pieces on the route of 36a2987. The trunk stage (``flow/trunk.tcl``)
+therefore unroutes every such net after the hold stage and routes it alone,
+with every other wire in place.
+
+The stage chain is route, hold, trunk and final. A post-route stage that
+reordered the scan chains on the routed database served the route of 36a2987,
+whose chains the old strip order had stitched across the block
+(``postroute_trial.rst``); the placement stage's path order leaves it nothing
+to do, and it was removed from the flow.
 
 ECO revision
 ------------

@@ -3,7 +3,7 @@ source $flow_dir/incremental.tcl
 set out [stage_dir hold]
 
 load_kit
-read_db $build_dir/postroute/$design.odb
+read_db $build_dir/route/$design.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $sdc_func
@@ -11,20 +11,23 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 set_routing_layers -signal $route_min_layer-$route_max_layer
 
-# hold repair on the extracted wires of the post-route repair
-# Global-route parasitics missed hold by up to 0.22 ns at sign-off (first trial of the post-route repair),
-# while a margin that covered it put 24,791 endpoints under repair. Extraction rewrites the routed wires,
-# so it runs in a session of its own (HOLD_STEP=extract) and this session reads its SPEF.
+# repair on the extracted wires of the route
+# Global-route parasitics missed hold by up to 0.22 ns at sign-off on the route of 36a2987, while a margin
+# that covered it put 24,791 endpoints under repair. Extraction rewrites the routed wires, so it runs in a
+# session of its own (HOLD_STEP=extract) and this session reads its SPEF (Beverley-EBCOT plan, Repair on
+# extracted wires).
 if {[info exists ::env(HOLD_STEP)] && $::env(HOLD_STEP) eq "extract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-  write_spef $out/postroute.spef
+  write_spef $out/route.spef
 } else {
   foreach corner [dict keys $corner_libs] {
-    read_spef -corner $corner $out/postroute.spef
+    read_spef -corner $corner $out/route.spef
   }
   report_worst_slack -max > $out/before.txt
   report_worst_slack -min >> $out/before.txt
+  report_tns >> $out/before.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical_before.txt
 
   set base_state [snapshot $block]
   set base_pins [net_pins $block]
@@ -35,12 +38,17 @@ if {[info exists ::env(HOLD_STEP)] && $::env(HOLD_STEP) eq "extract"} {
   global_route -start_incremental -allow_congestion -congestion_report_file $out/congestion.rpt
 
   # Nets that repair adds or changes have no parasitics until they are routed, which leaves their delay
-  # short and the repair on the safe side for hold.
+  # short: hold repair stays on the safe side, slew and setup repair a little optimistic on those nets.
+  # Registers keep their size, since each is a clock sink of the built tree.
   set_dont_use [concat $dont_use sg13g2_buf_1 sg13g2_*df*]
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0.05 -max_passes 50
   repair_timing -hold -hold_margin 0.1 -max_buffer_percent 2
   legalise $block [touched_since $block $base_state]
   report_worst_slack -max > $out/repaired.txt
   report_worst_slack -min >> $out/repaired.txt
+  report_tns >> $out/repaired.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical_repaired.txt
 
   # detailed route of the changed nets
   set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : $threads}]
@@ -52,8 +60,8 @@ if {[info exists ::env(HOLD_STEP)] && $::env(HOLD_STEP) eq "extract"} {
   set clock_report [open $out/clock_wires.txt w]
   route_holding_clocks $block $out/drc.rpt $iterations $clock_report [clock_port_nets $block]
 
-  # antennas, as in the post-route repair, on every net: the route's own nets were clean, so what is over
-  # the ratio is a net rerouted here or by the repair stage, whose last round left 5 pins over it
+  # antennas on every net: the route stage leaves its own nets clean, so what is over the ratio is a net
+  # rerouted here
   set all_nets [dict create]
   foreach net [$block getNets] {
     dict set all_nets [$net getName] $net

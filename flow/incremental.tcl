@@ -1,4 +1,4 @@
-# procedures of the stages that change a routed database: the post-route repair and the ECO
+# procedures of the stages that change a routed database: the repair on extracted wires, the trunk and the ECO
 
 proc microns {value} { ord::dbu_to_microns $value }
 proc dbu {value} { ord::microns_to_dbu $value }
@@ -60,14 +60,17 @@ proc nets_of {insts} {
 }
 
 # one antenna diode beside each given gate pin
+# The diode starts at the pin and legalisation takes it to the nearest free site. Started at the instance's
+# origin, a diode for an SRAM's input went to the macro's corner, up to 1.3 mm from the pin, and its wire
+# broke the ratio again (net30281, ratio 811, at the sign-off of 9be1290).
 proc add_diodes {block pins prefix} {
   set master [[ord::get_db] findMaster sg13g2_antennanp]
   set diodes {}
   foreach iterm $pins {
-    set inst [$iterm getInst]
     set diode [odb::dbInst_create $block $master "${prefix}_[incr ::diode_count]"]
     [$diode findITerm A] connect [$iterm getNet]
-    $diode setLocation {*}[$inst getLocation]
+    set box [$iterm getBBox]
+    $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
     $diode setPlacementStatus PLACED
     lappend diodes $diode
   }
@@ -114,8 +117,8 @@ proc violating_pins {block report nets} {
 # The router may also rewire a clock net that it was not asked to route: in a trial it dropped the Metal3 stub
 # between the clk_core pin and its first via, which left the clock open. Each clock net's wire is therefore
 # copied and set aside, out of the router's sight, and put back where the router changed it.
-# The post-route stages keep only the clock nets of the ports (clock_port_nets): putting back every clock
-# wire that the router had moved for new neighbours left 73 shorts in the first trial of the post-route repair.
+# The repair stages keep only the clock nets of the ports (clock_port_nets): putting back every clock wire
+# that the router had moved for new neighbours left 73 shorts in a trial (runs/postroute_trial.rst).
 proc route_holding_clocks {block drc_report iterations report {nets {}}} {
   if {![llength $nets]} {
     set nets [lmap net [$block getNets] { if {[$net getSigType] ne "CLOCK"} continue; set net }]

@@ -3,12 +3,12 @@ source $flow_dir/incremental.tcl
 set out [stage_dir trunk]
 
 load_kit
-read_db $build_dir/postroute/$design.odb
+read_db $build_dir/hold/$design.odb
 set block [ord::get_db_block]
 set_routing_layers -signal $route_min_layer-$route_max_layer
 
 # the clock trunk routed again on its own
-# The detailed routes of the post-route repair rip up the trunk's wide wire among fixed neighbours and left
+# The detailed routes of the repair on extracted wires rip up the trunk's wide wire among fixed neighbours and left
 # it open: net38497, from the clk_core input buffer to the root of the tree, was in two pieces at sign-off.
 # Unrouted and routed alone from a fresh global route, it connected in four rounds in a trial. The trunk is
 # every net with a non-default rule but the clock port's own, whose wire the repair stage keeps.

@@ -1,10 +1,6 @@
 Scan order and repair on the global routes
 ==========================================
 
-The flow of this trial is on the branch ``frontend`` (commit c0db2a4), made beside the post-route repair of
-the main flow (``postroute_trial.rst``) and not merged: the main flow's figures of this session come from
-the route of 36a2987, which the placement stage of this branch would no longer rebuild.
-
 The full sign-off run on the routed database of 36a2987 missed setup by 4.54 ns, where the flow's own
 reports had met it by 0.037 ns at the global route::
 
