@@ -381,11 +381,12 @@ Scan and test mode
 ------------------
 
 Every flip-flop is a scan flip-flop. The flow stitches nine chains by location
-after placement, eight on ``clk_core`` and one on ``ring_clk``, and no chain
-mixes clocks. After the route, the post-route repair keeps each chain's flops
-and ends and puts the flops between the ends in serpentine order of 30 um
-bands, so the order of the flops within a chain is that of the final
-netlist.
+after global placement, eight on ``clk_core`` and one on ``ring_clk``, and no
+chain mixes clocks. The ``clk_core`` flip-flops form one nearest-neighbour
+path, shortened by 2-opt and cut into eight chains of equal length; the
+``ring_clk`` flip-flops are ordered the same way (Beverley-EBCOT plan, Scan
+chains). The order of the flops within a chain is therefore set at placement
+and read from the final netlist.
 
 .. list-table:: Scan chains of the base (placement of commit 508dd36)
    :header-rows: 1

@@ -40,6 +40,9 @@ if {[info exists ::env(HOLD_STEP)] && $::env(HOLD_STEP) eq "extract"} {
   # Nets that repair adds or changes have no parasitics until they are routed, which leaves their delay
   # short: hold repair stays on the safe side, slew and setup repair a little optimistic on those nets.
   # Registers keep their size, since each is a clock sink of the built tree.
+  # The platform's layer values give the resizer its wire resistance and capacitance for new wires; the
+  # routed nets keep the extracted values.
+  source $platform_dir/setRC.tcl
   set_dont_use [concat $dont_use sg13g2_buf_1 sg13g2_*df*]
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0.05 -max_passes 50
