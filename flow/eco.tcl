@@ -248,21 +248,27 @@ set iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROU
 set clock_report [open $out/clock_wires.txt w]
 route_holding_clocks $block $out/drc.rpt $iterations $clock_report
 
-# antennas left on the rerouted nets
-check_antennas -report_file $out/antenna_first.rpt
-set violating [violating_pins $block $out/antenna_first.rpt $rerouted]
-puts "antenna violations on rerouted nets after routing: [llength $violating]"
-if {[llength $violating]} {
-  global_route -start_incremental -allow_congestion -congestion_report_file $out/congestion_antenna.rpt
+# antennas left after routing, on every net
+# The router also rewires nets that it was not asked to route: on the base of b061772 it left _053861_, a net
+# that the ECO did not change, at ratio 235 against 200, which a check of the rerouted nets alone missed. A diode goes at each pin over the ratio and its net is routed again, for up to three rounds.
+set all_nets [dict create]
+foreach net [$block getNets] {
+  dict set all_nets [$net getName] $net
+}
+for {set round 1} {$round <= 3} {incr round} {
+  check_antennas -report_file $out/antenna_$round.rpt
+  set violating [violating_pins $block $out/antenna_$round.rpt $all_nets]
+  puts "antenna round $round: [llength $violating] pins over the ratio"
+  if {![llength $violating]} break
+  global_route -start_incremental -allow_congestion -congestion_report_file $out/congestion_antenna_$round.rpt
   set diodes [add_diodes $block $violating eco_antenna]
   global_connect
   legalise $block $diodes
-  unroute [lmap iterm $violating { $iterm getNet }]
+  unroute [lsort -unique [lmap iterm $violating { $iterm getNet }]]
   global_route -end_incremental -allow_congestion
-  route_holding_clocks $block $out/drc_antenna.rpt $iterations $clock_report
-  check_antennas -report_file $out/antenna.rpt
-  puts "antenna violations on rerouted nets after diodes: [llength [violating_pins $block $out/antenna.rpt $rerouted]]"
+  route_holding_clocks $block $out/drc_antenna_$round.rpt $iterations $clock_report
 }
+check_antennas -report_file $out/antenna.rpt
 
 close $clock_report
 
