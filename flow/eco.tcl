@@ -250,7 +250,10 @@ route_holding_clocks $block $out/drc.rpt $iterations $clock_report
 
 # antennas left after routing, on every net
 # The router also rewires nets that it was not asked to route: on the base of b061772 it left _053861_, a net
-# that the ECO did not change, at ratio 235 against 200, which a check of the rerouted nets alone missed. A diode goes at each pin over the ratio and its net is routed again, for up to three rounds.
+# that the ECO did not change, at ratio 235 against 200, which a check of the rerouted nets alone missed. A
+# diode goes at each pin over the ratio and its net is routed again, for up to three rounds. Repair is over,
+# so the hold on the base's cells and nets is released first: a diode may join any net.
+hold_all $block 0
 set all_nets [dict create]
 foreach net [$block getNets] {
   dict set all_nets [$net getName] $net
@@ -273,7 +276,6 @@ check_antennas -report_file $out/antenna.rpt
 close $clock_report
 
 # fill and supplies
-hold_all $block 0
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
