@@ -37,6 +37,8 @@ stage. The DRC column is the detailed router's own count.
    frontend_trial         clock tree      +0.457   0.00       +0.100           not run   n/a       1,741,485
    frontend_base_routes   global route    -3.321 r -4,414     -0.836 r         0         n/a       1,750,869 -
    frontend_trial         global route    +0.068 r 0.00       +0.100 r         0         n/a       1,746,059 -
+   closure_flow           detailed route  +1.08 e  0.00       -0.10 e          0         0         not run
+   closure_flow           final           +1.077 e 0.00       +0.065 e         0         0         1,749,666
    ====================== =============== ======== ========== ================ ========= ========= ===============
 
 The rows east_column_macros are commit 43835cb. The overflow of the first of them (*) comes from a
@@ -75,8 +77,12 @@ main flow. The row frontend_base_routes is the flow of 36a2987 rerun up to the g
 global-route rows time on the global routes with the layer capacitance scaled by 1.25 (r), and only the
 frontend_trial stage repairs on them. Their areas (-) exclude the fill cells.
 
+The rows closure_flow are ``make signoff`` of the merged flow (df87fb1, hold stage from b061772) from a
+fresh clone, timed by the hold stage's and the final stage's own extraction (e), one extraction model for
+both corners; its sign-off figures are in ``closure_flow.rst``.
+
 Records of the runs that decided something are ``place_first.rst``, ``place_rate_registered.rst``,
 ``place_timing_driven.rst``, ``grt_middle_band.rst`` (floorplan trials in global routing) and
 ``grt_antenna_stall.rst``, ``grt_flags_beside_samples.rst``, ``cts_clock_gate_clones.rst``,
-``route_first.rst``, ``grt_vertical_capacity.rst``, ``signoff_first.rst``, ``closure_cells_grid.rst``, ``route_clean.rst``, ``postroute_trial.rst`` and ``frontend_trial.rst``. The per-unit cell count and the choice of ``NUM_CODERS`` are in ``cells.rst``. The first hand-off views, written from
+``route_first.rst``, ``grt_vertical_capacity.rst``, ``signoff_first.rst``, ``closure_cells_grid.rst``, ``route_clean.rst``, ``postroute_trial.rst``, ``frontend_trial.rst`` and ``closure_flow.rst``. The per-unit cell count and the choice of ``NUM_CODERS`` are in ``cells.rst``. The first hand-off views, written from
 the final database of 508dd36, are checked in ``views_trial.rst``.
