@@ -70,3 +70,56 @@ Slow corner, from the final stage's report (``build/ebcot/final/sram_reads.txt``
    read port of u_hull.u_bank[0].u_sram.u_macro   1.283   slack (MET)
    read port of u_hull.u_bank[1].u_sram.u_macro   1.269   slack (MET)
    read port of u_merge.u_fifo.u_macro             1.129   slack (MET)
+
+Sign-off of the base
+--------------------
+
+``make signoff`` began the base's sign-off at 23:36 with the pending rows of the older database, whose
+antenna, slack and electrical rows then failed as stale rows ("nothing fails under the pending row") and
+whose ``record`` check would have compared with the older figures. That run was stopped, the rows were
+removed (e089a55), and ``signoff run signoff/ebcot.toml --record --out build/signoff/ebcot_record`` ran on
+the same final database from 23:44 to 01:13. Verdict::
+
+   SIGNOFF PASS ebcot: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+runs/signoff.csv holds its figures. Worst slack by mode and corner (ns)::
+
+   mode   corner           setup    hold
+   func   slow_1p08V_125C  +0.808   +0.270   setup _062993_/Q to u_hull.port_data[37]_reg/D
+   func   typ_1p20V_25C    +3.052   +0.141
+   func   fast_1p32V_m40C  +3.724   +0.047   hold u_loader.load_data[2]_reg/Q to u_coder[2].u_samples.u_macro/A_DIN[2]
+   shift  slow_1p08V_125C  +4.523   +0.269
+   shift  typ_1p20V_25C    +6.099   +0.141
+   shift  fast_1p32V_m40C  +7.026   +0.047
+
+Removal is +0.299 ns at the fast corner (ring reset synchronizer to ``ring_out_first``) and output hold
++0.103 ns (``t2_data[22]``). Other lines of the run::
+
+   routing | opens | 0 of 90363 signal nets open; rules 0 violations; 0 nets above Metal5
+   antenna | nets | 0 nets break an antenna rule
+   drc | deck | ran 862 KLayout rules; 0 violations
+   lvs | top/ebcot | compared 286827 instances, 91835 nets and 255 ports; 0 opens, 0 shorts
+   ir | drop/VDD | 0.62758 % (at most 3), 7.53 mV at delaybuf_74_clk_core (396.72, 1428.33)
+   ir | drop/VSS | 0.312 % (at most 3), 3.74 mV at _083581_ (1398.28, 1576.41)
+   clocks | port_skew/func/slow_1p08V_125C/clk_core | 0.16583 ns (at most 0.5); 0 of 215 port registers over
+   clocks | slew/func/typ_1p20V_25C | 71.605 ps (at most 150); 0 of 13918 pins over
+   electrical | slew/func/slow_1p08V_125C | 0 pins over; worst u_coder[3].u_flags.u_macro/B_ADDR[5] 0.4876 ns (at most 0.5952)
+   electrical | fanout/func/slow_1p08V_125C | 0 pins over; worst fanout39343/X 8 (at most 8)
+   power | total | 121.7 mW on the run test=workload, mode func, corner typ_1p20V_25C
+
+The mean ``clk_core`` arrival at the port registers is 2.333 ns (slow), 1.479 ns (typical) and 0.989 ns
+(fast). Extracted wire capacitance is 884 pF at the slow corner for 4.72 m of wire.
+
+The project's own checks ran in ``make signoff`` on the same database::
+
+   PASS scan_shift 1706/1706/1706/1706/1706/1706/1706/1705/271 flops shifted through 9 chains of
+     build/ebcot/final/ebcot.odb, twice, each from the first edge after both resets were released in scan mode
+   PASS xprop no unknown control output in 7557 core and 1314 ring samples after resets of 24 clk_core and
+     4 ring_clk cycles (netlist build/ebcot/synth/ebcot.v)
+   PASS clock_tree slow insertion 1.988-2.399 ns spread 0.411 ns, fast insertion 0.919-1.103 ns spread
+     0.184 ns (limits 3.0 and 0.6 ns)
+   PASS utilization 52.25% of the core, outline 52% +- 1
+
+Not run here: the release bars (``--release``), whose mutation bar counts the design's own bench alone
+(``signoff/pending``, mutants_release), and a ``make signoff`` from a clean checkout of a commit whose
+pending list and record match this run.

@@ -8,19 +8,19 @@ ebcot,bench_planes13_samples_per_us,24.458
 ebcot,bench_workload_end_ns,1.55999e+06
 ebcot,bench_workload_samples_per_us,31.548
 ebcot,bench_workload_start_ns,1994.9
-ebcot,cell_area_um2,1.74969e+06
+ebcot,cell_area_um2,1.74967e+06
 ebcot,core_area_um2,4.53117e+06
 ebcot,die_area_um2,4.62579e+06
-ebcot,excepted_endpoints,21796
+ebcot,excepted_endpoints,21800
 ebcot,exceptions,20
-ebcot,hold_slack_ns,-0.259614
+ebcot,hold_slack_ns,0.046976
 ebcot,max_delays_ns,8.695
 ebcot,period_ns,8.695
-ebcot,power_mw,121.859
-ebcot,setup_slack_ns,0.605685
+ebcot,power_mw,121.693
+ebcot,setup_slack_ns,0.80769
 ebcot,synth_cells,77085
-ebcot,timed_endpoints,78913
-ebcot,wire_length_um,4.97785e+06
+ebcot,timed_endpoints,78915
+ebcot,wire_length_um,4.72453e+06
 ebcot_eco,bench_cycles,179183
 ebcot_eco,bench_mq_decisions_per_cycle,0.8212
 ebcot_eco,bench_paced_mq_decisions_per_cycle,0.4642
