@@ -103,9 +103,9 @@ The flow platform has one extraction rule set for all corners, and the block's
 flow extracts with it. The kit also holds minimum, nominal and maximum rule sets
 made with other tools, which its own flow configuration leaves unused, and the
 block uses none of them. The SPEF therefore holds one extraction. On the base
-database of commit 508dd36 its total wire capacitance was 2,737.55 pF, the
-sign-off's typical figure of the same layout, while the sign-off timed the slow
-and fast corners with 3,066.06 pF and 2,409.04 pF, 12% either side. A chip that
+built by the flow of commit b061772 the sign-off timed 789.2 pF of wire
+capacitance at the typical corner, and 883.9 pF and 694.5 pF at the slow and
+fast corners, 12% either side. A chip that
 reads this SPEF at the slow or fast corner must apply its own corner scaling to
 match the block's sign-off. The abstract gives no antenna areas for its pins,
 so the chip's nets into the block must be protected by the chip.
@@ -284,7 +284,7 @@ keeps its insertion and skew within 20 ps of the base.
 
 The chip balances the clocks of the block's neighbours to the mean arrival at
 the block's registers. The figures below come from the final database of the
-base built by the flow of commit 9be1290, whose route is clean.
+base built by the flow of commit b061772 (``runs/closure_flow.rst``).
 
 .. list-table:: Clock figures of the base
    :header-rows: 1
@@ -295,28 +295,30 @@ base built by the flow of commit 9be1290, whose route is clean.
      - Typical
      - Fast
    * - ``clk_core`` insertion over all sinks (a)
-     - 2.130 to 2.989 ns
+     - 1.988 to 2.399 ns
      - not measured
-     - 0.990 to 1.514 ns
+     - 0.919 to 1.103 ns
    * - ``clk_core`` skew over all sinks (a)
-     - 0.859 ns
+     - 0.411 ns
      - not measured
-     - 0.524 ns
+     - 0.184 ns
    * - ``clk_core`` mean arrival at the port registers (b)
-     - 2.746 ns
-     - 1.796 ns
-     - 1.243 ns
+     - 2.333 ns
+     - 1.479 ns
+     - 0.989 ns
    * - Port register skew, ``clk_core`` (b)
-     - 0.381 ns
-     - not measured
-     - not measured
+     - 0.166 ns
+     - 0.098 ns
+     - 0.064 ns
+   * - ``ring_clk`` mean arrival at the port registers (b)
+     - 0.758 ns
+     - 0.481 ns
+     - 0.324 ns
 
 Figures marked (a) come from ``scripts/clock_tree.tcl`` on that database's
-SPEF, and those marked (b) from its sign-off run. The skew over all sinks is
-over the specification's 0.6 ns at the slow corner, and the insertion is
-within 11 ps of its 3.0 ns cap; both are open. The views' Liberty models
-still come from the views trial on an earlier database until ``make views``
-runs on this one.
+extraction, and those marked (b) from its sign-off run. Both meet the
+specification's 3.0 ns insertion cap and 0.6 ns skew limit. The views'
+Liberty models are written by ``make views`` from the same database.
 
 
 Supplies
@@ -332,10 +334,10 @@ through Metal5 straps, the SRAMs' supply pins.
 
 The specification allows the block 3% static IR drop on each rail, from its
 TopMetal1 pins to its cells. The drop of the chip's grid up to those pins adds
-to it and belongs to the chip's share. The first full sign-off run (commit
-508dd36) measured 3.72 mV (0.31%) on VDD and 1.06 mV (0.09%) on VSS at the
-typical corner, with the TopMetal1 pins as ideal supplies, and 148.52 mW on the
-workload run. Both figures come from an unfinished route.
+to it and belongs to the chip's share. The sign-off of the base built by the
+flow of commit b061772 measured 7.53 mV (0.63%) on VDD and 3.74 mV (0.31%) on
+VSS, with the TopMetal1 pins as ideal supplies, and 121.7 mW on the workload
+run at the typical corner.
 
 
 Resets

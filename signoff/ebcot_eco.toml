@@ -43,7 +43,7 @@ reason = "the ECO moves the tier-2 and truncation pins and buffers their wires o
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by location after global placement and put in location order after the route; the RTL ties scan_out low and leaves scan_in unread"
+reason = "scan chains are stitched by location after global placement, along one nearest-neighbour path through the flip-flops; the RTL ties scan_out low and leaves scan_in unread"
 
 # clock-domain crossings, all in the ring node (Beverley-EBCOT interface, "Crossing between the ring and the
 # core"): configuration and status cross between ring_clk and clk_core by four-phase handshakes with held
