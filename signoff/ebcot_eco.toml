@@ -38,7 +38,7 @@ start = "build/ebcot/final/ebcot.odb"
 keep = ["logic", "clock_tree", "outline"]
 reason = "the ECO moves the tier-2 and truncation pins and buffers their wires on the routed base; its logic, clock tree and outline are the base's"
 
-# scan chains are stitched by the flow after global placement and reordered after the route
+# scan chains are stitched by the flow after global placement
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
