@@ -1133,7 +1133,16 @@ wherever timing uses the global routes.
 Repair at the global route keeps margins on the scaled estimate: 20% on slew
 and capacitance, 0.10 ns on setup and 0.10 ns on hold. The scale is a mean
 over all wires, and the margins cover the spread of single nets around it.
-The scale is to be measured again on the first clean route of this flow.
+The first clean route of this flow (b061772) measured it again. Its sign-off
+extracted 883.9 pF of wire at the slow corner for 4.72 m of detailed route,
+which the layer values price at 817.9 pF (1.08 times), and its global route was
+6.59 m, 1.39 times the detailed route. On that route the unscaled estimate on
+the global routes therefore lies about 29% above extraction, and the scale of
+1.25 puts it about 60% above: repair at the global route over-repairs setup,
+which the route shows as +0.068 ns at the global route against +0.808 ns at
+sign-off. The scale stays at 1.25 for this release, since lowering it changes
+every stage after the global route and has not been run; 0.8 would match this
+route's mean.
 
 Repair on extracted wires
 -------------------------
