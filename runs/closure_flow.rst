@@ -130,6 +130,6 @@ Capacitance scale at the global route
 The sign-off's 883.9 pF of wire at the slow corner against the layer values of the routed lengths
 (Metal2 1,816,567 um, Metal3 2,449,922 um, Metal4 291,041 um, Metal5 167,004 um, at the platform's
 capacitance per um: 817.9 pF) is 1.08; the global route's 6,588,424 um is 1.39 times the detailed route's
-4,724,534 um. The estimate on the global routes is therefore 1.08 / 1.39 = 0.77 of extraction's length-for-
-length figure before the scale, not 1 / 1.23 as on the route of 36a2987, whose congested wires coupled far
-more. The flow keeps 1.25 (design plan, Global route); no run with another scale was made.
+4,724,534 um. Before the scale, the estimate on the global routes is therefore 1.39 / 1.08 = 1.29 times
+extraction, where on the route of 36a2987, whose congested wires coupled far more, it was 1 / 1.23 = 0.81
+times. The flow keeps 1.25 (design plan, Global route); no run with another scale was made.
