@@ -133,3 +133,14 @@ capacitance per um: 817.9 pF) is 1.08; the global route's 6,588,424 um is 1.39 t
 4,724,534 um. Before the scale, the estimate on the global routes is therefore 1.39 / 1.08 = 1.29 times
 extraction, where on the route of 36a2987, whose congested wires coupled far more, it was 1 / 1.23 = 0.81
 times. The flow keeps 1.25 (design plan, Global route); no run with another scale was made.
+
+Hand-off views
+--------------
+
+``make signoff`` wrote every view of the base, and ``make eco views-ebcot_eco`` every view of the ECO
+revision, into each revision's ``views`` folder. A read-back in OpenROAD (trial script) read each LEF after
+the kit's technology LEF (``ebcot``, 2,626.08 by 1,761.48 um, 255 pins, both revisions) and all six Liberty
+models of each revision. The ``max_clock_tree_path`` of ``clk_core`` in the function models is 2.288,
+1.517 and 1.067 ns (slow, typical, fast) for the base and 2.289, 1.518 and 1.068 ns for the ECO revision,
+so each corner's model carries its own corner's delays. The fuller checks of ``views_trial.rst`` (netlist
+link, SPEF annotation, SDC against the committed constraints) were not repeated on these views.
