@@ -144,3 +144,49 @@ models of each revision. The ``max_clock_tree_path`` of ``clk_core`` in the func
 1.517 and 1.067 ns (slow, typical, fast) for the base and 2.289, 1.518 and 1.068 ns for the ECO revision,
 so each corner's model carries its own corner's delays. The fuller checks of ``views_trial.rst`` (netlist
 link, SPEF annotation, SDC against the committed constraints) were not repeated on these views.
+
+ECO revision
+------------
+
+The ECO stage of 5c53cfc (make signoff began it beside the base's sign-off) routed clean, but its sign-off
+probe (``signoff run signoff/ebcot_eco.toml --only antenna,slack,electrical,clocks``) found::
+
+   OPEN  antenna      0 of 1 items passed
+         fail nets: 1 nets break an antenna rule: _053861_ on Metal2 at _116817_/B1 (ratio 235.11, at most 200.00)
+
+on a net that the ECO had not changed, while its stage had checked the rerouted nets only ("antenna
+violations on rerouted nets after routing: 0" beside ``[INFO ANT-0002] Found 1 net violations``). Slack and
+electrical passed in the same probe. 5c53cfc checks every net for up to three rounds; its first run stopped
+with ``[ERROR ODB-0373] Attempt to connect iterm to dont_touch net _053861_``, since the base's nets were
+still held from the repair, and d1cbcb8 releases the hold before the rounds. The ECO stage of d1cbcb8 then
+ran (``make eco views-ebcot_eco``), with antenna rounds of 1 and 0 pins, and
+``signoff run signoff/ebcot_eco.toml --record --out build/signoff/ebcot_eco_record`` from 00:46 to 02:05::
+
+   SIGNOFF PASS ebcot_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its figures are the ebcot_eco rows of runs/signoff.csv. Worst slack in ``func`` (ns)::
+
+   corner           setup    hold
+   slow_1p08V_125C  +0.806   +0.270   setup _062993_/Q to u_hull.port_data[37]_reg/D (as in the base)
+   typ_1p20V_25C    +2.305   +0.141   setup tr_ready to u_rate.tr_data[19]_reg/D
+   fast_1p32V_m40C  +2.951   +0.047   setup t2_ready to u_merge.t2_data[23]_reg/D
+
+   slack | output_setup/func/slow_1p08V_125C | 1.9874 ns, u_merge.t2_data[25]_reg/Q to t2_data[25]
+   slack | output_hold/func/fast_1p32V_m40C | 0.15359 ns, u_ring.ring_out_data[7]_reg/Q to ring_out_data[7]
+   frozen | logic, clock_tree, outline | 0 changes
+   equiv | registers | 13952 of 13952 registers' next states proved equal to the synthesised netlist
+   antenna | nets | 0 nets break an antenna rule
+   clocks | port_skew/func/slow_1p08V_125C/clk_core | 0.16558 ns (at most 0.5); 0 of 215 port registers over
+
+DRC 0, router violations 0, LVS clean, IR 0.63% and 0.31%, 121.8 mW, 4.84 m of wire. The stage's own
+extraction gave the moved paths +2.09 ns (outputs) and +1.22 ns (ready inputs) setup, +0.27 and +0.23 ns
+hold. Own checks of the ECO (``make own-checks-eco``)::
+
+   PASS scan_shift 1706/1706/1706/1706/1706/1706/1706/1705/271 flops shifted through 9 chains of
+     build/ebcot_eco/final/ebcot.odb
+   PASS clock_tree slow insertion 1.988-2.400 ns spread 0.412 ns, fast insertion 0.919-1.103 ns spread 0.185 ns
+   PASS eco_clock_tree slow insertion 1.988-2.400 ns against 1.988-2.399, spread 0.412 against 0.411 ns,
+     13663 sinks, extracted; fast insertion 0.919-1.103 ns against 0.919-1.103, spread 0.185 against 0.184 ns
+     (tolerance 20.0 ps)
+   PASS eco_disturbance added 379, moved 89, together 468 of 91311 base instances (0.51%, limit 3.0%);
+     resized 1, removed 0

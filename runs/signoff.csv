@@ -30,16 +30,16 @@ ebcot_eco,bench_planes13_samples_per_us,24.458
 ebcot_eco,bench_workload_end_ns,1.55999e+06
 ebcot_eco,bench_workload_samples_per_us,31.548
 ebcot_eco,bench_workload_start_ns,1994.9
-ebcot_eco,cell_area_um2,1.75415e+06
+ebcot_eco,cell_area_um2,1.75412e+06
 ebcot_eco,core_area_um2,4.53117e+06
 ebcot_eco,die_area_um2,4.62579e+06
-ebcot_eco,excepted_endpoints,21796
+ebcot_eco,excepted_endpoints,21800
 ebcot_eco,exceptions,20
-ebcot_eco,hold_slack_ns,-0.259317
+ebcot_eco,hold_slack_ns,0.046976
 ebcot_eco,max_delays_ns,8.695
 ebcot_eco,period_ns,8.695
-ebcot_eco,power_mw,121.949
-ebcot_eco,setup_slack_ns,0.610498
+ebcot_eco,power_mw,121.77
+ebcot_eco,setup_slack_ns,0.805599
 ebcot_eco,synth_cells,77085
-ebcot_eco,timed_endpoints,78913
-ebcot_eco,wire_length_um,5.09145e+06
+ebcot_eco,timed_endpoints,78915
+ebcot_eco,wire_length_um,4.83724e+06
