@@ -390,7 +390,7 @@ path, shortened by 2-opt and cut into eight chains of equal length; the
 chains). The order of the flops within a chain is therefore set at placement
 and read from the final netlist.
 
-.. list-table:: Scan chains of the base (placement of commit 508dd36)
+.. list-table:: Scan chains of the base (placement of commit b061772)
    :header-rows: 1
    :widths: 30 30 20 20
 
@@ -412,8 +412,8 @@ and read from the final netlist.
      - 271
 
 The chains hold 13,918 flip-flops. ``scripts/scan_shift.sh`` shifted through
-all nine on the final database of the same run. The chains of the ECO revision
-have not been checked.
+all nine on the final databases of both revisions built by the flow of commit
+b061772 and the ECO stage of commit d1cbcb8, with the lengths above.
 
 .. list-table:: Test signals
    :header-rows: 1
@@ -501,41 +501,23 @@ touched-cell list of the ECO revision names every instance that the ECO moved.
 State of each revision
 ----------------------
 
-Neither revision is signed off. Only a sign-off run that ends in
-``SIGNOFF PASS``, with the project's own checks passing, signs a revision off.
+Only a sign-off run that ends in ``SIGNOFF PASS``, with the project's own
+checks passing, signs a revision off.
 
-The base's final database (flow of commit 9be1290 after the route of
-36a2987) is routed clean: the sign-off run of 9be1290 found no router
-violation and no open net, LVS clean and no DRC violation without waiver. Setup is met in both modes
-at every corner, and the port registers and clock-pin slew meet their
-limits. The open items stand in the sign-off's pending list.
+The base, built by the flow of commit b061772, is signed off: its sign-off
+run gave ``SIGNOFF PASS`` with no open item, and the scan shift, four-state
+reset, clock tree and utilization checks pass on it. Its route has no router
+violation, no open net and no antenna violation, its GDS has no DRC violation
+without waiver and is LVS clean, and setup and hold are met in both modes at
+every corner (worst setup +0.808 ns and worst hold +0.047 ns).
 
-.. list-table:: Open items of the base
-   :header-rows: 1
-   :widths: 24 76
+The ECO revision, built by the ECO stage of commit d1cbcb8 on that base, is
+signed off too: ``SIGNOFF PASS`` with no open item. Its netlist is proved
+equivalent to the frozen one, its logic, clock tree and outline are those of
+the base, it added or moved 0.51% of the base's instances, and its clock
+insertion and skew are within 1 ps of the base's at both corners.
 
-   * - Check
-     - State
-   * - Slack
-     - Hold -0.260 ns (slow), -0.228 ns (typical) and -0.194 ns (fast) on
-       scan hops, 68 endpoints at the fast corner. These paths run only in
-       scan shift or from a scan flop to the next; the repair on extracted
-       wires that closes them is written but not yet in the flow's chain.
-   * - Antennas
-     - 4 nets over the ratio, three on SRAM data inputs.
-   * - Electrical
-     - Slew over on 4 SRAM data inputs of coder 2's sample memory and
-       capacitance over on 3 pins at the slow corner.
-   * - Clock tree
-     - Skew over all ``clk_core`` sinks 0.859 ns (slow) against 0.6 ns, and
-       insertion up to 2.989 ns against 3.0 ns, from the project's own
-       check on the extracted wires.
-   * - Mutants
-     - A release counts the design's own bench alone: 25 of 30 drawn
-       mutants, below the 85% bar (27 of 30 with the extra bench).
-
-The ECO revision's stage, its own checks and its sign-off have run on this
-base. It added or moved 0.51% of the base's instances, its clock insertion and
-skew equal the base's within 20 ps at both corners, its netlist is proved
-equivalent and its logic, clock tree and outline are those of the base. Its
-layout is clean like the base's, and it carries the base's open items above.
+Open for both: the release bars have not been run. Their mutation bar counts
+the design's own bench alone, which catches 25 of 30 drawn mutants against
+85% (27 of 30 with the extra bench of monitors), and the sign-off's pending
+list names the survivors with their arguments.
