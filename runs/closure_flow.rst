@@ -190,3 +190,13 @@ hold. Own checks of the ECO (``make own-checks-eco``)::
      (tolerance 20.0 ps)
    PASS eco_disturbance added 379, moved 89, together 468 of 91311 base instances (0.51%, limit 3.0%);
      resized 1, removed 0
+
+Repeat of the flow
+------------------
+
+``make gds THREADS=10 ROUTE_THREADS=11`` in a fresh clone of 7255e1a with an empty build folder, started
+02:13, repeated the run above stage by stage as far as it was compared here: the same global route
+(6,588,424 um, setup -1.251 to +0.068 ns and hold -0.020 to +0.100 ns on the routes) and the same detailed
+route, with the same violation count in each of its thirteen rounds (33,702, 8,672, 7,649, 121, 3, 0; antenna
+rounds 826, 106, 101, 1, 0 and 21, 0). The stages after the route had not ended when this record was
+written, and no sign-off ran on the repeat.
