@@ -198,5 +198,7 @@ Repeat of the flow
 02:13, repeated the run above stage by stage as far as it was compared here: the same global route
 (6,588,424 um, setup -1.251 to +0.068 ns and hold -0.020 to +0.100 ns on the routes) and the same detailed
 route, with the same violation count in each of its thirteen rounds (33,702, 8,672, 7,649, 121, 3, 0; antenna
-rounds 826, 106, 101, 1, 0 and 21, 0). The stages after the route had not ended when this record was
-written, and no sign-off ran on the repeat.
+rounds 826, 106, 101, 1, 0 and 21, 0). Its hold stage gave the same figures (setup +1.08 ns, hold -0.10 to +0.10 ns on
+its extraction, 202 cells touched, 399 nets routed again, antenna rounds 20, 1 and 0), and its list of
+touched cells is the same file byte for byte. The trunk and final stages had not ended when this record
+was written, and no sign-off ran on the repeat.
