@@ -56,8 +56,9 @@ the build stops when that stage or its database is missing.
        ``typical`` or ``fast``, cell ``ebcot``, with VDD and VSS as supply
        pins at the corner's voltage
    * - ``ebcot.v``
-     - Netlist without fill and antenna diode cells, and without supply
-       connections
+     - Netlist without fill and decap cells, which have no signal pin, and
+       without supply connections. Antenna diodes stay, so that every pin
+       that the SPEF names is in the netlist
    * - ``ebcot.spef``
      - Parasitics of the routed block, one extraction for every corner
    * - ``ebcot_func.sdc``, ``ebcot_shift.sdc``

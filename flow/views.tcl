@@ -39,10 +39,12 @@ switch $view {
 
   verilog {
     read_db $final_dir/$design.odb
+    # Cells without signal pins are left out. Antenna diodes stay: each has a signal pin on a routed net, the
+    # SPEF names it, and its capacitance loads that net.
     set physical {}
     foreach lib [[ord::get_db] getLibs] {
       foreach master [$lib getMasters] {
-        if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
           lappend physical [$master getName]
         }
       }
