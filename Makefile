@@ -161,6 +161,7 @@ own-checks:
 	scripts/xprop.sh $(BUILD)/synth/$(DESIGN).v || status=1; \
 	env CLOCK_TREE_ODB=$(BUILD)/final/$(DESIGN).odb $(OPENROAD) scripts/clock_tree.tcl || status=1; \
 	env UTILIZATION_ODB=$(BUILD)/floorplan/$(DESIGN).odb $(OPENROAD) scripts/utilization.tcl || status=1; \
+	env READBACK_REVISION=$(DESIGN) PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) scripts/views_readback.tcl || status=1; \
 	exit $$status
 
 check-floorplan: $(BUILD)/place/done
@@ -226,6 +227,15 @@ endef
 $(eval $(call revision_views,ebcot))
 $(eval $(call revision_views,ebcot_eco,touched_cells.tsv))
 views: views-ebcot views-ebcot_eco
+
+# each revision's views read back alone with the kit, as chip integration reads them
+.PHONY: check-views
+check-views: views
+	@status=0; \
+	for revision in $(DESIGN) $(DESIGN)_eco; do \
+	  env READBACK_REVISION=$$revision PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) scripts/views_readback.tcl || status=1; \
+	done; \
+	exit $$status
 signoff: views-ebcot
 signoff-eco: views-ebcot_eco
 # top-level ECO: the tier-2 and truncation pins on the north edge and 50% port budgets, as a script on the
@@ -270,6 +280,7 @@ own-checks-eco:
 	  || status=1; \
 	env ECO_BASE_ODB=$(BUILD)/final/$(DESIGN).odb ECO_ODB=$(ECO_BUILD)/final/$(DESIGN).odb $(OPENROAD) scripts/eco_disturbance.tcl \
 	  || status=1; \
+	env READBACK_REVISION=$(DESIGN)_eco PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) scripts/views_readback.tcl || status=1; \
 	exit $$status
 
 clean:
