@@ -413,8 +413,8 @@ and read from the final netlist.
      - 271
 
 The chains hold 13,918 flip-flops. ``scripts/scan_shift.sh`` shifted through
-all nine on the final databases of both revisions built by the flow of commit
-b061772 and the ECO stage of commit d1cbcb8, with the lengths above.
+all nine on the final databases of both revisions of the release run (commit
+37ec71b), with the lengths above.
 
 .. list-table:: Test signals
    :header-rows: 1
@@ -505,18 +505,27 @@ State of each revision
 Only a sign-off run that ends in ``SIGNOFF PASS``, with the project's own
 checks passing, signs a revision off.
 
-The base, built by the flow of commit b061772, is signed off: its sign-off
-run gave ``SIGNOFF PASS`` with no open item, and the scan shift, four-state
-reset, clock tree and utilization checks pass on it. Its route has no router
-violation, no open net and no antenna violation, its GDS has no DRC violation
-without waiver and is LVS clean, and setup and hold are met in both modes at
-every corner (worst setup +0.808 ns and worst hold +0.047 ns).
+Both revisions are released as ``v1.0`` (commit 37ec71b): ``make signoff``
+from a clean checkout of that commit rebuilt the base and the ECO revision and
+signed both off.
 
-The ECO revision, built by the ECO stage of commit d1cbcb8 on that base, is
-signed off too: ``SIGNOFF PASS`` with no open item. Its netlist is proved
-equivalent to the frozen one, its logic, clock tree and outline are those of
-the base, it added or moved 0.51% of the base's instances, and its clock
-insertion and skew are within 1 ps of the base's at both corners.
+The base is signed off: its sign-off run gave ``SIGNOFF PASS`` with no open
+item, and the scan shift, four-state reset, clock tree and utilization checks
+pass on it. Its route has no router violation, no open net and no antenna
+violation, its GDS has no DRC violation without waiver and is LVS clean, and
+setup and hold are met in both modes at every corner (worst setup +0.808 ns
+and worst hold +0.047 ns).
+
+The ECO revision, built by the ECO stage on that base, is signed off too:
+``SIGNOFF PASS`` with no open item. Its netlist is proved equivalent to the
+frozen one, its logic, clock tree and outline are those of the base, it added
+or moved 0.51% of the base's instances, and its clock insertion and skew are
+within 1 ps of the base's at both corners.
+
+The views of both revisions read back with the kit alone: the netlist links,
+the SPEF annotates every loaded net with no warning, each written SDC gives
+the committed constraints' worst slack, and each timing model carries its own
+corner.
 
 Open for both: the release bars have not been run. Their mutation bar counts
 the design's own bench alone, which catches 25 of 30 drawn mutants against

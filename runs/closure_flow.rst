@@ -202,3 +202,57 @@ rounds 826, 106, 101, 1, 0 and 21, 0). Its hold stage gave the same figures (set
 its extraction, 202 cells touched, 399 nets routed again, antenna rounds 20, 1 and 0), and its list of
 touched cells is the same file byte for byte. The trunk and final stages had not ended when this record
 was written, and no sign-off ran on the repeat.
+
+Release run
+-----------
+
+``make signoff THREADS=10 ROUTE_THREADS=11`` in a fresh clone of 37ec71b with an empty build folder (a
+link to a new folder under ``/var/cache``), started 03:49 and ended 06:41 with exit status 0, 2 hours 52
+minutes. A first start at 4a2ff78 was stopped in its placement stage when the netlist view was found to
+leave out the antenna diodes that the SPEF names (``views_readback.rst``); 37ec71b changed only that view
+and its note in the integration notes.
+
+.. table:: Stages of the release run
+
+   ====================================== ==========================================================
+   stage                                  ended
+   ====================================== ==========================================================
+   synthesis, floorplan, placement        03:52, 03:52, 04:00
+   clock tree, global route               04:02, 04:05
+   detailed route                         04:36, clean in the same rounds as before (33,702, 8,672,
+                                          7,649, 121, 3, 0; antenna rounds 826, 106, 101, 1, 0 and
+                                          21, 0)
+   hold, trunk, final, GDS                04:52, 04:57, 04:57, 05:00
+   base views                             05:04
+   ECO stage and its GDS, ECO views       05:23, 05:31
+   base sign-off                          06:17, ``SIGNOFF PASS ebcot: 31 passed; not applicable:
+                                          frozen, rebuilt, levels``
+   ECO sign-off                           06:35, ``SIGNOFF PASS ebcot_eco: 31 passed; not
+                                          applicable: rebuilt, levels, faults``
+   ====================================== ==========================================================
+
+The global route's database and the detailed route's database are the same files byte for byte as the
+closure run's, and so are the hold stage's touched-cell list, the final DEF and netlist, the SRAM read
+path report, and the ECO's final DEF and touched-cell list. The figures in the sign-off reports
+(``report.json``: slack in each mode and corner, clock arrivals, skew, power, IR drop, wire length, cell
+area) equal those of the closure run's ``--record`` runs for both revisions. The ``record`` check passed 24 of 24 items against ``runs/signoff.csv``.
+
+Own checks, from the run's output::
+
+   PASS scan_shift 1706/1706/1706/1706/1706/1706/1706/1705/271 flops shifted through 9 chains of
+     build/ebcot/final/ebcot.odb, twice, each from the first edge after both resets were released in scan mode
+   PASS xprop no unknown control output in 7557 core and 1314 ring samples after resets of 24 clk_core and
+     4 ring_clk cycles (netlist build/ebcot/synth/ebcot.v)
+   PASS clock_tree slow insertion 1.988-2.399 ns spread 0.411 ns, fast insertion 0.919-1.103 ns spread
+     0.184 ns (limits 3.0 and 0.6 ns)
+   PASS utilization 52.25% of the core, outline 52% +- 1
+   PASS scan_shift ... 9 chains of build/ebcot_eco/final/ebcot.odb ...
+   PASS clock_tree slow insertion 1.988-2.400 ns spread 0.412 ns, fast insertion 0.919-1.103 ns spread 0.185 ns
+   PASS eco_clock_tree slow insertion 1.988-2.400 ns against 1.988-2.399, spread 0.412 against 0.411 ns,
+     13663 sinks, extracted; fast ... (tolerance 20.0 ps)
+   PASS eco_disturbance added 379, moved 89, together 468 of 91311 base instances (0.51%, limit 3.0%);
+     resized 1, removed 0
+
+The views' read-back was not part of the own checks at 37ec71b. ``scripts/views_readback.tcl`` of 0aeae2c
+ran afterwards on the run's views of both revisions and passed (``views_readback.rst``). The tag ``v1.0``
+is on 37ec71b.

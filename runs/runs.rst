@@ -88,3 +88,7 @@ Records of the runs that decided something are ``place_first.rst``, ``place_rate
 the final database of 508dd36, are checked in ``views_trial.rst``.
 The views of the closure run's base are read back by ``scripts/views_readback.tcl`` in
 ``views_readback.rst``, which also records why the netlist view keeps the antenna diodes since 37ec71b.
+
+The release run (``make signoff`` from a fresh clone of 37ec71b, tag ``v1.0``) rebuilt the closure_flow rows
+byte for byte at the global and detailed route and gave the same sign-off figures; it is recorded in
+``closure_flow.rst``, section Release run.

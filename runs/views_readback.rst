@@ -74,3 +74,26 @@ warning or error, 2 such as: [ERROR ORD-0001] .../ebcot.lef does not exist.``
 Not checked here: the netlist against the GDS (the sign-off's LVS covers the block's own netlist), the
 abstract's pin access in a chip route, and the antenna areas of the abstract's pins, which it does not
 carry.
+
+Views of the release run
+------------------------
+
+``env READBACK_REVISION=REVISION READBACK_VIEWS=.../build/REVISION/views openroad -no_init -no_splash -exit
+scripts/views_readback.tcl`` (script of 0aeae2c) on the views that the release run of 37ec71b wrote:
+
+.. table:: Read-back of the release views
+
+   ========================================== ================================ ================================
+   item                                       ``ebcot``                        ``ebcot_eco``
+   ========================================== ================================ ================================
+   verdict                                    PASS, 77 items                   PASS, 78 items (touched cells)
+   netlist ports, SRAMs                       253, 11                          253, 11
+   SPEF: partly annotated, loaded unannotated 0, 0                             0, 0
+   ``func`` worst setup / hold, slow          +1.0769 / +0.1891 ns, as the     +1.0770 / +0.1891 ns, as the
+                                              committed constraints            committed constraints
+   ``shift`` worst setup / hold, slow         +4.6780 / +0.1890 ns             +4.6704 / +0.1890 ns
+   clock to ``t2_valid``, ``func``, 15 fF      3.2791 / 2.1368 / 1.4597 ns      3.3553 / 2.2078 / 1.5290 ns
+   ========================================== ================================ ================================
+
+These slacks use the flow's one extraction model and the kit's slow Liberty, so they differ from the
+sign-off's, which extracts each corner with its own rules (+0.808 and +0.806 ns setup in ``func``).
