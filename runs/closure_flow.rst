@@ -256,3 +256,17 @@ Own checks, from the run's output::
 The views' read-back was not part of the own checks at 37ec71b. ``scripts/views_readback.tcl`` of 0aeae2c
 ran afterwards on the run's views of both revisions and passed (``views_readback.rst``). The tag ``v1.0``
 is on 37ec71b.
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run signoff/ebcot.toml --release --out build/signoff_release`` in the same clone after the run,
+on its final database (25 minutes)::
+
+   FAIL  mutants      1 of 2 items passed, 529 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent, 3 set aside)
+   SIGNOFF FAIL ebcot (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, levels
+
+The survivors are those of ``mutants_closure.rst`` (4, 16, 26, 30, 34; control survivor 95), and the
+control draw passed. Coverage by the design's own bench alone passed (99.5% of lines and branches). A
+release run of the ECO revision was not made.
