@@ -527,8 +527,8 @@ the SPEF annotates every loaded net with no warning, each written SDC gives
 the committed constraints' worst slack, and each timing model carries its own
 corner.
 
-Open for both: the release bars. Run on the base's released database, they
-passed every check but the mutation bar, which counts the design's own bench
+Open for both: the release bars. Run on each revision's released database,
+they passed every check but the mutation bar, which counts the design's own bench
 alone, which catches 25 of 30 drawn mutants against
 85% (27 of 30 with the extra bench of monitors), and the sign-off's pending
 list names the survivors with their arguments.

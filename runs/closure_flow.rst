@@ -268,5 +268,8 @@ on its final database (25 minutes)::
    SIGNOFF FAIL ebcot (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, levels
 
 The survivors are those of ``mutants_closure.rst`` (4, 16, 26, 30, 34; control survivor 95), and the
-control draw passed. Coverage by the design's own bench alone passed (99.5% of lines and branches). A
-release run of the ECO revision was not made.
+control draw passed. Coverage by the design's own bench alone passed (99.5% of lines and branches).
+
+``signoff run signoff/ebcot_eco.toml --release --out build/signoff_release_eco`` on the ECO's final database
+gave the same: ``SIGNOFF FAIL ebcot_eco (not signed off): 30 passed; failed: mutants; not applicable:
+rebuilt, levels, faults``, with 25 of 30 caught (the RTL is the same).
