@@ -203,3 +203,159 @@ proc split_clock_fanout {limit report} {
   }
   return $added
 }
+
+# Flip-flops on the paths of the data ports: the end of every path from a data input and the start of every
+# path to an output. Clocks, resets and the scan controls are left out.
+proc port_registers {} {
+  set inputs {}
+  foreach port [get_ports -quiet *] {
+    set name [get_full_name $port]
+    if {[sta::port_direction $port] ne "input" || [regexp {^(clk_core|ring_clk|rst_n|ring_rst_n|scan_en|scan_mode)$} $name]} continue
+    lappend inputs $port
+  }
+  set registers [dict create]
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    if {[$pin is_top_level_port]} continue
+    dict set registers [get_full_name [$pin instance]] 1
+  }
+  return $registers
+}
+
+# Leaf buffers drive the flip-flops of one cluster, within about 60 um. The tree builder sized the leaves
+# behind the clock gate clones like the branches (sg13g2_buf_8, and sg13g2_buf_16 where a leaf hangs
+# directly on a gate's root) and hung dummy loads on them to even out their delays. Each leaf that drives
+# flip-flops alone goes to sg13g2_buf_4 and loses its dummy loads, and a sg13g2_buf_16 whose loads are all
+# such leaves goes to sg13g2_buf_8. Branches that reach a port register keep their cells, so that the port
+# registers' clock arrival, to which the neighbours are balanced, stays where it was.
+proc resize_clock_leaves {keep span report} {
+  set block [ord::get_db_block]
+  set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
+  set branch_master [[ord::get_db] findMaster sg13g2_buf_8]
+  set resized [dict create]
+  set removed 0
+  set clock_nets [lmap net [$block getNets] { if {[$net getSigType] ne "CLOCK"} continue; set net }]
+
+  # leaves
+  foreach net $clock_nets {
+    set driver [clock_driver $net]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+    set flops 0
+    set dummies {}
+    set other 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match clkload* [$inst getName]]} {
+        lappend dummies $inst
+      } elseif {[string match *df* [[$inst getMaster] getName]] && ![dict exists $keep [$inst getName]]} {
+        incr flops
+      } else {
+        incr other
+      }
+    }
+    set box [$net getTermBBox]
+    if {$flops == 0 || $other > 0 || [ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]] > $span} continue
+    foreach dummy $dummies {
+      odb::dbInst_destroy $dummy
+      incr removed
+    }
+    if {[[$driver getMaster] getName] ne "sg13g2_buf_4"} {
+      puts $report "[$driver getName] [[$driver getMaster] getName] sg13g2_buf_4 $flops"
+      $driver swapMaster $leaf_master
+    }
+    dict set resized [$driver getName] 1
+  }
+
+  # branches whose loads are all resized leaves
+  set branches 0
+  foreach net $clock_nets {
+    set driver [clock_driver $net]
+    if {$driver eq "" || [[$driver getMaster] getName] ne "sg13g2_buf_16"} continue
+    set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; $iterm getInst }]
+    if {![llength $loads] || [lsearch -exact [lmap inst $loads { dict exists $resized [$inst getName] }] 0] >= 0} continue
+    puts $report "[$driver getName] sg13g2_buf_16 sg13g2_buf_8 [llength $loads]"
+    $driver swapMaster $branch_master
+    incr branches
+  }
+  return [list [dict size $resized] $branches $removed]
+}
+
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Tie cells shared by near loads
+# The placement stage gives every tied pin its own tie cell, over 5,000 of them, mostly on the reset pins of
+# flip-flops without a reset and on the SRAMs' test inputs. Neighbouring tie cells of one kind within
+# `radius` of a kept one are merged into it, up to `limit` loads, the kit's fanout limit. The radius is that
+# of a leaf cluster of the clock tree (60 um), so a tie net stays as local as a clock leaf.
+proc share_tie_cells {master_name limit radius} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set ties {}
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $master} {
+      lappend ties $inst
+    }
+  }
+  set reach [ord::microns_to_dbu $radius]
+  set bins [dict create]
+  foreach tie $ties {
+    lassign [$tie getLocation] x y
+    dict lappend bins [list [expr {$x / $reach}] [expr {$y / $reach}]] $tie
+  }
+  set merged [dict create]
+  set removed 0
+  foreach tie [lsort -command {apply {{a b} { expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]} }}} $ties] {
+    if {[dict exists $merged $tie]} continue
+    set net [[$tie findITerm [tie_pin $tie]] getNet]
+    set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+    lassign [$tie getLocation] x y
+    set near {}
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key [list [expr {$x / $reach + $dx}] [expr {$y / $reach + $dy}]]
+        if {![dict exists $bins $key]} continue
+        foreach other [dict get $bins $key] {
+          if {$other eq $tie || [dict exists $merged $other]} continue
+          lassign [$other getLocation] ox oy
+          set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+          if {$distance <= $reach} {
+            lappend near [list $distance $other]
+          }
+        }
+      }
+    }
+    dict set merged $tie 1
+    foreach entry [lsort -integer -index 0 $near] {
+      set other [lindex $entry 1]
+      set other_net [[$other findITerm [tie_pin $other]] getNet]
+      set other_loads [lmap iterm [$other_net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+      if {[llength $loads] + [llength $other_loads] > $limit} continue
+      foreach iterm $other_loads {
+        $iterm disconnect
+        $iterm connect $net
+        lappend loads $iterm
+      }
+      dict set merged $other 1
+      odb::dbInst_destroy $other
+      odb::dbNet_destroy $other_net
+      incr removed
+    }
+  }
+  return [list [llength $ties] $removed]
+}
+
+proc tie_pin {inst} {
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      return [$mterm getName]
+    }
+  }
+  error "[$inst getName] has no output"
+}

@@ -50,6 +50,18 @@ puts "clock buffers split for fanout: [split_clock_fanout 8 $report]"
 close $report
 detailed_placement
 
+# leaf buffers at the size of their clusters
+set report [open $out/clock_leaves.txt w]
+lassign [resize_clock_leaves [port_registers] 150 $report] leaves branches dummies
+close $report
+puts "clock leaves at sg13g2_buf_4: $leaves, branches at sg13g2_buf_8: $branches, dummy loads removed: $dummies"
+
+# tie cells shared by near loads
+foreach master [list [lindex $tie_high 0] [lindex $tie_low 0]] {
+  lassign [share_tie_cells $master 8 60] ties removed
+  puts "$master: $removed of $ties merged into a neighbour"
+}
+
 # trunk of clk_core at double width and spacing, from the pin through its repeaters up to the first branch
 create_ndr -name clock_trunk -width *2 -spacing *2
 set trunk_nets {}
