@@ -97,7 +97,7 @@ $(BUILD)/$(1)/done: $(BUILD)/$(1)/inputs.sha
 	@touch $$@
 
 $(BUILD)/$(1)/report.sha: $(BUILD)/$(1)/done FORCE
-	$$(call update_hash,$(BUILD)/$(1)/$(DESIGN).odb flow/setup.tcl flow/report.tcl flow/wire_rc.tcl $(SDC),$(PLACE_SETTINGS))
+	$$(call update_hash,$(BUILD)/$(1)/$(DESIGN).odb flow/setup.tcl flow/report.tcl flow/wire_rc.tcl flow/extract.tcl $(SDC),$(PLACE_SETTINGS))
 
 $(BUILD)/$(1)/report.done: $(BUILD)/$(1)/report.sha
 	$$(call run_stage,env REPORT_STAGE=$(1) $(OPENROAD) flow/report.tcl,$(BUILD)/$(1)/report.log)
@@ -105,17 +105,20 @@ $(BUILD)/$(1)/report.done: $(BUILD)/$(1)/report.sha
 	@touch $$@
 endef
 $(eval $(call later_stage,cts,place,flow/clock_gates.tcl))
-$(eval $(call later_stage,grt,cts,flow/wire_rc.tcl))
+$(eval $(call later_stage,grt,cts,flow/wire_rc.tcl flow/extract.tcl))
 $(eval $(call later_stage,route,grt,,$(ROUTE_SETTINGS)))
 
 # repair on the extracted wires of the route: extraction rewrites the routed wires, so it runs in a session
-# of its own, and the repair session reads its SPEF at every corner (flow/hold.tcl)
+# of its own, the repair session reads its SPEF at every corner, and a third session extracts and times the
+# repaired and rerouted database (flow/hold.tcl)
 $(BUILD)/hold/inputs.sha: $(BUILD)/route/done FORCE
-	$(call update_hash,$(BUILD)/route/$(DESIGN).odb flow/setup.tcl flow/incremental.tcl flow/hold.tcl $(SDC),$(PLACE_SETTINGS)$(ROUTE_SETTINGS))
+	$(call update_hash,$(BUILD)/route/$(DESIGN).odb flow/setup.tcl flow/incremental.tcl flow/extract.tcl flow/hold.tcl $(SDC),$(PLACE_SETTINGS)$(ROUTE_SETTINGS))
 
 $(BUILD)/hold/done: $(BUILD)/hold/inputs.sha
 	$(call run_stage,env HOLD_STEP=extract $(OPENROAD) flow/hold.tcl,$(BUILD)/hold/extract.log)
 	$(call run_stage,$(OPENROAD) flow/hold.tcl,$(BUILD)/hold/hold.log)
+	$(call run_stage,env HOLD_STEP=check $(OPENROAD) flow/hold.tcl,$(BUILD)/hold/check.log)
+	@cat $(BUILD)/hold/check.txt
 	@touch $@
 
 # the clock trunk routed again on its own after the repair's routes (flow/trunk.tcl)
@@ -244,7 +247,7 @@ ECO_BUILD := build/$(DESIGN)_eco
 ECO_ROUTE_ITERATIONS ?= 30
 export ECO_ROUTE_ITERATIONS
 ECO_SDC := constraints/ebcot_eco_func.sdc constraints/ebcot_eco_shift.sdc
-ECO_INPUTS := $(BUILD)/final/$(DESIGN).odb flow/setup.tcl flow/incremental.tcl flow/eco.tcl constraints/ebcot_func.sdc $(ECO_SDC)
+ECO_INPUTS := $(BUILD)/final/$(DESIGN).odb flow/setup.tcl flow/incremental.tcl flow/extract.tcl flow/eco.tcl constraints/ebcot_func.sdc $(ECO_SDC)
 ECO_SETTINGS := ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) $(shell openroad -version 2>/dev/null)
 
 .PHONY: eco signoff-eco own-checks-eco

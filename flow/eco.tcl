@@ -310,11 +310,10 @@ write_def $out/$design.def
 write_verilog -remove_cells [list sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8] $out/$design.v
 
 # moved paths on the extracted wires, written after the database because extraction drops the router's patches
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $out/$design.spef
+source $flow_dir/extract.tcl
+extract_corners $out/$design
 foreach corner [dict keys $corner_libs] {
-  read_spef -corner $corner $out/$design.spef
+  read_spef -corner $corner $out/${design}_$corner.spef
 }
 foreach {side suffix corner} {max setup slow min hold fast} {
   report_checks -path_delay $side -scenes $corner -to $eco_outputs -group_path_count 100 -endpoint_path_count 1 -format end \

@@ -31,15 +31,18 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -violators > $out/electrical_routed.txt
 
-repair_design -slew_margin 20 -cap_margin 20
+# Margins from the spread of single nets and endpoints on the route of 37ec71b (Beverley-EBCOT plan, Global
+# route): 27% covers the 95th percentile of a long net's extracted load over its estimate, 0.32 ns of setup
+# and 0.05 ns of hold the 95th percentile of the estimate's optimism at the endpoints near the worst, and the
+# setup margin adds the block's own 0.20 ns.
+repair_design -slew_margin 27 -cap_margin 27
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repair_design.rpt
 
-# the margins cover the spread of single nets around the scaled capacitance
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.10 -repair_tns 100 -max_passes 50
-repair_timing -hold -hold_margin 0.10 -max_buffer_percent 10
+repair_timing -setup -setup_margin 0.52 -repair_tns 100 -max_passes 50
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.52 -max_buffer_percent 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repair_timing.rpt

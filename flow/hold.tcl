@@ -1,9 +1,11 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/incremental.tcl
+source $flow_dir/extract.tcl
 set out [stage_dir hold]
+set step [expr {[info exists ::env(HOLD_STEP)] ? $::env(HOLD_STEP) : "repair"}]
 
 load_kit
-read_db $build_dir/route/$design.odb
+read_db [expr {$step eq "check" ? "$out/$design.odb" : "$build_dir/route/$design.odb"}]
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $sdc_func
@@ -16,13 +18,21 @@ set_routing_layers -signal $route_min_layer-$route_max_layer
 # that covered it put 24,791 endpoints under repair. Extraction rewrites the routed wires, so it runs in a
 # session of its own (HOLD_STEP=extract) and this session reads its SPEF (Beverley-EBCOT plan, Repair on
 # extracted wires).
-if {[info exists ::env(HOLD_STEP)] && $::env(HOLD_STEP) eq "extract"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-  write_spef $out/route.spef
+if {$step eq "extract"} {
+  extract_corners $out/route
+} elseif {$step eq "check"} {
+  # the repaired database, extracted again once its changed nets are routed
+  extract_corners $out/check
+  foreach corner [dict keys $corner_libs] {
+    read_spef -corner $corner $out/check_$corner.spef
+  }
+  report_worst_slack -max -digits 3 > $out/check.txt
+  report_worst_slack -min -digits 3 >> $out/check.txt
+  report_tns -digits 3 >> $out/check.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out/check.txt
 } else {
   foreach corner [dict keys $corner_libs] {
-    read_spef -corner $corner $out/route.spef
+    read_spef -corner $corner $out/route_$corner.spef
   }
   report_worst_slack -max > $out/before.txt
   report_worst_slack -min >> $out/before.txt
@@ -44,9 +54,16 @@ if {[info exists ::env(HOLD_STEP)] && $::env(HOLD_STEP) eq "extract"} {
   # routed nets keep the extracted values.
   source $platform_dir/setRC.tcl
   set_dont_use [concat $dont_use sg13g2_buf_1 sg13g2_*df*]
+  # The block keeps 0.20 ns of setup at sign-off. The nets that repair changes are routed only afterwards,
+  # which took 0.10 ns from the worst slack in a trial (0.208 ns repaired, 0.104 ns once extracted again),
+  # so repair keeps 0.30 ns on this extraction.
+  set setup_margin 0.30
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 0.05 -max_passes 50
-  repair_timing -hold -hold_margin 0.1 -max_buffer_percent 2
+  size_up_slew_drivers $block $out/slew 3
+  repair_timing -setup -setup_margin $setup_margin -max_passes 50
+
+  # hold, keeping the setup margin
+  repair_timing -hold -hold_margin 0.1 -setup_margin $setup_margin -max_buffer_percent 2
   legalise $block [touched_since $block $base_state]
   report_worst_slack -max > $out/repaired.txt
   report_worst_slack -min >> $out/repaired.txt

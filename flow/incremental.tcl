@@ -234,3 +234,42 @@ proc clock_port_nets {block} {
   }
   return $nets
 }
+
+# drivers of pins over their slew limit, one size up, for up to `rounds` rounds
+# Once the extraction is read, repair_design times a net that it changes with wire-load models, so it finds
+# slew violations on long extracted nets but leaves them: three SRAM address and enable pins stayed at up to
+# 0.72 ns against their 0.6 ns limit in a trial. The extracted wire stays as it is, so a larger driver is
+# timed right on it.
+proc size_up_slew_drivers {block prefix rounds} {
+  set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    report_check_types -max_slew -violators > $prefix$round.txt
+    set drivers [dict create]
+    set handle [open $prefix$round.txt]
+    while {[gets $handle line] >= 0} {
+      if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} continue
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+      }
+      if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "slew report names $inst_name/$pin_name, which the database does not have"
+      }
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal]} {
+          dict set drivers [$driver getInst] 1
+        }
+      }
+    }
+    close $handle
+    set resized 0
+    foreach inst [dict keys $drivers] {
+      set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+      if {$index < 0 || $index == [llength $sizes] - 1} continue
+      replace_cell [$inst getName] [lindex $sizes [expr {$index + 1}]]
+      incr resized
+    }
+    puts "slew round $round: [dict size $drivers] drivers over the limit, $resized sized up"
+    if {$resized == 0} break
+  }
+}

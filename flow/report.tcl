@@ -45,16 +45,15 @@ switch $stage {
   grt {
     source $flow_dir/wire_rc.tcl
     estimate_parasitics -global_routing
-    set parasitics "global_routing capacitance_x$capacitance_scale"
+    set parasitics "global_routing capacitance_x$capacitance_scale, times [join $corner_capacitance { x}] by corner"
   }
   default {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-    write_spef $out/$design.spef
+    source $flow_dir/extract.tcl
+    extract_corners $out/$design
     foreach corner [dict keys $corner_libs] {
-      read_spef -corner $corner $out/$design.spef
+      read_spef -corner $corner $out/${design}_$corner.spef
     }
-    set parasitics extracted
+    set parasitics "extracted, capacitance [join $corner_capacitance { x}] by corner"
   }
 }
 

@@ -16,6 +16,27 @@ sdc = ["constraints/ebcot_func.sdc"]
 name = "shift"
 sdc = ["constraints/ebcot_shift.sdc"]
 
+# release 1.1 against release 1.0: power on the workload 8% and standard-cell area 4% below 1.0's (121.7 mW,
+# 1,749,666 um2), a setup margin at the slow corner for the chip's own extraction, and the mean clk_core
+# arrival at the port registers within 20 ps of 1.0's 2.333 ns, to which the wavelet stage and the
+# packetizer are balanced
+[[goal]]
+figure = "power_mw"
+max = 112.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 1680000
+
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.20
+
+[[goal]]
+figure = "clock_latency_ns"
+min = 2.313
+max = 2.353
+
 # scan chains are stitched by the flow after global placement
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
