@@ -1045,6 +1045,52 @@ corner (0.26 ns fast), against 2.23 to 2.67 ns and 0.44 ns before, both with
 placement parasitics (``scripts/clock_tree.tcl``), and 541 hold buffers
 instead of 715.
 
+Behind the gate clones the tree builder sized the leaves like branches. A
+clone's local tree of about 64 sinks came out three levels deep
+(``sg13g2_buf_8``, then ``sg13g2_buf_16``, then ``sg13g2_buf_8`` leaves with a
+mean of five flip-flops each), with 1,470 dummy loads on the leaves to even out
+their delays. In release 1.0 the leaf buffers drew 23.2 mW of the workload's
+121.7 mW, more than the clock wires and the register clock pins together
+(``power_breakdown.rst``). The clock-tree stage therefore resizes the tree once
+it is built: a buffer that drives only flip-flops, whose pins span at most
+150 um (half-perimeter),
+becomes ``sg13g2_buf_4`` and loses its dummy loads, and an ``sg13g2_buf_16``
+whose loads are all such leaves becomes ``sg13g2_buf_8``. A leaf that drives a
+port register keeps its cells, and so does every buffer above it, so that the
+clock arrival at the port registers, to which the wavelet stage and the
+packetizer are balanced, stays where release 1.0 put it. The smaller leaf
+drives a lighter net, so its delay stays within a few picoseconds of the old
+one.
+
+.. list-table:: Clock tree before and after the leaf resizing, placement of 37ec71b, placement parasitics
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - Release 1.0
+     - Leaves resized
+   * - Leaves at ``sg13g2_buf_4``
+     - 134
+     - 2,933
+   * - Branches from ``sg13g2_buf_16`` to ``sg13g2_buf_8``
+     - none
+     - 59
+   * - Dummy loads
+     - 1,470
+     - 74
+   * - Insertion and spread, slow corner
+     - 2.276 to 2.672 ns, 0.396 ns
+     - 2.276 to 2.674 ns, 0.397 ns
+   * - Insertion and spread, fast corner
+     - 1.143 to 1.388 ns, 0.245 ns
+     - 1.143 to 1.385 ns, 0.242 ns
+
+The same stage shares tie cells. The placement stage gives every tied pin its
+own tie cell (5,077 of them), mostly on the reset pins of flip-flops without a
+reset and on the SRAMs' test inputs. Once the tree is built, a tie cell takes
+over the loads of its neighbours of the same kind within 60 um, the diameter of
+a leaf cluster, up to the kit's fanout limit of eight; 4,392 tie cells go.
+
 
 
 Scan chains
@@ -1101,58 +1147,111 @@ legalization then moves are routed again incrementally. Antenna repair
 follows.
 
 The platform's layer resistance and capacitance come from a correlation on
-other designs. On the routed base (36a2987) extraction gave 1.40 times the
-wire capacitance of those layer values, and the global route was 14% longer
-than the detailed one. The estimate on the global routes therefore falls
-short of extraction by about 23%, and the layer capacitance is scaled by 1.25
-wherever timing uses the global routes.
+other designs, so the estimate on the global routes is scaled to the
+extraction of a clean route of this block. The scale is measured net by net
+(``scripts/wire_scale.tcl``) on the release 1.0 route (37ec71b): each signal
+net's wire capacitance on its global route, with the platform's layer values,
+against the extracted wire capacitance of the same net after the detailed
+route. Nets whose pins differ between the two databases (177) are left out.
 
-.. list-table:: Layer capacitance scale for the global routes
+.. list-table:: Global-route estimate against extraction, route of 37ec71b
    :header-rows: 1
-   :widths: 70 30
+   :widths: 34 16 16 17 17
 
-   * - Quantity
-     - Value
-   * - Extracted wire capacitance, slow corner, routed base
-     - 2,884 pF
-   * - Detailed route length
-     - 12.63 m
-   * - Layer values for the same wires
-     - about 2,053 pF
-   * - Extraction over layer values, ``2,884 / 2,053``
-     - 1.40
-   * - Global route length
-     - 14.37 m
-   * - Global route over detailed route, ``14.37 / 12.63``
-     - 1.14
-   * - Shortfall of the global-route estimate, ``1.40 / 1.14``
-     - 1.23
-   * - Layer capacitance scale used
-     - 1.25
+   * - Nets
+     - Estimate
+     - Extracted
+     - Ratio
+     - Length, global over detailed
+   * - 86,084 signal nets
+     - 922.3 pF
+     - 731.0 pF
+     - 0.793
+     - 6.07 m / 4.41 m
+   * - 22,884 signal nets over 50 um
+     - 658.7 pF
+     - 569.5 pF
+     - 0.865
+     - 4.42 m / 3.45 m
+   * - 3,900 clock nets
+     - 71.2 pF
+     - 52.8 pF
+     - 0.742
+     - 0.50 m / 0.33 m
 
-Repair at the global route keeps margins on the scaled estimate: 20% on slew
-and capacitance, 0.10 ns on setup and 0.10 ns on hold. The scale is a mean
-over all wires, and the margins cover the spread of single nets around it.
-The first clean route of this flow (b061772) measured it again. Its sign-off
-extracted 883.9 pF of wire at the slow corner for 4.72 m of detailed route,
-which the layer values price at 817.9 pF (1.08 times), and its global route was
-6.59 m, 1.39 times the detailed route. On that route the unscaled estimate on
-the global routes therefore lies about 29% above extraction, and the scale of
-1.25 puts it about 60% above: repair at the global route over-repairs setup,
-which the route shows as +0.068 ns at the global route against +0.808 ns at
-sign-off. The scale stays at 1.25 for this release, since lowering it changes
-every stage after the global route and has not been run; 0.8 would match this
-route's mean.
+The global route is 38% longer than the detailed one, so the estimate lies
+above extraction although the layer values price a unit of wire below it. The
+layer capacitance is scaled by 0.79, the ratio of the totals, and by the
+extraction's corner factor on top of that: sign-off times the slow corner with
+the extracted capacitance times 1.12 and the fast corner times 0.88, so the
+global-route stage uses 0.89 at the slow corner and 0.70 at the fast one.
+Resistance keeps the platform's values. Its measured ratio is 1.20 over all
+nets but 1.06 over the nets above 50 um, since a sixth of the extracted
+resistance sits in the fixed resistance of vias, which a layer scale would
+spread over long wires. Setting 1.2 moved setup slack by 8 ps on average.
+
+The margins of the repair come from the spread around these scales. On nets
+over 50 um the 95th percentile of extracted load (wire and pins) over the
+scaled estimate is 1.27, so slew and capacitance are repaired with 27% margin.
+Setup and hold were timed on the scaled global routes and on the extraction
+for the same endpoints.
+
+.. list-table:: Slack on the global routes minus slack on the extraction, route of 37ec71b
+   :header-rows: 1
+   :widths: 34 22 14 15 15
+
+   * - Scale, slow / fast
+     - Endpoints
+     - Mean
+     - 95th percentile
+     - Worst on the estimate
+   * - 1.25 / 1.25 (release 1.0), setup
+     - 1,384 within 1 ns
+     - -0.820 ns
+     - -0.007 ns
+     - +0.068 ns
+   * - 0.89 / 0.70, setup
+     - 1,384 within 1 ns
+     - +0.104 ns
+     - +0.323 ns
+     - +0.828 ns
+   * - 0.89 / 0.70, hold at the fast corner
+     - 31,283 within 1 ns
+     - +0.004 ns
+     - +0.038 ns
+     - -0.044 ns
+
+The extracted worst setup slack of that route is +0.835 ns. With the old scale
+the global-route stage read +0.068 ns and repaired setup that the route did
+not need; with the new one it reads +0.828 ns. The estimate is still about
+0.10 ns optimistic on average at the endpoints near the worst, because
+critical paths run on long nets, whose ratio is 0.865. Setup is therefore
+repaired at the global route to 0.52 ns, the 95th percentile of the
+estimate's optimism (0.32 ns) on top of the block's margin of 0.20 ns, and
+hold to 0.05 ns, which covers the 95th percentile at the fast corner. The
+hold repair there keeps the setup margin. Release 1.0 used a scale of 1.25,
+derived from a route of an earlier netlist (36a2987) with the mean ratio of
+wire capacitance and route length, and margins of 20%, 0.10 ns and 0.10 ns.
 
 Repair on extracted wires
 -------------------------
 
 After the detailed route the hold stage (``flow/hold.tcl``) extracts the
 routed wires in a session of its own, since extraction rewrites them, and
-repairs in a second session that reads that extraction at every corner: slew
-and capacitance with 10% margins, setup with 0.05 ns margin, then hold with
-0.10 ns margin. Registers keep their size, since each is a clock sink. The
-nets that repair adds or changes have no parasitics until they are routed:
+writes the extraction once for each corner, with the capacitance times 1.12
+for the slow corner and 0.88 for the fast one, as sign-off reads it
+(``flow/extract.tcl``). Release 1.0 read one extraction at both corners, which put the
+flow's final setup slack at +1.077 ns where sign-off read +0.808 ns, and its
+fast-corner hold slack at +0.065 ns where sign-off read +0.047 ns. The
+reports of the later stages use the same files.
+
+A second session reads those files and repairs slew and capacitance with 10%
+margins, then setup, then hold with 0.10 ns margin, keeping the setup margin.
+The nets that it changes are routed only afterwards, and in a trial that took
+0.10 ns from the worst setup slack (0.208 ns in the repair session, 0.104 ns
+once extracted again), so the setup margin of this repair is 0.30 ns, the
+block's 0.20 ns and that allowance. Registers keep their size, since each is
+a clock sink. The nets that repair adds or changes have no parasitics until they are routed:
 this shortens their delay, which keeps hold repair on the safe side and leaves
 setup and electrical repair a little optimistic on those nets. The nets whose
 pins changed are found by comparing every net's pins with the route's, which
@@ -1160,7 +1259,9 @@ also catches pin swaps, and only those are routed again; the clock port nets'
 wires are kept aside meanwhile, since the router rewired ``clk_core`` between
 its pin and its input buffer when it was left to itself. A pin over the
 antenna ratio then gets a diode at the pin, and its net is routed again, for
-up to three rounds.
+up to three rounds. A third session extracts the repaired database again,
+once its changed nets are routed, and times it at both corners
+(``hold/check.txt``), before the trunk stage.
 
 The detailed routes of a repair rip up wires of nets that they were not asked
 to route, and the wide wire of the clock trunk (the net with a non-default
@@ -1174,6 +1275,83 @@ reordered the scan chains on the routed database served the route of 36a2987,
 whose chains the old strip order had stitched across the block
 (``postroute_trial.rst``); the placement stage's path order leaves it nothing
 to do, and it was removed from the flow.
+
+Power recovery on the extracted wires was tried in this session and left out
+(``recovery_flow.rst``). ``repair_timing -recover_power``, with the cells of
+the ``wv_*``, ``t2_*`` and ``tr_*`` port paths held, sized about 360 cells
+down. Left to itself it took delay cells for low-power buffers; with those
+barred it took 248 buffers to ``sg13g2_buf_2``, 192 of them before SRAM data
+pins, whose 0.6 ns slew limit they then broke, and the reroute of its cells
+took the worst setup slack from 0.208 ns to 0.104 ns. With slew repaired again
+after it and a 0.30 ns margin, 42 SRAM pins still broke the limit and two
+endpoints were below 0.20 ns once rerouted. The 332 of its cells that release
+1.0 also had drew 0.14 mW together in 1.0's power table, which bounds what
+sizing them down can save, so the recovery is not worth its reroutes here.
+
+Power and area
+--------------
+
+On the workload the block drew 121.7 mW at the typical corner in release 1.0,
+and its standard cells covered 1,749,666 um2, 20% more than the scan netlist
+(``power_breakdown.rst``). The clock network and the registers took 41% of the
+power each, the macros 11% and the logic 7%. Within the clock network the leaf
+buffers drew 23.2 mW, the branch buffers 9.1 mW, the clock wires 7.3 mW and the
+register clock pins 5.6 mW. Nearly all of the registers' 50.2 mW is the
+internal power of each flip-flop's clock pin, which only a stopped clock
+saves. By unit the four coders drew 84% of the power.
+
+.. list-table:: What each change can recover, estimated on the release 1.0 database
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - Change
+     - Acts on
+     - Power
+     - Cell area
+   * - Leaves at ``sg13g2_buf_4``, their dummy loads removed, clone roots at
+       ``sg13g2_buf_8`` (Clock tree)
+     - 2,933 leaves, 1,396 dummy loads, 59 branch buffers
+     - about -16.6 mW
+     - about -44,000 um2
+   * - Tie cells shared (Clock tree)
+     - 4,392 of 5,077 tie cells
+     - none
+     - about -31,900 um2
+   * - Global-route scale of 0.79 (Global route)
+     - repair at the global route: 63 buffers and 22 sizes up in 1.0
+     - small
+     - a few thousand um2
+   * - Capped recovery after the route (Repair on extracted wires)
+     - about 360 cells sized down
+     - under 0.14 mW
+     - about -6,000 um2
+   * - Fewer gate clones
+     - 206 gates, 1.2 mW
+     - under 0.6 mW
+     - under 3,200 um2
+   * - Clock gates on banks of flip-flops with a shared load enable, at
+       synthesis
+     - 4,207 flip-flops in 118 banks of four or more
+     - about -9.3 mW
+     - about -72,700 um2
+
+The leaf figures come from resizing the 1.0 database's cells and timing its
+power again with the workload's activity. The tie and clock-gate figures are
+counts and the Liberty's areas and powers, and the clock gates' power is that
+of the flip-flops' clock pins in the cycles that their enables are low, less
+one gate per bank. The last line also needs no enable multiplexer for the
+gated banks, which accounts for its area.
+
+Release 1.1 takes the first three. The recovery after the route was tried
+and left out, as its reroutes broke the SRAM inputs' slew limit and the setup
+margin for less than 0.14 mW. Fewer clones would push the tree back
+towards the 1.5 ns spread of one gate per unit, for too little power. Clock
+gates on register banks would recover the most after the leaves, but each bank
+would sit behind its unit's gate, so registers would see two gates in series,
+which the clock plan excludes to keep the insertion delay within budget, and
+a new synthesis would move every cell and the tree with them, so that the
+clock arrival at the port registers could not be kept within 20 ps of release
+1.0's. It is left for a release that may move that arrival.
 
 ECO revision
 ------------
