@@ -60,6 +60,7 @@ if {$step eq "extract"} {
   set setup_margin 0.30
   repair_design -slew_margin 10 -cap_margin 10
   size_up_slew_drivers $block $out/slew 3
+  puts "SRAM outputs buffered: [llength [buffer_macro_outputs $block 0.051]]"
   repair_timing -setup -setup_margin $setup_margin -max_passes 50
 
   # hold, keeping the setup margin

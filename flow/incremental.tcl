@@ -273,3 +273,46 @@ proc size_up_slew_drivers {block prefix rounds} {
     if {$resized == 0} break
   }
 }
+
+# SRAM outputs over `limit` pF at the slow corner, each behind a buffer at its pin
+# The SRAM outputs' Liberty tables end at 64 fF, which sign-off holds as their limit. The trunk's route after
+# this stage moves neighbouring wires, and in a trial it took a flag SRAM's data net from under 64 fF to
+# 64.13 fF, so outputs are buffered well below the limit. Returns the new buffers.
+proc buffer_macro_outputs {block limit} {
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+      sta::redirect_string_begin
+      report_net -corner slow -digits 5 [$net getName]
+      set text [sta::redirect_string_end]
+      if {![regexp {Total capacitance: ([0-9.]+)(-([0-9.]+))?} $text -> low - high]} {
+        error "no capacitance reported for [$net getName]"
+      }
+      if {$high eq ""} {
+        set high $low
+      }
+      if {$high <= $limit} continue
+      set name macro_output_[llength $buffers]
+      set buffer [odb::dbInst_create $block $master $name]
+      set output [odb::dbNet_create $block ${name}_net]
+      foreach load [$net getITerms] {
+        if {$load ne $iterm && [$load isInputSignal]} {
+          $load disconnect
+          $load connect $output
+        }
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      set box [$iterm getBBox]
+      $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      $buffer setPlacementStatus PLACED
+      puts "[$inst getName]/[[$iterm getMTerm] getName]: $high pF, buffered by $name"
+      lappend buffers $buffer
+    }
+  }
+  return $buffers
+}
