@@ -39,6 +39,15 @@ stage. The DRC column is the detailed router's own count.
    frontend_trial         global route    +0.068 r 0.00       +0.100 r         0         n/a       1,746,059 -
    closure_flow           detailed route  +1.08 e  0.00       -0.10 e          0         0         not run
    closure_flow           final           +1.077 e 0.00       +0.065 e         0         0         1,749,666
+   recovery_flow          clock tree      +0.425   0.00       +0.100           not run   n/a       1,664,717
+   recovery_flow          global route    +0.545 g 0.00       +0.052 g         0         n/a       n/a
+   recovery_flow          detailed route  +0.24 c  0.00       -0.02 c          0         0         n/a
+   recovery_trial_b       hold check      +0.104 c 0.00       +0.047 c         n/a       0         n/a
+   recovery_trial_c       hold check      +0.175 c 0.00       +0.047 c         n/a       0         n/a
+   recovery_trial_d       hold check      +0.173 c 0.00       +0.047 c         n/a       0         n/a
+   recovery_trial_e       hold check      +0.298 c 0.00       +0.047 c         n/a       0         n/a
+   recovery_trial_f       hold check      +0.298 c 0.00       +0.047 c         n/a       0         n/a
+   recovery_trial_f       final           +0.379 s 0.00       +0.076 s         0         0         1,671,030
    ====================== =============== ======== ========== ================ ========= ========= ===============
 
 The rows east_column_macros are commit 43835cb. The overflow of the first of them (*) comes from a
@@ -84,10 +93,16 @@ both corners; its sign-off figures are in ``closure_flow.rst``.
 Records of the runs that decided something are ``place_first.rst``, ``place_rate_registered.rst``,
 ``place_timing_driven.rst``, ``grt_middle_band.rst`` (floorplan trials in global routing) and
 ``grt_antenna_stall.rst``, ``grt_flags_beside_samples.rst``, ``cts_clock_gate_clones.rst``,
-``route_first.rst``, ``grt_vertical_capacity.rst``, ``signoff_first.rst``, ``closure_cells_grid.rst``, ``route_clean.rst``, ``postroute_trial.rst``, ``frontend_trial.rst`` and ``closure_flow.rst``. The per-unit cell count and the choice of ``NUM_CODERS`` are in ``cells.rst``. The first hand-off views, written from
+``route_first.rst``, ``grt_vertical_capacity.rst``, ``signoff_first.rst``, ``closure_cells_grid.rst``, ``route_clean.rst``, ``postroute_trial.rst``, ``frontend_trial.rst``, ``closure_flow.rst``, ``power_breakdown.rst``, ``recovery_flow.rst`` and ``mutants_patience.rst``. The per-unit cell count and the choice of ``NUM_CODERS`` are in ``cells.rst``. The first hand-off views, written from
 the final database of 508dd36, are checked in ``views_trial.rst``.
 The views of the closure run's base are read back by ``scripts/views_readback.tcl`` in
 ``views_readback.rst``, which also records why the netlist view keeps the antenna diodes since 37ec71b.
+
+The rows recovery_flow and recovery_trial are the 1.1 flow (``recovery_flow.rst``), from the synthesis,
+floorplan and placement databases of the 1.0 release run. The global-route row times on the global routes
+with the 0.79 scale and its corner factors (g); rows marked c are timed on the extraction with each
+corner's capacitance factor, as sign-off times it, and the trial rows are the hold stage's third session.
+The final row of trial F reads the setup and the fast-corner hold of its sign-off run (s).
 
 The release run (``make signoff`` from a fresh clone of 37ec71b, tag ``v1.0``) rebuilt the closure_flow rows
 byte for byte at the global and detailed route and gave the same sign-off figures; it is recorded in

@@ -1,0 +1,114 @@
+Release 1.1 flow: power and area recovery
+=========================================
+
+Release 1.1 keeps the RTL, the synthesis, the floorplan and the placement of release 1.0 and changes the
+stages after them: the clock-tree stage resizes the leaves and shares tie cells, the global-route stage
+times with a scale measured on the 1.0 route, and the repair after the route reads the extraction once
+for each corner and keeps a 0.20 ns setup margin (design specification, sections Clock tree, Global route,
+Repair on extracted wires, and Power and area). The trial runs below started from the synthesis,
+floorplan and placement databases of the 1.0 release run, which the 1.1 flow leaves as they are, with
+``THREADS=10 ROUTE_THREADS=11`` as in 1.0.
+
+Clock-tree stage
+----------------
+
+The stage ran in 3 minutes::
+
+   clock buffers split for fanout: 146
+   clock leaves at sg13g2_buf_4: 2933, branches at sg13g2_buf_8: 59, dummy loads removed: 1396
+   sg13g2_tiehi: 3198 of 3707 merged into a neighbour
+   sg13g2_tielo: 1194 of 1370 merged into a neighbour
+
+Hold repair at the stage then inserted 713 buffers (725 in 1.0), and the stage report gave a cell area
+of 1,664,717 um2 and setup of +0.425 ns on placement parasitics. ``scripts/clock_tree.tcl`` on the stage's
+database and on 1.0's, both with placement parasitics:
+
+.. table:: Clock tree after the clock-tree stage, placement parasitics
+
+   ============ =========================== ===========================
+   corner       release 1.0                 release 1.1
+   ============ =========================== ===========================
+   slow         2.276 to 2.672 ns, 0.396 ns 2.276 to 2.674 ns, 0.397 ns
+   fast         1.143 to 1.388 ns, 0.245 ns 1.143 to 1.385 ns, 0.242 ns
+   ============ =========================== ===========================
+
+Global-route stage
+------------------
+
+On the global routes with the new scale (0.89 at the slow corner, 0.70 at the fast one), before repair::
+
+   worst slack max 0.170
+   worst slack min -0.097
+
+Setup repair to 0.52 ns worked on 46 endpoints, with 10 buffers, one cell sized up and six pin swaps,
+and left +0.545 ns; hold repair to 0.05 ns inserted 85 buffers and left +0.052 ns. The same stage of 1.0,
+at a scale of 1.25, started from -1.251 ns and used 63 buffers, 22 sizes up, 33 pin swaps and 113 hold
+buffers. Antenna repair inserted 46 diodes in both.
+
+Detailed route
+--------------
+
+The route was clean after eight rounds (33,896, 8,733, 7,468, 92, 8, 1, 1, 0 violations; 1.0 needed six)
+and three antenna rounds (67, 3 and 1 diodes, each routed clean). Extracted with the capacitance of each
+corner, the route read +0.24 ns of setup at the slow corner and -0.02 ns of hold, with three SRAM pins
+over their slew limit and eleven nets over the fanout limit.
+
+Repair after the route
+----------------------
+
+Six runs of the hold stage decided its final form. Each was judged by the stage's third session, which
+extracts the rerouted database again (``hold/check.txt``).
+
+.. table:: Trials of the repair after the route
+
+   ===== ================================ ========== ========= =============== =========== ==============
+   trial repair                           resized or rerouted  setup at the    setup after pins over a
+                                          added      nets      repair (ns)     reroute     limit
+   ===== ================================ ========== ========= =============== =========== ==============
+   A     margin 0.20, recovery            250 buffers to delay cells; stopped
+   B     margin 0.20, recovery, delay     355        1,090     0.208           0.104       not reported
+         cells barred
+   C     margin 0.30, recovery            351        1,088     0.286           0.175       199
+   D     as C, slew repaired again after  471        1,209     0.286           0.173       42
+         the recovery
+   E     margin 0.30, no recovery         192        384       0.40            0.298       3
+   F     as E, slew drivers sized up      194        388       0.40            0.298       0
+   ===== ================================ ========== ========= =============== =========== ==============
+
+``repair_timing -recover_power`` took 250 buffers to delay cells in trial A, which would have driven fanout
+nets with slow edges, so delay cells were barred during recovery. In trial B it sized 360 cells down,
+248 of them buffers to ``sg13g2_buf_2``, and took the worst slack from 0.24 to 0.145 ns, which the setup
+repair brought back to 0.208 ns; after the reroute the worst endpoint (``u_coder[1].u_planes.late_sum[9]``,
+on which the recovery had taken an ``sg13g2_inv_4`` and an ``sg13g2_or2_2`` down) read 0.104 ns. With a
+0.30 ns margin (trial C) the worst slack after the reroute was 0.175 ns, and 192 SRAM data pins were over
+their 0.6 ns slew limit, each behind a buffer that the recovery had sized down: the recovery does not hold
+that limit. Slew repair after the recovery (trial D) put 120 buffers in front of those pins, of which 42
+were still over the limit once routed, and two endpoints stayed under 0.20 ns. The 332 cells of trial D
+that release 1.0 also had drew 0.14 mW together in 1.0's power table, which bounds the recovery's saving,
+so the recovery was left out (trial E). Its script is not kept in the flow.
+
+Trial E left three SRAM pins of ``u_coder[2]`` over the slew limit, two address pins at 0.72 ns and an
+enable at 0.60 ns, each on a net of about 0.15 pF of wire behind an ``sg13g2_buf_2``. ``repair_design``
+reported them and left them: once the extraction is read it times the nets that it changes with wire-load
+models. The stage therefore sizes up the driver of every pin over its slew limit after ``repair_design``
+(``size_up_slew_drivers``). On trial E's database it took both drivers to ``sg13g2_buf_4`` and left no pin
+over the limit. In trial F the third session found no pin over a slew or capacitance limit.
+
+The nets over the fanout limit in the check are nets with antenna diodes, which the timer counts as loads
+and sign-off does not.
+
+Sign-off of trial F
+-------------------
+
+``signoff run signoff/ebcot.toml`` on trial F's final database (trunk, final and GDS stages as in 1.0)
+passed every check but one::
+
+   FAIL  electrical   17 of 19 items passed, 340 s
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_coder[3].u_flags.u_macro/A_DOUT[0] 64.13 fF (at most 64)
+
+The net is a flag SRAM's data output to a flip-flop 234 um away. The hold stage's check had it below the
+limit; the trunk stage's reroute moved its neighbours. The hold stage now buffers every SRAM output above
+51 fF, 80% of the 64 fF at which the SRAM's output tables end (``buffer_macro_outputs``); on trial F's
+database that is two flag SRAM data outputs, at 58.6 and 64.1 fF. The same run gave 104.94 mW on the
+workload, 1,671,030 um2 of standard cells, +0.379 ns of setup at the slow corner and +0.076 ns of hold at
+the fast corner.
