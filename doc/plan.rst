@@ -1250,8 +1250,15 @@ margins, then setup, then hold with 0.10 ns margin, keeping the setup margin.
 The nets that it changes are routed only afterwards, and in a trial that took
 0.10 ns from the worst setup slack (0.208 ns in the repair session, 0.104 ns
 once extracted again), so the setup margin of this repair is 0.30 ns, the
-block's 0.20 ns and that allowance. Registers keep their size, since each is
-a clock sink. The nets that repair adds or changes have no parasitics until they are routed:
+block's 0.20 ns and that allowance. Once the extraction is read,
+``repair_design`` times the nets that it changes with wire-load models, so it
+reports slew and capacitance violations on extracted nets and leaves them. The
+stage therefore sizes up the driver of every pin over its slew limit, and
+buffers at its pin every SRAM output above 51 fF, 80% of the 64 fF at which the
+SRAM's output tables end. On the 1.1 route that is the drivers of an address
+bit and of the enable of coder 2's two SRAMs (up to 0.72 ns against 0.6 ns)
+and the data outputs of the flag SRAMs of coders 2 and 3 (58.6 and 64.1 fF). Registers keep their size,
+since each is a clock sink. The nets that repair adds or changes have no parasitics until they are routed:
 this shortens their delay, which keeps hold repair on the safe side and leaves
 setup and electrical repair a little optimistic on those nets. The nets whose
 pins changed are found by comparing every net's pins with the route's, which

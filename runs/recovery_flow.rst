@@ -106,9 +106,12 @@ passed every check but one::
    FAIL  electrical   17 of 19 items passed, 340 s
            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_coder[3].u_flags.u_macro/A_DOUT[0] 64.13 fF (at most 64)
 
-The net is a flag SRAM's data output to a flip-flop 234 um away. The hold stage's check had it below the
-limit; the trunk stage's reroute moved its neighbours. The hold stage now buffers every SRAM output above
-51 fF, 80% of the 64 fF at which the SRAM's output tables end (``buffer_macro_outputs``); on trial F's
-database that is two flag SRAM data outputs, at 58.6 and 64.1 fF. The same run gave 104.94 mW on the
+The net is a flag SRAM's data output to a flip-flop 234 um away, and the route's extraction already had it
+at 64.07 to 64.13 fF. ``repair_design`` in the hold stage counted it among two capacitance violations
+(against its 10% margin) and left both, as it leaves the slew violations, and the timer's report of
+violators in the stage's third session did not list it, although its own slack was below zero. The hold
+stage now buffers every SRAM output above 51 fF, 80% of the 64 fF at which the SRAM's output tables end
+(``buffer_macro_outputs``); on the route that is the two flag SRAM data outputs that ``repair_design`` had
+counted, at 58.6 and 64.1 fF. The same run gave 104.94 mW on the
 workload, 1,671,030 um2 of standard cells, +0.379 ns of setup at the slow corner and +0.076 ns of hold at
 the fast corner.
