@@ -226,7 +226,9 @@ proc port_registers {} {
 # directly on a gate's root) and hung dummy loads on them to even out their delays. Each leaf that drives
 # flip-flops alone goes to sg13g2_buf_4 and loses its dummy loads, and a sg13g2_buf_16 whose loads are all
 # such leaves goes to sg13g2_buf_8. Branches that reach a port register keep their cells, so that the port
-# registers' clock arrival, to which the neighbours are balanced, stays where it was.
+# registers' clock arrival, to which the neighbours are balanced, stays where it was. The timer names the
+# port registers without the database's escapes before brackets, so the database's names are compared
+# without them.
 proc resize_clock_leaves {keep span report} {
   set block [ord::get_db_block]
   set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
@@ -247,7 +249,7 @@ proc resize_clock_leaves {keep span report} {
       set inst [$iterm getInst]
       if {[string match clkload* [$inst getName]]} {
         lappend dummies $inst
-      } elseif {[string match *df* [[$inst getMaster] getName]] && ![dict exists $keep [$inst getName]]} {
+      } elseif {[string match *df* [[$inst getMaster] getName]] && ![dict exists $keep [string map {\\ {}} [$inst getName]]]} {
         incr flops
       } else {
         incr other
