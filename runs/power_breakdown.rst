@@ -135,4 +135,49 @@ down.
 Release 1.1
 -----------
 
-The same breakdown of release 1.1 follows once the 1.1 database is signed off.
+The same script on the database of the 1.1 release run (flow of e726394) and the power table of the
+``--record`` run of ``signoff run`` on it, which is the power check's own table (it took 40 seconds)::
+
+   power 104.94 mW against the table's 104.94 mW, area 1671064 um2 against the database's 1671064 um2
+   PASS power_breakdown
+
+.. table:: Power by group, release 1.0 and 1.1 (typical corner, workload activity)
+
+   ============================ ========= ========= =========
+   group                        1.0 (mW)  1.1 (mW)  change
+   ============================ ========= ========= =========
+   root and trunk               2.33      2.33      0.00
+   branch buffers               9.07      6.23      -2.84
+   clock gates                  1.16      1.10      -0.06
+   leaf buffers                 23.15     10.77     -12.38
+   dummy loads                  1.43      0.22      -1.21
+   clock wires                  7.32      7.27      -0.05
+   register clock pins          5.59      5.59      0.00
+   **clock network**            50.05     33.51     -16.54
+   registers                    50.16     49.96     -0.20
+   combinational logic          8.08      8.07      -0.01
+   macros                       13.39     13.39     0.00
+   **total**                    121.69    104.94    -16.75
+   ============================ ========= ========= =========
+
+.. table:: Standard-cell area by kind, release 1.0 and 1.1
+
+   ================================= ========== ========== =========
+   kind                              1.0 (um2)  1.1 (um2)  change
+   ================================= ========== ========== =========
+   logic                             566,661    566,820    +159
+   flip-flops                        883,979    883,976    -3
+   clock tree                        116,884    72,188     -44,696
+   hold cells                        16,819     16,054     -765
+   repair buffers and upsized cells  127,844    126,364    -1,480
+   tie cells                         36,847     4,971      -31,876
+   antenna diodes                    631        691        +60
+   **total**                         1,749,666  1,671,064  -78,602
+   ================================= ========== ========== =========
+
+The clock network gives back 16.5 mW, three quarters of it in the leaf buffers: 2,933 leaves are now
+``sg13g2_buf_4`` (134 in 1.0) and 74 dummy loads remain of 1,470. The leaves keep a mean fanout of 4.7 and a
+mean half-perimeter of 53.2 um. The tie cells fall from 5,077 to 685. The registers, now 48% of the power,
+are the largest group; on the 1.0 database clock gates on register banks with a shared load enable were
+estimated to save about 9.3 mW more (design specification, section Power and area). By unit the coders
+draw 21.7 to 21.9 mW each, against 25.3 to 25.6 mW in 1.0.
