@@ -507,7 +507,9 @@ checks passing, signs a revision off.
 
 Both revisions are released as ``v1.0`` (commit 37ec71b): ``make signoff``
 from a clean checkout of that commit rebuilt the base and the ECO revision and
-signed both off.
+signed both off. The figures of these notes are those of release 1.0. Release
+1.1, which draws less power on a smaller cell area, is not yet signed off; its
+open items are listed in the README and the sign-off's pending list.
 
 The base is signed off: its sign-off run gave ``SIGNOFF PASS`` with no open
 item, and the scan shift, four-state reset, clock tree and utilization checks

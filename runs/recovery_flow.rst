@@ -115,3 +115,43 @@ stage now buffers every SRAM output above 51 fF, 80% of the 64 fF at which the S
 counted, at 58.6 and 64.1 fF. The same run gave 104.94 mW on the
 workload, 1,671,030 um2 of standard cells, +0.379 ns of setup at the slow corner and +0.076 ns of hold at
 the fast corner.
+
+Release run
+-----------
+
+``make signoff THREADS=10 ROUTE_THREADS=11`` ran in a fresh clone of d372266 with an empty build folder,
+from 14:55. Synthesis, floorplan and placement gave the same databases as release 1.0, byte for byte, and
+the clock-tree, global-route and detailed-route databases were byte for byte those of the trials above.
+While the detailed route ran, sign-off of trial F found the SRAM output at 64.13 fF; ``make`` was held
+(``kill -STOP``) before it reached the hold stage, the clone was fast-forwarded to e726394, which adds the
+SRAM output buffers to the hold stage and changes no earlier stage's inputs, and ``make`` went on. The clone
+was later fast-forwarded to the commits that record the figures and list the open items (bcea6a7 and
+48d6236) before sign-off read them; those also carry 7ea8407, the port-register name fix of the clock-tree
+stage, which this run did not use. Every stage of the run therefore ran the flow of e726394.
+
+The hold stage sized up the two slew drivers, buffered the flag SRAM outputs of coders 2 and 3, inserted
+174 hold buffers and rerouted 392 nets; its third session read +0.321 ns of setup and +0.047 ns of hold. The
+final stage's report gave +0.400 ns and 1,671,064 um2, and the base reached its GDS at 16:17.
+
+``signoff run --record`` with the checks that give the recorded figures renewed ``runs/signoff.csv`` on the
+run's own databases (base: 104.94 mW, 1,671,060 um2, +0.400 ns setup, +0.076 ns hold; ECO: 105.01 mW,
+1,675,288 um2, +0.315 ns setup, +0.076 ns hold). The record run of the ECO database found one short::
+
+   fail shorts: 1 shorts: clknet_4_6_0_merge_clk_clone32 to net35265 on Metal2 at 2584.320 926.940 um
+
+The ECO stage sets every clock net's wire aside while the router works and puts it back where the router
+changed it (``route_holding_clocks``). On this base the router rewired the merge leaf net beside the moved
+output paths, and its wire, put back, crosses the new route of ``net35265``. On the 1.0 base only the
+``clk_core`` port net and the trunk were put back.
+
+The base's sign-off gave a mean ``clk_core`` arrival at the port registers of 2.369 ns at the slow corner
+(1.0: 2.333 ns), outside the goal of 2.313 to 2.353 ns. A comparison of every port register's arrival on
+the two final databases, without derates, put the mean 30 ps later: 10 ps above the leaf buffers and 23 ps
+across the leaves of the 197 port registers whose leaves had been resized (18 registers on unchanged
+leaves moved 13 ps earlier there). The leaf resizing was meant to skip them, but it compared the timer's
+names, without escapes, with the database's escaped names, so only registers without a bus index were
+skipped. With the names matched (7ea8407) the stage resizes 2,847 leaves on the same placement and keeps
+86 leaves of port registers; the flow has not run with that change.
+
+The sign-off runs of both revisions were still running when this section was written; their verdicts
+follow.
