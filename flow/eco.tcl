@@ -245,8 +245,15 @@ global_route -end_incremental -allow_congestion
 # works on all of them, so trials set it low.
 set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : $threads}]
 set iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 30}]
+# Only the clock port nets and the trunk's wires are held: on the 1.1 base the router rewired a merge leaf
+# net beside the moved paths, and its held wire, put back, shorted a new route on Metal2. The leaf's new
+# wire keeps its cells, which the frozen tree is about, and the clock tree check measures its delay.
+set held_clocks [concat [clock_port_nets $block] [lmap net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} continue
+  set net
+}]]
 set clock_report [open $out/clock_wires.txt w]
-route_holding_clocks $block $out/drc.rpt $iterations $clock_report
+route_holding_clocks $block $out/drc.rpt $iterations $clock_report $held_clocks
 
 # antennas left after routing, on every net
 # The router also rewires nets that it was not asked to route: on the base of b061772 it left _053861_, a net
@@ -269,7 +276,7 @@ for {set round 1} {$round <= 3} {incr round} {
   legalise $block $diodes
   unroute [lsort -unique [lmap iterm $violating { $iterm getNet }]]
   global_route -end_incremental -allow_congestion
-  route_holding_clocks $block $out/drc_antenna_$round.rpt $iterations $clock_report
+  route_holding_clocks $block $out/drc_antenna_$round.rpt $iterations $clock_report $held_clocks
 }
 check_antennas -report_file $out/antenna.rpt
 
