@@ -1058,9 +1058,13 @@ becomes ``sg13g2_buf_4`` and loses its dummy loads, and an ``sg13g2_buf_16``
 whose loads are all such leaves becomes ``sg13g2_buf_8``. A leaf that drives a
 port register keeps its cells, and so does every buffer above it, so that the
 clock arrival at the port registers, to which the wavelet stage and the
-packetizer are balanced, stays where release 1.0 put it. The smaller leaf
-drives a lighter net, so its delay stays within a few picoseconds of the old
-one.
+packetizer are balanced, stays where release 1.0 put it. With placement
+parasitics the smaller leaf, on its lighter net, stays within a few
+picoseconds of the old one; on the extracted route of the 1.1 release run it
+was about 23 ps slower. That run resized the leaves of 197 port registers too,
+since the stage then compared the timer's names with the database's escaped
+names, and their mean arrival came 36 ps after 1.0's at the slow corner. The
+names are matched since 7ea8407, which keeps 86 leaves of port registers.
 
 .. list-table:: Clock tree before and after the leaf resizing, placement of 37ec71b, placement parasitics
    :header-rows: 1
@@ -1552,9 +1556,14 @@ routed again. Fill and supply connections follow.
 The detailed router can rewire nets that it was not asked to route. In the
 trials on the unfinished base it dropped the Metal3 stub between the
 ``clk_core`` pin and its first via, which left the clock open. The stage
-therefore copies the wire of every clock net before each detailed route and
-puts the base's wire back on any clock net that the router changed, and lists
-those nets in ``clock_wires.txt``.
+therefore copies the wires of the clock port nets and of the trunk (the nets
+with a non-default rule) before each detailed route, puts the base's wire back
+on any of them that the router changed, and lists those nets in
+``clock_wires.txt``. Until 6c7464b it did so for every clock net; on the 1.1
+base the router rewired a merge leaf net beside the moved paths, and its old
+wire, put back, crossed a new route on Metal2. The router's rewiring of other
+clock nets keeps their cells, and the clock-tree comparison above measures its
+delay.
 
 .. list-table:: ECO stage outputs in ``build/ebcot_eco/final``
    :header-rows: 1

@@ -153,5 +153,34 @@ names, without escapes, with the database's escaped names, so only registers wit
 skipped. With the names matched (7ea8407) the stage resizes 2,847 leaves on the same placement and keeps
 86 leaves of port registers; the flow has not run with that change.
 
-The sign-off runs of both revisions were still running when this section was written; their verdicts
-follow.
+Verdicts::
+
+   FAIL  goals        6 of 7 items passed, 0 s
+           fail clock_latency_ns/max: 2.3689 (at most 2.353)
+   PASS  faults       2 of 2 items passed, 43 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF FAIL ebcot (not signed off): 30 passed; failed: goals; not applicable: frozen, rebuilt, levels
+
+The base passed every other check, DRC and LVS among them (IR drop 0.62% on VDD and 0.26% on VSS), and
+its own checks passed: scan shift through the nine chains, the four-state reset run, the clock tree
+(slow 2.098 to 2.525 ns, spread 0.427 ns; fast 0.909 to 1.085 ns, spread 0.176 ns), utilization and the
+views' read-back. The pending row of the arrival goal was committed after this run had read the pending
+list, so the goal counts as failed rather than open.
+
+The ECO revision's sign-off failed routing and LVS on the short and was then killed by the kernel out of
+memory (``Killed`` in its log; the kernel's log names a python3 process of 10 GB), while trial runs of this
+session shared the machine, so its DRC and its verdict are missing. Its own checks passed: scan shift,
+clock tree, clock tree against the base (within 3 ps), disturbance (352 added and 89 moved, 0.52%) and the
+views' read-back.
+
+Fixes tried after the run
+-------------------------
+
+ECO short (6c7464b). The ECO stage now holds only the clock port nets and the trunk while it routes, as the
+hold stage does, and lets the router keep its rewiring of other clock nets. Run on the release base
+(``THREADS=4``), it gave no short: ``signoff run signoff/ebcot_eco.toml --only routing`` failed only
+because nothing failed under the pending row ``ebcot_eco:routing:*``. The clock tree was within 3 ps of the
+base and 441 instances were added or moved (0.52%).
+
+Port-register names (7ea8407). A run of the flow of 747b3bb from the placement of the release run was
+still going when this was written.
