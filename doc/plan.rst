@@ -1064,7 +1064,10 @@ picoseconds of the old one; on the extracted route of the 1.1 release run it
 was about 23 ps slower. That run resized the leaves of 197 port registers too,
 since the stage then compared the timer's names with the database's escaped
 names, and their mean arrival came 36 ps after 1.0's at the slow corner. The
-names are matched since 7ea8407, which keeps 86 leaves of port registers.
+names are matched since 7ea8407, which keeps 86 leaves of port registers, but
+a trial with it still gave 2.366 ns: the tree above the leaves came 10 to
+27 ps later than 1.0's on two routes of the same placement and tree, so the
+arrival at the port registers must be trimmed after the route to hold 1.0's.
 
 .. list-table:: Clock tree before and after the leaf resizing, placement of 37ec71b, placement parasitics
    :header-rows: 1

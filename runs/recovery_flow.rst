@@ -151,7 +151,7 @@ across the leaves of the 197 port registers whose leaves had been resized (18 re
 leaves moved 13 ps earlier there). The leaf resizing was meant to skip them, but it compared the timer's
 names, without escapes, with the database's escaped names, so only registers without a bus index were
 skipped. With the names matched (7ea8407) the stage resizes 2,847 leaves on the same placement and keeps
-86 leaves of port registers; the flow has not run with that change.
+86 leaves of port registers; the trial below shows that this alone does not bring the arrival back.
 
 Verdicts::
 
@@ -182,5 +182,12 @@ hold stage does, and lets the router keep its rewiring of other clock nets. Run 
 because nothing failed under the pending row ``ebcot_eco:routing:*``. The clock tree was within 3 ps of the
 base and 441 instances were added or moved (0.52%).
 
-Port-register names (7ea8407). A run of the flow of 747b3bb from the placement of the release run was
-still going when this was written.
+Port-register names (7ea8407). The flow of 747b3bb, which matches the names, ran from the release run's
+placement to its final database (``THREADS=10 ROUTE_THREADS=11``): 2,847 leaves resized and 86 leaves of
+port registers kept, setup +0.343 ns and hold +0.078 ns at sign-off, 1,672,579 um2. ``signoff run --only
+clocks`` on it gave a mean port-register arrival of 2.366 / 1.505 / 1.010 ns at the slow, typical and fast
+corners, 3 ps earlier than the release run and still 33 ps after 1.0's at the slow corner. Without derates,
+against 1.0's final database, the port registers' leaves now add 6 ps less than in 1.0 and the tree above
+them 27 ps more, where the release run had 20 ps more in the leaves and 10 ps more above them. The leaves
+therefore do not explain the shift: the upper tree's delay on the extracted route moves from route to
+route by more than the 20 ps that the target allows, and the arrival must be trimmed after the route.
