@@ -65,7 +65,7 @@ extracts the rerouted database again (``hold/check.txt``).
    trial repair                           resized or rerouted  setup at the    setup after pins over a
                                           added      nets      repair (ns)     reroute     limit
    ===== ================================ ========== ========= =============== =========== ==============
-   A     margin 0.20, recovery            250 buffers to delay cells; stopped
+   A     margin 0.20, recovery            250        stopped   not run         not run     not run
    B     margin 0.20, recovery, delay     355        1,090     0.208           0.104       not reported
          cells barred
    C     margin 0.30, recovery            351        1,088     0.286           0.175       199
