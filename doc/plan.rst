@@ -1290,7 +1290,7 @@ whose chains the old strip order had stitched across the block
 (``postroute_trial.rst``); the placement stage's path order leaves it nothing
 to do, and it was removed from the flow.
 
-Power recovery on the extracted wires was tried in this session and left out
+Power recovery on the extracted wires was tried for release 1.1 and left out
 (``recovery_flow.rst``). ``repair_timing -recover_power``, with the cells of
 the ``wv_*``, ``t2_*`` and ``tr_*`` port paths held, sized about 360 cells
 down. Left to itself it took delay cells for low-power buffers; with those

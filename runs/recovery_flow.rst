@@ -168,8 +168,8 @@ views' read-back. The pending row of the arrival goal was committed after this r
 list, so the goal counts as failed rather than open.
 
 The ECO revision's sign-off failed routing and LVS on the short and was then killed by the kernel out of
-memory (``Killed`` in its log; the kernel's log names a python3 process of 10 GB), while trial runs of this
-session shared the machine, so its DRC and its verdict are missing. Its own checks passed: scan shift,
+memory (``Killed`` in its log; the kernel's log names a python3 process of 10 GB), while trial runs
+shared the machine, so its DRC and its verdict are missing. Its own checks passed: scan shift,
 clock tree, clock tree against the base (within 3 ps), disturbance (352 added and 89 moved, 0.52%) and the
 views' read-back.
 
