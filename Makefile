@@ -97,7 +97,7 @@ $(BUILD)/$(1)/done: $(BUILD)/$(1)/inputs.sha
 	@touch $$@
 
 $(BUILD)/$(1)/report.sha: $(BUILD)/$(1)/done FORCE
-	$$(call update_hash,$(BUILD)/$(1)/$(DESIGN).odb flow/setup.tcl flow/report.tcl flow/wire_rc.tcl flow/extract.tcl $(SDC),$(PLACE_SETTINGS))
+	$$(call update_hash,$(BUILD)/$(1)/$(DESIGN).odb flow/setup.tcl flow/report.tcl flow/wire_rc.tcl flow/extract.tcl flow/clock_gates.tcl $(SDC),$(PLACE_SETTINGS))
 
 $(BUILD)/$(1)/report.done: $(BUILD)/$(1)/report.sha
 	$$(call run_stage,env REPORT_STAGE=$(1) $(OPENROAD) flow/report.tcl,$(BUILD)/$(1)/report.log)

@@ -316,3 +316,135 @@ proc buffer_macro_outputs {block limit} {
   }
   return $buffers
 }
+
+# wire of each trunk net by layer, and its vias
+proc trunk_wires {block nets file} {
+  set report [open $file w]
+  foreach net $nets {
+    set length [dict create]
+    set vias [dict create]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set previous {}
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+        set previous {}
+      } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+        set point [$decoder getPoint]
+        if {[llength $previous]} {
+          dict incr length [[$decoder getLayer] getName] \
+            [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
+        }
+        set previous $point
+      } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+        dict incr vias [[$decoder getTechVia] getName]
+      } elseif {$op == $odb::dbWireDecoder_VIA} {
+        dict incr vias [[$decoder getVia] getName]
+      }
+    }
+    set microns [lmap {layer run} $length { format "%s %.1f um" $layer [ord::dbu_to_microns $run] }]
+    set cuts [lmap {name count} $vias { string cat "$name $count" }]
+    puts $report "[$net getName]: [join $microns {, }]; vias [join $cuts {, }]"
+  }
+  close $report
+}
+
+# Route guides of a trunk net on two upper layers, in place of the global router's
+# Pins within four gcells of each other form one group (the trunk's loads beside the root buffer of the
+# tree, which legalisation put up to 20 um away in a trial). A spine
+# on the horizontal layer runs from the first group's column to the last, a stub on the vertical layer runs
+# in each group's column from the spine to the group, and each group's box of gcells gets every layer from
+# its pins' layer up to the vertical layer. The spine takes the group row that gives the least stub length.
+# The incremental global router keeps the layer range of its first session for every net, so it cannot be
+# asked for this.
+proc upper_layer_guides {block net vertical horizontal} {
+  set tech [$block getTech]
+  set v_layer [$tech findLayer $vertical]
+  set h_layer [$tech findLayer $horizontal]
+  if {[$v_layer getDirection] ne "VERTICAL" || [$h_layer getDirection] ne "HORIZONTAL"} {
+    error "trunk layers $vertical and $horizontal are not vertical and horizontal"
+  }
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  # groups: {column row c0 r0 c1 r1 lowest_level}, the first pin's gcell and the box of all
+  set reach 4
+  set groups {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set column [lsearch -sorted -integer -bisect $xs [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set row [lsearch -sorted -integer -bisect $ys [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set level ""
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        set candidate [[$geometry getTechLayer] getRoutingLevel]
+        if {$level eq "" || $candidate < $level} {
+          set level $candidate
+        }
+      }
+    }
+    set joined 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex $groups $i] gc gr c0 r0 c1 r1 lowest
+      if {$column >= $c0 - $reach && $column <= $c1 + $reach && $row >= $r0 - $reach && $row <= $r1 + $reach} {
+        lset groups $i [list $gc $gr [expr {min($c0, $column)}] [expr {min($r0, $row)}] [expr {max($c1, $column)}] \
+          [expr {max($r1, $row)}] [expr {min($lowest, $level)}]]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend groups [list $column $row $column $row $column $row $level]
+    }
+  }
+  set spine ""
+  foreach candidate [lsort -integer -unique [lmap group $groups { lindex $group 1 }]] {
+    set stubs 0
+    foreach group $groups {
+      set stubs [expr {$stubs + abs([lindex $group 1] - $candidate)}]
+    }
+    if {$spine eq "" || $stubs < $spine_stubs} {
+      set spine $candidate
+      set spine_stubs $stubs
+    }
+  }
+  set columns [lsort -integer [lmap group $groups { lindex $group 0 }]]
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  trunk_guide $net $h_layer $h_layer [gcell_box $block [lindex $columns 0] $spine [lindex $columns end] $spine] 0
+  set count 1
+  foreach group $groups {
+    lassign $group column row c0 r0 c1 r1 level
+    # the group's box on every layer from its pins' layer to the vertical layer
+    set first 1
+    while {$level < [$v_layer getRoutingLevel]} {
+      set here [$tech findRoutingLayer $level]
+      set above [$tech findRoutingLayer [expr {$level + 1}]]
+      trunk_guide $net $here $above [gcell_box $block $c0 $r0 $c1 $r1] $first
+      set first 0
+      incr level
+      incr count
+    }
+    # its stub on the vertical layer, and the via to the spine
+    trunk_guide $net $v_layer $v_layer [gcell_box $block $column [expr {min($spine, $r0)}] $column [expr {max($spine, $r1)}]] 0
+    trunk_guide $net $v_layer $h_layer [gcell_box $block $column $spine $column $spine] 0
+    incr count 2
+  }
+  return $count
+}
+
+# the box of gcells from column c0, row r0 to column c1, row r1
+proc gcell_box {block c0 r0 c1 r1} {
+  set grid [$block getGCellGrid]
+  set xs [concat [$grid getGridX] [[$block getDieArea] xMax]]
+  set ys [concat [$grid getGridY] [[$block getDieArea] yMax]]
+  return [odb::new_Rect [lindex $xs $c0] [lindex $ys $r0] [lindex $xs [expr {$c1 + 1}]] [lindex $ys [expr {$r1 + 1}]]]
+}
+
+proc trunk_guide {net layer via box term} {
+  set guide [odb::dbGuide_create $net $layer $via $box 0]
+  if {$term} {
+    $guide setIsConnectedToTerm 1
+  }
+}

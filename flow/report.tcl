@@ -195,6 +195,28 @@ puts $metrics [format "fill_cells %d" $fill_count]
 puts $metrics [format "cell_area_um2 %.0f" $cell_area]
 puts $metrics [format "core_area_um2 %.0f" $core_area]
 puts $metrics [format "utilisation_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+
+# mean clk_core arrival at the port registers, late at the slow corner and early at the fast corner, without
+# the constraints' derates, as the clock that the chip balances to (sign-off's clock_latency_ns is the
+# figure of record); last here, since the derates are taken off
+if {$stage ne "place"} {
+  source $flow_dir/clock_gates.tcl
+  unset_timing_derate
+  set late {}
+  set early {}
+  foreach name [dict keys [port_registers]] {
+    set pin [get_pins -quiet $name/CLK]
+    if {$pin eq "" || [get_full_name [get_property $pin clocks]] ne "clk_core"} continue
+    lappend late [get_property $pin arrival_max_rise]
+    lappend early [get_property $pin arrival_min_rise]
+  }
+  if {![llength $late]} {
+    lappend failures "no port register clocked by clk_core"
+  } else {
+    puts $metrics [format "port_register_clock_ns slow %.3f fast %.3f (%d registers)" \
+      [expr {[tcl::mathop::+ {*}$late] / [llength $late]}] [expr {[tcl::mathop::+ {*}$early] / [llength $early]}] [llength $late]]
+  }
+}
 close $metrics
 
 set summary [open $out/checks.txt w]

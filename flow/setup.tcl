@@ -40,6 +40,10 @@ set sdc_shift $root_dir/constraints/ebcot_shift.sdc
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set route_min_layer Metal2
 set route_max_layer Metal5
+# the clock trunk's own layers (flow/trunk.tcl)
+set trunk_vertical_layer Metal4
+set trunk_horizontal_layer Metal5
+set trunk_load_cells {sg13g2_inv_8}
 
 proc stage_dir {stage} {
   global build_dir
