@@ -1058,16 +1058,24 @@ becomes ``sg13g2_buf_4`` and loses its dummy loads, and an ``sg13g2_buf_16``
 whose loads are all such leaves becomes ``sg13g2_buf_8``. A leaf that drives a
 port register keeps its cells, and so does every buffer above it, so that the
 clock arrival at the port registers, to which the wavelet stage and the
-packetizer are balanced, stays where release 1.0 put it. With placement
-parasitics the smaller leaf, on its lighter net, stays within a few
-picoseconds of the old one; on the extracted route of the 1.1 release run it
-was about 23 ps slower. That run resized the leaves of 197 port registers too,
-since the stage then compared the timer's names with the database's escaped
-names, and their mean arrival came 36 ps after 1.0's at the slow corner. The
-names are matched since 7ea8407, which keeps 86 leaves of port registers, but
-a trial with it still gave 2.366 ns: the tree above the leaves came 10 to
-27 ps later than 1.0's on two routes of the same placement and tree, so the
-arrival at the port registers must be trimmed after the route to hold 1.0's.
+packetizer are balanced, stays within 20 ps of where release 1.0 put it at each
+corner (2.333, 1.479 and 0.989 ns at the slow, typical and fast corners). The
+release run of e726394 still resized the leaves of 197 port registers, since
+the stage then compared the timer's names with the database's escaped names;
+the names are matched since 7ea8407.
+
+The leaves did not decide the arrival, though: on two routes of the same tree
+the mean arrival at the port registers came 33 and 36 ps after 1.0's at the
+slow corner, and the difference lay at the root. The trunk, one net of
+1,070 um from the ``clk_core`` input buffer to the tree's root buffer, is
+routed again after the repair among fixed neighbours, and on Metal2 and Metal3
+it took 23 to 25 vias where 1.0's took 12, at 20 ohm a cut. The trunk stage
+now draws the trunk's guides on Metal4 and Metal5, as this section first
+planned, and the router keeps to them with a via stack at each pin. The trunk
+is then faster than 1.0's, having a quarter less capacitance, and one dummy
+load beside the root buffer (``sg13g2_inv_8``, 21 fF) puts the arrival back at
+1.0's at all three corners; the skew between sinks is unchanged
+(``recovery_flow.rst``, section Trunk on the upper layers).
 
 .. list-table:: Clock tree before and after the leaf resizing, placement of 37ec71b, placement parasitics
    :header-rows: 1
@@ -1282,7 +1290,10 @@ to route, and the wide wire of the clock trunk (the net with a non-default
 rule from the ``clk_core`` input buffer to the root of the tree) came out in
 two pieces on the route of 36a2987. The trunk stage (``flow/trunk.tcl``)
 therefore unroutes every such net after the hold stage and routes it alone,
-with every other wire in place.
+with every other wire in place, on Metal4 and Metal5 along guides that the
+stage draws itself: a spine on Metal5 and a stub on Metal4 to each group of
+pins. It first hangs the trunk's dummy load beside the root buffer of the tree
+(section Clock tree).
 
 The stage chain is route, hold, trunk and final. A post-route stage that
 reordered the scan chains on the routed database served the route of 36a2987,

@@ -191,3 +191,57 @@ against 1.0's final database, the port registers' leaves now add 6 ps less than 
 them 27 ps more, where the release run had 20 ps more in the leaves and 10 ps more above them. The leaves
 therefore do not explain the shift: the upper tree's delay on the extracted route moves from route to
 route by more than the 20 ps that the target allows, and the arrival must be trimmed after the route.
+
+Trunk on the upper layers
+-------------------------
+
+The arrival at the port registers was traced stage by stage, without derates, on the slow-corner extraction
+of the release run, of the trial of 747b3bb and of release 1.0's final database. Against 1.0 the two 1.1
+routes had the clock 30 and 35 ps later at the output of the tree's root buffer (``clkbuf_0_clk_core``), and
+about 10 ps of that was made up again further down. The root buffer's input net, the trunk ``net38363``
+(1,070 um from the ``clk_core`` input buffer), had the same placement, length and capacitance in all three
+(0.125 pF), but its series resistance from driver to the root buffer was 694 ohm in 1.0 and 970 ohm in the
+release run: 25 vias against 12, at 20 ohm a cut, and more jogs on Metal2. The trunk stage routes that net
+again after the repair, among fixed neighbours, so its delay follows the neighbours.
+
+Each trial below ran the trunk stage on a repaired database (``hold/ebcot.odb``) and then the final stage and
+its report; ``port_register_clock_ns`` is the report's mean arrival without derates, and the last three
+columns are ``signoff run --only clocks`` (mean ``clk_core`` arrival at the 215 port registers, slow /
+typical / fast). Databases: e726394 is the release run's, 747b3bb the trial above with the port-register
+names matched.
+
+.. table:: Trunk stage trials
+
+   ======== ============================================== ================ ========== ============================
+   database trunk                                          vias             report, ns sign-off, ns
+   ======== ============================================== ================ ========== ============================
+   e726394  Metal2 and Metal3, global router (release run) 25               2.352      2.369 / 1.508 / 1.013
+   747b3bb  Metal2 and Metal3, global router               23               2.343      2.366 / 1.505 / 1.010
+   e726394  Metal4 and Metal5 guides                       12               2.286      2.307 / 1.456 / 0.969
+   e726394  Metal4 and Metal5 guides, default width        12               2.286      not run
+   e726394  Metal4 stubs, Metal3 spine guides              29               2.349      not run
+   747b3bb  Metal4 stubs, Metal3 spine guides              25               2.331      not run
+   747b3bb  Metal4 and Metal5, ``sg13g2_buf_16`` stage     12               2.376      not run
+   747b3bb  Metal4 and Metal5 guides                       12               2.281      2.307 / 1.456 / 0.969
+   747b3bb  Metal4 and Metal5, one ``sg13g2_inv_16`` load  15               2.326      2.350 / 1.495 / 1.006
+   747b3bb  Metal4 and Metal5, two ``sg13g2_inv_16`` loads 17               2.373      not run
+   747b3bb  Metal4 and Metal5, one ``sg13g2_inv_8`` load   14               2.311      2.336 / 1.482 / 0.993
+   ======== ============================================== ================ ========== ============================
+
+The rows of the release run and of 747b3bb are figures of the trunk stage as it was, from the same
+sign-off runs as above (report figure: the trace's mean). On Metal4 and Metal5 the router kept to the
+guides, with one via stack at each pin, and the trunk's capacitance fell to 0.093 pF: every sink came about
+60 ps earlier than in the release run and 26 ps earlier than in 1.0, outside the 20 ps at the slow and
+typical corners. The wire's width made no difference to the extraction's resistance. With a Metal3 spine
+the router left the guides for Metal5 over about 300 um and took 25 to 29 vias, as unsteady as before. A
+buffer stage between the input buffer and the trunk added 95 ps (the buffer alone 116 ps at the slow
+corner), far more than the 26 ps needed. Sized at the timer without a new route, an ``sg13g2_buf_8`` in place
+of the input buffer moved the slow corner by 46 ps and the fast one by only 9 ps, and ``sg13g2_buf_2``
+leaves under the port registers moved them 6 ps earlier, since their lighter inputs speed up the branch
+above. A dummy load beside the root buffer moves all three corners alike, as a longer wire would: one
+``sg13g2_inv_16`` (41 fF) added 43 / 39 / 36 ps, and the stage takes one ``sg13g2_inv_8`` (21 fF), which
+came 3 / 3 / 4 ps after 1.0's arrival (flow of 3d299cf, ``ROUTE_THREADS=4``). On the
+database of 747b3bb sign-off's clock skew over every sink stayed at 0.425 ns and the port-register skew at
+0.169 to 0.172 ns; over all trials the final report's setup lay between +0.342 and +0.401 ns and its hold
+between +0.069 and +0.098 ns.
+
