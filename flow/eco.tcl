@@ -245,13 +245,12 @@ global_route -end_incremental -allow_congestion
 # works on all of them, so trials set it low.
 set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : $threads}]
 set iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 30}]
-# Only the clock port nets and the trunk's wires are held: on the 1.1 base the router rewired a merge leaf
-# net beside the moved paths, and its held wire, put back, shorted a new route on Metal2. The leaf's new
-# wire keeps its cells, which the frozen tree is about, and the clock tree check measures its delay.
-set held_clocks [concat [clock_port_nets $block] [lmap net [$block getNets] {
-  if {[$net getNonDefaultRule] eq "NULL"} continue
-  set net
-}]]
+# Only the clock port nets' wires are held, as in the hold stage. On the 1.1 base of e726394 the router
+# rewired a merge leaf net beside the moved paths, and its held wire, put back, shorted a new route on
+# Metal2; on the base of ce275b8 it rewired the trunk beside its dummy load, and the trunk's held wire, put
+# back, broke the spacing rule with a new Metal3 route twice. A rewired net keeps its cells, which the frozen tree
+# is about, and the clock tree check measures its delay.
+set held_clocks [clock_port_nets $block]
 set clock_report [open $out/clock_wires.txt w]
 route_holding_clocks $block $out/drc.rpt $iterations $clock_report $held_clocks
 
