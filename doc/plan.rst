@@ -1570,14 +1570,15 @@ routed again. Fill and supply connections follow.
 The detailed router can rewire nets that it was not asked to route. In the
 trials on the unfinished base it dropped the Metal3 stub between the
 ``clk_core`` pin and its first via, which left the clock open. The stage
-therefore copies the wires of the clock port nets and of the trunk (the nets
-with a non-default rule) before each detailed route, puts the base's wire back
-on any of them that the router changed, and lists those nets in
-``clock_wires.txt``. Until 6c7464b it did so for every clock net; on the 1.1
-base the router rewired a merge leaf net beside the moved paths, and its old
-wire, put back, crossed a new route on Metal2. The router's rewiring of other
-clock nets keeps their cells, and the clock-tree comparison above measures its
-delay.
+therefore copies the wires of the clock port nets before each detailed route,
+puts the base's wire back on any of them that the router changed, and lists
+those nets in ``clock_wires.txt``. Until 6c7464b it did so for every clock net;
+on the 1.1 base of e726394 the router rewired a merge leaf net beside the moved
+paths, and its old wire, put back, crossed a new route on Metal2. Until 79981a2
+it also held the trunk; on the base of ce275b8 the router rewired the trunk
+beside its dummy load, and its old wire, put back, broke the Metal3 spacing
+rule twice against a new route. The router's rewiring of other clock nets
+keeps their cells, and the clock-tree comparison above measures its delay.
 
 .. list-table:: ECO stage outputs in ``build/ebcot_eco/final``
    :header-rows: 1

@@ -247,9 +247,8 @@ set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREAD
 set iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 30}]
 # Only the clock port nets' wires are held, as in the hold stage. On the 1.1 base of e726394 the router
 # rewired a merge leaf net beside the moved paths, and its held wire, put back, shorted a new route on
-# Metal2; on the base of ce275b8 it rewired the trunk beside its dummy load, and the trunk's held wire, put
-# back, broke the spacing rule with a new Metal3 route twice. A rewired net keeps its cells, which the frozen tree
-# is about, and the clock tree check measures its delay.
+# Metal2. The trunk is routed again alone once the antenna rounds are done (below). A rewired net keeps its
+# cells, which the frozen tree is about, and the clock tree check measures its delay.
 set held_clocks [clock_port_nets $block]
 set clock_report [open $out/clock_wires.txt w]
 route_holding_clocks $block $out/drc.rpt $iterations $clock_report $held_clocks
@@ -277,6 +276,26 @@ for {set round 1} {$round <= 3} {incr round} {
   global_route -end_incremental -allow_congestion
   route_holding_clocks $block $out/drc_antenna_$round.rpt $iterations $clock_report $held_clocks
 }
+
+# the trunk routed again alone, on the trunk stage's guides
+# Held and put back, the trunk's old wire broke the Metal3 spacing rule against a new route beside the
+# trunk's dummy load (base of ce275b8); left to the router, the trunk came out with partial parasitics at
+# sign-off, as the repair's routes had once left it in two pieces. Routed alone with every other wire in
+# place, as the trunk stage routes it, it reconnects on Metal4 and Metal5.
+set trunk [lmap net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL" || [llength [$net getBTerms]]} continue
+  set net
+}]
+global_route -start_incremental -allow_congestion -congestion_report_file $out/congestion_trunk.rpt
+unroute $trunk
+global_route -end_incremental -allow_congestion
+foreach net $trunk {
+  set count [upper_layer_guides $block $net $trunk_vertical_layer $trunk_horizontal_layer]
+  puts "trunk net [$net getName]: $count guides up to $trunk_vertical_layer and $trunk_horizontal_layer"
+}
+route_holding_clocks $block $out/drc_trunk.rpt $iterations $clock_report $held_clocks
+trunk_wires $block $trunk $out/trunk_wires.txt
+
 check_antennas -report_file $out/antenna.rpt
 
 close $clock_report
