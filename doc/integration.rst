@@ -285,7 +285,10 @@ keeps its insertion and skew within 20 ps of the base.
 
 The chip balances the clocks of the block's neighbours to the mean arrival at
 the block's registers. The figures below come from the final database of the
-base built by the flow of commit b061772 (``runs/closure_flow.rst``).
+base of release 1.1, built by the flow of commit ce275b8
+(``runs/recovery_flow.rst``, section Release run of ce275b8). Release 1.1 keeps
+the mean ``clk_core`` arrival at the port registers within 5 ps of release
+1.0's (2.333, 1.479 and 0.989 ns), so a chip balanced to 1.0 needs no change.
 
 .. list-table:: Clock figures of the base
    :header-rows: 1
@@ -296,25 +299,25 @@ base built by the flow of commit b061772 (``runs/closure_flow.rst``).
      - Typical
      - Fast
    * - ``clk_core`` insertion over all sinks (a)
-     - 1.988 to 2.399 ns
+     - 2.074 to 2.499 ns
      - not measured
-     - 0.919 to 1.103 ns
+     - 0.893 to 1.070 ns
    * - ``clk_core`` skew over all sinks (a)
-     - 0.411 ns
+     - 0.425 ns
      - not measured
-     - 0.184 ns
+     - 0.177 ns
    * - ``clk_core`` mean arrival at the port registers (b)
-     - 2.333 ns
-     - 1.479 ns
-     - 0.989 ns
+     - 2.335 ns
+     - 1.482 ns
+     - 0.993 ns
    * - Port register skew, ``clk_core`` (b)
-     - 0.166 ns
-     - 0.098 ns
-     - 0.064 ns
+     - 0.171 ns
+     - 0.100 ns
+     - 0.065 ns
    * - ``ring_clk`` mean arrival at the port registers (b)
-     - 0.758 ns
-     - 0.481 ns
-     - 0.324 ns
+     - 0.771 ns
+     - 0.488 ns
+     - 0.329 ns
 
 Figures marked (a) come from ``scripts/clock_tree.tcl`` on that database's
 extraction, and those marked (b) from its sign-off run. Both meet the
@@ -335,10 +338,10 @@ through Metal5 straps, the SRAMs' supply pins.
 
 The specification allows the block 3% static IR drop on each rail, from its
 TopMetal1 pins to its cells. The drop of the chip's grid up to those pins adds
-to it and belongs to the chip's share. The sign-off of the base built by the
-flow of commit b061772 measured 7.53 mV (0.63%) on VDD and 3.74 mV (0.31%) on
-VSS, with the TopMetal1 pins as ideal supplies, and 121.7 mW on the workload
-run at the typical corner.
+to it and belongs to the chip's share. The sign-off of the base of release 1.1
+(flow of commit ce275b8) measured 7.61 mV (0.63%) on VDD and 3.41 mV (0.28%) on
+VSS, with the TopMetal1 pins as ideal supplies, and 105.1 mW on the workload
+run at the typical corner (release 1.0: 121.7 mW).
 
 
 Resets
@@ -413,8 +416,8 @@ and read from the final netlist.
      - 271
 
 The chains hold 13,918 flip-flops. ``scripts/scan_shift.sh`` shifted through
-all nine on the final databases of both revisions of the release run (commit
-37ec71b), with the lengths above.
+all nine on the final databases of both revisions of the 1.1 release run
+(commit ce275b8, ECO stage of 98f2026), with the lengths above.
 
 .. list-table:: Test signals
    :header-rows: 1
@@ -505,23 +508,26 @@ State of each revision
 Only a sign-off run that ends in ``SIGNOFF PASS``, with the project's own
 checks passing, signs a revision off.
 
-Both revisions are released as ``v1.0`` (commit 37ec71b): ``make signoff``
-from a clean checkout of that commit rebuilt the base and the ECO revision and
-signed both off. The figures of these notes are those of release 1.0. Release
-1.1, which draws less power on a smaller cell area, is not yet signed off; its
-open items are listed in the README and the sign-off's pending list.
+Both revisions are released as ``v1.1``. The release run of release 1.1
+(``make signoff`` from a clean checkout of commit ce275b8) built the base and
+signed it off; its ECO revision was built again in the same checkout with the
+ECO stage of commit 98f2026 and signed off (``runs/recovery_flow.rst``,
+section Release run of ce275b8). The figures of these notes are those of
+release 1.1 unless they name release 1.0. Release 1.0 is tag ``v1.0`` (commit
+37ec71b); 1.1 keeps its RTL, pins, constraints and clock arrival at the port
+registers, and draws 105.1 mW on the workload against 121.7 mW.
 
 The base is signed off: its sign-off run gave ``SIGNOFF PASS`` with no open
 item, and the scan shift, four-state reset, clock tree and utilization checks
 pass on it. Its route has no router violation, no open net and no antenna
 violation, its GDS has no DRC violation without waiver and is LVS clean, and
-setup and hold are met in both modes at every corner (worst setup +0.808 ns
-and worst hold +0.047 ns).
+setup and hold are met in both modes at every corner (worst setup +0.343 ns
+and worst hold +0.081 ns).
 
 The ECO revision, built by the ECO stage on that base, is signed off too:
 ``SIGNOFF PASS`` with no open item. Its netlist is proved equivalent to the
 frozen one, its logic, clock tree and outline are those of the base, it added
-or moved 0.51% of the base's instances, and its clock insertion and skew are
+or moved 0.47% of the base's instances, and its clock insertion and skew are
 within 1 ps of the base's at both corners.
 
 The views of both revisions read back with the kit alone: the netlist links,
@@ -529,7 +535,8 @@ the SPEF annotates every loaded net with no warning, each written SDC gives
 the committed constraints' worst slack, and each timing model carries its own
 corner.
 
-Open for both: the release bars. Run on each revision's released database,
+Open for both: the release bars. Run on each revision's database of release
+1.0 (not yet on 1.1's, whose RTL, bench and mutation draw are 1.0's),
 they passed every check but the mutation bar, which counts the design's own bench
 alone, which catches 25 of 30 drawn mutants against
 85% (27 of 30 with the extra bench of monitors), and the sign-off's pending

@@ -1577,8 +1577,11 @@ on the 1.1 base of e726394 the router rewired a merge leaf net beside the moved
 paths, and its old wire, put back, crossed a new route on Metal2. Until 79981a2
 it also held the trunk; on the base of ce275b8 the router rewired the trunk
 beside its dummy load, and its old wire, put back, broke the Metal3 spacing
-rule twice against a new route. The router's rewiring of other clock nets
-keeps their cells, and the clock-tree comparison above measures its delay.
+rule twice against a new route, while the trunk left to the router came out
+with partial parasitics. Since 98f2026 the stage therefore routes the trunk
+again alone at its end, on the guides that the trunk stage draws, with every
+other wire in place. The router's rewiring of other clock nets keeps their
+cells, and the clock-tree comparison above measures its delay.
 
 .. list-table:: ECO stage outputs in ``build/ebcot_eco/final``
    :header-rows: 1

@@ -245,3 +245,58 @@ database of 747b3bb sign-off's clock skew over every sink stayed at 0.425 ns and
 0.169 to 0.172 ns; over all trials the final report's setup lay between +0.342 and +0.401 ns and its hold
 between +0.069 and +0.098 ns.
 
+Release run of ce275b8
+----------------------
+
+``make signoff THREADS=10 ROUTE_THREADS=11`` ran in a fresh clone of ce275b8 with an empty build folder,
+from 20:20. Synthesis, placement, clock tree, global route, detailed route and the hold stage gave the
+databases of the trial of 747b3bb byte for byte, and the trunk stage gave the wire of the trial with one
+``sg13g2_inv_8`` (Metal4 464 um, Metal5 601 um, 14 vias). The final report read +0.343 ns of setup, +0.087 ns
+of hold and 2.311 / 0.983 ns of port-register arrival without derates, and the base reached its GDS at
+21:27.
+
+Verdict of the base::
+
+   PASS  drc          3 of 3 items passed, 3542 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS ebcot: 31 passed; not applicable: frozen, rebuilt, levels
+
+Its goals: 105.15 mW on the workload (at most 112), 1,672,597 um2 (at most 1,680,000), +0.343 ns of setup at
+the slow corner (at least +0.20) and a mean port-register arrival of 2.335 ns (2.313 to 2.353); at the
+typical and fast corners the arrival was 1.482 and 0.993 ns against 1.0's 1.479 and 0.989. The record check
+passed on the figures of ``runs/signoff.csv``, which are those of the release databases of e726394, within
+2%. Hold was +0.254 / +0.158 / +0.081 ns, the clock skew 0.425 ns and the port-register skew 0.171 ns, IR drop
+0.63% on VDD and 0.28% on VSS. Every own check of the base passed: scan shift through the nine chains, the
+four-state reset run, the clock tree (slow 2.074 to 2.499 ns, spread 0.425 ns; fast 0.893 to 1.070 ns,
+spread 0.177 ns), utilization and the views' read-back.
+
+The ECO revision, built beside the base's sign-off with the flow of ce275b8, failed its routing check::
+
+   fail rules/Metal_Spacing/Metal3: 2 in .../routing/violations.txt: net36837 and net38363 at 1299.338 889.820 um, ...
+
+The ECO's router had rewired the trunk beside its dummy load, and the stage had put the trunk's held wire
+back (``clock_wires.txt``: ``net38363 rewired by the router, wire restored``). Its sign-off was stopped
+before its DRC, and the clone was moved to 79981a2, which holds only the clock port nets, as the hold stage
+does; ``make signoff-eco`` built the ECO again. That ECO's parasitics check failed::
+
+   fail slow_1p08V_125C: 1 of 85769 loaded nets have no or partial parasitics (unrouted or open?): net38363
+
+so its sign-off was stopped too, and the clone was moved to 98f2026, which routes the trunk again alone at
+the end of the ECO stage on the trunk stage's guides. Neither change touches an input of the base's stages,
+so the base was not built again.
+
+The ECO stage of 98f2026 routed the ECO with the clock port nets held (the router had rewired
+``clk_core``, whose wire was put back), then the trunk alone on its guides (Metal4 466 um, Metal5 601 um,
+15 vias, no violation). Verdict of the ECO revision::
+
+   PASS  drc          3 of 3 items passed
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS ebcot_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+It read 105.23 mW and 1,676,480 um2, setup +0.342 / +2.267 / +2.918 ns and hold +0.254 / +0.158 / +0.081 ns at
+the slow, typical and fast corners, and a mean port-register arrival of 2.335 / 1.481 / 0.993 ns. Its own
+checks passed: scan shift through the nine chains, the clock tree (slow 2.073 to 2.498 ns, fast 0.892 to
+1.069 ns), the clock tree against the base (within 1 ps at both corners, 13,663 sinks), the disturbance
+(314 added and 89 moved, 403 of 85,489 base instances, 0.47%) and the views' read-back. Release 1.1 is
+tagged ``v1.1``.
+

@@ -50,6 +50,8 @@ stage. The DRC column is the detailed router's own count.
    recovery_trial_f       final           +0.379 s 0.00       +0.076 s         0         0         1,671,030
    recovery_release       hold check      +0.321 c 0.00       +0.047 c         n/a       0         n/a
    recovery_release       final           +0.400 s 0.00       +0.076 s         0         0         1,671,064
+   recovery_release2      hold check      +0.343 c 0.00       +0.042 c         n/a       0         n/a
+   recovery_release2      final           +0.343 s 0.00       +0.081 s         0         0         1,672,597
    ====================== =============== ======== ========== ================ ========= ========= ===============
 
 The rows east_column_macros are commit 43835cb. The overflow of the first of them (*) comes from a
@@ -104,8 +106,9 @@ The rows recovery_flow and recovery_trial are the 1.1 flow (``recovery_flow.rst`
 floorplan and placement databases of the 1.0 release run. The global-route row times on the global routes
 with the 0.79 scale and its corner factors (g); rows marked c are timed on the extraction with each
 corner's capacitance factor, as sign-off times it, and the trial rows are the hold stage's third session.
-The final rows of trial F and of the 1.1 release run (recovery_release, flow of e726394) read the setup
-and the fast-corner hold of their sign-off runs (s).
+The final rows of trial F and of the two 1.1 release runs (recovery_release, flow of e726394, and
+recovery_release2, flow of ce275b8, tag ``v1.1``) read the setup and the fast-corner hold of their sign-off
+runs (s).
 
 The release run (``make signoff`` from a fresh clone of 37ec71b, tag ``v1.0``) rebuilt the closure_flow rows
 byte for byte at the global and detailed route and gave the same sign-off figures; it is recorded in
