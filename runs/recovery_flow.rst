@@ -300,3 +300,8 @@ checks passed: scan shift through the nine chains, the clock tree (slow 2.073 to
 (314 added and 89 moved, 403 of 85,489 base instances, 0.47%) and the views' read-back. Release 1.1 is
 tagged ``v1.1``.
 
+``signoff run --record`` with the checks that give the recorded figures (``--only
+size,power,slack,routing,exceptions,sdc,bench,clocks``, then ``--only placement,constrained``) renewed
+``runs/signoff.csv`` on this run's databases of both revisions: base 105.15 mW, 1,672,600 um2, +0.343 ns
+setup, +0.081 ns hold; ECO 105.23 mW, 1,676,480 um2, +0.342 ns setup, +0.081 ns hold.
+
