@@ -14,6 +14,7 @@
     "rtl/ebcot_merge.sv",
     "rtl/ebcot_rate.sv",
     "rtl/ebcot_reset_sync.sv",
+    "rtl/ebcot_revision.sv",
     "rtl/ebcot_ring.sv",
     "rtl/ebcot_sram_fifo.sv",
     "rtl/ebcot_sram_flags.sv",

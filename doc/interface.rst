@@ -22,6 +22,10 @@ scan ports.
      - 7'h01
      - Node address of the block on the register ring (7 bits)
 
+The RTL describes two revisions of the block. Revision A0 is the default, and
+the define ``EBCOT_REVISION_A1``, given to the RTL and to the testbench alike,
+selects revision A1. They differ only as the register ring's section says.
+
 
 Ports
 -----
@@ -306,7 +310,7 @@ code-block. Before beat 0 of a code-block it stays low in the following cases:
 * The core is in reset, or does not yet hold a configuration after its reset.
 * No coder is both idle and enabled.
 * The code-block would open a group whose hull bank is not yet free. Group g
-  waits until all truncation records of group g - 2 has been accepted.
+  waits until all truncation records of group g - 2 have been accepted.
 
 A ``wv_first`` on any beat other than beat 0, or a code-block cut short by
 another ``wv_first``, is outside this specification and its result is not
@@ -431,8 +435,9 @@ then. It is also low while the node cannot store another word because
    * - 0x00
      - ID
      - RO
-     - 0xEB00 + ``NUM_CODERS``
-     - [3:0] ``NUM_CODERS``
+     - 0xEB00 + 16 * REVISION + ``NUM_CODERS``
+     - [3:0] ``NUM_CODERS``. [7:4] REVISION, 0 in revision A0 and 1 in
+       revision A1. [15:8] 0xEB.
    * - 0x01
      - ENABLE
      - RW
@@ -449,7 +454,9 @@ then. It is also low while the node cannot store another word because
      - RO
      - 0
      - [0] the core holds a configuration. [1] at least one group has
-       finished since the core's reset. Higher bits read 0.
+       finished since the core's reset. [2] TRUNCATED (revision A1, reads 0
+       in A0): the last finished group's selected threshold ``t*`` was above
+       0. Higher bits read 0.
    * - 0x04
      - GROUP
      - RO
@@ -466,10 +473,21 @@ then. It is also low while the node cannot store another word because
      - 0
      - [15:0] bytes selected for the group
 
-Other addresses read 0 and ignore writes. With four coders ID reads 0xEB04 and
-ENABLE resets to 0x000F. STATUS, GROUP, GROUP_BUDGET and GROUP_TOTAL are the
-ring's copies of the core's status. A group's status is set in the core no later
-than the acceptance of the group's last truncation word.
+Other addresses read 0 and ignore writes. With four coders ID reads 0xEB04 in
+revision A0 and 0xEB14 in revision A1, and ENABLE resets to 0x000F. STATUS,
+GROUP, GROUP_BUDGET and GROUP_TOTAL are the ring's copies of the core's status.
+A group's status is set in the core no later than the acceptance of the group's
+last truncation word.
+
+TRUNCATED is set with the rest of a group's status. It is 1 when the group's
+``t*`` is above 0, that is when ``total(0)`` exceeded the group's budget and at
+least one of its code-blocks left out a hull point, and 0 for a group with
+``t*`` equal to 0. It reads 0 after the core's reset until a group with ``t*``
+above 0 finishes (design specification, section Rate search).
+
+Revision A1 is a metal-only change of revision A0. It differs from A0 only in
+ID[7:4] and STATUS[2]; every other port, register and bound of this document
+holds for both.
 
 
 Crossing between the ring and the core
@@ -477,7 +495,8 @@ Crossing between the ring and the core
 
 ENABLE and BUDGET cross from the ring to the core together, as one
 configuration word. The core's status (STATUS bits, GROUP, GROUP_BUDGET and
-GROUP_TOTAL) crosses from the core to the ring as one status word. Each crossing
+GROUP_TOTAL, and in revision A1 TRUNCATED) crosses from the core to the ring as
+one status word. Each crossing
 is a four-phase handshake that repeats without pause. The sender loads its
 holding register, which has no reset, and then raises its request. The receiver
 synchronizes the request through two flip-flops, captures the word and raises
@@ -525,7 +544,7 @@ edge after ``ring_rst_n`` rises instead of the third.
      - ``ring_rst_n`` alone
    * - Cleared
      - Loader, coders, hull, rate search, merge and output stages. Group
-       numbering restarts at 0 and STATUS bit 1 is cleared.
+       numbering restarts at 0 and STATUS bits 1 and 2 are cleared.
      - Ring node and register file, which return to their reset values.
    * - Kept
      - Ring registers and ring traffic. SRAM contents become undefined and
@@ -547,7 +566,7 @@ edge after ``ring_rst_n`` rises instead of the third.
    * - After release
      - The core waits for a configuration word, and ``wv_ready`` stays low
        until it holds one. Within the crossing bound GROUP, GROUP_BUDGET and
-       GROUP_TOTAL read 0 on the ring and STATUS bit 1 reads 0.
+       GROUP_TOTAL read 0 on the ring and STATUS bits 1 and 2 read 0.
      - ``ring_in_ready`` stays low for two ``ring_clk`` edges. Within the
        crossing bound the core receives ENABLE and BUDGET at their reset
        values, and the ring's status copies are refreshed from the core.

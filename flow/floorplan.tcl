@@ -8,7 +8,14 @@ read_sdc $sdc_func
 set block [ord::get_db_block]
 
 # buffers that abc sized for an unplaced netlist; repair after placement buffers again
+# The nets that the RTL keeps as tap points of a metal-only revision keep their names: their buffers stay.
+set tap_nets [get_nets -quiet {u_rate.search_start u_rate.step_over u_rate.group_finish u_ring.status_load u_ring.status_capture}]
+if {[llength $tap_nets] != 5} {
+  error "[llength $tap_nets] of the 5 tap nets are in the netlist"
+}
+set_dont_touch $tap_nets
 remove_buffers
+unset_dont_touch $tap_nets
 
 # scan flops
 # Every flop becomes its scan twin here, before the power grid, after which scan_replace crashes on this kit.

@@ -15,7 +15,15 @@ foreach lib [dict get $corner_libs slow] {
 }
 
 # elaborate
-read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $design -G NUM_CODERS=$num_coders {*}$rtl_files
+# revision A1 is the same RTL with its define (SYNTH_DEFINES=EBCOT_REVISION_A1)
+set define_args {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach define $::env(SYNTH_DEFINES) {
+    lappend define_args -D $define
+  }
+}
+read_slang -D SYNTHESIS {*}$define_args --keep-hierarchy --ignore-assertions --top $design -G NUM_CODERS=$num_coders \
+  {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $design
 

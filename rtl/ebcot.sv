@@ -43,6 +43,13 @@ module ebcot #(
   output logic [8:0]  scan_out
 );
 
+  // revision A1 is a metal-only change of A0 on its spare cells
+`ifdef EBCOT_REVISION_A1
+  localparam logic [3:0] REVISION = 4'd1;
+`else
+  localparam logic [3:0] REVISION = 4'd0;
+`endif
+
   // scan chains are stitched by the flow
   logic [8:0] unused_scan_in;
 
@@ -142,10 +149,12 @@ module ebcot #(
   logic [15:0]           status_group;
   logic [15:0]           status_budget;
   logic [15:0]           status_total;
+  logic                  status_truncated;
 
   ebcot_ring #(
     .NUM_CODERS(NUM_CODERS),
-    .RING_NODE(RING_NODE)
+    .RING_NODE(RING_NODE),
+    .REVISION(REVISION)
   ) u_ring (
     .ring_clk(ring_clk),
     .ring_gated_clk(ring_gated_clk),
@@ -170,7 +179,8 @@ module ebcot #(
     .status_done(status_done),
     .status_group(status_group),
     .status_budget(status_budget),
-    .status_total(status_total)
+    .status_total(status_total),
+    .status_truncated(status_truncated)
   );
 
   // loader
@@ -302,7 +312,9 @@ module ebcot #(
     .bank_data(bank_data)
   );
 
-  ebcot_rate u_rate (
+  ebcot_rate #(
+    .REVISION(REVISION)
+  ) u_rate (
     .clk(rate_clk),
     .rst_n(core_reset_n),
     .clock_request(rate_request),
@@ -322,7 +334,8 @@ module ebcot #(
     .status_done(status_done),
     .status_group(status_group),
     .status_budget(status_budget),
-    .status_total(status_total)
+    .status_total(status_total),
+    .status_truncated(status_truncated)
   );
 
   // output merge

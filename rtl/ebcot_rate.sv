@@ -1,4 +1,6 @@
-module ebcot_rate (
+module ebcot_rate #(
+  parameter logic [3:0] REVISION = 4'd0
+) (
   input  logic             clk,
   input  logic             rst_n,
   output logic             clock_request,
@@ -22,7 +24,8 @@ module ebcot_rate (
   output logic             status_done,
   output logic [15:0]      status_group,
   output logic [15:0]      status_budget,
-  output logic [15:0]      status_total
+  output logic [15:0]      status_total,
+  output logic             status_truncated
 );
 
   typedef enum logic [3:0] {
@@ -54,6 +57,12 @@ module ebcot_rate (
   logic [1:0]      wait_count;
   logic            wait_done;
   logic [15:0]     group_number;
+
+  // Decoded events of the search, kept as nets through synthesis so that a metal-only revision can tap them
+  // from spare gates.
+  (* keep *) logic search_start;
+  (* keep *) logic step_over;
+  (* keep *) logic group_finish;
 
   assign count = group_count[bank];
   assign budget = group_budget[bank];
@@ -145,6 +154,10 @@ module ebcot_rate (
   logic [15:0] end_tag;
   logic [3:0]  end_msb;
 
+  assign search_start = state == START;
+  assign step_over = state == STEP_DECIDE && total > {3'd0, budget};
+  assign group_finish = state == DONE && group_sent;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       passes <= '0;
@@ -155,14 +168,14 @@ module ebcot_rate (
       end_tag <= 16'd0;
       end_msb <= 4'd0;
     end else begin
-      if (state == START) begin
+      if (search_start) begin
         passes <= '0;
       end
       if (return_count[2]) begin
         passes[return_slot[2]] <= data[13:8];
       end
 
-      if (state == STEP_DECIDE || state == START) begin
+      if (state == STEP_DECIDE || search_start) begin
         total <= 19'd0;
         slot_length <= 16'd0;
       end else if (state == FINAL_FIRST && queue_push) begin
@@ -317,7 +330,7 @@ module ebcot_rate (
           slot <= 3'd0;
           word <= 6'd0;
           step <= step + 5'd1;
-          if (total > {3'd0, budget}) begin
+          if (step_over) begin
             threshold <= step < 5'd16 ? candidate : threshold + 16'd1;
           end
           state <= step == 5'd16 ? FINAL_READ : STEP_READ;
@@ -355,7 +368,7 @@ module ebcot_rate (
 
         // the bank is free once its last record has left the port
         DONE: begin
-          if (group_sent) begin
+          if (group_finish) begin
             release_toggle[bank] <= !release_toggle[bank];
             status_done <= 1'b1;
             status_group <= group_number;
@@ -372,6 +385,30 @@ module ebcot_rate (
         end
       endcase
     end
+  end
+
+  // truncation flag of revision A1: set by any step whose total exceeds the budget, which is exactly when t*
+  // leaves 0, and reported with the rest of the group's status
+  if (REVISION >= 4'd1) begin : g_truncated
+    logic search_truncated;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        search_truncated <= 1'b0;
+        status_truncated <= 1'b0;
+      end else begin
+        if (search_start) begin
+          search_truncated <= 1'b0;
+        end else if (step_over) begin
+          search_truncated <= 1'b1;
+        end
+        if (group_finish) begin
+          status_truncated <= search_truncated;
+        end
+      end
+    end
+  end else begin : g_no_truncated
+    assign status_truncated = 1'b0;
   end
 
   // clock request

@@ -1,6 +1,7 @@
 module ebcot_ring #(
   parameter int         NUM_CODERS = 4,
-  parameter logic [6:0] RING_NODE  = 7'h01
+  parameter logic [6:0] RING_NODE  = 7'h01,
+  parameter logic [3:0] REVISION   = 4'd0
 ) (
   input  logic                  ring_clk,
   input  logic                  ring_gated_clk,
@@ -27,7 +28,8 @@ module ebcot_ring #(
   input  logic                  status_done,
   input  logic [15:0]           status_group,
   input  logic [15:0]           status_budget,
-  input  logic [15:0]           status_total
+  input  logic [15:0]           status_total,
+  input  logic                  status_truncated
 );
 
   ebcot_reset_sync u_reset_sync (
@@ -117,6 +119,19 @@ module ebcot_ring #(
   logic [15:0]       status_group_ring;
   logic [15:0]       status_budget_ring;
   logic [15:0]       status_total_ring;
+  logic              status_truncated_ring;
+
+  // revision cell: tie cells on the read multiplexer's ID and spare STATUS inputs, so that a metal-only
+  // revision can change them
+  logic [3:0]        revision;
+  logic              status_spare;
+
+  ebcot_revision #(
+    .REVISION(REVISION)
+  ) u_revision (
+    .revision(revision),
+    .status_spare(status_spare)
+  );
 
   assign buffer_pop = ring_clock_enabled & (buffer_count != 3'd0) & (queue_count != 2'd2);
   assign header_write = header[15];
@@ -127,10 +142,10 @@ module ebcot_ring #(
   always_comb begin
     read_value = 16'd0;
     case (register_address)
-      8'h00: read_value = 16'hEB00 + 16'(NUM_CODERS);
+      8'h00: read_value = {8'hEB, revision, 4'(NUM_CODERS)};
       8'h01: read_value = 16'(enable_register);
       8'h02: read_value = budget_register;
-      8'h03: read_value = {14'd0, status_group_done, status_core_ready};
+      8'h03: read_value = {13'd0, status_truncated_ring, status_group_done, status_core_ready};
       8'h04: read_value = status_group_ring;
       8'h05: read_value = status_budget_ring;
       8'h06: read_value = status_total_ring;
@@ -295,7 +310,14 @@ module ebcot_ring #(
   );
 
   // status to the ring, resent continuously
-  logic [49:0] status_hold;
+  // Revision A1 adds TRUNCATED as the top bit of the held word. The load and capture conditions are kept as
+  // nets through synthesis, so that a metal-only revision can tap them from spare gates.
+  localparam int STATUS_WIDTH = REVISION >= 4'd1 ? 51 : 50;
+
+  logic [STATUS_WIDTH-1:0] status_word;
+  logic [STATUS_WIDTH-1:0] status_hold;
+  (* keep *) logic         status_load;
+  (* keep *) logic         status_capture;
   logic        status_request;
   logic        status_loaded;
   logic        status_acknowledge;
@@ -305,9 +327,17 @@ module ebcot_ring #(
   logic        status_armed;
   logic [1:0]  status_settle;
 
+  if (REVISION >= 4'd1) begin : g_status_truncated
+    assign status_word = {status_truncated, config_valid, status_done, status_group, status_budget, status_total};
+  end else begin : g_status
+    assign status_word = {config_valid, status_done, status_group, status_budget, status_total};
+  end
+
+  assign status_load = status_running && !status_request && !status_loaded && !status_acknowledge_core;
+
   always_ff @(posedge clk_core) begin
-    if (status_running && !status_request && !status_loaded && !status_acknowledge_core) begin
-      status_hold <= {config_valid, status_done, status_group, status_budget, status_total};
+    if (status_load) begin
+      status_hold <= status_word;
     end
   end
 
@@ -318,7 +348,7 @@ module ebcot_ring #(
       status_loaded <= 1'b0;
     end else begin
       status_running <= 1'b1;
-      if (status_running && !status_request && !status_loaded && !status_acknowledge_core) begin
+      if (status_load) begin
         status_loaded <= 1'b1;
       end
       if (status_loaded) begin
@@ -338,6 +368,8 @@ module ebcot_ring #(
     .q(status_request_ring)
   );
 
+  assign status_capture = status_request_ring && !status_acknowledge && status_armed;
+
   always_ff @(posedge ring_clk or negedge ring_reset_n) begin
     if (!ring_reset_n) begin
       status_settle <= 2'b00;
@@ -356,7 +388,7 @@ module ebcot_ring #(
       if (status_request_ring && !status_acknowledge) begin
         status_acknowledge <= 1'b1;
       end
-      if (status_request_ring && !status_acknowledge && status_armed) begin
+      if (status_capture) begin
         status_core_ready <= status_hold[49];
         status_group_done <= status_hold[48];
         status_group_ring <= status_hold[47:32];
@@ -367,6 +399,18 @@ module ebcot_ring #(
         status_acknowledge <= 1'b0;
       end
     end
+  end
+
+  if (REVISION >= 4'd1) begin : g_truncated_ring
+    always_ff @(posedge ring_clk or negedge ring_reset_n) begin
+      if (!ring_reset_n) begin
+        status_truncated_ring <= 1'b0;
+      end else if (status_capture) begin
+        status_truncated_ring <= status_hold[50];
+      end
+    end
+  end else begin : g_spare_ring
+    assign status_truncated_ring = status_spare;
   end
 
   ebcot_sync u_status_acknowledge_sync (
