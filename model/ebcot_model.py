@@ -70,6 +70,13 @@ SIZE = 32
 STRIDE = SIZE + 2
 MAX_PASSES = 43
 
+# revision A1 adds STATUS[2] TRUNCATED and sets ID[7:4] to 1
+REVISIONS = ("A0", "A1")
+DEFAULT_REVISION = "A0"
+STATUS_CONFIGURED = 0x1
+STATUS_FINISHED = 0x2
+STATUS_TRUNCATED = 0x4
+
 T_SIG = tuple(60 + 24 * v for v in range(8))
 T_REF = (40, 24, 8, 0, 0, 8, 24, 40)
 
@@ -652,10 +659,45 @@ def rate_search(blocks, budget):
         words.append(length)
     return {
         "threshold": threshold,
+        "truncated": threshold > 0,
         "total": sum(length for _, length in points),
         "points": points,
         "words": words,
         "hulls": hulls,
+    }
+
+
+def revision_number(revision=DEFAULT_REVISION):
+    if revision not in REVISIONS:
+        raise ValueError("revision %s is not one of %s" % (revision, ", ".join(REVISIONS)))
+    return REVISIONS.index(revision)
+
+
+def register_id(num_coders=4, revision=DEFAULT_REVISION):
+    """ID register: 0xEB in [15:8], the revision in [7:4], the coder count in [3:0]."""
+    if not 3 <= num_coders <= 5:
+        raise ValueError("the block has 3 to 5 coders")
+    return 0xEB00 | (revision_number(revision) << 4) | num_coders
+
+
+def group_status(search, revision=DEFAULT_REVISION):
+    """STATUS register once a group has finished and its status has crossed to the ring."""
+    status = STATUS_CONFIGURED | STATUS_FINISHED
+    if revision_number(revision) >= 1 and search["truncated"]:
+        status |= STATUS_TRUNCATED
+    return status
+
+
+def register_resets(num_coders=4, revision=DEFAULT_REVISION):
+    """Reset values of the ring registers by address."""
+    return {
+        0x00: register_id(num_coders, revision),
+        0x01: (1 << num_coders) - 1,
+        0x02: 0xFFFF,
+        0x03: 0x0000,
+        0x04: 0x0000,
+        0x05: 0x0000,
+        0x06: 0x0000,
     }
 
 
@@ -896,6 +938,30 @@ def _check_rate_search(rng):
             return "rate search threshold %d, expected %d for budget %d" % (search["threshold"], thresholds[0], budget)
         if search["total"] > budget:
             return "rate search total %d exceeds budget %d" % (search["total"], budget)
+
+        # TRUNCATED: total(0) over the budget, so that some code-block leaves out a hull point
+        over = _total(search["hulls"], 0) > budget
+        dropped = any(point != _point(words, 0) for point, words in zip(search["points"], search["hulls"]))
+        if search["truncated"] != over or search["truncated"] != dropped:
+            return "rate search TRUNCATED %d for budget %d, total(0) %d" % (search["truncated"], budget,
+                                                                            _total(search["hulls"], 0))
+        expected = {"A0": 0x3, "A1": 0x7 if over else 0x3}
+        for revision, status in expected.items():
+            if group_status(search, revision) != status:
+                return "revision %s STATUS %04x for budget %d, expected %04x" % (
+                    revision, group_status(search, revision), budget, status)
+    return None
+
+
+def _check_registers():
+    expected = {("A0", 3): 0xEB03, ("A0", 4): 0xEB04, ("A0", 5): 0xEB05,
+                ("A1", 3): 0xEB13, ("A1", 4): 0xEB14, ("A1", 5): 0xEB15}
+    for (revision, coders), value in expected.items():
+        if register_id(coders, revision) != value:
+            return "revision %s ID %04x with %d coders, expected %04x" % (
+                revision, register_id(coders, revision), coders, value)
+    if register_id() != 0xEB04:
+        return "default revision ID %04x, expected EB04" % register_id()
     return None
 
 
@@ -966,7 +1032,7 @@ def selftest(count=60, seed=1):
     checks += 1
     errors += _check_summary_and_unit(encode_block(summary, 2, 0x100), encode_block(unit, 0, 0x5DC))
 
-    for check in (_check_mq_sequence, lambda: _check_rate_search(rng)):
+    for check in (_check_mq_sequence, lambda: _check_rate_search(rng), _check_registers):
         checks += 1
         error = check()
         if error:
@@ -982,11 +1048,24 @@ def selftest(count=60, seed=1):
     return 0
 
 
+def print_registers(num_coders, revision):
+    names = ("ID", "ENABLE", "BUDGET", "STATUS", "GROUP", "GROUP_BUDGET", "GROUP_TOTAL")
+    for address, value in register_resets(num_coders, revision).items():
+        print("%02x %-12s %04x" % (address, names[address], value))
+
+
+def _option(name, default):
+    if name in sys.argv:
+        return sys.argv[sys.argv.index(name) + 1]
+    return default
+
+
 if __name__ == "__main__":
     if "--selftest" in sys.argv:
-        count = 60
-        if "--count" in sys.argv:
-            count = int(sys.argv[sys.argv.index("--count") + 1])
-        sys.exit(selftest(count))
+        sys.exit(selftest(int(_option("--count", 60))))
+    if "--registers" in sys.argv:
+        print_registers(int(_option("--coders", 4)), _option("--revision", DEFAULT_REVISION))
+        sys.exit(0)
     print("usage: ebcot_model.py --selftest [--count N]")
+    print("       ebcot_model.py --registers [--revision A0|A1] [--coders N]")
     sys.exit(2)

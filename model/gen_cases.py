@@ -28,7 +28,11 @@ t2_bytes.hex   8      every codeword byte, code-blocks in load order
 tr.hex         32     expected truncation record words, two per code-block, in load order
 info.hex       32     number of code-blocks, number of groups, MQ decisions of all code-blocks
 decisions.hex  32     one word per code-block: its MQ decisions
+truncated.hex  4      one word per group: 1 when its threshold t* is above 0 (STATUS bit 2, TRUNCATED, in revision A1)
 ============== ====== ==========================================================================================
+
+The workload case has no ``truncated.hex``, because its files stay as they are for the power figure. Every pass of
+its code-blocks is kept, so each of its groups has a threshold of 0.
 
 ============ =========================================================================================================
 case         content
@@ -36,7 +40,8 @@ case         content
 workload     one group of 8 Laplacian code-blocks with 10 to 12 coded planes, every pass kept
 backpressure one group of 8 code-blocks with 5 to 7 coded planes, budget that truncates
 reset        4 groups of 2 code-blocks with 3 to 5 coded planes, each closed by the group end flag
-budgets      4 groups of 2 code-blocks with 5 to 7 coded planes, each with its own budget (one of them 0)
+budgets      5 groups of 2 code-blocks with 5 to 7 coded planes, each with its own budget (one of them 0, and the
+             last exactly the group's total at threshold 0, which truncates nothing)
 special      all-zero code-blocks, a 43-pass code-block and the visited-flag pattern, in groups closed early, then a
              code-block of weight 0 and one whose last three passes carry no distortion
 paced        4 code-blocks with 10 coded planes, for a source that paces its beats
@@ -107,7 +112,7 @@ def _reset(rng):
 
 def _budgets(rng):
     groups = []
-    for share in (0.75, 0.4, 0, 0.15):
+    for share in (0.75, 0.4, 0, 0.15, 1.0):
         groups.append((share, [_laplacian(rng, rng.randint(5, 7)) for _ in range(2)], True))
     return groups
 
@@ -152,6 +157,9 @@ def _hazards(rng):
     return [("keep", blocks, True)]
 
 
+# power is measured on the workload run, so its files never change
+FROZEN_CASES = ("workload",)
+
 CASES = (
     ("workload", 1001, _workload),
     ("backpressure", 1002, _backpressure),
@@ -187,6 +195,7 @@ def build_case(name, seed, builder):
     codewords = []
     records = []
     decisions = []
+    truncated = []
     summary = []
     position = 0
     for group, (budget, blocks, closed_early) in enumerate(groups):
@@ -213,6 +222,7 @@ def build_case(name, seed, builder):
         budgets.append(budget)
         search = model.rate_search(encoded, budget)
         records += search["words"]
+        truncated.append(1 if search["truncated"] else 0)
         summary.append((group, budget, full, search["total"], search["threshold"],
                         [(block["passes"], k) for block, (k, _) in zip(encoded, search["points"])]))
 
@@ -226,6 +236,10 @@ def build_case(name, seed, builder):
     _write(os.path.join(directory, "tr.hex"), 32, records)
     _write(os.path.join(directory, "info.hex"), 32, [count, len(groups), sum(decisions)])
     _write(os.path.join(directory, "decisions.hex"), 32, decisions)
+    if name not in FROZEN_CASES:
+        _write(os.path.join(directory, "truncated.hex"), 4, truncated)
+    elif any(truncated):
+        raise ValueError("%s: a group is truncated, but the case has no truncated.hex" % name)
     return count, decisions, lengths, summary
 
 

@@ -3,6 +3,11 @@ module ebcot_tb;
   import ebcot_monitor::*;
 
   localparam logic [6:0] RING_NODE = 7'h01;
+`ifdef EBCOT_REVISION_A1
+  localparam logic [3:0] REVISION = 4'd1;
+`else
+  localparam logic [3:0] REVISION = 4'd0;
+`endif
   localparam int CROSSING_RING_CYCLES = 40;
   localparam int STATUS_RING_CYCLES = 42;
   localparam int CORE_RESET_MIN_CYCLES = 24;
@@ -174,6 +179,7 @@ module ebcot_tb;
   logic [32:0] record_file [MAX_BLOCKS * 2];
   logic [32:0] info_file [4];
   logic [32:0] decision_file [MAX_BLOCKS];
+  logic [4:0] truncated_file [MAX_GROUPS];
 
   int case_blocks;
   int case_groups;
@@ -185,6 +191,7 @@ module ebcot_tb;
   int case_group_first [MAX_GROUPS];
   int case_group_last [MAX_GROUPS];
   int case_group_total [MAX_GROUPS];
+  bit case_truncated [MAX_GROUPS];
   int case_byte_offset [MAX_BLOCKS];
   int total_blocks;
   int total_groups;
@@ -205,6 +212,7 @@ module ebcot_tb;
     foreach (record_file[i]) record_file[i] = {1'b1, 32'h0};
     foreach (info_file[i]) info_file[i] = {1'b1, 32'h0};
     foreach (decision_file[i]) decision_file[i] = {1'b1, 32'h0};
+    foreach (truncated_file[i]) truncated_file[i] = {1'b1, 4'h0};
     $display("case %s from %s", case_name, cases_dir);
     $readmemh(case_file("info.hex"), info_file);
     if (info_file[0][32] || info_file[1][32] || info_file[2][32]) begin
@@ -275,10 +283,42 @@ module ebcot_tb;
         fail($sformatf("case block %0d: tr.hex tag %04h differs from side.hex tag %04h", block, record_file[2 * block][31:16], side_file[block][15:0]));
       end
     end
+    load_truncated();
     total_blocks = case_blocks * repeat_count;
     total_groups = case_groups * repeat_count;
     if (total_blocks > MAX_VIRTUAL_BLOCKS || total_groups > MAX_VIRTUAL_GROUPS) fail("repeat count too large");
     $display("case %s: %0d blocks, %0d groups, %0d bytes, %0d decisions, repeated %0d times", case_name, case_blocks, case_groups, case_bytes, case_decisions, repeat_count);
+  endtask
+
+  // TRUNCATED of each group
+  function automatic bit group_keeps_every_pass(input int group);
+    for (int block = case_group_first[group]; block <= case_group_last[group]; block++) begin
+      int passes;
+      passes = length_file[block][15:0] == 0 ? 0 : 3 * int'(record_file[2 * block][3:0]) + 1;
+      if (int'(record_file[2 * block][13:8]) != passes) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // a case without truncated.hex must keep every pass, so each of its groups has a threshold of 0
+  task automatic load_truncated();
+    int handle;
+    handle = $fopen(case_file("truncated.hex"), "r");
+    if (handle != 0) begin
+      $fclose(handle);
+      $readmemh(case_file("truncated.hex"), truncated_file);
+      if (truncated_file[case_groups - 1][4] || !truncated_file[case_groups][4]) fail("truncated.hex does not hold one word per group");
+    end
+    for (int g = 0; g < case_groups; g++) begin
+      if (handle == 0) begin
+        if (!group_keeps_every_pass(g)) fail($sformatf("case group %0d leaves out passes, but the case has no truncated.hex", g));
+        case_truncated[g] = 1'b0;
+      end else begin
+        if (truncated_file[g][3:1] != 0) fail($sformatf("truncated.hex holds %0h for group %0d, expected 0 or 1", truncated_file[g][3:0], g));
+        if (truncated_file[g][0] && group_keeps_every_pass(g)) fail($sformatf("truncated.hex marks group %0d, which keeps every pass", g));
+        case_truncated[g] = truncated_file[g][0];
+      end
+    end
   endtask
 
   // the case repeated
@@ -304,6 +344,10 @@ module ebcot_tb;
 
   function automatic int group_total(input int group);
     return case_group_total[group % case_groups];
+  endfunction
+
+  function automatic bit group_truncated(input int group);
+    return case_truncated[group % case_groups];
   endfunction
 
   // each repetition of the case gets its own tags, so that blocks in flight never share one
@@ -351,6 +395,7 @@ module ebcot_tb;
   longint source_next_edge = 0;
   int pace_step = 0;
   bit hold_source = 1'b0;
+  int source_stop_group = MAX_VIRTUAL_GROUPS;
 
   // output stalls
   bit freeze_outputs = 1'b0;
@@ -475,6 +520,14 @@ module ebcot_tb;
     group_base = group;
   endfunction
 
+  // TRUNCATED of any group from low to high, or 0 when no group has finished since the core reset
+  function automatic bit truncated_possible(input bit value, input int low, input int high, input bit reset_value);
+    if (REVISION == 0) return !value;
+    if ((low < group_base || reset_value) && !value) return 1'b1;
+    for (int g = (low < group_base ? group_base : low); g <= high; g++) if (group_truncated(g) == value) return 1'b1;
+    return 1'b0;
+  endfunction
+
   // status window
   function automatic string check_status(input logic [7:0] address, input logic [15:0] value, input realtime accept_time, input realtime out_time, input bit must_be_exact);
     realtime horizon;
@@ -482,11 +535,13 @@ module ebcot_tb;
     int high;
     bit match;
     bit exact;
+    bit core_recent;
+    bit ring_recent;
     horizon = accept_time - STATUS_RING_CYCLES * RING_PERIOD_NS;
-    if (!rst_n || core_release_time > horizon - 2.0 * RING_PERIOD_NS || ring_release_time > horizon - 2.0 * RING_PERIOD_NS) begin
-      status_skipped++;
-      return "";
-    end
+    core_recent = !rst_n || core_release_time > horizon - 2.0 * RING_PERIOD_NS;
+    ring_recent = ring_release_time > horizon - 2.0 * RING_PERIOD_NS;
+    if (address == REG_STATUS && value[15:3] != 0) return $sformatf("STATUS read %04h, expected bits 15..3 clear", value);
+    if (address == REG_STATUS && REVISION == 0 && value[2]) return $sformatf("STATUS read %04h, TRUNCATED must read 0 in revision A0", value);
     low = group_base - 1;
     high = group_base - 1;
     for (int g = group_base; g < total_groups; g++) begin
@@ -494,15 +549,31 @@ module ebcot_tb;
       if (group_loaded[g] && group_loaded_time[g] <= out_time) high = g;
     end
     if (high < low) high = low;
+    if (core_recent || ring_recent) begin
+      status_skipped++;
+      // a ring reset alone returns TRUNCATED to 0 until the core's value is captured again
+      if (!core_recent && address == REG_STATUS && !truncated_possible(value[2], low, high, 1'b1)) begin
+        return $sformatf("STATUS read %04h after a ring reset, TRUNCATED must be its reset value 0 or that of group %0d to %0d", value, low - group_base, high - group_base);
+      end
+      return "";
+    end
     exact = (low == high);
     if (exact) status_exact++;
     if (must_be_exact && !exact) return $sformatf("final status read is ambiguous (groups %0d to %0d)", low, high);
     match = 1'b0;
     case (address)
       REG_STATUS: begin
-        if (value[15:2] != 0 || value[0] != 1'b1) return $sformatf("STATUS read %04h, expected bit 0 set and bits 15..2 clear", value);
+        if (value[0] != 1'b1) return $sformatf("STATUS read %04h, expected bit 0 set", value);
         if (low >= group_base && !value[1]) return $sformatf("STATUS read %04h, group %0d had finished", value, low - group_base);
         if (high < group_base && value[1]) return $sformatf("STATUS read %04h, no group had finished since the core reset", value);
+        if (!truncated_possible(value[2], low, high, 1'b0)) begin
+          if (low < group_base) return $sformatf("STATUS read %04h, TRUNCATED must be 0 while no group has finished since the core reset", value);
+          return $sformatf("STATUS read %04h, TRUNCATED does not match group %0d to %0d (group %0d has %0d)", value, low - group_base, high - group_base, low - group_base, group_truncated(low));
+        end
+        if (truncated_possible(1'b0, low, high, 1'b0) != truncated_possible(1'b1, low, high, 1'b0)) begin
+          if (value[2]) truncated_ones++;
+          else truncated_zeros++;
+        end
         match = 1'b1;
       end
       REG_GROUP: begin
@@ -559,6 +630,9 @@ module ebcot_tb;
   longint status_checks = 0;
   longint status_exact = 0;
   longint status_skipped = 0;
+  longint truncated_ones = 0;
+  longint truncated_zeros = 0;
+  int directed_status_reads = 0;
   int core_accesses_after_reset = 0;
   int ring_accesses_after_reset = 0;
   int burst_after_stall = 0;
@@ -647,9 +721,11 @@ module ebcot_tb;
       end
       KIND_ID: begin
         if (!id_known) begin
-          if (data[15:4] != 12'hEB0 || data[3:0] < 3 || data[3:0] > 5) fail($sformatf("ID read %04h, expected EB03 to EB05", data));
-        end else if (data != (16'hEB00 | 16'(num_coders))) begin
-          fail($sformatf("ID read %04h, expected %04h", data, 16'hEB00 | 16'(num_coders)));
+          if (data[15:4] != {8'hEB, REVISION} || data[3:0] < 3 || data[3:0] > 5) begin
+            fail($sformatf("ID read %04h, expected EB%0h3 to EB%0h5 in revision A%0d", data, REVISION, REVISION, REVISION));
+          end
+        end else if (data != {8'hEB, REVISION, 4'(num_coders)}) begin
+          fail($sformatf("ID read %04h, expected %04h in revision A%0d", data, {8'hEB, REVISION, 4'(num_coders)}, REVISION));
         end
       end
       KIND_STATUS: begin
@@ -727,6 +803,7 @@ module ebcot_tb;
     if (source_gap > 0) return 1'b0;
     if (core_edge_count < source_next_edge) return 1'b0;
     if (source_beat == 0) begin
+      if (group_of(block) >= source_stop_group) return 1'b0;
       if (case_opens[case_block(block)] && !budget_ok(group_of(block))) return 1'b0;
       if (tag_in_flight(block)) return 1'b0;
     end
@@ -792,6 +869,9 @@ module ebcot_tb;
     beat_count++;
     if (first_beat_time < 0.0) first_beat_time = $realtime;
     if (source_beat == 0) begin
+      if (case_opens[case_block(block)] && group - 2 >= group_base && !group_done[group - 2]) begin
+        fail($sformatf("first beat of group %0d accepted before every record of group %0d, whose hull bank it takes", group - group_base, group - 2 - group_base));
+      end
       if (verbose && core_edges_since_release < 2000) $display("%0.3f ns: block %0d (group %0d) taken %0d cycles after the core reset ended, budget register %04h since ring edge %0d (now %0d)", $realtime, block, group - group_base, core_edges_since_release, ring_budget_model, budget_change_edge, ring_edge_count);
       block_started[block] = 1'b1;
       block_position[block] = 0;
@@ -955,6 +1035,7 @@ module ebcot_tb;
       if (core_edge_count >= tr_stall_until && $urandom_range(0, 4999) == 0) tr_stall_until = core_edge_count + $urandom_range(50, 2000);
       t2_next = core_edge_count >= t2_stall_until && random_ready(80);
       tr_next = core_edge_count >= tr_stall_until && random_ready(80);
+      if (test_is("budgets") && bank_stall_hold()) tr_next = 1'b0;
     end
     if (freeze_outputs) begin
       t2_next = 1'b0;
@@ -1448,6 +1529,55 @@ module ebcot_tb;
     if (verbose) $display("%0.3f ns: both resets %0d, core %0d cycles%s, ring %0d ring cycles, %0.1f ns after a configuration write", $realtime, index, core_length, hold_core ? " (held for the budget)" : "", ring_length, core_reset_time - marker);
   endtask
 
+  // TRUNCATED is read once a group has finished and again after a reset of one side, while no later group opens
+  function automatic bit blocks_complete(input int last);
+    for (int block = 0; block <= last; block++) if (!block_complete(block)) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic truncated_read(input bit truncated, input bit finished, input string when);
+    logic [15:0] value;
+    bit ok;
+    ring_read(RING_NODE, REG_STATUS, value, ok);
+    if (!ok) fail($sformatf("STATUS read %s did not return", when));
+    else if (value[2:1] != {truncated, finished}) fail($sformatf("STATUS read %04h %s, expected TRUNCATED %0d and bit 1 %0d", value, when, truncated, finished));
+    directed_status_reads++;
+  endtask
+
+  task automatic truncated_reset_check(input bit ring_side);
+    int group;
+    bit expected;
+    logic [15:0] value;
+    bit ok;
+    group = 0;
+    for (int g = case_groups - 1; g >= 0; g--) if (group_truncated(g)) group = g;
+    if (source_block > group_last(group) + 1 || (source_block == group_last(group) + 1 && (source_beat != 0 || source_presenting))) begin
+      fail($sformatf("the source had passed group %0d before the reset check of TRUNCATED", group));
+      return;
+    end
+    source_stop_group = group + 1;
+    while (!blocks_complete(group_last(group))) @(posedge clk_core);
+    while ($realtime < group_done_time[group] + (STATUS_RING_CYCLES + 2) * RING_PERIOD_NS) @(negedge ring_clk);
+    expected = REVISION != 0 && group_truncated(group);
+    truncated_read(expected, 1'b1, $sformatf("once group %0d had finished", group));
+    if (ring_side) begin
+      ring_reset_cycle(0, 1'b1);
+      ring_read(RING_NODE, REG_STATUS, value, ok);
+      while ($realtime < ring_release_time + (STATUS_RING_CYCLES + 4) * RING_PERIOD_NS) @(negedge ring_clk);
+      truncated_read(expected, 1'b1, $sformatf("after a ring reset that followed group %0d", group));
+    end else begin
+      wait_core_phase(off_edge_fraction());
+      assert_core_reset();
+      #(real'(CORE_RESET_MIN_CYCLES) * period_ns);
+      wait_core_phase(off_edge_fraction());
+      release_core_reset();
+      while ($realtime < core_release_time + (STATUS_RING_CYCLES + 4) * RING_PERIOD_NS) @(negedge ring_clk);
+      truncated_read(1'b0, 1'b0, $sformatf("after a core reset that followed group %0d", group));
+    end
+    source_stop_group = MAX_VIRTUAL_GROUPS;
+    $display("%0.3f ns: TRUNCATED of group %0d read before and after a %s reset", $realtime, group, ring_side ? "ring" : "core");
+  endtask
+
   initial begin : reset_controller
     while (!run_started) #(10.0);
     if (!(test_is("reset_core") || test_is("reset_ring") || test_is("reset_both") || test_is("ring"))) begin
@@ -1456,6 +1586,8 @@ module ebcot_tb;
       int count;
       count = test_is("ring") ? 3 : reset_count;
       while (!(sequencer_ready && first_beat_time >= 0.0)) @(posedge clk_core);
+      if (test_is("reset_core")) truncated_reset_check(1'b0);
+      if (test_is("reset_ring") || test_is("ring")) truncated_reset_check(1'b1);
       repeat ($urandom_range(100, 2000)) @(posedge clk_core);
       for (int index = 0; index < count; index++) begin
         bit minimum;
@@ -1510,6 +1642,54 @@ module ebcot_tb;
       end
     end
     return 4;
+  endfunction
+
+  // hull bank reuse
+  localparam int BANK_WAIT_CYCLES = 256;
+  localparam int BANK_STALL_LIMIT = 30000;
+  int bank_stall_group = -1;
+  bit bank_stall_active = 1'b0;
+  longint bank_stall_start = 0;
+  longint bank_wait_edge = -1;
+  int bank_stalls = 0;
+  int bank_waits = 0;
+
+  function automatic bit group_t2_done(input int group);
+    for (int block = group_first(group); block <= group_last(group); block++) if (!block_t2_done[block]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit first_beat_waiting(input int group);
+    return source_presenting && source_beat == 0 && source_block == group_first(group);
+  endfunction
+
+  // hold the last record word of group g until group g + 1 has left the coders and the first beat of group g + 2,
+  // which needs the hull bank of group g, has waited BANK_WAIT_CYCLES. A group g + 1 in phase 4, or g + 2 in
+  // phase 3 or 4, gets its budget only after the records of group g, so those groups are skipped.
+  function automatic bit bank_stall_hold();
+    int group;
+    if (!bank_stall_active && tr_valid && record_index < 2 * total_blocks && record_index % 2 == 1) begin
+      group = group_of(record_index / 2);
+      if (record_index / 2 == group_last(group) && bank_stall_group != group && group + 2 < total_groups && budget_phase[group + 1] < 4 && budget_phase[group + 2] < 3) begin
+        bank_stall_group = group;
+        bank_stall_active = 1'b1;
+        bank_stall_start = core_edge_count;
+        bank_wait_edge = -1;
+        bank_stalls++;
+      end
+    end
+    if (!bank_stall_active) return 1'b0;
+
+    group = bank_stall_group;
+    if (bank_wait_edge < 0 && group_t2_done(group + 1) && first_beat_waiting(group + 2)) bank_wait_edge = core_edge_count;
+    if (bank_wait_edge >= 0 && core_edge_count >= bank_wait_edge + BANK_WAIT_CYCLES) begin
+      if (first_beat_waiting(group + 2)) bank_waits++;
+      bank_stall_active = 1'b0;
+    end else if (core_edge_count >= bank_stall_start + BANK_STALL_LIMIT) begin
+      bank_stall_active = 1'b0;
+    end
+    if (verbose && !bank_stall_active) $display("%0.3f ns: last record of group %0d held for %0d cycles", $realtime, group - group_base, core_edge_count - bank_stall_start);
+    return bank_stall_active;
   endfunction
 
   task automatic status_read_all();
@@ -1603,6 +1783,26 @@ module ebcot_tb;
       ring_write(7'($urandom_range(2, 127)), 8'($urandom), 16'($urandom));
     end
   endtask
+
+  // in the budgets test STATUS is also read back to back while a group waits for its records, because TRUNCATED
+  // must keep the value of the last finished group until the searched group's status is set
+  function automatic bit group_in_search();
+    for (int g = group_base; g < total_groups; g++) if (group_loaded[g] && !group_record_started[g] && !group_done[g]) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  initial begin : search_poller
+    logic [15:0] value;
+    bit ok;
+    while (!run_started) #(10.0);
+    if (test_is("budgets")) begin
+      while (!sequencer_ready) @(posedge ring_clk);
+      while (!run_finished) begin
+        if (ring_rst_n && group_in_search()) ring_read(RING_NODE, REG_STATUS, value, ok);
+        else ring_cycles(1);
+      end
+    end
+  end
 
   initial begin : ring_sequencer
     logic [15:0] value;
@@ -1891,8 +2091,15 @@ module ebcot_tb;
       $display("first beats offered while every coder was disabled: %0d", enable_zero_attempts);
       if (phase_writes[0] == 0 || phase_writes[1] == 0 || phase_writes[3] == 0) fail("budget writes did not reach every phase of a group");
       if (enable_zero_attempts == 0) fail("no first beat was offered while every coder was disabled");
+      $display("first beats that waited for a hull bank behind a held last record: %0d of %0d holds", bank_waits, bank_stalls);
+      if (bank_waits == 0) fail("no first beat waited for the hull bank of a group whose last record was held");
     end
     if (test_is("ring") && (broken_messages == 0 || foreign_messages == 0)) fail("ring test sent no broken or foreign message");
+    $display("revision A%0d: STATUS reads with one possible TRUNCATED, %0d at 1 and %0d at 0, %0d of them directed", REVISION, truncated_ones, truncated_zeros, directed_status_reads);
+    if (test_is("budgets") || test_is("reset_core") || test_is("reset_ring") || test_is("ring")) begin
+      if (truncated_zeros == 0) fail("no STATUS read could only give TRUNCATED 0");
+      if (REVISION != 0 && !test_is("reset_ring") && truncated_ones == 0) fail("no STATUS read could only give TRUNCATED 1");
+    end
     if (test_is("backpressure")) begin
       // the coders alone give far fewer words in 600 cycles than a full merge fifo drains
       $display("tier-2 words in the first 600 cycles after the stall: %0d", burst_after_stall);
