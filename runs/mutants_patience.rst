@@ -44,3 +44,12 @@ Outcome
 
 Nothing in the design, the draw or the bench was changed. The three survivors stay in the pending row
 ``mutants_release`` with their arguments, which now also notes this run.
+
+Correction
+----------
+
+The analyses that set mutants aside did not get more time from the larger patience. A later pair of runs
+at patience 3 and 10 shows ``prlimit --cpu=43`` in every ``spreadN.log.cmd`` at both values, and
+``prlimit --cpu=20`` in every proof at both. Patience changed no limit in any of the check's command lines.
+The three survivors have since been proved equivalent on their own modules by the project's own proofs,
+26 given the coder planes' range of ``decision_kind``, which is proved as well (``runs/mutants_proofs.rst``).

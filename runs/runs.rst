@@ -97,7 +97,7 @@ both corners; its sign-off figures are in ``closure_flow.rst``.
 Records of the runs that decided something are ``place_first.rst``, ``place_rate_registered.rst``,
 ``place_timing_driven.rst``, ``grt_middle_band.rst`` (floorplan trials in global routing) and
 ``grt_antenna_stall.rst``, ``grt_flags_beside_samples.rst``, ``cts_clock_gate_clones.rst``,
-``route_first.rst``, ``grt_vertical_capacity.rst``, ``signoff_first.rst``, ``closure_cells_grid.rst``, ``route_clean.rst``, ``postroute_trial.rst``, ``frontend_trial.rst``, ``closure_flow.rst``, ``power_breakdown.rst``, ``recovery_flow.rst`` and ``mutants_patience.rst``. The per-unit cell count and the choice of ``NUM_CODERS`` are in ``cells.rst``. The first hand-off views, written from
+``route_first.rst``, ``grt_vertical_capacity.rst``, ``signoff_first.rst``, ``closure_cells_grid.rst``, ``route_clean.rst``, ``postroute_trial.rst``, ``frontend_trial.rst``, ``closure_flow.rst``, ``power_breakdown.rst``, ``recovery_flow.rst``, ``mutants_patience.rst`` and ``mutants_proofs.rst``. The per-unit cell count and the choice of ``NUM_CODERS`` are in ``cells.rst``. The first hand-off views, written from
 the final database of 508dd36, are checked in ``views_trial.rst``.
 The views of the closure run's base are read back by ``scripts/views_readback.tcl`` in
 ``views_readback.rst``, which also records why the netlist view keeps the antenna diodes since 37ec71b.
