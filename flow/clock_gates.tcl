@@ -295,13 +295,15 @@ proc clock_driver {net} {
 # The placement stage gives every tied pin its own tie cell, over 5,000 of them, mostly on the reset pins of
 # flip-flops without a reset and on the SRAMs' test inputs. Neighbouring tie cells of one kind within
 # `radius` of a kept one are merged into it, up to `limit` loads, the kit's fanout limit. The radius is that
-# of a leaf cluster of the clock tree (60 um), so a tie net stays as local as a clock leaf.
+# of a leaf cluster of the clock tree (60 um), so a tie net stays as local as a clock leaf. Held ties, those
+# of the spare islands and those of the revision cell keep their own loads and take no others, so that a
+# metal-only revision finds each of them as placed.
 proc share_tie_cells {master_name limit radius} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   set ties {}
   foreach inst [$block getInsts] {
-    if {[$inst getMaster] eq $master} {
+    if {[$inst getMaster] eq $master && ![$inst isDoNotTouch] && ![regexp {^spare_|u_revision} [$inst getName]]} {
       lappend ties $inst
     }
   }

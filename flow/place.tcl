@@ -16,6 +16,13 @@ set_false_path -from [get_ports scan_en]
 set_dont_use [concat $dont_use sg13g2_buf_1]
 set block [ord::get_db_block]
 
+# the revision cell's ties stay as synthesised, one pair for each bit
+set revision_ties [lmap inst [$block getInsts] { if {![string match *u_revision* [$inst getName]]} continue; set inst }]
+foreach inst $revision_ties {
+  $inst setDoNotTouch 1
+}
+puts "revision cells held: [llength $revision_ties]"
+
 # tie cells next to their loads
 repair_tie_fanout -separation 0 [get_lib_pins */[join $tie_low /]]
 repair_tie_fanout -separation 0 [get_lib_pins */[join $tie_high /]]
@@ -48,6 +55,7 @@ set_placement_padding -masters $dense_masters -left 1 -right 1
 set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.60}]
 global_placement -density $density -routability_driven -timing_driven
 
+source $flow_dir/spares.tcl
 source $flow_dir/scan.tcl
 
 # port buffers, electrical repair and a first setup repair

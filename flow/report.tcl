@@ -174,6 +174,31 @@ puts $metrics "max_capacitance_violations [sta::max_capacitance_violation_count]
 set cell_area 0.0
 set cell_count 0
 set fill_count 0
+set spare_area 0.0
+
+# spares: the islands, their clock gates and the clock buffers behind those gates, which clock only spares
+set spare_tree [dict create]
+set nets {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_clock_gate_\d+$} [$inst getName]]} {
+    lappend nets [[$inst findITerm GCLK] getNet]
+  }
+}
+for {set index 0} {$index < [llength $nets]} {incr index} {
+  set net [lindex $nets $index]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+    dict set spare_tree [$inst getName] 1
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal]} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+}
+
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
@@ -183,6 +208,9 @@ foreach inst [$block getInsts] {
   }
   incr cell_count
   set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[regexp {^spare_(\d+_\d+_|clock_gate_)} [$inst getName]] || [dict exists $spare_tree [$inst getName]]} {
+    set spare_area [expr {$spare_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
 }
 set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
 set macro_area 0.0
@@ -193,6 +221,8 @@ foreach inst $macros {
 puts $metrics [format "cells %d" $cell_count]
 puts $metrics [format "fill_cells %d" $fill_count]
 puts $metrics [format "cell_area_um2 %.0f" $cell_area]
+puts $metrics [format "spare_area_um2 %.0f" $spare_area]
+puts $metrics [format "cell_area_without_spares_um2 %.0f" [expr {$cell_area - $spare_area}]]
 puts $metrics [format "core_area_um2 %.0f" $core_area]
 puts $metrics [format "utilisation_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
@@ -215,6 +245,28 @@ if {$stage ne "place"} {
   } else {
     puts $metrics [format "port_register_clock_ns slow %.3f fast %.3f (%d registers)" \
       [expr {[tcl::mathop::+ {*}$late] / [llength $late]}] [expr {[tcl::mathop::+ {*}$early] / [llength $early]}] [llength $late]]
+  }
+}
+
+# the trunk stage's trim of that arrival
+if {$stage in {trunk final}} {
+  set trim_file $build_dir/trunk/trim.txt
+  set trim [dict create]
+  if {[file exists $trim_file]} {
+    set handle [open $trim_file]
+    foreach line [split [read $handle] "\n"] {
+      if {[regexp {^(offset_before_ps|loads|offset_after_ps) (.+)$} $line -> key value]} {
+        dict set trim $key $value
+      }
+    }
+    close $handle
+  }
+  if {[dict size $trim] != 3} {
+    lappend failures "no trunk trim in $trim_file"
+  } else {
+    dict for {key value} $trim {
+      puts $metrics "trunk_$key $value"
+    }
   }
 }
 close $metrics

@@ -43,7 +43,32 @@ set route_max_layer Metal5
 # the clock trunk's own layers (flow/trunk.tcl)
 set trunk_vertical_layer Metal4
 set trunk_horizontal_layer Metal5
-set trunk_load_cells {sg13g2_inv_8}
+set trunk_load_cells {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+# The mean clk_core arrival at the port registers is trimmed to release 1.0's sign-off figures (2.333 ns
+# slow, 0.989 ns fast) less the flow's offset from sign-off. On release 1.1's database the stage report
+# read 2.311 / 0.983 ns where sign-off read 2.336 / 0.993 ns, which is 25 ps at the slow corner and 10 ps at
+# the fast one (26 ps at the slow corner on the same route without a load).
+set trunk_arrival_target {slow 2.308 fast 0.979}
+set trunk_arrival_window 0.020
+
+# spare cells: kind, master and count in each island, grid pitch and reach in um, area cap in um2
+# The spare buffer is sg13g2_buf_2, because a revision that uses it drives a new branch out to the island's
+# reach, about 40 fF of wire at the slow corner, which sg13g2_buf_1 drives with a slow edge.
+set spare_cells {
+  flop sg13g2_sdfrbpq_1 2
+  nand2 sg13g2_nand2_1 1
+  nor2 sg13g2_nor2_1 1
+  inv sg13g2_inv_1 2
+  mux2 sg13g2_mux2_1 1
+  xor2 sg13g2_xor2_1 1
+  aoi21 sg13g2_a21oi_1 1
+  oai21 sg13g2_o21ai_1 1
+  buf sg13g2_buf_2 1
+  diode sg13g2_antennanp 2
+}
+set spare_pitch 200.0
+set spare_reach 200.0
+set spare_area_limit 30000.0
 
 proc stage_dir {stage} {
   global build_dir
