@@ -1072,10 +1072,28 @@ routed again after the repair among fixed neighbours, and on Metal2 and Metal3
 it took 23 to 25 vias where 1.0's took 12, at 20 ohm a cut. The trunk stage
 now draws the trunk's guides on Metal4 and Metal5, as this section first
 planned, and the router keeps to them with a via stack at each pin. The trunk
-is then faster than 1.0's, having a quarter less capacitance, and one dummy
-load beside the root buffer (``sg13g2_inv_8``, 21 fF) puts the arrival back at
-1.0's at all three corners; the skew between sinks is unchanged
-(``recovery_flow.rst``, section Trunk on the upper layers).
+is then faster than 1.0's, having a quarter less capacitance, and dummy loads
+beside the root buffer put the arrival back at 1.0's at all three corners; the
+skew between sinks is unchanged (``recovery_flow.rst``, section Trunk on the
+upper layers).
+
+In release 1.1 one ``sg13g2_inv_8`` (21 fF) did this, tuned on one route. The
+upper tree's delay moves by more than 20 ps from one route to the next, and the
+spare cells of 1.2 change the route, so the trim is a measured step of the
+trunk stage. The stage routes the trunk without a load, extracts each corner
+and measures the mean ``clk_core`` arrival at the port registers without
+derates, as the stage report does. Its target is 1.0's sign-off arrival less the
+flow's offset from sign-off, measured on one database of 1.1 (flow 2.311 and
+0.983 ns, sign-off 2.336 and 0.993 ns): 2.308 ns at the slow corner and
+0.979 ns at the fast one. An offset within 5 ps, the route's own scatter, is
+left. Otherwise the stage chooses up to three of each of ``sg13g2_inv_1`` to
+``sg13g2_inv_16`` whose input capacitance, at 1.1 ps per fF at the slow corner
+and 0.9 at the fast one (from the trials of 1.1), best cancels the offset at
+both corners, places them beside the root buffer, routes the trunk again and
+measures again. A second round takes the delay per fF from the first. The
+stage stops with an error if the arrival is still more than 20 ps from the
+target, and writes the offset before, the loads and the offset after into
+``trunk/trim.txt``, which the stage report repeats.
 
 .. list-table:: Clock tree before and after the leaf resizing, placement of 37ec71b, placement parasitics
    :header-rows: 1
@@ -1292,8 +1310,8 @@ two pieces on the route of 36a2987. The trunk stage (``flow/trunk.tcl``)
 therefore unroutes every such net after the hold stage and routes it alone,
 with every other wire in place, on Metal4 and Metal5 along guides that the
 stage draws itself: a spine on Metal5 and a stub on Metal4 to each group of
-pins. It first hangs the trunk's dummy load beside the root buffer of the tree
-(section Clock tree).
+pins. It then trims the arrival with dummy loads beside the root buffer of the
+tree, measured on its own route (section Clock tree).
 
 The stage chain is route, hold, trunk and final. A post-route stage that
 reordered the scan chains on the routed database served the route of 36a2987,

@@ -448,3 +448,113 @@ proc trunk_guide {net layer via box term} {
     $guide setIsConnectedToTerm 1
   }
 }
+
+# the trunk nets routed again on their guides, in an incremental global route already started
+proc route_trunk {block nets drc_report iterations clock_report} {
+  global trunk_vertical_layer trunk_horizontal_layer
+  unroute $nets
+  global_route -end_incremental -allow_congestion
+  foreach net $nets {
+    set count [upper_layer_guides $block $net $trunk_vertical_layer $trunk_horizontal_layer]
+    puts "trunk net [$net getName]: $count guides up to $trunk_vertical_layer and $trunk_horizontal_layer"
+  }
+  route_holding_clocks $block $drc_report $iterations $clock_report [clock_port_nets $block]
+}
+
+# mean clk_core arrival at the port registers of the database as it stands, slow and fast, in ns
+# The database is written and measured by flow/trunk.tcl in a session of its own.
+proc trunk_arrival {database} {
+  global flow_dir
+  set prefix [file rootname $database]
+  file delete $prefix.arrival
+  write_db $database
+  set ::env(TRUNK_MEASURE) $database
+  set failed [catch {exec openroad -no_init -no_splash -exit $flow_dir/trunk.tcl >& $prefix.log}]
+  unset ::env(TRUNK_MEASURE)
+  if {$failed || ![file exists $prefix.arrival]} {
+    error "no trunk arrival measured on $database, see $prefix.log"
+  }
+  set handle [open $prefix.arrival]
+  set line [gets $handle]
+  close $handle
+  if {![regexp {^slow (\S+) fast (\S+) registers (\d+)$} $line -> slow fast count]} {
+    error "unparsed trunk arrival in $prefix.arrival: $line"
+  }
+  file delete $database
+  puts "trunk arrival at $count port registers: slow $slow ns, fast $fast ns"
+  return [dict create slow $slow fast $fast]
+}
+
+# offset of an arrival from the target by corner, in ps, and its largest magnitude
+proc trunk_offset {arrival target} {
+  dict map {corner value} $target { expr {1000.0 * ([dict get $arrival $corner] - $value)} }
+}
+
+proc trunk_worst {offset} {
+  tcl::mathfunc::max {*}[lmap value [dict values $offset] { expr {abs($value)} }]
+}
+
+proc trunk_format {offset} {
+  join [dict values [dict map {corner value} $offset { format "%s %+.1f" $corner $value }]] " "
+}
+
+# delay of the loads per fF by corner from two measured arrivals, or the given figures where the loads
+# did not move the arrival forward
+proc trunk_load_delay {before after delay capacitance} {
+  dict map {corner figure} $delay {
+    set measured [expr {$capacitance > 0 ? 1000.0 * ([dict get $after $corner] - [dict get $before $corner]) / $capacitance : 0}]
+    expr {$measured > 0 ? $measured : $figure}
+  }
+}
+
+# set of dummy loads, up to three of each cell, whose predicted offset is smallest at the worse corner;
+# fewer cells win a tie within 0.5 ps. Returns the cells and the predicted offset.
+proc trunk_load_choice {offset delay capacitance} {
+  set sets {{}}
+  foreach cell [dict keys $capacitance] {
+    set sets [concat {*}[lmap cells $sets { list $cells [concat $cells $cell] [concat $cells $cell $cell] [concat $cells $cell $cell $cell] }]]
+  }
+  set best {}
+  set best_worst Inf
+  foreach cells $sets {
+    set load [tcl::mathop::+ 0 {*}[lmap cell $cells { dict get $capacitance $cell }]]
+    set predicted [dict map {corner value} $offset { expr {$value + [dict get $delay $corner] * $load} }]
+    set worst [trunk_worst $predicted]
+    if {$worst < $best_worst - 0.5 || ($worst < $best_worst + 0.5 && [llength $cells] < [llength $best])} {
+      set best $cells
+      set best_worst $worst
+      set best_predicted $predicted
+    }
+  }
+  return [list $best $best_predicted]
+}
+
+# the given dummy load cells beside the load of the net farthest from its driver, inputs on the net
+proc place_trunk_loads {block net cells} {
+  set driver [lindex [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0]
+  lassign [[$driver getInst] getLocation] x0 y0
+  set far ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [string match clkload_trunk_* [[$iterm getInst] getName]]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+    if {$far eq "" || $distance > $far_distance} {
+      set far $iterm
+      set far_distance $distance
+    }
+  }
+  set loads {}
+  foreach cell $cells {
+    set load [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clkload_trunk_[llength $loads]]
+    $load setOrient [[$far getInst] getOrient]
+    $load setLocation {*}[[$far getInst] getLocation]
+    $load setPlacementStatus PLACED
+    [$load findITerm A] connect $net
+    lappend loads $load
+  }
+  if {[llength $loads]} {
+    legalise $block $loads
+    puts "trunk [$net getName]: loads [join $cells { }] beside [[$far getInst] getName]"
+  }
+  return $loads
+}

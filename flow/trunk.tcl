@@ -3,6 +3,43 @@ source $flow_dir/incremental.tcl
 set out [stage_dir trunk]
 
 load_kit
+
+# mean clk_core arrival at the port registers, in a session of its own
+# Extraction rewrites the routed wires, so the trim below writes each route to a database and measures it
+# here (TRUNK_MEASURE names the database), as the stage report does: the extraction of each corner, no
+# derates, late arrival at the slow corner and early at the fast one.
+if {[info exists ::env(TRUNK_MEASURE)]} {
+  source $flow_dir/extract.tcl
+  source $flow_dir/clock_gates.tcl
+  set prefix [file rootname $::env(TRUNK_MEASURE)]
+  read_db $::env(TRUNK_MEASURE)
+  set ::clock_tree_built 1
+  read_sdc $sdc_func
+  source $platform_dir/setRC.tcl
+  extract_corners $prefix
+  foreach corner [dict keys $corner_libs] {
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
+  unset_timing_derate
+  set late {}
+  set early {}
+  foreach name [dict keys [port_registers]] {
+    set pin [get_pins -quiet $name/CLK]
+    if {$pin eq "" || [get_full_name [get_property $pin clocks]] ne "clk_core"} continue
+    lappend late [get_property $pin arrival_max_rise]
+    lappend early [get_property $pin arrival_min_rise]
+  }
+  if {![llength $late]} {
+    error "no port register clocked by clk_core"
+  }
+  set result [open $prefix.arrival w]
+  puts $result [format "slow %.4f fast %.4f registers %d" [expr {[tcl::mathop::+ {*}$late] / [llength $late]}] \
+    [expr {[tcl::mathop::+ {*}$early] / [llength $early]}] [llength $late]]
+  close $result
+  file delete $prefix.spef {*}[lmap corner [dict keys $corner_libs] { string cat ${prefix}_$corner.spef }]
+  exit
+}
+
 read_db $build_dir/hold/$design.odb
 set block [ord::get_db_block]
 set_routing_layers -signal $route_min_layer-$route_max_layer
@@ -26,59 +63,101 @@ set trunk [lmap net [$block getNets] {
 if {![llength $trunk]} {
   error "no clock trunk net with a non-default rule"
 }
-
-# dummy loads at the far end of the trunk
-# On Metal4 and Metal5 the trunk has less capacitance than on the Metal2 and Metal3 routes that the tree was
-# balanced on. In a trial on the 1.1 flow's repaired database the mean clk_core arrival at the port registers
-# came 26 ps before release 1.0's at the slow corner (2.307 ns by sign-off against 2.333), and every other
-# sink of the trunk moved with it. One sg13g2_inv_16 beside the root buffer of the tree added 43, 39 and
-# 36 ps at the slow, typical and fast corners; an sg13g2_inv_8, of half its input capacitance, puts the
-# arrival back at 1.0's, to which the wavelet stage and the packetizer are balanced (within 20 ps at each
-# corner, design specification, section Clock tree). The loads are dummy loads like the tree builder's own
-# (clkload*), inverters whose outputs stay open, and they delay every sink of the trunk alike.
-set load_count 0
-foreach net $trunk {
-  set driver [lindex [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0]
-  lassign [[$driver getInst] getLocation] x0 y0
-  set far ""
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [[$iterm getInst] getLocation] x y
-    set distance [expr {abs($x - $x0) + abs($y - $y0)}]
-    if {$far eq "" || $distance > $far_distance} {
-      set far $iterm
-      set far_distance $distance
-    }
-  }
-  set loads {}
-  foreach master_name $trunk_load_cells {
-    set load [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] clkload_trunk_$load_count]
-    incr load_count
-    $load setOrient [[$far getInst] getOrient]
-    $load setLocation {*}[[$far getInst] getLocation]
-    $load setPlacementStatus PLACED
-    [$load findITerm A] connect $net
-    lappend loads $load
-  }
-  if {[llength $loads]} {
-    legalise $block $loads
-    puts "trunk [$net getName]: loads [join $trunk_load_cells { }] beside [[$far getInst] getName]"
-  }
-}
-
-global_route -start_incremental -allow_congestion -congestion_report_file $out/congestion.rpt
 puts "trunk nets: [lmap net $trunk { $net getName }]"
-unroute $trunk
-global_route -end_incremental -allow_congestion
-foreach net $trunk {
-  set count [upper_layer_guides $block $net $trunk_vertical_layer $trunk_horizontal_layer]
-  puts "trunk net [$net getName]: $count guides up to $trunk_vertical_layer and $trunk_horizontal_layer"
-}
+
 set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : $threads}]
 set iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 30}]
 set clock_report [open $out/clock_wires.txt w]
-route_holding_clocks $block $out/drc.rpt $iterations $clock_report [clock_port_nets $block]
+global_route -start_incremental -allow_congestion -congestion_report_file $out/congestion_0.rpt
+route_trunk $block $trunk $out/drc_0.rpt $iterations $clock_report
+set measured [dict create 0 [trunk_arrival $out/trim_0.odb]]
+
+# dummy loads at the far end of the trunk
+# On Metal4 and Metal5 the trunk has less capacitance than on the Metal2 and Metal3 routes that the tree was
+# balanced on, and its delay moves by more than 20 ps from one route to the next, so the stage measures the
+# arrival on its own route and trims it with dummy loads beside the root buffer of the tree. A load there
+# moves every sink of the trunk alike, as a longer wire would. The loads are inverters whose outputs stay
+# open, like the tree builder's own (clkload*), and hang on the trunk net that feeds the tree.
+set names [lmap net $trunk { $net getName }]
+set feed [lmap net $trunk {
+  set inner 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getName] in $names} {
+        set inner 1
+      }
+    }
+  }
+  if {$inner} continue
+  set net
+}]
+if {[llength $feed] != 1} {
+  error "[llength $feed] trunk nets feed the tree, expected one"
+}
+set feed [lindex $feed 0]
+
+# Delay of a load at the far end, in ps per fF of its slow-corner input capacitance. On the 1.1 repaired
+# database the report's slow arrival rose from 2.281 ns without a load to 2.326, 2.373 and 2.311 ns with
+# one and two sg13g2_inv_16 (42 fF each) and one sg13g2_inv_8 (21.5 fF), 167 ps for 147 fF, and sign-off's
+# fast arrival rose 36 and 24 ps with one sg13g2_inv_16 and one sg13g2_inv_8, 60 ps for 63 fF. A second
+# round takes the figures measured on the stage's own first round instead.
+set load_delay {slow 1.1 fast 0.9}
+set capacitance [dict create]
+foreach cell $trunk_load_cells {
+  set pin [get_lib_pins -of_objects [lindex [get_lib_cells */$cell] 0] -filter "direction == input"]
+  dict set capacitance $cell [expr {1000.0 * [get_property $pin capacitance]}]
+}
+set offset_before [trunk_offset [dict get $measured 0] $trunk_arrival_target]
+set loads {}
+set chosen {}
+set offset $offset_before
+set round 0
+# offsets within the router's own scatter (5 ps) are left, since a new route moves the arrival as much
+while {[trunk_worst $offset] > ($round ? 1000 * $trunk_arrival_window : 5)} {
+  if {$round == 2} {
+    error "trunk arrival offset [trunk_format $offset] ps after two rounds of loads, outside $trunk_arrival_window ns"
+  }
+  if {$round == 1} {
+    set load_delay [trunk_load_delay [dict get $measured 0] [dict get $measured 1] $load_delay \
+      [tcl::mathop::+ 0 {*}[lmap cell $chosen { dict get $capacitance $cell }]]]
+  }
+  lassign [trunk_load_choice $offset_before $load_delay $capacitance] chosen predicted
+  puts "trunk round [expr {$round + 1}]: offset [trunk_format $offset] ps, load delay [join $load_delay { }] ps/fF,\
+    loads [expr {[llength $chosen] ? $chosen : "none"}], predicted offset [trunk_format $predicted] ps"
+  if {[trunk_worst $predicted] > 1000 * $trunk_arrival_window} {
+    error "no set of trunk loads ($trunk_load_cells, up to three of each) brings the arrival offset\
+      [trunk_format $offset_before] ps within $trunk_arrival_window ns: best [expr {[llength $chosen] ? $chosen : "none"}] at [trunk_format $predicted] ps"
+  }
+  if {![llength $chosen] && ![llength $loads]} break
+  incr round
+
+  global_route -start_incremental -allow_congestion -congestion_report_file $out/congestion_$round.rpt
+  foreach load $loads {
+    odb::dbInst_destroy $load
+  }
+  set loads [place_trunk_loads $block $feed $chosen]
+  route_trunk $block $trunk $out/drc_$round.rpt $iterations $clock_report
+  dict set measured $round [trunk_arrival $out/trim_$round.odb]
+  set offset [trunk_offset [dict get $measured $round] $trunk_arrival_target]
+}
 close $clock_report
+
+# trim record
+set arrival [dict get $measured $round]
+set trim [open $out/trim.txt w]
+puts $trim "target_ns slow [dict get $trunk_arrival_target slow] fast [dict get $trunk_arrival_target fast]"
+puts $trim [format "arrival_before_ns slow %.3f fast %.3f" [dict get $measured 0 slow] [dict get $measured 0 fast]]
+puts $trim "offset_before_ps [trunk_format $offset_before]"
+puts $trim "rounds $round"
+puts $trim "loads [expr {[llength $chosen] ? $chosen : "none"}]"
+puts $trim [format "load_capacitance_ff %.1f" [tcl::mathop::+ 0 {*}[lmap cell $chosen { dict get $capacitance $cell }]]]
+puts $trim [format "arrival_after_ns slow %.3f fast %.3f" [dict get $arrival slow] [dict get $arrival fast]]
+puts $trim "offset_after_ps [trunk_format $offset]"
+close $trim
+puts "trunk trim: offset [trunk_format $offset_before] ps before, loads [expr {[llength $chosen] ? $chosen : "none"}],\
+  [trunk_format $offset] ps after"
+
 check_antennas -report_file $out/antenna.rpt
 trunk_wires $block $trunk $out/trunk_wires.txt
 
