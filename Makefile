@@ -23,7 +23,7 @@ SDC := constraints/ebcot_func.sdc constraints/ebcot_shift.sdc
 SYNTH_INPUTS := $(RTL) flow/setup.tcl flow/synth.tcl
 FLOORPLAN_INPUTS := $(BUILD)/synth/$(DESIGN).v flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
   flow/pdn.tcl $(SDC)
-PLACE_INPUTS := $(BUILD)/floorplan/$(DESIGN).odb flow/setup.tcl flow/place.tcl flow/scan.tcl $(SDC)
+PLACE_INPUTS := $(BUILD)/floorplan/$(DESIGN).odb flow/setup.tcl flow/place.tcl flow/spares.tcl flow/clock_gates.tcl flow/scan.tcl $(SDC)
 REPORT_INPUTS := $(BUILD)/place/$(DESIGN).odb flow/setup.tcl flow/report.tcl $(SDC)
 
 SYNTH_SETTINGS := NUM_CODERS=$(NUM_CODERS) $(shell $(YOSYS) -V)
@@ -122,7 +122,7 @@ $(BUILD)/hold/done: $(BUILD)/hold/inputs.sha
 	@touch $@
 
 # the clock trunk routed again on its own after the repair's routes (flow/trunk.tcl)
-$(eval $(call later_stage,trunk,hold,flow/incremental.tcl,$(ROUTE_SETTINGS)))
+$(eval $(call later_stage,trunk,hold,flow/incremental.tcl flow/extract.tcl flow/clock_gates.tcl,$(ROUTE_SETTINGS)))
 $(eval $(call later_stage,final,trunk))
 
 # GDS: cell and macro layouts merged under the routed DEF, with a technology file that finds the LEFs by full path
@@ -147,15 +147,16 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/report.done
 	@grep -i "warn\|error" $(BUILD)/final/gds.log | head -5 || true
 
 # full sign-off on the routed layout, then the project's own checks; each check runs even when an earlier one
-# fails, and the target fails if any did. The ECO revision is built and signed off meanwhile, beside the
-# base's sign-off, with its output in build/signoff/ebcot_eco.log.
+# fails, and the target fails if any did. The ECO revision and revision A1 are built one after the other
+# meanwhile, since A1 starts from the ECO's database, and then signed off side by side, with their output in
+# build/signoff/ebcot_revisions.log.
 signoff: $(BUILD)/final/$(DESIGN).gds
 	@mkdir -p build/signoff; status=0; \
-	$(MAKE) --no-print-directory signoff-eco > build/signoff/$(DESIGN)_eco.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory signoff-revisions > build/signoff/$(DESIGN)_revisions.log 2>&1 & revisions=$$!; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	wait $$eco || status=1; \
-	cat build/signoff/$(DESIGN)_eco.log; \
+	wait $$revisions || status=1; \
+	cat build/signoff/$(DESIGN)_revisions.log; \
 	exit $$status
 
 own-checks:
@@ -193,6 +194,10 @@ VIEW_SCRIPTS := flow/setup.tcl flow/views.tcl
 # targets that write each revision's final folder
 FINAL_TARGET_ebcot := $(BUILD)/final/$(DESIGN).gds
 FINAL_TARGET_ebcot_eco := build/$(DESIGN)_eco/final/$(DESIGN).gds
+FINAL_TARGET_ebcot_a1 := build/$(DESIGN)_a1/final/$(DESIGN).gds
+
+# revision A1 is timed with the integrated A0's constraints
+TIMING_REVISION_ebcot_a1 := ebcot_eco
 
 define need_files
 	@for file in $(1); do test -f $$file || { echo "$$file is missing, so the $(2) views can't be written"; exit 1; }; done
@@ -219,28 +224,42 @@ $(call view_rule,$(1),$(DESIGN).lef,build/$(1)/final/$(DESIGN).odb $(VIEW_SCRIPT
 $(call view_rule,$(1),$(DESIGN).v,build/$(1)/final/$(DESIGN).odb $(VIEW_SCRIPTS),env VIEWS_REVISION=$(1) VIEWS_VIEW=verilog $(OPENROAD) flow/views.tcl)
 $(call view_rule,$(1),$(DESIGN).spef,build/$(1)/final/$(DESIGN).odb $(VIEW_SCRIPTS),env VIEWS_REVISION=$(1) VIEWS_VIEW=spef $(OPENROAD) flow/views.tcl)
 $(foreach mode,$(VIEW_MODES),
-$(call view_rule,$(1),$(DESIGN)_$(mode).sdc,build/$(1)/final/$(DESIGN).odb build/$(1)/views/$(DESIGN).spef $(sort constraints/$(DESIGN)_$(mode).sdc constraints/$(1)_$(mode).sdc) $(VIEW_SCRIPTS),env VIEWS_REVISION=$(1) VIEWS_VIEW=sdc VIEWS_MODE=$(mode) $(OPENROAD) flow/views.tcl)
+$(call view_rule,$(1),$(DESIGN)_$(mode).sdc,build/$(1)/final/$(DESIGN).odb build/$(1)/views/$(DESIGN).spef $(sort constraints/$(DESIGN)_$(mode).sdc constraints/$(or $(TIMING_REVISION_$(1)),$(1))_$(mode).sdc) $(VIEW_SCRIPTS),env VIEWS_REVISION=$(1) VIEWS_VIEW=sdc VIEWS_MODE=$(mode) $(OPENROAD) flow/views.tcl)
 $(foreach corner,$(VIEW_CORNERS),
-$(call view_rule,$(1),$(DESIGN)_$(mode)_$(corner).lib,build/$(1)/final/$(DESIGN).odb build/$(1)/views/$(DESIGN).spef $(sort constraints/$(DESIGN)_$(mode).sdc constraints/$(1)_$(mode).sdc) $(VIEW_SCRIPTS),env VIEWS_REVISION=$(1) VIEWS_VIEW=liberty VIEWS_MODE=$(mode) VIEWS_CORNER=$(corner) $(OPENROAD) flow/views.tcl)))
+$(call view_rule,$(1),$(DESIGN)_$(mode)_$(corner).lib,build/$(1)/final/$(DESIGN).odb build/$(1)/views/$(DESIGN).spef $(sort constraints/$(DESIGN)_$(mode).sdc constraints/$(or $(TIMING_REVISION_$(1)),$(1))_$(mode).sdc) $(VIEW_SCRIPTS),env VIEWS_REVISION=$(1) VIEWS_VIEW=liberty VIEWS_MODE=$(mode) VIEWS_CORNER=$(corner) $(OPENROAD) flow/views.tcl)))
 $(foreach file,$(2),
 $(call view_rule,$(1),$(file),build/$(1)/final/$(file),cp build/$(1)/final/$(file) build/$(1)/views/$(file)))
 endef
 
-.PHONY: views views-ebcot views-ebcot_eco
+.PHONY: views views-ebcot views-ebcot_eco views-ebcot_a1
 $(eval $(call revision_views,ebcot))
 $(eval $(call revision_views,ebcot_eco,touched_cells.tsv))
-views: views-ebcot views-ebcot_eco
+$(eval $(call revision_views,ebcot_a1,a1_patch.txt))
+views: views-ebcot views-ebcot_eco views-ebcot_a1
 
 # each revision's views read back alone with the kit, as chip integration reads them
 .PHONY: check-views
 check-views: views
 	@status=0; \
-	for revision in $(DESIGN) $(DESIGN)_eco; do \
+	for revision in $(DESIGN) $(DESIGN)_eco $(DESIGN)_a1; do \
 	  env READBACK_REVISION=$$revision PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) scripts/views_readback.tcl || status=1; \
 	done; \
 	exit $$status
 signoff: views-ebcot
 signoff-eco: views-ebcot_eco
+signoff-a1: views-ebcot_a1
+# GDS of a revision built on a routed database, from its final DEF as the base's
+define revision_gds
+$(1)/final/$(DESIGN).gds: $(1)/final/done
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) --output $(1)/final/klayout.lyt \
+	  --lef-files $(LEF_INPUTS) --reference-dir $$(abspath $(1)/final) \
+	  --map-files $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map > $(1)/final/klayout_tech.log 2>&1
+	$$(call run_stage,env GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$$(abspath $(1)/final/$(DESIGN).def) \
+	  -rd in_files="$(GDS_INPUTS)" -rd seal_file= -rd out_file=$$(abspath $$@) -rd tech_file=$$(abspath $(1)/final/klayout.lyt) \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py,$(1)/final/gds.log)
+	@grep -i "warn\|error" $(1)/final/gds.log | head -5 || true
+endef
+
 # top-level ECO: the tier-2 and truncation pins on the north edge and 50% port budgets, as a script on the
 # routed base; its own sign-off configuration and checks against the base
 ECO_BUILD := build/$(DESIGN)_eco
@@ -250,7 +269,7 @@ ECO_SDC := constraints/ebcot_eco_func.sdc constraints/ebcot_eco_shift.sdc
 ECO_INPUTS := $(BUILD)/final/$(DESIGN).odb flow/setup.tcl flow/incremental.tcl flow/extract.tcl flow/eco.tcl constraints/ebcot_func.sdc $(ECO_SDC)
 ECO_SETTINGS := ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) $(shell openroad -version 2>/dev/null)
 
-.PHONY: eco signoff-eco own-checks-eco
+.PHONY: eco signoff-eco signoff-eco-run own-checks-eco
 eco: $(ECO_BUILD)/final/$(DESIGN).gds
 
 $(ECO_BUILD)/final/inputs.sha: $(BUILD)/final/done FORCE
@@ -260,16 +279,12 @@ $(ECO_BUILD)/final/done: $(ECO_BUILD)/final/inputs.sha
 	$(call run_stage,$(OPENROAD) flow/eco.tcl,$(ECO_BUILD)/final/eco.log)
 	@touch $@
 
-$(ECO_BUILD)/final/$(DESIGN).gds: $(ECO_BUILD)/final/done
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) --output $(ECO_BUILD)/final/klayout.lyt \
-	  --lef-files $(LEF_INPUTS) --reference-dir $(abspath $(ECO_BUILD)/final) \
-	  --map-files $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map > $(ECO_BUILD)/final/klayout_tech.log 2>&1
-	$(call run_stage,env GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(abspath $(ECO_BUILD)/final/$(DESIGN).def) \
-	  -rd in_files="$(GDS_INPUTS)" -rd seal_file= -rd out_file=$(abspath $@) -rd tech_file=$(abspath $(ECO_BUILD)/final/klayout.lyt) \
-	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py,$(ECO_BUILD)/final/gds.log)
-	@grep -i "warn\|error" $(ECO_BUILD)/final/gds.log | head -5 || true
+$(eval $(call revision_gds,$(ECO_BUILD)))
 
 signoff-eco: $(ECO_BUILD)/final/$(DESIGN).gds
+	@$(MAKE) --no-print-directory signoff-eco-run
+
+signoff-eco-run:
 	@status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml --out build/signoff/$(DESIGN)_eco || status=1; \
 	$(MAKE) --no-print-directory own-checks-eco || status=1; \
@@ -284,6 +299,60 @@ own-checks-eco:
 	env ECO_BASE_ODB=$(BUILD)/final/$(DESIGN).odb ECO_ODB=$(ECO_BUILD)/final/$(DESIGN).odb $(OPENROAD) scripts/eco_disturbance.tcl \
 	  || status=1; \
 	env READBACK_REVISION=$(DESIGN)_eco PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) scripts/views_readback.tcl || status=1; \
+	exit $$status
+
+# revision A1: the RTL with its define synthesized alone, and a metal-only fix on the integrated A0's routed
+# database, signed off against that database's base layers
+A1_BUILD := build/$(DESIGN)_a1
+A1_DEFINES := EBCOT_REVISION_A1
+A1_INPUTS := $(ECO_BUILD)/final/$(DESIGN).odb $(BUILD)/synth/$(DESIGN).v $(A1_BUILD)/synth/$(DESIGN).v flow/setup.tcl \
+  flow/extract.tcl flow/a1.tcl flow/a1_route.tcl flow/a1_patch.tcl $(ECO_SDC)
+
+.PHONY: synth-a1 a1 signoff-a1 signoff-a1-run own-checks-a1 signoff-revisions
+synth-a1: $(A1_BUILD)/synth/done
+a1: $(A1_BUILD)/final/$(DESIGN).gds
+
+$(A1_BUILD)/synth/inputs.sha: FORCE
+	$(call update_hash,$(SYNTH_INPUTS),$(SYNTH_SETTINGS) $(A1_DEFINES))
+
+$(A1_BUILD)/synth/done: $(A1_BUILD)/synth/inputs.sha
+	$(call run_stage,env BUILD_DIR=$(A1_BUILD) SYNTH_DEFINES=$(A1_DEFINES) $(YOSYS) -c flow/synth.tcl,$(A1_BUILD)/synth/synth.log)
+	@touch $@
+
+$(A1_BUILD)/final/inputs.sha: $(ECO_BUILD)/final/done $(A1_BUILD)/synth/done FORCE
+	$(call update_hash,$(A1_INPUTS),$(ECO_SETTINGS))
+
+$(A1_BUILD)/final/done: $(A1_BUILD)/final/inputs.sha
+	$(call run_stage,env A1_BUILD_DIR=$(A1_BUILD) $(OPENROAD) flow/a1.tcl,$(A1_BUILD)/final/a1.log)
+	@touch $@
+
+$(eval $(call revision_gds,$(A1_BUILD)))
+
+signoff-a1: $(A1_BUILD)/final/$(DESIGN).gds
+	@$(MAKE) --no-print-directory signoff-a1-run
+
+signoff-a1-run:
+	@status=0; \
+	$(SIGNOFF) run signoff/$(DESIGN)_a1.toml --out build/signoff/$(DESIGN)_a1 || status=1; \
+	$(MAKE) --no-print-directory own-checks-a1 || status=1; \
+	exit $$status
+
+own-checks-a1:
+	@status=0; \
+	env BUILD_DIR=$(A1_BUILD) scripts/scan_shift.sh $(A1_BUILD)/final/$(DESIGN).odb || status=1; \
+	env BUILD_DIR=$(A1_BUILD) CLOCK_TREE_ODB=$(A1_BUILD)/final/$(DESIGN).odb $(OPENROAD) scripts/clock_tree.tcl || status=1; \
+	env A1_BASE_ODB=$(ECO_BUILD)/final/$(DESIGN).odb A1_ODB=$(A1_BUILD)/final/$(DESIGN).odb $(OPENROAD) scripts/a1_clock_tree.tcl \
+	  || status=1; \
+	env SPARES_ODB=$(A1_BUILD)/final/$(DESIGN).odb SPARES_USED=1 $(OPENROAD) scripts/spares.tcl || status=1; \
+	env READBACK_REVISION=$(DESIGN)_a1 PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) scripts/views_readback.tcl || status=1; \
+	exit $$status
+
+signoff-revisions: $(ECO_BUILD)/final/$(DESIGN).gds $(A1_BUILD)/final/$(DESIGN).gds views-ebcot_eco views-ebcot_a1
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-eco-run > build/signoff/$(DESIGN)_eco.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory signoff-a1-run || status=1; \
+	wait $$eco || status=1; \
+	cat build/signoff/$(DESIGN)_eco.log; \
 	exit $$status
 
 clean:

@@ -1,6 +1,8 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 set revision [expr {[info exists ::env(VIEWS_REVISION)] ? $::env(VIEWS_REVISION) : $design}]
+# revision A1 is timed with the constraints of the integrated A0, on whose database it is built
+set timing_revision [expr {$revision eq "${design}_a1" ? "${design}_eco" : $revision}]
 set view $::env(VIEWS_VIEW)
 set final_dir [file join [file dirname $build_dir] $revision final]
 set out [file join [file dirname $build_dir] $revision views]
@@ -86,7 +88,7 @@ switch $view {
       incr ::skipped_drivers
     }
     set ::clock_tree_built 1
-    read_sdc $root_dir/constraints/${revision}_$mode.sdc
+    read_sdc $root_dir/constraints/${timing_revision}_$mode.sdc
     rename ::set_driving_cell {}
     rename ::views_set_driving_cell ::set_driving_cell
     if {$::skipped_drivers == 0} {
@@ -133,7 +135,7 @@ switch $view {
       read_spef -corner $corner $out/$design.spef
     }
     set ::clock_tree_built 1
-    read_sdc $root_dir/constraints/${revision}_$mode.sdc
+    read_sdc $root_dir/constraints/${timing_revision}_$mode.sdc
     write_sdc -no_timestamp $out/${design}_$mode.sdc
   }
 

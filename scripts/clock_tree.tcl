@@ -116,5 +116,17 @@ foreach item [lrange [lreverse $arrivals] 0 4] {
 foreach item [lrange $arrivals 0 4] {
   puts [format "  earliest %.3f ns  %s" [lindex $item 1] [lindex $item 0]]
 }
+# every sink by its cell's place, for a comparison that survives renamed cells
+if {[info exists ::env(CLOCK_TREE_SINKS)]} {
+  set handle [open $::env(CLOCK_TREE_SINKS) w]
+  foreach item $arrivals {
+    set pin [get_pins [lindex $item 0]]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    puts $handle [format "%d,%d,%s %.4f %s" {*}[$inst getLocation] [regsub {^.*/} [lindex $item 0] {}] \
+      [lindex $item 1] [lindex $item 0]]
+  }
+  close $handle
+}
+
 puts [format "RESULT corner %s sinks %d max %.4f min %.4f spread %.4f" \
   $corner [llength $arrivals] $latest $earliest [expr {$latest - $earliest}]]

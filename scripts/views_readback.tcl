@@ -18,6 +18,8 @@
 source [file join [file dirname [info script]] .. flow setup.tcl]
 
 set revision [expr {[info exists ::env(READBACK_REVISION)] ? $::env(READBACK_REVISION) : $design}]
+# revision A1 is timed with the constraints of the integrated A0, on whose database it is built
+set timing_revision [expr {$revision eq "${design}_a1" ? "${design}_eco" : $revision}]
 set views [expr {[info exists ::env(READBACK_VIEWS)] ? $::env(READBACK_VIEWS) \
   : [file join [file dirname $build_dir] $revision views]}]
 set part [expr {[info exists ::env(READBACK_PART)] ? $::env(READBACK_PART) : "driver"}]
@@ -264,7 +266,7 @@ switch $part {
     foreach mode $modes {
       set written [run_part netlist_$mode [list netlist READBACK_MODE=$mode READBACK_SDC=$views/${design}_$mode.sdc]]
       set committed [run_part committed_$mode [list netlist READBACK_MODE=$mode \
-        READBACK_SDC=$root_dir/constraints/${revision}_$mode.sdc]]
+        READBACK_SDC=$root_dir/constraints/${timing_revision}_$mode.sdc]]
       set ports [figure $written ports]
       check [expr {$ports eq $lef_pins}] "netlist: its [llength $ports] ports are the abstract's [llength $lef_pins] signal pins"
       check [expr {[figure $written macros] == 11}] "netlist: [figure $written macros] SRAM macros of 11"
