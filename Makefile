@@ -234,7 +234,7 @@ endef
 .PHONY: views views-ebcot views-ebcot_eco views-ebcot_a1
 $(eval $(call revision_views,ebcot))
 $(eval $(call revision_views,ebcot_eco,touched_cells.tsv))
-$(eval $(call revision_views,ebcot_a1,a1_patch.txt))
+$(eval $(call revision_views,ebcot_a1,patch.txt))
 views: views-ebcot views-ebcot_eco views-ebcot_a1
 
 # each revision's views read back alone with the kit, as chip integration reads them

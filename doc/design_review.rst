@@ -219,3 +219,91 @@ fixes and found five more. Each fix is part of the design.
        held in registers and updated when a sample becomes significant.
      - ``hazards`` (directed code-blocks with significance on stripe edges)
        and ``workload``
+
+Review of the release 1.2 plan
+------------------------------
+
+The plan of release 1.2, spare cells in the base and revision A1 as a
+metal-only fix on them (design plan, section Revision A1), was read across
+operation, resets and modes and against the budgets, on the records of release
+1.1 and the kit's Liberty and LEF. Each finding was checked against the records
+and the plan was fixed.
+
+.. list-table:: Findings on the release 1.2 plan
+   :header-rows: 1
+   :widths: 5 8 33 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - serious
+     - Spare flip-flops with their clock pins off the tree must be wired to
+       a leaf in A1. A leaf ``sg13g2_buf_4`` slows by about 1.3 ps per fF at
+       the slow corner, and a spare 100 um away adds about 17 fF, so every
+       other sink of that leaf moves by about 21 ps, past the 20 ps rule. A
+       full leaf (fanout 8) takes none, and nothing can be resized in metal.
+     - Spare flip-flops are clocked in A0 on a free-running clock of their
+       island (``clk_core`` through an always-enabled spare clock gate, or
+       ``ring_clk``) and balanced by the tree builder. A1 edits no clock
+       net, and a new register of a gated unit takes a spare MUX2 as its
+       load enable.
+     - ``scripts/spares.tcl`` (each spare flip-flop's clock traced to its
+       port), ``scripts/clock_tree.tcl`` on A0 with the spares as sinks,
+       the ``frozen`` clock-tree check of ``ebcot_a1`` and
+       ``scripts/a1_clock_tree.tcl`` (every ``clk_core`` sink of A1 within
+       20 ps of A0's)
+   * - M2
+     - serious
+     - A new register stitched into the nearest chain can put the ring's
+       copy of TRUNCATED on a ``clk_core`` chain. In shift the hop then gets
+       a hold check near -0.5 ns at the fast corner, and any new hop loses
+       the flow's hold repair against 0.08 ns of margin.
+     - Spare flip-flops are stitched in A0 into a chain of their own clock,
+       so A1 re-stitches nothing.
+     - ``scripts/spares.tcl`` (each spare flip-flop on a chain of its own
+       clock), ``scripts/scan_shift.sh`` through all nine chains of A0 and
+       A1, and shift-mode hold in the sign-off of both
+   * - M3
+     - serious
+     - Giving every new register its unit's reset gives the new held status
+       bit a reset. Holding registers of the crossing have none: with one,
+       ``equiv`` and ``rtl`` fail on resets, or, if the RTL follows, a core
+       reset during a transfer tears the STATUS word.
+     - The reset follows each register's kind: the rate flags take the core
+       reset, the held bit none and the ring's copy the ring reset.
+     - ``equiv`` and ``rtl`` of ``ebcot_a1``, and the bench runs
+       ``reset_core``, ``reset_ring`` and ``reset_both`` on A1
+   * - M4
+     - serious
+     - The ECO method reroutes every touched net whole, but Metal5 and Via4
+       are frozen and carry 1.40 m of the 12.6 m of signal wire. A net with
+       Metal5 pieces cannot be rebuilt, and a branch beyond a held Metal5
+       piece meets the antenna ratio with no diode and no higher layer.
+     - A1 keeps the existing wiring of every touched net and adds only
+       branches, taps a net only where it is wired from its driver on
+       Metal1 to Metal4, and each island holds two spare antenna diodes.
+     - The A1 stage's record of touched nets with their layers and taps
+       (``runs/a1_patch.rst``), and the ``frozen`` layers and antenna checks
+       of ``ebcot_a1``
+   * - M5
+     - serious
+     - TRUNCATED written as "t* > 0" needs a 16-input OR, about 15 two-input
+       gates from three or four islands 200 um apart, 16 touched threshold
+       nets and about 0.15 ns more on the bisection's paths.
+     - A1's RTL is written for the spares and checked against an island's
+       contents before it is frozen: a sticky flag set by the bisection's own
+       decision that a step's total exceeds the budget, copied at the
+       search's end.
+     - The A1 patch record (cells, spares used and their distances) and the
+       timing of the changed paths (``runs/a1_patch.rst``)
+
+The same reading found sound that ``frozen`` compares the base layers by cell
+type and place, so that spares may be renamed to the synthesized names, that
+the second design description's define reaches the bench, the extra bench and
+the mutation check, that A1's checks fit into the existing ring, budget and
+reset runs within twelve, that the spares with diodes come to about 22,000 to
+25,000 um2, and that ``ebcot_a1`` needs its rows in ``runs/signoff.csv`` before
+its record check.

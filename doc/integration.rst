@@ -10,8 +10,10 @@ on Metal1 to Metal5 and takes its supplies from TopMetal1 straps. Its ports,
 handshakes and registers are specified in the Beverley-EBCOT interface, and its
 floorplan and clocking in the Beverley-EBCOT design specification.
 
-Two revisions are delivered. The chip uses one of them, depending on where the
-packetizer is placed.
+Three levels are delivered. The chip tapes out with revision A0 and uses the
+base or its ECO level, depending on where the packetizer is placed. Revision A1
+is a metal-only change of the ECO level, made on A0's base layers, for a later
+metal mask set.
 
 .. list-table:: Revisions
    :header-rows: 1
@@ -29,13 +31,30 @@ packetizer is placed.
      - Made by a script on the routed base. Tier-2 and truncation pins in the
        east half of the north edge, the same three budgets at 50%. The clock
        tree is that of the base, unchanged.
+   * - ``ebcot_a1``
+     - ``ebcot_eco_func.sdc``, ``ebcot_eco_shift.sdc``
+     - Revision A1, made on the routed ECO level by changing only Metal1 to
+       Metal4 and Via1 to Via3. ID reads 0xEB14 instead of 0xEB04, and STATUS
+       bit 2 reads TRUNCATED (Beverley-EBCOT interface, section Register
+       ring). Pins, cells, clock tree and the layers from Via4 up are those of
+       the ECO level.
+
+A0 holds spare cells in islands of about 16 cells every 200 um, including two
+scan flip-flops on the chains, and a revision cell of tie cells that sets
+ID[7:4]. These take part in scan shift as ordinary chain flip-flops and draw
+clock power in A0, and they are counted in the block's power and area. A
+metal-only revision keeps the block's abstract, pins and the grid on Metal5 and
+TopMetal1, so the chip's floorplan and top-level routing stand as they are; only
+the block's GDS, netlist, SPEF and timing views change. What A1 changed, net by
+net and layer by layer, is listed in ``patch.txt`` beside its views.
 
 
 Hand-off views
 --------------
 
-``make views`` writes the views of both revisions from their final databases
-into ``build/ebcot/views`` and ``build/ebcot_eco/views``. Each view is written
+``make views`` writes the views of the three levels from their final databases
+into ``build/ebcot/views``, ``build/ebcot_eco/views`` and
+``build/ebcot_a1/views``. Each view is written
 in an OpenROAD session of its own and is written again only when the content
 of its inputs changes. The views of the ECO revision follow the ECO stage, and
 the build stops when that stage or its database is missing.

@@ -1635,3 +1635,282 @@ sign-off holds the ECO constraints to 40% only. The 50% budgets are set by
 ``constraints/ebcot_eco_func.sdc``, which meets both.
 ``scripts/eco_disturbance.tcl`` and ``scripts/eco_clock_tree.tcl`` measure the
 disturbance and the clock tree against the base.
+
+
+Revision A1
+-----------
+
+Revision A1 is a late functional change made in metal only. The chip tapes out
+with revision A0, the base and its ECO revision, and A1 changes only Metal1 to
+Metal4 and Via1 to Via3 of the integrated A0 database. Via4, Metal5, TopVia1
+and TopMetal1, which carry the power grid and the longest signal wires, stay as
+in A0, and so does every cell, tie and fill cells included. A1 therefore uses
+only cells that A0 already holds: spare cells placed in A0 for the purpose, and
+a revision cell of tie cells on the register ring's read multiplexer.
+
+.. list-table:: Revisions and levels
+   :header-rows: 1
+   :widths: 16 14 24 46
+
+   * - Revision
+     - Level
+     - Starts from
+     - Changes
+   * - A0 base
+     - ``ebcot``
+     - The RTL
+     - Everything, with the spares and the revision cell
+   * - A0 as integrated
+     - ``ebcot_eco``
+     - ``ebcot``'s final database
+     - Tier-2 and truncation pins on the north edge, 50% port budgets
+   * - A1
+     - ``ebcot_a1``
+     - ``ebcot_eco``'s final database
+     - Metal1 to Metal4 and Via1 to Via3 only
+
+Function
+~~~~~~~~
+
+A1 adds STATUS bit 2, TRUNCATED, and reads 1 in ID bits [7:4], REVISION
+(interface, section Register ring). The RTL keeps both revisions, and the
+define ``EBCOT_REVISION_A1`` selects A1 for synthesis, the testbench and
+sign-off alike (``design_a1.json``).
+
+TRUNCATED is 1 when the group's ``t*`` is above 0. The search raises the
+threshold only in a step whose total exceeds the budget, so ``t*`` leaves 0
+exactly when such a step occurs. A1 therefore keeps a flag in the rate search
+that is cleared when a search starts and set by that decision, and copies it
+to the status when the group's last record has left, with GROUP, GROUP_BUDGET
+and GROUP_TOTAL. An OR over the 16 threshold bits would need about fifteen
+gates from several spare islands and would load the bisection's paths. The
+status word that crosses to the ring takes TRUNCATED as its bit 50, and the
+ring keeps a copy that STATUS reads.
+
+.. list-table:: Registers of A1
+   :header-rows: 1
+   :widths: 34 14 16 36
+
+   * - Register
+     - Clock
+     - Reset
+     - Loaded
+   * - ``u_rate.g_truncated.search_truncated``
+     - ``clk_core``, gated
+     - ``rst_n``
+     - Cleared at a search's start, set by a step over the budget
+   * - ``u_rate.status_truncated``
+     - ``clk_core``, gated
+     - ``rst_n``
+     - With the group's status
+   * - ``u_ring.status_hold[50]``
+     - ``clk_core``
+     - None
+     - With the held status word
+   * - ``u_ring.status_truncated_ring``
+     - ``ring_clk``
+     - ``ring_rst_n``
+     - When the ring captures the status word
+
+Each reset follows the register's kind. The rate flags take the core reset,
+the held bit has none, as every holding register of the crossing, so that a
+core reset cannot change a word that the ring is taking, and the ring's copy
+takes the ring reset.
+
+Tap points in A0
+~~~~~~~~~~~~~~~~
+
+A metal-only change can only connect to nets that exist. The decoded events
+of the rate search that A1 needs (``search_start``, ``step_over`` and
+``group_finish``) and the status crossing's load and capture conditions
+(``status_load``, ``status_capture``) are therefore named nets in A0's RTL,
+kept through synthesis. Synthesis keeps the function of each such net, but the
+flow's buffer removal at the floorplan can drop the name of a net that a
+buffer drove, and the logic optimizer may compute the loads of a kept net from
+other gates. A1's stage therefore finds each tap by the gate that drives it in
+A0's synthesized netlist, through any buffers, and takes that gate's output net
+in the layout. The clock gate enable of the rate search (``rate_enable``) is a
+register output and keeps its name.
+
+Revision cell
+~~~~~~~~~~~~~
+
+The read multiplexer takes ID[7:4] and the spare STATUS bit 2 from a kept module
+of tie cells (``u_ring.u_revision``), so that synthesis keeps that part of the
+multiplexer as logic rather than as constants. Each ID bit has an
+``sg13g2_tielo`` and an ``sg13g2_tiehi``, of which only the one of the
+revision's value is connected, and STATUS bit 2 has an ``sg13g2_tielo``. A1
+moves the loads of ID bit 4 from its tie-low to its tie-high, and the loads of
+STATUS bit 2 from its tie-low to the ring's copy of TRUNCATED. The placement
+stage puts each bit's unconnected tie beside its connected partner, and no
+stage merges or splits these ties.
+
+Spare cells
+~~~~~~~~~~~
+
+A metal-only change can place no cell, so A0 carries islands of spare cells
+across the standard-cell area. Each island holds the cells that small fixes
+take: two scan flip-flops of the design's type (``sg13g2_sdfrbpq_1``), an
+``sg13g2_nand2_1``, an ``sg13g2_nor2_1``, two ``sg13g2_inv_1``, an
+``sg13g2_mux2_1``, an ``sg13g2_xor2_1``, an ``sg13g2_a21oi_1``, an
+``sg13g2_o21ai_1``, an ``sg13g2_buf_2`` and two ``sg13g2_antennanp`` diodes,
+with two tie-low cells and one tie-high cell to hold their inputs, since the
+kit's fanout limit of 8 holds on tie nets. The buffer is ``sg13g2_buf_2``,
+because a branch that it drives may run out to the island's reach of about
+200 um, some 40 fF at the slow corner. The cells are named
+``spare_<x>_<y>_<kind>_<n>`` after the island's place in micrometres.
+
+A wire to a spare costs delay and antenna area in proportion to its length, so
+every flip-flop must lie within 200 um of an island. The placement stage puts
+islands on a grid of about 200 um (14 by 9 points over the core, 186 um by
+193 um) where rows are free of macros and blockages, and then adds an island
+beside every flip-flop still farther than 190 um from one, which leaves 10 um
+for legalization. Where the grid falls on an SRAM, the flip-flops beside it
+call for added islands, so the coder tiles get more than the grid alone. The
+islands are placed after global placement and before the scan chains are
+stitched, so that the tree builder, the chain stitcher, the routes and the
+repairs all see them; the stage's detailed placement legalizes them.
+
+Spare gates, diodes and ties are ``dont_touch`` and keep their inputs tied and
+their outputs open, so no repair removes or resizes them and no tie is shared
+with the design's. The spare flip-flops are live sinks of A0's clock tree and
+scan chains, because A1 may edit no clock net and no chain. Each takes its D
+from a tie-low, holds RESET_B high through a tie-high and is stitched into a
+chain of its own clock. The two islands beside the ring node take ``ring_clk``
+on the port net. On the ``clk_core`` port net the other 212 flip-flops made
+the tree builder's register tree, which it balances against the tree of clock
+gates and SRAM clock pins, deeper by one level across the die, and the
+slow-corner skew at the clock-tree stage rose from 0.397 ns to 0.623 ns, over
+the 0.6 ns limit. They are therefore clocked through 18 clock gates of the
+design's own cell (``sg13g2_slgcp_1``, ``spare_clock_gate_<n>``) with GATE tied
+high and the test enable on ``scan_en``, each serving about 12 spare flip-flops
+of neighbouring islands. Each gate is one more sink of the gate tree, like the
+flow's gate clones, and the tree builder gives its flip-flops a small tree of
+their own (skew 0.406 ns at the clock-tree stage). A spare flip-flop's clock is
+thus free-running, and ``scripts/spares.tcl`` traces it through its gate to the
+port.
+
+The spares take the islands' cells, their gates and ties, and the clock buffers
+behind those gates, which clock nothing else. They are counted apart from the
+other standard cells in the stage reports and by ``scripts/spares.tcl``, which
+also checks every island's contents, the ties, the spare flip-flops' clocks and
+chains and the largest distance from a flip-flop to an island, and fails on a
+database without spares.
+
+Patch
+~~~~~
+
+No tool computes a functional patch. A1's RTL is synthesized alone (``make
+synth-a1``, into ``build/ebcot_a1/synth``), and its netlist is compared with
+A0's register by register: the registers that A1 adds are found by name, and
+each one's next-state function is read from its D cone in A1's netlist and
+written with the kinds that an island holds, on A0's nets. The result is
+``flow/a1_patch.tcl``.
+
+.. list-table:: Patch of A1
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Register or connection
+     - Spares
+     - Function on A0's nets
+   * - ``search_truncated``
+     - flop, two inv, a21oi, mux2
+     - D = rate_enable ? !search_start & (Q | step_over) : Q
+   * - ``status_truncated``
+     - flop, nand2, mux2
+     - D = (rate_enable & group_finish) ? search_truncated : Q
+   * - ``status_hold[50]``
+     - flop, mux2
+     - D = status_load ? status_truncated : Q, from the select of bit 49's
+       MUX2, RESET_B left tied high
+   * - ``status_truncated_ring``
+     - flop on ``ring_clk``, mux2
+     - D = status_capture ? status_hold[50] : Q, RESET_B on ``ring_reset_n``
+   * - STATUS bit 2
+     - none
+     - Loads of the revision cell's spare tie-low move to
+       ``status_truncated_ring``
+   * - ID bit 4
+     - none
+     - Loads of bit 0's tie-low move to its tie-high
+
+The kept net ``status_load`` has no load in A0: synthesis drives the select of
+every held bit's MUX2 from other gates, with the load inverted, and the kept
+net's driver had no free pin access in the route. Bit 50 therefore takes the
+select of bit 49's MUX2, with its inputs swapped; ``flow/a1_patch.tcl`` names it
+as ``D:u_ring.status_hold[49]_reg/S``, a pin of the MUX2 that drives that
+register's D.
+
+The two registers of the rate search run on the gated ``rate_clk`` in the RTL.
+Their spares run on the free-running ``clk_core``, so each takes a MUX2 on the
+gate's enable register (``rate_enable``), which the gate samples at the same
+edge; ``equiv`` proves the gated register and the enabled one alike. The flag's
+next state takes the AOI21 of the two inverses, which fits one island with its
+two inverters, where A1's netlist has two NOR2.
+
+A1 stage
+~~~~~~~~
+
+``make a1`` runs ``flow/a1.tcl`` on ``build/ebcot_eco/final/ebcot.odb`` and
+writes ``build/ebcot_a1/final``. The stage changes connections and adds wires
+on Metal1 to Metal4, and checks after each route that it did nothing else.
+
+1. Each patch element takes the nearest free spare of its kind to the pins it
+   meets, flip-flops of the right clock first (a spare is free while its
+   inputs hang on ties). The chosen flip-flops are renamed to A1's register
+   names. The placement stage's ``dont_touch`` on the chosen spares and their
+   tie nets is released.
+2. A pin that leaves a net has its dead stub cut from that net's wire; a stub
+   on Via4 or above stops the stage. The tie nets of the spares and of the
+   revision cell are the exception: a tie's remaining wire runs over the pins
+   of its island that the patch takes, and on the route of the 1.2 base the
+   branches met it in 24 of 28 route violations, so a tie net that loses pins
+   is routed again whole. It holds a constant, stays within its island on
+   Metal1 to Metal3 and has no Metal5. Every other touched net keeps its
+   wire.
+3. Each pin goes to the net of its source through a tap: the driver pin, or a
+   load pin reached from the driver over Metal1 to Metal4 alone, on the wire
+   graph of the net. A source behind buffers may take any net of its buffer
+   tree. A pin with no such tap stops the stage.
+4. Each touched net gets one branch, from its tap to its new pins. Every other
+   net is held for the route as special wiring of its own shapes, which the
+   detailed router never changes, and its guides are set aside. Each branch is
+   routed as a net of its own, carrying its touched net's old wire as its own
+   special wiring, on Metal2 to Metal4, and then joins its net. The held wires
+   are put back exactly.
+5. The stage checks that every instance keeps its master, place and
+   orientation, that every other net has exactly its old wire, that no shape
+   on Via4, Metal5, TopVia1 or TopMetal1 changed, that every touched net is
+   connected, and that the route left no violation.
+6. A pin over the antenna ratio takes the nearest free spare diode as one more
+   branch of its net, routed and checked the same way.
+7. A1's spares had open outputs in A0, and A0's router ran other nets over
+   some of their pins, so a chosen spare can be out of reach of a route that
+   may move no other wire. The stage therefore runs in up to four attempts,
+   each a session of its own from A0's database: a spare with a pin at a
+   violation of the branch route, or on a branch left open, is set aside and
+   the next nearest spare of its kind is taken.
+8. The database is written, extracted, and every changed path is timed at the
+   slow and fast corners through each new cell and touched net, for setup and
+   for hold, with the ECO's constraints.
+
+.. list-table:: A1 stage records in ``build/ebcot_a1/final``
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``patch.txt``
+     - Each patch element with its spare, pins, nets and the farthest pin of
+       each net, and the load moves
+   * - ``touched_nets.txt``
+     - Each touched net, its role, its pins, the layers of its wire before
+       the change and its tap
+   * - ``layers.txt``
+     - Shapes added and cut per layer
+   * - ``route.txt``
+     - Nets held, nets routed, route time, the identity checks and antennas
+   * - ``timing.txt``, ``timing_paths_*.txt``
+     - Setup and hold slack through each changed point, per corner, and the
+       paths

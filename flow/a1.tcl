@@ -8,6 +8,67 @@ set patch_file [expr {[info exists ::env(A1_PATCH)] ? $::env(A1_PATCH) : "$flow_
 file mkdir $a1_dir/final
 set out $a1_dir/final
 
+# attempts
+# The route holds every wire but the branches, and in A0 the router ran other nets over the pins of spares
+# whose outputs were open, so a chosen spare can be out of reach. Each attempt runs in a session of its own
+# from A0's database; a spare with a pin in a violation of the branch route, or on a branch left open, is set
+# aside for the next attempt.
+if {![info exists ::env(A1_ATTEMPT)]} {
+  set aside {}
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    set log $out/attempt_$attempt.log
+    set failed [catch {exec env A1_ATTEMPT=$attempt A1_ASIDE=$aside openroad -no_init -no_splash -exit [info script] >& $log}]
+    set handle [open $log]
+    set text [read $handle]
+    close $handle
+    if {!$failed} {
+      puts "A1 attempt $attempt passed, spares set aside: [expr {[llength $aside] ? $aside : "none"}]"
+      exit 0
+    }
+    puts "A1 attempt $attempt failed: [lindex [regexp -all -inline -line {^Error: .*$} $text] end]"
+    if {![file exists $out/chosen.txt] || ![regexp {A1 route failed} $text]} {
+      error "A1 attempt $attempt failed before its route checks, see $log"
+    }
+    set boxes {}
+    if {[file exists $out/drc.rpt]} {
+      set handle [open $out/drc.rpt]
+      foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [read $handle]] {
+        lappend boxes [list $x0 $y0 $x1 $y1]
+      }
+      close $handle
+    }
+    set open_nets [regexp -all -inline -line {^(\S+) is open after the (?:diode )?route$} $text]
+    set open_nets [lmap {- net} $open_nets { set net }]
+    set blamed 0
+    set handle [open $out/chosen.txt]
+    while {[gets $handle line] >= 0} {
+      lassign $line spare x0 y0 x1 y1 nets
+      set hit 0
+      foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$bx0 <= $x1 + 1.0 && $bx1 >= $x0 - 1.0 && $by0 <= $y1 + 1.0 && $by1 >= $y0 - 1.0} {
+          set hit 1
+        }
+      }
+      foreach net $nets {
+        if {$net in $open_nets} {
+          set hit 1
+        }
+      }
+      if {$hit && $spare ni $aside} {
+        lappend aside $spare
+        incr blamed
+      }
+    }
+    close $handle
+    if {!$blamed} {
+      error "A1 attempt $attempt failed, and no chosen spare lies at its violations or open branches, see $log"
+    }
+  }
+  error "A1 route failed in four attempts, spares set aside: $aside"
+}
+set aside [expr {[info exists ::env(A1_ASIDE)] ? $::env(A1_ASIDE) : {}}]
+
 load_kit
 read_db $base_odb
 set block [ord::get_db_block]
@@ -87,7 +148,7 @@ foreach inst [$block getInsts] {
       }
     }
   }
-  if {$free} {
+  if {$free && [$inst getName] ni $aside} {
     dict lappend spares $kind $inst
   }
 }
@@ -106,11 +167,67 @@ foreach gate $a1_gates {
   dict set elements $name [dict create kind $kind pins $pins]
 }
 
+# A tap net that the RTL keeps can lose its name in the layout when repair removes the buffer that drove it.
+# Its driver is then found in A0's synthesized netlist, through that buffer, and the net is the driver's
+# output net in the layout.
+set base_netlist [expr {[info exists ::env(A1_BASE_NETLIST)] ? $::env(A1_BASE_NETLIST) : "$build_dir/synth/$design.v"}]
+set netlist_text ""
+
+proc netlist_driver {name} {
+  global base_netlist netlist_text
+  if {$netlist_text eq ""} {
+    set handle [open $base_netlist]
+    set netlist_text [read $handle]
+    close $handle
+  }
+  set escaped [expr {[regexp {[^A-Za-z0-9_]} $name] ? "\\$name " : $name}]
+  for {set step 0} {$step < 8} {incr step} {
+    set at [string first ".X($escaped)" $netlist_text]
+    set pin X
+    if {$at < 0} {
+      set at [string first ".Y($escaped)" $netlist_text]
+      set pin Y
+    }
+    if {$at < 0} {
+      error "no driver of $name in $base_netlist"
+    }
+    set head [string last "\n  sg13g2_" $netlist_text $at]
+    if {![regexp {^\n  (sg13g2_\S+) (\S+) \(} [string range $netlist_text $head [expr {$head + 200}]] -> master inst]} {
+      error "unparsed cell before the driver of $name in $base_netlist"
+    }
+    if {![string match sg13g2_buf_* $master]} {
+      return [list [string trimleft $inst \\] $pin]
+    }
+    if {![regexp {\.A\((\S+ ?)\)} [string range $netlist_text $head $at] -> escaped]} {
+      error "no input of buffer $inst in $base_netlist"
+    }
+  }
+  error "more than eight buffers drive $name in $base_netlist"
+}
+
 proc source_net {block source} {
+  if {[regexp {^D:(.+)/(\w+)$} $source -> register pin]} {
+    set d_net [[[find_inst $block $register] findITerm D] getNet]
+    set driver [net_driver $d_net]
+    if {$driver eq "" || [string match *dbBTerm* $driver] || ![string match sg13g2_mux2_* [[[$driver getInst] getMaster] getName]]} {
+      error "$source: D of $register is not driven by a mux2"
+    }
+    return [[[$driver getInst] findITerm $pin] getNet]
+  }
   if {[string first / $source] >= 0} {
     return [[find_iterm $block $source] getNet]
   }
-  return [find_net $block $source]
+  set net [find_net $block $source]
+  if {$net eq "NULL" && ![string match *_reg $source]} {
+    lassign [netlist_driver $source] inst pin
+    set driver [find_inst $block $inst]
+    if {$driver eq "NULL" || [$driver findITerm $pin] eq "NULL" || [[$driver findITerm $pin] getNet] eq "NULL"} {
+      error "$source: its driver $inst/$pin in A0's netlist is not in the layout"
+    }
+    set net [[$driver findITerm $pin] getNet]
+    puts "tap net $source is [$net getName], driven by $inst/$pin"
+  }
+  return $net
 }
 
 proc net_place {net} {
@@ -130,7 +247,7 @@ for {set round 0} {$round < 8} {incr round} {
         if {[dict exists $anchors $source]} {
           lappend points [dict get $anchors $source]
         }
-      } elseif {[string first / $source] >= 0} {
+      } elseif {[string first / $source] >= 0 && ![string match D:* $source]} {
         lappend points [pin_center [find_iterm $block $source]]
       } else {
         set net [source_net $block $source]
@@ -193,6 +310,18 @@ foreach name $order {
   dict set elements $name spare_name [$best getName]
 }
 
+# The placement stage holds the spares and their tie nets with dont_touch, which also refuses a new
+# connection, so the chosen spares and their nets are released here.
+dict for {name element} $elements {
+  set inst [dict get $element spare]
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 0
+    }
+  }
+}
+
 # output net of each element: a used flop keeps its Q net (its scan path), a gate's open output gets a net
 set element_nets [dict create]
 dict for {name element} $elements {
@@ -216,7 +345,7 @@ proc source_nets {block elements element_nets source} {
   if {[dict exists $element_nets $source]} {
     return [list [dict get $element_nets $source]]
   }
-  if {[string first / $source] >= 0} {
+  if {[string first / $source] >= 0 && ![string match D:* $source]} {
     set iterm [find_iterm $block $source]
     if {[$iterm getNet] eq "NULL"} {
       $iterm connect [odb::dbNet_create $block [string map {/ _} $source]]
@@ -296,10 +425,29 @@ foreach join $joins {
     dict lappend leaving [$iterm getNet] $iterm
   }
 }
+# The tie nets of the spares and the revision cell run over the pins of their island or pair, so a cut stub
+# leaves the rest of the tie's wire across the pins that the patch takes, and the branches met it in 24 of 28
+# violations on the route of the 1.2 base. A tie net that loses pins is therefore routed again whole: it
+# holds a constant, stays within its island on Metal1 to Metal3 and carries no Metal5.
+set rerouted_ties {}
+proc spare_tie_net {net} {
+  set driver [net_driver $net]
+  if {$driver eq "" || [string match *dbBTerm* $driver]} {
+    return 0
+  }
+  set inst [$driver getInst]
+  return [expr {[[$inst getMaster] getName] in {sg13g2_tielo sg13g2_tiehi} && [regexp {^spare_|u_revision} [$inst getName]]}]
+}
+
 set removed_layers [dict create]
 dict for {net pins} $leaving {
   set graph [graph_of $net]
-  set removed [stub_shapes $net $graph $pins]
+  if {[spare_tie_net $net]} {
+    set removed [lsearch -all [dict get $graph shapes] *]
+    lappend rerouted_ties $net
+  } else {
+    set removed [stub_shapes $net $graph $pins]
+  }
   foreach i $removed {
     set layer [lindex [dict get $graph shapes] $i 1]
     if {$layer in $a1_frozen_layers} {
@@ -307,9 +455,13 @@ dict for {net pins} $leaving {
     }
     dict incr removed_layers $layer
   }
-  puts $records [format "%s\tloses pins\t%s\t%s\tcut %d shapes" [$net getName] [join [lmap pin $pins { pin_name $pin }] { }] \
-    [wire_layers $graph] [llength $removed]]
-  cut_shapes $net $graph $removed
+  puts $records [format "%s\tloses pins\t%s\t%s\t%s" [$net getName] [join [lmap pin $pins { pin_name $pin }] { }] \
+    [wire_layers $graph] [expr {$net in $rerouted_ties ? "routed again" : "cut [llength $removed] shapes"}]]
+  if {$net in $rerouted_ties} {
+    odb::dbWire_destroy [$net getWire]
+  } else {
+    cut_shapes $net $graph $removed
+  }
   dict unset graphs $net
 }
 
@@ -337,7 +489,10 @@ foreach join $joins {
   if {$best eq ""} {
     error "no tap for [pin_name $iterm] on $source"
   }
+  [$iterm getInst] setDoNotTouch 0
+  $best setDoNotTouch 0
   if {[$iterm getNet] ne "NULL"} {
+    [$iterm getNet] setDoNotTouch 0
     $iterm disconnect
   }
   $iterm connect $best
@@ -405,11 +560,29 @@ dict for {name element} $elements {
   }
 }
 
+# chosen spares with their boxes in um and nets, for the next attempt if this one fails
+set handle [open $out/chosen.txt w]
+dict for {name element} $elements {
+  set inst [dict get $element spare]
+  set box [$inst getBBox]
+  set nets [lsort -unique [lmap iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
+    [$iterm getNet] getName
+  }]]
+  puts $handle [list [dict get $element spare_name] [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]] $nets]
+}
+close $handle
+
 # branch route, every other wire held
 set route_report [open $out/route.txt w]
 set a1_route_report $route_report
 set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : $threads}]
 set iterations [expr {[info exists ::env(A1_ROUTE_ITERATIONS)] ? $::env(A1_ROUTE_ITERATIONS) : 20}]
+foreach net $rerouted_ties {
+  if {[llength [$net getITerms]] > 1} {
+    lappend new_nets $net
+  }
+}
 set seconds [route_branches $block $branches $new_nets $out $iterations]
 puts $route_report "branch route: $seconds s"
 set_thread_count $threads
@@ -467,6 +640,99 @@ if {$drc_count} {
   lappend failures "$drc_count violations left by the branch route (drc.rpt)"
 }
 
+# antennas
+check_antennas -report_file $out/antenna.rpt
+set antenna_nets [dict create]
+foreach name [dict keys $touched] {
+  dict set antenna_nets $name [find_net $block $name]
+}
+set violating [violating_pins $block $out/antenna.rpt $antenna_nets]
+puts $route_report "antenna: [llength $violating] pins over the ratio on touched nets"
+
+# No cell can be added, so a pin over the ratio takes the nearest free spare diode, wired as one more
+# branch of its net, and the check runs again.
+if {[llength $violating] && ![llength $failures]} {
+  set diode_branches {}
+  set diode_pins {}
+  foreach pin $violating {
+    set net [$pin getNet]
+    set best ""
+    foreach diode [expr {[dict exists $spares diode] ? [dict get $spares diode] : {}}] {
+      if {[dict exists $chosen $diode]} continue
+      set distance [distance_um [pin_center $pin] [pin_center [$diode findITerm A]]]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $diode
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      lappend failures "no free spare diode for [pin_name $pin]"
+      continue
+    }
+    dict set chosen $best "diode of [pin_name $pin]"
+    $best setDoNotTouch 0
+    $net setDoNotTouch 0
+    set taps [low_taps $net [net_graph $net]]
+    if {![llength $taps]} {
+      lappend failures "[$net getName] has no pin wired from its driver over Metal1 to Metal4 for a diode"
+      continue
+    }
+    set tap ""
+    foreach candidate $taps {
+      set distance [distance_um [pin_center $pin] [pin_center $candidate]]
+      if {$tap eq "" || $distance < $tap_distance} {
+        set tap $candidate
+        set tap_distance $distance
+      }
+    }
+    set diode_pin [$best findITerm A]
+    $diode_pin connect $net
+    lappend diode_branches [list $net $tap [list $diode_pin]]
+    lappend diode_pins [format "%s\t%s\t%s\t%.1f" [pin_name $pin] [$best getName] [$net getName] $best_distance]
+  }
+  if {![llength $failures]} {
+    set seconds [route_branches $block $diode_branches {} $out $iterations]
+    puts $route_report "diode route: $seconds s"
+    foreach line $diode_pins {
+      puts $route_report "diode: $line"
+    }
+    check_antennas -report_file $out/antenna.rpt
+    set violating [violating_pins $block $out/antenna.rpt $antenna_nets]
+    puts $route_report "antenna after the diodes: [llength $violating] pins over the ratio on touched nets"
+
+    # the diode route is held to the same checks as the first
+    foreach name [dict keys $touched] {
+      if {![net_connected [find_net $block $name]]} {
+        lappend failures "$name is open after the diode route"
+      }
+    }
+    set now_wires [wire_state $block]
+    dict for {name wire} $base_wires {
+      if {[dict exists $touched $name]} continue
+      if {![dict exists $now_wires $name] || [dict get $now_wires $name] ne $wire} {
+        lappend failures "held net $name changed its wire in the diode route"
+      }
+    }
+    set now_frozen [frozen_shapes $block]
+    foreach layer $a1_frozen_layers {
+      if {[dict get $now_frozen $layer] ne [dict get $base_frozen $layer]} {
+        lappend failures "shapes on $layer changed in the diode route"
+      }
+    }
+    set handle [open $out/drc.rpt]
+    while {[gets $handle line] >= 0} {
+      if {[string match "violation type:*" $line]} {
+        lappend failures "the diode route left a violation (drc.rpt)"
+        break
+      }
+    }
+    close $handle
+  }
+}
+if {[llength $violating]} {
+  lappend failures "[llength $violating] pins over the antenna ratio: [join [lmap pin $violating { pin_name $pin }] { }]"
+}
+
 # shapes added and removed per layer
 set added_layers [dict create]
 foreach name [dict keys $touched] {
@@ -488,18 +754,6 @@ foreach layer [concat $a1_low_layers $a1_frozen_layers] {
   }
 }
 close $layer_report
-
-# antennas
-check_antennas -report_file $out/antenna.rpt
-set antenna_nets [dict create]
-foreach name [dict keys $touched] {
-  dict set antenna_nets $name [find_net $block $name]
-}
-set violating [violating_pins $block $out/antenna.rpt $antenna_nets]
-puts $route_report "antenna: [llength $violating] pins over the ratio on touched nets"
-if {[llength $violating]} {
-  lappend failures "[llength $violating] pins over the antenna ratio: [join [lmap pin $violating { pin_name $pin }] { }]"
-}
 
 close $route_report
 if {[llength $failures]} {
@@ -527,6 +781,11 @@ dict for {name element} $elements {
 }
 foreach move $a1_moves {
   puts $patch_report "move\t[lindex $move 0]\t[lindex $move 1]\t[join [lindex $move 2] { }]"
+}
+if {[info exists diode_pins]} {
+  foreach line $diode_pins {
+    puts $patch_report "diode\t$line"
+  }
 }
 close $patch_report
 

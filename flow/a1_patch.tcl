@@ -1,6 +1,7 @@
 # patch of revision A1 on the spares of A0
 # A source is a patch register (its Q), a patch gate (its output), an A0 net by name (any net behind its
-# buffers may be tapped) or an A0 pin as INSTANCE/PIN.
+# buffers may be tapped), an A0 pin as INSTANCE/PIN, or D:REGISTER/PIN, a pin of the MUX2 that drives the
+# register's D.
 
 # new registers: name in A1's netlist, clock of the spare flop, D source, reset net (empty for none)
 # The rate unit's two registers are clocked by rate_clk, which u_rate_gate gates with rate_enable. A spare
@@ -17,6 +18,10 @@ set a1_registers {
 # inverses (A1 synthesizes it as two NOR2)
 # status_truncated loads search_truncated when rate_enable & group_finish, so the NAND2 selects A0 then
 # status_hold[50] loads status_truncated on status_load; the ring copy loads status_hold[50] on status_capture
+# In A0 the kept status_load net has no load: synthesis drives the select of every held bit's MUX2 from
+# other gates, with status_load inverted (S low loads A0). Its driver's pin was out of reach of the branch
+# route, so bit 50 takes the select of bit 49's MUX2 (D:REGISTER/PIN names a pin of the cell that drives the
+# register's D) with its inputs swapped.
 set a1_gates {
   {truncated_flag_inverse inv {A u_rate.g_truncated.search_truncated_reg}}
   {step_over_inverse inv {A u_rate.step_over}}
@@ -24,7 +29,7 @@ set a1_gates {
   {truncated_flag_load mux2 {S rate_enable A0 u_rate.g_truncated.search_truncated_reg A1 truncated_flag_next}}
   {status_finish_inverse nand2 {A rate_enable B u_rate.group_finish}}
   {truncated_status_load mux2 {S status_finish_inverse A0 u_rate.g_truncated.search_truncated_reg A1 u_rate.status_truncated_reg}}
-  {truncated_hold_load mux2 {S u_ring.status_load A0 u_ring.status_hold[50]_reg A1 u_rate.status_truncated_reg}}
+  {truncated_hold_load mux2 {S D:u_ring.status_hold[49]_reg/S A0 u_rate.status_truncated_reg A1 u_ring.status_hold[50]_reg}}
   {truncated_ring_load mux2 {S u_ring.status_capture A0 u_ring.status_truncated_ring_reg A1 u_ring.status_hold[50]_reg}}
 }
 

@@ -375,7 +375,25 @@ proc net_connected {net} {
   if {$driver eq "" || [dict size $pins] < 2} {
     return 1
   }
+  # A branch may land on its tap pin beside the old wire's via rather than on it: the pin's own metal joins
+  # every shape that touches it.
   set reached [reach $graph [dict get $pins $driver] {}]
+  set grown 1
+  while {$grown} {
+    set grown 0
+    dict for {pin on} $pins {
+      if {![llength [lmap i $on { if {[dict exists $reached $i]} { set i } else continue }]]} continue
+      foreach i $on {
+        if {[dict exists $reached $i]} continue
+        dict for {j from} [reach $graph [list $i] {}] {
+          if {![dict exists $reached $j]} {
+            dict set reached $j $from
+            set grown 1
+          }
+        }
+      }
+    }
+  }
   dict for {pin on} $pins {
     set joined 0
     foreach i $on {

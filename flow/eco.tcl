@@ -149,6 +149,9 @@ proc hold_all {block held} {
     $net setDoNotTouch $held
   }
 }
+# the spares, the revision cell and their tie nets stay held after the repair, as the placement stage left them
+set held_before [concat [lmap inst [$block getInsts] { if {![$inst isDoNotTouch]} continue; set inst }] \
+  [lmap net [$block getNets] { if {![$net isDoNotTouch]} continue; set net }]]
 hold_all $block 1
 foreach net $eco_nets {
   $net setDoNotTouch 0
@@ -259,6 +262,9 @@ route_holding_clocks $block $out/drc.rpt $iterations $clock_report $held_clocks
 # diode goes at each pin over the ratio and its net is routed again, for up to three rounds. Repair is over,
 # so the hold on the base's cells and nets is released first: a diode may join any net.
 hold_all $block 0
+foreach object $held_before {
+  $object setDoNotTouch 1
+}
 set all_nets [dict create]
 foreach net [$block getNets] {
   dict set all_nets [$net getName] $net

@@ -328,6 +328,9 @@ print("READBACK gds", " ".join(c.name for c in tops), "%.2f %.2f" % (box.width()
       check [expr {[file exists $views/touched_cells.tsv] && [file size $views/touched_cells.tsv] > 0}] \
         "touched-cell list present"
     }
+    if {$revision eq "${design}_a1"} {
+      check [expr {[file exists $views/patch.txt] && [file size $views/patch.txt] > 0}] "patch record present"
+    }
 
     if {[llength $failures]} {
       puts "FAIL views_readback $revision: [llength $failures] failed"
