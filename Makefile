@@ -165,6 +165,7 @@ own-checks:
 	scripts/xprop.sh $(BUILD)/synth/$(DESIGN).v || status=1; \
 	env CLOCK_TREE_ODB=$(BUILD)/final/$(DESIGN).odb $(OPENROAD) scripts/clock_tree.tcl || status=1; \
 	env UTILIZATION_ODB=$(BUILD)/floorplan/$(DESIGN).odb $(OPENROAD) scripts/utilization.tcl || status=1; \
+	env SPARES_ODB=$(BUILD)/final/$(DESIGN).odb $(OPENROAD) scripts/spares.tcl || status=1; \
 	env READBACK_REVISION=$(DESIGN) PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) scripts/views_readback.tcl || status=1; \
 	exit $$status
 
@@ -298,6 +299,7 @@ own-checks-eco:
 	  || status=1; \
 	env ECO_BASE_ODB=$(BUILD)/final/$(DESIGN).odb ECO_ODB=$(ECO_BUILD)/final/$(DESIGN).odb $(OPENROAD) scripts/eco_disturbance.tcl \
 	  || status=1; \
+	env SPARES_ODB=$(ECO_BUILD)/final/$(DESIGN).odb $(OPENROAD) scripts/spares.tcl || status=1; \
 	env READBACK_REVISION=$(DESIGN)_eco PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) scripts/views_readback.tcl || status=1; \
 	exit $$status
 
@@ -336,6 +338,12 @@ signoff-a1-run:
 	$(SIGNOFF) run signoff/$(DESIGN)_a1.toml --out build/signoff/$(DESIGN)_a1 || status=1; \
 	$(MAKE) --no-print-directory own-checks-a1 || status=1; \
 	exit $$status
+
+# A1's changed wires over A0's, in the window of the most changes
+.PHONY: a1-picture
+a1-picture: $(A1_BUILD)/final/$(DESIGN).gds
+	klayout -zz -rd a0_gds=$(ECO_BUILD)/final/$(DESIGN).gds -rd a1_gds=$(A1_BUILD)/final/$(DESIGN).gds \
+	  -rd image_file=runs/a1_wires.png -r scripts/a1_picture.py
 
 own-checks-a1:
 	@status=0; \

@@ -30,12 +30,17 @@ if {![info exists ::env(A1_ATTEMPT)]} {
       error "A1 attempt $attempt failed before its route checks, see $log"
     }
     set boxes {}
+    set violating_nets {}
     if {[file exists $out/drc.rpt]} {
       set handle [open $out/drc.rpt]
-      foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [read $handle]] {
+      set report [read $handle]
+      close $handle
+      foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $report] {
         lappend boxes [list $x0 $y0 $x1 $y1]
       }
-      close $handle
+      foreach {- net} [regexp -all -inline {net:(\S+)} $report] {
+        lappend violating_nets [string map {\\ {}} $net]
+      }
     }
     set open_nets [regexp -all -inline -line {^(\S+) is open after the (?:diode )?route$} $text]
     set open_nets [lmap {- net} $open_nets { set net }]
@@ -51,7 +56,7 @@ if {![info exists ::env(A1_ATTEMPT)]} {
         }
       }
       foreach net $nets {
-        if {$net in $open_nets} {
+        if {$net in $open_nets || [string map {\\ {}} $net] in $violating_nets} {
           set hit 1
         }
       }
@@ -310,6 +315,16 @@ foreach name $order {
   dict set elements $name spare_name [$best getName]
 }
 
+# nets of the chosen spares before the change, their ties among them
+set origin_nets [dict create]
+dict for {name element} $elements {
+  set inst [dict get $element spare]
+  dict set origin_nets $name [lmap iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
+    [$iterm getNet] getName
+  }]
+}
+
 # The placement stage holds the spares and their tie nets with dont_touch, which also refuses a new
 # connection, so the chosen spares and their nets are released here.
 dict for {name element} $elements {
@@ -355,6 +370,12 @@ proc source_nets {block elements element_nets source} {
   set net [source_net $block $source]
   if {$net eq "NULL"} {
     error "source $source is not in the database"
+  }
+  # up to the root of the net's buffer tree, then down every branch of it
+  for {set step 0} {$step < 16} {incr step} {
+    set driver [net_driver $net]
+    if {$driver eq "" || [string match *dbBTerm* $driver] || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
   }
   set tree [list $net]
   for {set i 0} {$i < [llength $tree]} {incr i} {
@@ -466,12 +487,20 @@ dict for {net pins} $leaving {
 }
 
 # each pin onto the candidate net whose nearest Metal1-to-Metal4 tap lies closest
+# The kit's fanout limit of 8 holds on every net, so a full net of a buffer tree (a reset leaf, say) takes no
+# new pin; in a first trial three taps went to nets of fanout 8.
+set max_fanout 8
 set new_pins [dict create]
 foreach join $joins {
   lassign $join iterm candidates source
   set place [pin_center $iterm]
   set best ""
   foreach net $candidates {
+    set loads [llength [lmap load [$net getITerms] {
+      if {![$load isInputSignal] || [[[$load getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+      set load
+    }]]
+    if {$loads >= $max_fanout} continue
     if {[$net getWire] eq "NULL"} {
       set taps [list [net_driver $net]]
     } else {
@@ -565,10 +594,10 @@ set handle [open $out/chosen.txt w]
 dict for {name element} $elements {
   set inst [dict get $element spare]
   set box [$inst getBBox]
-  set nets [lsort -unique [lmap iterm [$inst getITerms] {
+  set nets [lsort -unique [concat [dict get $origin_nets $name] [lmap iterm [$inst getITerms] {
     if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
     [$iterm getNet] getName
-  }]]
+  }]]]
   puts $handle [list [dict get $element spare_name] [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]] $nets]
 }
 close $handle
@@ -795,10 +824,13 @@ write_db $out/$design.odb
 write_def $out/$design.def
 
 # changed paths on the extracted wires, setup and hold at both corners
+# The constraints are read again, since the crossing's exceptions name the held status bits by a pattern
+# that the renamed bit 50 joins only now.
 extract_corners $out/$design
 foreach corner [dict keys $corner_libs] {
   read_spef -corner $corner $out/${design}_$corner.spef
 }
+read_sdc $root_dir/constraints/ebcot_eco_func.sdc
 set through {}
 dict for {name element} $elements {
   foreach iterm [[dict get $element spare] getITerms] {

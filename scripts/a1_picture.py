@@ -11,11 +11,12 @@ shown_layers = [(8, 0xa0a0a0), (10, 0x8090c0), (30, 0xc09090), (50, 0x90b090)]
 window_um = 300.0
 
 
-def flat_region(layout, number):
+# The cells are the same in both revisions, so only the top cell's own shapes, the routing, are compared.
+def top_region(layout, number):
     index = layout.find_layer(number, 0)
     if index is None:
         return db.Region()
-    return db.Region(layout.top_cell().begin_shapes_rec(index))
+    return db.Region(layout.top_cell().shapes(index))
 
 
 a0 = db.Layout()
@@ -25,8 +26,8 @@ a1.read(a1_gds)
 added = db.Region()
 cut = db.Region()
 for number, name in changed_layers:
-    before = flat_region(a0, number)
-    after = flat_region(a1, number)
+    before = top_region(a0, number)
+    after = top_region(a1, number)
     layer_added = after - before
     layer_cut = before - after
     print(f"{name}: {layer_added.count()} shapes added, {layer_cut.count()} cut")

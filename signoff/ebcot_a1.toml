@@ -34,11 +34,20 @@ modes = ["func"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
+# A1's four registers are spare flip-flops renamed to the synthesized names, so the clock tree's comparison by
+# name sees four sinks go and four come; each keeps its master, place and clock net, which
+# scripts/a1_clock_tree.tcl checks sink by sink by place
 [frozen]
 start = "build/ebcot_eco/final/ebcot.odb"
 keep = ["base_layers", "clock_tree", "pins", "outline"]
 layers = ["Via4", "Metal5", "TopVia1", "TopMetal1"]
-reason = "revision A1 changes only Metal1 to Metal4 and Via1 to Via3 of the integrated A0: its cells, their places, the pins, the clock tree and the upper four layers, which carry the power grid and the longest signal wires, are A0's"
+reason = "revision A1 changes only Metal1 to Metal4 and Via1 to Via3 of the integrated A0: its cells, their places, the pins, the clock tree and the upper four layers, which carry the power grid and the longest signal wires, are A0's; the excepted names are the spare flip-flops that A1 renames to its four new registers"
+except = ["spare_*_flop_*", "u_rate.g_truncated.search_truncated_reg", "u_rate.status_truncated_reg", "u_ring.status_hold[50]_reg", "u_ring.status_truncated_ring_reg"]
+
+# the power target of the integrated A0 holds for A1
+[[goal]]
+figure = "power_mw"
+max = 112.0
 
 # scan chains are stitched by the flow after global placement
 [[inserted]]
