@@ -1,0 +1,111 @@
+Revision A1 on the spares
+=========================
+
+Revision A1 was made by ``flow/a1.tcl`` of e2f878e (the stage of ``make a1``) on the integrated A0 of the
+development build of 5816583's flow (``runs/release12_flow.rst``), at four threads. The records below are
+the stage's own files in ``build/ebcot_a1/final``. A first run of the stage, before e2f878e, put three taps
+on nets already at the kit's fanout limit of 8 (a core reset leaf, a ring reset leaf and the leaf of the
+held bits' select that it tapped); its sign-off failed the fanout items and was lost to the machine's memory
+after ``equiv`` had passed. The stage now skips full nets and searches the whole buffer tree of each
+source.
+
+Patch
+-----
+
+A1's synthesized netlist adds four registers to A0's: ``u_rate.g_truncated.search_truncated_reg``,
+``u_rate.status_truncated_reg``, ``u_ring.status_hold[50]_reg`` and ``u_ring.status_truncated_ring_reg``.
+Their D cones in that netlist, written on A0's nets with an island's kinds, are ``flow/a1_patch.tcl``
+(design plan, section Patch). The two other differences are load moves on the revision cell.
+
+.. table:: Spares used (``patch.txt``)
+
+   ========================================= ====== ======================== ===============================
+   element                                   kind   spare                    its output drives
+   ========================================= ====== ======================== ===============================
+   ``u_rate.g_truncated.search_truncated``   flop   ``spare_2151_881_flop_1`` inv, mux2 (itself), status mux2
+   ``u_rate.status_truncated``               flop   ``spare_1965_881_flop_0`` mux2 (itself), hold mux2
+   ``u_ring.status_hold[50]``                flop   ``spare_1965_688_flop_0`` mux2 (itself), ring mux2
+   ``u_ring.status_truncated_ring``          flop   ``spare_1778_301_flop_1`` mux2 (itself), STATUS[2] read
+   truncated_flag_inverse                    inv    ``spare_2151_881_inv_0``  aoi21 A1
+   step_over_inverse                         inv    ``spare_2151_494_inv_0``  aoi21 A2
+   truncated_flag_next                       aoi21  ``spare_2151_688_aoi21_0`` flag mux2 A1
+   truncated_flag_load                       mux2   ``spare_2151_881_mux2_0`` flag D
+   status_finish_inverse                     nand2  ``spare_1965_688_nand2_0`` status mux2 S
+   truncated_status_load                     mux2   ``spare_1965_881_mux2_0`` status D
+   truncated_hold_load                       mux2   ``spare_1965_688_mux2_0`` bit 50 D
+   truncated_ring_load                       mux2   ``spare_1778_301_mux2_0`` ring copy D
+   ========================================= ====== ======================== ===============================
+
+The spare names give the island's place in micrometres. The rate search's elements sit in the islands at
+x = 2,151 and 1,965 um, between y = 494 and 881 um, and the ring's at x = 1,778 to 1,965 um near the ring
+node. The longest new nets are the held bit's output to the ring copy (579 um between farthest pins) and the
+flag's inverted step decision (215 um); the taps' own nets span up to 914 um (``step_over``'s buffer tree).
+
+Touched nets
+------------
+
+Each net that gains pins is tapped where it is wired from its driver on Metal1 to Metal4
+(``touched_nets.txt``):
+
+.. table:: Taps
+
+   ================================ ========================================================== ===========================================
+   net                              layers of its wire before                                   tap
+   ================================ ========================================================== ===========================================
+   ``rate_enable``                  Metal2 7, Metal3 6, Metal4 3, Metal5 2, Via1-3, Via4 4     ``max_cap39154/A``
+   ``_061794_`` (search_start)      Metal2 11, Metal3 5, Via1-2                                 ``_123319_/A``
+   ``_061357_`` (group_finish)      Metal2 19, Metal3 5, Metal4 2, Via1-3                       ``_124819_/B``
+   ``net25589`` (step_over's tree)  Metal2 6, Metal3 4, Metal4 1, Via1-3                        ``place25589/X``
+   ``_062483_`` (held bits' select) Metal2 12, Metal3 7, Via1-2                                 ``place29080/A``
+   ``u_ring.status_capture``        Metal2 1, Metal3 1, Via1-2                                  ``_125498_/A2``
+   ``net33586`` (core reset)        Metal2 9, Metal3 4, Via1-2                                  ``u_coder[1].word_bytes[0]_reg/RESET_B``
+   ``net33572`` (core reset)        Metal2 8, Metal3 4, Via1-2                                  ``place33572/X``
+   ``net33069`` (ring reset)        Metal2 6, Metal3 4, Via1-2                                  ``u_ring.header[10]_reg/RESET_B``
+   four spare flip-flops' Q nets    Metal2 1, Metal3 1, Via1-2                                  a pin of their scan hop
+   ================================ ========================================================== ===========================================
+
+``rate_enable`` has Metal5 in its wire, and the stage took a tap reached from its driver without it. The
+eleven spare tie nets that lost pins, and the two ties of the revision cell, were routed again whole; the
+revision cell's two tie-low nets lost their only loads.
+
+Route
+-----
+
+The first attempt left six violations, the second one; in both the branches met the wires of held nets at
+pins of chosen spares, or a tie net routed again met a held tie of its island. The stage set aside
+``spare_1965_494_flop_0``, ``spare_1965_494_flop_1``, ``spare_1965_494_mux2_0``, ``spare_1965_301_mux2_0``,
+``spare_2151_494_inv_1`` and ``spare_2151_881_aoi21_0``, and the third attempt passed (``route.txt``)::
+
+   nets held: 86553 (86411 with wires)
+   branch route: 55 s
+   held wires unchanged: 86398 of 86398
+   Via4: 151015 shapes in A0, 151015 now
+   Metal5: 22218 shapes in A0, 22218 now
+   TopVia1: 15632 shapes in A0, 15632 now
+   TopMetal1: 7243 shapes in A0, 7243 now
+   route violations: 0
+   antenna: 0 pins over the ratio on touched nets
+
+No spare diode was needed. The routed nets were the eight new nets of the patch, the revision cell's
+tie-high net of ID bit 4, the eleven spare tie nets and thirteen branches.
+
+.. table:: Shapes added and cut per layer (``layers.txt``)
+
+   ========= ====== ===== ===== ===== ===== ===== ====== ===== ====== ========= =========
+   layer     Metal1 Via1  Metal2 Via2 Metal3 Via3 Metal4 Via4  Metal5 TopVia1   TopMetal1
+   ========= ====== ===== ===== ===== ===== ===== ====== ===== ====== ========= =========
+   added     0      121   202   146   122   38    20     0     0      0         0
+   cut       0      101   112   82    50    0     0      0     0      0         0
+   ========= ====== ===== ===== ===== ===== ===== ====== ===== ====== ========= =========
+
+Timing of the changed paths
+---------------------------
+
+The stage timed every new pin and touched net at both corners on its own extraction, with the ECO's
+constraints read again after the patch (``timing.txt``). The worst setup slack through a new cell is
++1.570 ns at the slow corner (the flag's next state, through the inverted step decision and the AOI21), and
+the worst hold slack +0.187 ns at the fast corner (the D of the held bit 50 and of the status copy). The path
+from bit 50 to the ring's copy, a crossing bound to one core period like every held bit, has +7.329 ns.
+
+The first run of the stage, which read its constraints only before the held bit was renamed, gave that
+path -3.342 ns against no crossing bound; it stands corrected by the reading after the patch.

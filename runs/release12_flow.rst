@@ -1,0 +1,54 @@
+Development build of release 1.2
+================================
+
+The three levels of release 1.2 were built once in a development build of the flow of 5816583
+(``THREADS=10 ROUTE_THREADS=11`` for the base and the ECO level, four threads for A1), from synthesis of
+the RTL of 616c9a2 onward, and signed off there with ``signoff run --record``. It is not a release run:
+stages were started by hand in order, the A1 stage ran twice as its taps were fixed, and two sign-off
+runs were lost to the machine's memory, as below.
+
+Base
+----
+
+.. table:: Stage reports of the base (flow's own figures; setup at the slow corner, hold at the worse corner)
+
+   =============== ======== ======= ============================= ======================= ==============
+   stage           setup    hold    standard cells, spares apart  spares                  parasitics
+   =============== ======== ======= ============================= ======================= ==============
+   clock tree      +0.316   +0.099  1,668,020 um2                 29,974 um2              placement
+   global route    +0.386   +0.050  1,671,180 um2                 29,974 um2              global routes
+   hold check      +0.170   +0.031  n/a                           n/a                     extraction
+   final           +0.170   +0.075  1,675,337 um2                 29,974 um2              extraction
+   =============== ======== ======= ============================= ======================= ==============
+
+The global route had no overflow, and the detailed route converged to no violation in five rounds. The
+repair after the route found the slow corner at +0.13 ns on the route's extraction and reached +0.22 ns
+with four resizes and two pin swaps before it stopped (``RSZ-0062``); on the driver of the worst path,
+``_083632_`` (``sg13g2_a221oi_1``, 48 fF at 0.99 ns slew), and on ``_083432_`` (44 fF at 0.92 ns), the
+resizer could not buffer (``RSZ-0075 makeBufferedNet failed``). The route of the repair's changes left
++0.170 ns. The path's capture clock arrives 0.31 ns before its launch clock: the launch flip-flop hangs on
+clone 8 of coder 1's gate, behind four of the tree builder's delay buffers, and the capture flip-flop on
+clone 32.
+
+The trunk stage measured its own route without a load and trimmed it::
+
+   trunk trim: offset slow -9.9 fast -6.9 ps before, loads sg13g2_inv_1 sg13g2_inv_2, slow +1.9 fast +3.5 ps after
+
+Sign-off of the base read::
+
+   FAIL  goals        6 of 7 items passed, 0 s
+           fail setup_slack_func_slow_1p08V_125C_ns: 0.17028 (at least 0.2)
+   SIGNOFF FAIL ebcot (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt, levels, record
+
+Every other check passed: 108.52 mW on the workload, 1,705,311 um2 of standard cells (goal 1,710,000 with
+the spares), setup +0.170 / +3.409 / +3.963 ns and hold +0.227 / +0.144 / +0.075 ns at the slow, typical
+and fast corners, a mean ``clk_core`` arrival at the port registers of 2.350 / 1.491 / 0.998 ns (1.0:
+2.333 / 1.479 / 0.989), clock skew 0.414 ns, port-register skew 0.205 ns, clock slew 130 ps, IR drop
+0.58%, DRC 0 and LVS clean; the mutation check caught 90% and 95%. The arrival is 17 ps after 1.0's at the
+slow corner, where the trunk stage aimed at 1.0's: the stage's own figure (2.310 ns) lay 40 ps below
+sign-off's here, against 25 ps on 1.1's database, from which its target was derived. The project's own
+checks of the base passed: scan shift through all nine chains, the four-state reset run, the clock tree
+(2.116-2.530 ns, spread 0.414 ns at the slow corner), the utilization (52.22%) and the spares.
+
+The setup miss stands in ``signoff/pending`` with its cause. It is one attempt; the next are a trim of the
+two gate clones' branches by useful skew and a placement of the two weak drivers nearer their loads.
