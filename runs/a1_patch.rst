@@ -109,3 +109,15 @@ from bit 50 to the ring's copy, a crossing bound to one core period like every h
 
 The first run of the stage, which read its constraints only before the held bit was renamed, gave that
 path -3.342 ns against no crossing bound; it stands corrected by the reading after the patch.
+
+Picture
+-------
+
+.. image:: a1_wires.png
+   :width: 600
+   :alt: A1's Metal1 to Metal4 with the added wires in red and the cut ones in blue, around the rate search's spares
+
+``make a1-picture`` draws A1's Metal1 to Metal4 in the 300 um by 200 um window that holds the most changes
+(x from 1,814 to 2,114 um, y from 675 to 875 um; 104 of the 278 changed wire shapes), with the shapes that
+A1 adds over the integrated A0 in red and those it cuts in blue. The vertical branches run to the islands
+at x = 1,965 and 2,151 um. The GDS holds the vias as cells, so the picture compares wires only.

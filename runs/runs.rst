@@ -52,6 +52,12 @@ stage. The DRC column is the detailed router's own count.
    recovery_release       final           +0.400 s 0.00       +0.076 s         0         0         1,671,064
    recovery_release2      hold check      +0.343 c 0.00       +0.042 c         n/a       0         n/a
    recovery_release2      final           +0.343 s 0.00       +0.081 s         0         0         1,672,597
+   spares_root_net        clock tree      +0.317   0.00       +0.084           not run   n/a       1,699,351
+   spares_root_net        global route    +0.453 g 0.00       +0.053 g         0         n/a       1,702,506 +
+   release12_dev          clock tree      +0.316   0.00       +0.099           not run   n/a       1,697,994
+   release12_dev          global route    +0.386 g 0.00       +0.050 g         0         n/a       1,701,154 +
+   release12_dev          hold check      +0.170 c 0.00       +0.031 c         n/a       0         n/a
+   release12_dev          final           +0.170 s 0.00       +0.075 s         0         0         1,705,311
    ====================== =============== ======== ========== ================ ========= ========= ===============
 
 The rows east_column_macros are commit 43835cb. The overflow of the first of them (*) comes from a
@@ -97,7 +103,8 @@ both corners; its sign-off figures are in ``closure_flow.rst``.
 Records of the runs that decided something are ``place_first.rst``, ``place_rate_registered.rst``,
 ``place_timing_driven.rst``, ``grt_middle_band.rst`` (floorplan trials in global routing) and
 ``grt_antenna_stall.rst``, ``grt_flags_beside_samples.rst``, ``cts_clock_gate_clones.rst``,
-``route_first.rst``, ``grt_vertical_capacity.rst``, ``signoff_first.rst``, ``closure_cells_grid.rst``, ``route_clean.rst``, ``postroute_trial.rst``, ``frontend_trial.rst``, ``closure_flow.rst``, ``power_breakdown.rst``, ``recovery_flow.rst``, ``mutants_patience.rst`` and ``mutants_proofs.rst``. The per-unit cell count and the choice of ``NUM_CODERS`` are in ``cells.rst``. The first hand-off views, written from
+``route_first.rst``, ``grt_vertical_capacity.rst``, ``signoff_first.rst``, ``closure_cells_grid.rst``, ``route_clean.rst``, ``postroute_trial.rst``, ``frontend_trial.rst``, ``closure_flow.rst``, ``power_breakdown.rst``, ``recovery_flow.rst``, ``mutants_patience.rst``, ``mutants_proofs.rst``, ``spares.rst``,
+``release12_flow.rst`` and ``a1_patch.rst``. The per-unit cell count and the choice of ``NUM_CODERS`` are in ``cells.rst``. The first hand-off views, written from
 the final database of 508dd36, are checked in ``views_trial.rst``.
 The views of the closure run's base are read back by ``scripts/views_readback.tcl`` in
 ``views_readback.rst``, which also records why the netlist view keeps the antenna diodes since 37ec71b.
@@ -109,6 +116,13 @@ corner's capacitance factor, as sign-off times it, and the trial rows are the ho
 The final rows of trial F and of the two 1.1 release runs (recovery_release, flow of e726394, and
 recovery_release2, flow of ce275b8, tag ``v1.1``) read the setup and the fast-corner hold of their sign-off
 runs (s).
+
+The rows spares_root_net and release12_dev are the flow of release 1.2 with its spare cells, from the
+synthesis of the RTL of 616c9a2: spares_root_net with the spare flip-flops on the ``clk_core`` port net
+(``spares.rst``), release12_dev the development build of 5816583's flow with them behind their own clock
+gates (``release12_flow.rst``). Their areas include the spares, 26,454 um2 of islands on the port net and
+29,974 um2 with the gates and their clock buffers, and their final row reads the sign-off run (s).
+Revision A1 of that build is recorded in ``a1_patch.rst``.
 
 The release run (``make signoff`` from a fresh clone of 37ec71b, tag ``v1.0``) rebuilt the closure_flow rows
 byte for byte at the global and detailed route and gave the same sign-off figures; it is recorded in

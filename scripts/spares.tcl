@@ -114,6 +114,7 @@ if {$other_area > $other_area_limit} {
 
 # contents of each island, held gates and tied inputs
 set spare_flops {}
+set used_spares {}
 set island_centres [dict create]
 dict for {island insts} $islands {
   set found [dict create]
@@ -135,6 +136,19 @@ dict for {island insts} $islands {
     } else {
       if {[dict exists $expected $kind] && $master ne [lindex [dict get $expected $kind] 0]} {
         lappend failures "[$inst getName] is $master, not [lindex [dict get $expected $kind] 0]"
+      }
+      # a revision's used gate or diode has an input on a signal net and is released from dont_touch
+      set used 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set driver [driver_of [$iterm getNet]]
+        if {$driver eq "" || [[$driver getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} {
+          set used 1
+        }
+      }
+      if {$used && $spares_used} {
+        lappend used_spares [$inst getName]
+        continue
       }
       if {![$inst isDoNotTouch]} {
         lappend failures "[$inst getName] is not dont_touch"
@@ -174,6 +188,10 @@ dict for {island insts} $islands {
   } elseif {[llength $missing]} {
     lappend failures "island $island lacks [join $missing {, }]"
   }
+}
+
+if {$spares_used} {
+  puts "used spares: [llength $used_spares] gates and diodes ([join $used_spares {, }])"
 }
 
 # clock gates of the spare flops
