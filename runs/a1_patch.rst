@@ -19,22 +19,22 @@ Their D cones in that netlist, written on A0's nets with an island's kinds, are 
 
 .. table:: Spares used (``patch.txt``)
 
-   ========================================= ====== ======================== ===============================
-   element                                   kind   spare                    its output drives
-   ========================================= ====== ======================== ===============================
-   ``u_rate.g_truncated.search_truncated``   flop   ``spare_2151_881_flop_1`` inv, mux2 (itself), status mux2
-   ``u_rate.status_truncated``               flop   ``spare_1965_881_flop_0`` mux2 (itself), hold mux2
-   ``u_ring.status_hold[50]``                flop   ``spare_1965_688_flop_0`` mux2 (itself), ring mux2
-   ``u_ring.status_truncated_ring``          flop   ``spare_1778_301_flop_1`` mux2 (itself), STATUS[2] read
-   truncated_flag_inverse                    inv    ``spare_2151_881_inv_0``  aoi21 A1
-   step_over_inverse                         inv    ``spare_2151_494_inv_0``  aoi21 A2
-   truncated_flag_next                       aoi21  ``spare_2151_688_aoi21_0`` flag mux2 A1
-   truncated_flag_load                       mux2   ``spare_2151_881_mux2_0`` flag D
-   status_finish_inverse                     nand2  ``spare_1965_688_nand2_0`` status mux2 S
-   truncated_status_load                     mux2   ``spare_1965_881_mux2_0`` status D
-   truncated_hold_load                       mux2   ``spare_1965_688_mux2_0`` bit 50 D
-   truncated_ring_load                       mux2   ``spare_1778_301_mux2_0`` ring copy D
-   ========================================= ====== ======================== ===============================
+   ======================================= ===== ========================== ===============================
+   element                                 kind  spare                      its output drives
+   ======================================= ===== ========================== ===============================
+   ``u_rate.g_truncated.search_truncated`` flop  ``spare_2151_881_flop_1``  inv, mux2 (itself), status mux2
+   ``u_rate.status_truncated``             flop  ``spare_1965_881_flop_0``  mux2 (itself), hold mux2
+   ``u_ring.status_hold[50]``              flop  ``spare_1965_688_flop_0``  mux2 (itself), ring mux2
+   ``u_ring.status_truncated_ring``        flop  ``spare_1778_301_flop_1``  mux2 (itself), STATUS[2] read
+   truncated_flag_inverse                  inv   ``spare_2151_881_inv_0``   aoi21 A1
+   step_over_inverse                       inv   ``spare_2151_494_inv_0``   aoi21 A2
+   truncated_flag_next                     aoi21 ``spare_2151_688_aoi21_0`` flag mux2 A1
+   truncated_flag_load                     mux2  ``spare_2151_881_mux2_0``  flag D
+   status_finish_inverse                   nand2 ``spare_1965_688_nand2_0`` status mux2 S
+   truncated_status_load                   mux2  ``spare_1965_881_mux2_0``  status D
+   truncated_hold_load                     mux2  ``spare_1965_688_mux2_0``  bit 50 D
+   truncated_ring_load                     mux2  ``spare_1778_301_mux2_0``  ring copy D
+   ======================================= ===== ========================== ===============================
 
 The spare names give the island's place in micrometres. The rate search's elements sit in the islands at
 x = 2,151 and 1,965 um, between y = 494 and 881 um, and the ring's at x = 1,778 to 1,965 um near the ring
@@ -91,12 +91,12 @@ tie-high net of ID bit 4, the eleven spare tie nets and thirteen branches.
 
 .. table:: Shapes added and cut per layer (``layers.txt``)
 
-   ========= ====== ===== ===== ===== ===== ===== ====== ===== ====== ========= =========
-   layer     Metal1 Via1  Metal2 Via2 Metal3 Via3 Metal4 Via4  Metal5 TopVia1   TopMetal1
-   ========= ====== ===== ===== ===== ===== ===== ====== ===== ====== ========= =========
-   added     0      121   202   146   122   38    20     0     0      0         0
-   cut       0      101   112   82    50    0     0      0     0      0         0
-   ========= ====== ===== ===== ===== ===== ===== ====== ===== ====== ========= =========
+   ===== ====== ==== ====== ==== ====== ==== ====== ==== ====== ======= =========
+   layer Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1
+   ===== ====== ==== ====== ==== ====== ==== ====== ==== ====== ======= =========
+   added 0      121  202    146  122    38   20     0    0      0       0
+   cut   0      101  112    82   50     0    0      0    0      0       0
+   ===== ====== ==== ====== ==== ====== ==== ====== ==== ====== ======= =========
 
 Timing of the changed paths
 ---------------------------

@@ -8,19 +8,19 @@ ebcot,bench_planes13_samples_per_us,24.458
 ebcot,bench_workload_end_ns,1.55999e+06
 ebcot,bench_workload_samples_per_us,31.548
 ebcot,bench_workload_start_ns,1994.9
-ebcot,cell_area_um2,1.6726e+06
+ebcot,cell_area_um2,1.70531e+06
 ebcot,core_area_um2,4.53117e+06
 ebcot,die_area_um2,4.62579e+06
-ebcot,excepted_endpoints,21794
+ebcot,excepted_endpoints,21802
 ebcot,exceptions,20
-ebcot,hold_slack_ns,0.080573
+ebcot,hold_slack_ns,0.074825
 ebcot,max_delays_ns,8.695
 ebcot,period_ns,8.695
-ebcot,power_mw,105.148
-ebcot,setup_slack_ns,0.342537
-ebcot,synth_cells,77085
-ebcot,timed_endpoints,78912
-ebcot,wire_length_um,4.74349e+06
+ebcot,power_mw,108.523
+ebcot,setup_slack_ns,0.170278
+ebcot,synth_cells,76811
+ebcot,timed_endpoints,79348
+ebcot,wire_length_um,4.77068e+06
 ebcot_eco,bench_cycles,179183
 ebcot_eco,bench_mq_decisions_per_cycle,0.8212
 ebcot_eco,bench_paced_mq_decisions_per_cycle,0.4642
@@ -30,16 +30,16 @@ ebcot_eco,bench_planes13_samples_per_us,24.458
 ebcot_eco,bench_workload_end_ns,1.55999e+06
 ebcot_eco,bench_workload_samples_per_us,31.548
 ebcot_eco,bench_workload_start_ns,1994.9
-ebcot_eco,cell_area_um2,1.67648e+06
+ebcot_eco,cell_area_um2,1.70953e+06
 ebcot_eco,core_area_um2,4.53117e+06
 ebcot_eco,die_area_um2,4.62579e+06
-ebcot_eco,excepted_endpoints,21794
+ebcot_eco,excepted_endpoints,21802
 ebcot_eco,exceptions,20
-ebcot_eco,hold_slack_ns,0.080912
+ebcot_eco,hold_slack_ns,0.070899
 ebcot_eco,max_delays_ns,8.695
 ebcot_eco,period_ns,8.695
-ebcot_eco,power_mw,105.227
-ebcot_eco,setup_slack_ns,0.34239
-ebcot_eco,synth_cells,77085
-ebcot_eco,timed_endpoints,78912
-ebcot_eco,wire_length_um,4.85636e+06
+ebcot_eco,power_mw,108.602
+ebcot_eco,setup_slack_ns,0.16039
+ebcot_eco,synth_cells,76811
+ebcot_eco,timed_endpoints,79348
+ebcot_eco,wire_length_um,4.88266e+06
