@@ -52,3 +52,20 @@ checks of the base passed: scan shift through all nine chains, the four-state re
 
 The setup miss stands in ``signoff/pending`` with its cause. It is one attempt; the next are a trim of the
 two gate clones' branches by useful skew and a placement of the two weak drivers nearer their loads.
+
+ECO level and A1
+----------------
+
+The ECO stage ran on the base's final database and its sign-off read ``SIGNOFF PASS ebcot_eco: 30 passed``
+(108.60 mW, setup +0.160 / +2.188 / +2.865 ns, hold +0.227 / +0.144 / +0.071 ns, arrival 2.350 / 1.491 /
+0.998 ns). Its own checks passed: scan shift, the clock tree (2.119-2.543 ns at the slow corner, within
+13 ps of the base), the disturbance (380 cells added and 89 moved, 0.54%) and the spares.
+
+Revision A1 is recorded in ``a1_patch.rst``. Its own checks passed: scan shift through all nine chains,
+the clock tree, every ``clk_core`` sink within 3.4 ps of the integrated A0's (``scripts/a1_clock_tree.tcl``)
+and the spares with eight gates and four flip-flops used. No sign-off run of A1 reached its end. The
+machine's 47 GB held two sign-off runs only while at most one of them was in its equivalence, LVS or DRC
+steps, each run's own process growing to 10 GB beside 4 GB DRC workers; three runs of A1 were ended by the
+kernel's out-of-memory kill, one of them beside a base run started by mistake (``make -n signoff``, whose
+recipe line holds ``$(MAKE)`` and therefore runs). The first, on a database whose taps broke the fanout
+limit, passed ``equiv``; the second passed the 22 checks that it reached, ``frozen`` and power among them.
