@@ -10,6 +10,8 @@ PLACE_DENSITY ?= 0.60
 YOSYS ?= yosys
 OPENROAD ?= openroad -no_init -no_splash -exit
 SIGNOFF ?= signoff
+# flags of every sign-off run of make signoff, such as --record or --release
+SIGNOFF_FLAGS ?=
 
 export THREADS ROUTE_THREADS ROUTE_ITERATIONS NUM_CODERS PLACE_DENSITY
 
@@ -31,7 +33,7 @@ FLOORPLAN_SETTINGS := $(shell openroad -version 2>/dev/null)
 PLACE_SETTINGS := PLACE_DENSITY=$(PLACE_DENSITY) $(shell openroad -version 2>/dev/null)
 ROUTE_SETTINGS := $(SPACE)ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 
-.PHONY: all synth floorplan place cts grt route hold trunk final gds check-floorplan early ci picture routed-picture signoff own-checks clean FORCE
+.PHONY: all synth floorplan place cts grt route hold trunk closure final gds check-floorplan early ci picture routed-picture signoff own-checks clean FORCE
 all: gds
 
 synth: $(BUILD)/synth/done
@@ -42,6 +44,7 @@ grt: $(BUILD)/grt/report.done
 route: $(BUILD)/route/done
 trunk: $(BUILD)/trunk/done
 hold: $(BUILD)/hold/done
+closure: $(BUILD)/closure/done
 final: $(BUILD)/final/report.done
 gds: $(BUILD)/final/$(DESIGN).gds
 
@@ -123,7 +126,17 @@ $(BUILD)/hold/done: $(BUILD)/hold/inputs.sha
 
 # the clock trunk routed again on its own after the repair's routes (flow/trunk.tcl)
 $(eval $(call later_stage,trunk,hold,flow/incremental.tcl flow/extract.tcl flow/clock_gates.tcl,$(ROUTE_SETTINGS)))
-$(eval $(call later_stage,final,trunk))
+# the last setup paths mended by ECO on the extracted route, in a session of its own after the extraction's
+# (flow/closure.tcl)
+$(BUILD)/closure/inputs.sha: $(BUILD)/trunk/done FORCE
+	$(call update_hash,$(BUILD)/trunk/$(DESIGN).odb flow/setup.tcl flow/incremental.tcl flow/extract.tcl flow/closure.tcl $(SDC),$(PLACE_SETTINGS)$(ROUTE_SETTINGS))
+
+$(BUILD)/closure/done: $(BUILD)/closure/inputs.sha
+	$(call run_stage,env CLOSURE_STEP=extract $(OPENROAD) flow/closure.tcl,$(BUILD)/closure/extract.log)
+	$(call run_stage,$(OPENROAD) flow/closure.tcl,$(BUILD)/closure/closure.log)
+	@touch $@
+
+$(eval $(call later_stage,final,closure))
 
 # GDS: cell and macro layouts merged under the routed DEF, with a technology file that finds the LEFs by full path
 KLAYOUT_TECH := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
@@ -148,15 +161,17 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/report.done
 
 # full sign-off on the routed layout, then the project's own checks; each check runs even when an earlier one
 # fails, and the target fails if any did. The ECO revision and revision A1 are built one after the other
-# meanwhile, since A1 starts from the ECO's database, and then signed off side by side, with their output in
-# build/signoff/ebcot_revisions.log.
+# meanwhile, since A1 starts from the ECO's database, with their output in build/signoff/ebcot_revisions.log,
+# and signed off side by side once the base's sign-off has ended. A sign-off run of this block grows to
+# about 10 GB beside its DRC workers, and three at once overran the machine's 47 GB.
 signoff: $(BUILD)/final/$(DESIGN).gds
 	@mkdir -p build/signoff; status=0; \
-	$(MAKE) --no-print-directory signoff-revisions > build/signoff/$(DESIGN)_revisions.log 2>&1 & revisions=$$!; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || status=1; \
+	$(MAKE) --no-print-directory revisions > build/signoff/$(DESIGN)_revisions.log 2>&1 & revisions=$$!; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	wait $$revisions || status=1; \
 	cat build/signoff/$(DESIGN)_revisions.log; \
+	$(MAKE) --no-print-directory signoff-revisions || status=1; \
 	exit $$status
 
 own-checks:
@@ -287,7 +302,7 @@ signoff-eco: $(ECO_BUILD)/final/$(DESIGN).gds
 
 signoff-eco-run:
 	@status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml --out build/signoff/$(DESIGN)_eco || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_eco || status=1; \
 	$(MAKE) --no-print-directory own-checks-eco || status=1; \
 	exit $$status
 
@@ -335,7 +350,7 @@ signoff-a1: $(A1_BUILD)/final/$(DESIGN).gds
 
 signoff-a1-run:
 	@status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN)_a1.toml --out build/signoff/$(DESIGN)_a1 || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN)_a1.toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_a1 || status=1; \
 	$(MAKE) --no-print-directory own-checks-a1 || status=1; \
 	exit $$status
 
@@ -354,6 +369,10 @@ own-checks-a1:
 	env SPARES_ODB=$(A1_BUILD)/final/$(DESIGN).odb SPARES_USED=1 $(OPENROAD) scripts/spares.tcl || status=1; \
 	env READBACK_REVISION=$(DESIGN)_a1 PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) scripts/views_readback.tcl || status=1; \
 	exit $$status
+
+# the two revisions' databases and views, built without sign-off
+.PHONY: revisions
+revisions: $(ECO_BUILD)/final/$(DESIGN).gds $(A1_BUILD)/final/$(DESIGN).gds views-ebcot_eco views-ebcot_a1
 
 signoff-revisions: $(ECO_BUILD)/final/$(DESIGN).gds $(A1_BUILD)/final/$(DESIGN).gds views-ebcot_eco views-ebcot_a1
 	@status=0; \

@@ -1313,7 +1313,29 @@ stage draws itself: a spine on Metal5 and a stub on Metal4 to each group of
 pins. It then trims the arrival with dummy loads beside the root buffer of the
 tree, measured on its own route (section Clock tree).
 
-The stage chain is route, hold, trunk and final. A post-route stage that
+The repair above stops where the resizer cannot buffer a weak driver. On the
+1.2 base of 5816583's flow it left two endpoints of coder 1's packer,
+``held[27]`` and ``held[17]``, at +0.22 ns against its 0.30 ns margin: each
+path ran through two ``sg13g2_a221oi_1``, for which the library has no larger
+size, driving 44 and 48 fF with 0.92 and 0.99 ns slews, and the resizer's own
+buffering of those nets failed (``RSZ-0075``). Once its changes were routed,
+sign-off read +0.170 ns against the goal of +0.20 ns. The closure stage
+(``flow/closure.tcl``) therefore mends the last setup paths by ECO on the
+trunk stage's database, timed on an extraction of it in a session of its own.
+It comes after the trunk stage because the trunk on the hold stage's database
+is open, and the router stops on that net (``DRT-0206``). It takes every
+endpoint below the same 0.30 ns margin at the slow corner and, on the worst
+path of each, every stage whose output slew exceeds 0.35 ns: such a driver
+goes one drive strength up where the library has one of the same function,
+and otherwise a ``sg13g2_buf_4`` at its output pin takes over all its loads,
+so that the weak cell drives one short wire and the buffer the long one. It
+touches no register and no clock net. The changed nets are routed again as
+in the hold stage, with up to three antenna rounds, and every other wire
+stays; every clock net's wire is held, the trunk's among them, and put back if
+the router changed it. The stage writes the paths it read
+(``closure/paths.txt``) and its changes (``closure/changes.tsv``).
+
+The stage chain is route, hold, trunk, closure and final. A post-route stage that
 reordered the scan chains on the routed database served the route of 36a2987,
 whose chains the old strip order had stitched across the block
 (``postroute_trial.rst``); the placement stage's path order leaves it nothing
