@@ -162,8 +162,9 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/report.done
 # full sign-off on the routed layout, then the project's own checks; each check runs even when an earlier one
 # fails, and the target fails if any did. The ECO revision and revision A1 are built one after the other
 # meanwhile, since A1 starts from the ECO's database, with their output in build/signoff/ebcot_revisions.log,
-# and signed off side by side once the base's sign-off has ended. A sign-off run of this block grows to
-# about 10 GB beside its DRC workers, and three at once overran the machine's 47 GB.
+# and signed off one after the other once the base's sign-off has ended. A sign-off run of this block held
+# about 21 GB in its DRC (7.5 GB of its own, 11 GB in four KLayout runs, 2 GB in Magic), and two at once
+# overran the machine's 47 GB.
 signoff: $(BUILD)/final/$(DESIGN).gds
 	@mkdir -p build/signoff; status=0; \
 	$(MAKE) --no-print-directory revisions > build/signoff/$(DESIGN)_revisions.log 2>&1 & revisions=$$!; \
@@ -374,12 +375,11 @@ own-checks-a1:
 .PHONY: revisions
 revisions: $(ECO_BUILD)/final/$(DESIGN).gds $(A1_BUILD)/final/$(DESIGN).gds views-ebcot_eco views-ebcot_a1
 
+# one after the other: two sign-off runs of this block side by side overran the machine's memory as well
 signoff-revisions: $(ECO_BUILD)/final/$(DESIGN).gds $(A1_BUILD)/final/$(DESIGN).gds views-ebcot_eco views-ebcot_a1
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-eco-run > build/signoff/$(DESIGN)_eco.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory signoff-eco-run || status=1; \
 	$(MAKE) --no-print-directory signoff-a1-run || status=1; \
-	wait $$eco || status=1; \
-	cat build/signoff/$(DESIGN)_eco.log; \
 	exit $$status
 
 clean:

@@ -8,19 +8,19 @@ ebcot,bench_planes13_samples_per_us,24.458
 ebcot,bench_workload_end_ns,1.55999e+06
 ebcot,bench_workload_samples_per_us,31.548
 ebcot,bench_workload_start_ns,1994.9
-ebcot,cell_area_um2,1.70531e+06
+ebcot,cell_area_um2,1.7054e+06
 ebcot,core_area_um2,4.53117e+06
 ebcot,die_area_um2,4.62579e+06
 ebcot,excepted_endpoints,21802
 ebcot,exceptions,20
-ebcot,hold_slack_ns,0.074825
+ebcot,hold_slack_ns,0.074826
 ebcot,max_delays_ns,8.695
 ebcot,period_ns,8.695
-ebcot,power_mw,108.523
-ebcot,setup_slack_ns,0.170278
+ebcot,power_mw,108.524
+ebcot,setup_slack_ns,0.366926
 ebcot,synth_cells,76811
 ebcot,timed_endpoints,79348
-ebcot,wire_length_um,4.77068e+06
+ebcot,wire_length_um,4.77064e+06
 ebcot_eco,bench_cycles,179183
 ebcot_eco,bench_mq_decisions_per_cycle,0.8212
 ebcot_eco,bench_paced_mq_decisions_per_cycle,0.4642
