@@ -303,40 +303,39 @@ block. In the ECO revision the tree is that of the base, and the specification
 keeps its insertion and skew within 20 ps of the base.
 
 The chip balances the clocks of the block's neighbours to the mean arrival at
-the block's registers. The figures below come from the final database of the
+the block's registers. The figures below come from the final databases of the
 base of release 1.1, built by the flow of commit ce275b8
-(``runs/recovery_flow.rst``, section Release run of ce275b8). Release 1.1 keeps
-the mean ``clk_core`` arrival at the port registers within 5 ps of release
-1.0's (2.333, 1.479 and 0.989 ns), so a chip balanced to 1.0 needs no change.
+(``runs/recovery_flow.rst``, section Release run of ce275b8), and of the base
+of release 1.2 in the development build of the flow of commit 622e0d6
+(``runs/release12_flow.rst``, section Second build), which the release run of
+1.2 rebuilds. Both keep the mean ``clk_core`` arrival at the port registers
+within 20 ps of release 1.0's (2.333, 1.479 and 0.989 ns), so a chip balanced
+to 1.0 needs no change; 1.2's spare flip-flops hang on their own always-on
+clock gates and are balanced with the tree. Revision A1 edits no clock net:
+every ``clk_core`` sink of A1 lies within 3.4 ps of the ECO level's.
 
-.. list-table:: Clock figures of the base
+.. list-table:: Clock figures of the base, slow / typical / fast
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 30 30
 
    * - Figure
-     - Slow
-     - Typical
-     - Fast
+     - Release 1.1
+     - Release 1.2 (A0)
    * - ``clk_core`` insertion over all sinks (a)
-     - 2.074 to 2.499 ns
-     - not measured
-     - 0.893 to 1.070 ns
+     - 2.074 to 2.499 / not measured / 0.893 to 1.070 ns
+     - 2.114 to 2.530 / not measured / 0.904 to 1.085 ns
    * - ``clk_core`` skew over all sinks (a)
-     - 0.425 ns
-     - not measured
-     - 0.177 ns
+     - 0.425 / not measured / 0.177 ns
+     - 0.416 / not measured / 0.181 ns
    * - ``clk_core`` mean arrival at the port registers (b)
-     - 2.335 ns
-     - 1.482 ns
-     - 0.993 ns
+     - 2.335 / 1.482 / 0.993 ns
+     - 2.350 / 1.491 / 0.998 ns
    * - Port register skew, ``clk_core`` (b)
-     - 0.171 ns
-     - 0.100 ns
-     - 0.065 ns
+     - 0.171 / 0.100 / 0.065 ns
+     - 0.206 / 0.107 / 0.063 ns
    * - ``ring_clk`` mean arrival at the port registers (b)
-     - 0.771 ns
-     - 0.488 ns
-     - 0.329 ns
+     - 0.771 / 0.488 / 0.329 ns
+     - 0.768 / 0.486 / 0.326 ns
 
 Figures marked (a) come from ``scripts/clock_tree.tcl`` on that database's
 extraction, and those marked (b) from its sign-off run. Both meet the
@@ -360,7 +359,10 @@ TopMetal1 pins to its cells. The drop of the chip's grid up to those pins adds
 to it and belongs to the chip's share. The sign-off of the base of release 1.1
 (flow of commit ce275b8) measured 7.61 mV (0.63%) on VDD and 3.41 mV (0.28%) on
 VSS, with the TopMetal1 pins as ideal supplies, and 105.1 mW on the workload
-run at the typical corner (release 1.0: 121.7 mW).
+run at the typical corner (release 1.0: 121.7 mW). That of the base of release
+1.2 (development build of 622e0d6) measured 6.97 mV (0.58%) on VDD, 2.94 mV
+(0.25%) on VSS and 108.5 mW, the spare islands' flip-flops, clock gates and
+clock buffers included.
 
 
 Resets
@@ -413,7 +415,7 @@ path, shortened by 2-opt and cut into eight chains of equal length; the
 chains). The order of the flops within a chain is therefore set at placement
 and read from the final netlist.
 
-.. list-table:: Scan chains of the base (placement of commit b061772)
+.. list-table:: Scan chains of the base (release 1.2, development build of 622e0d6)
    :header-rows: 1
    :widths: 30 30 20 20
 
@@ -424,19 +426,21 @@ and read from the final netlist.
    * - 0 to 6
      - ``scan_in[6:0]``, ``scan_out[6:0]``
      - ``clk_core``
-     - 1,706 each
+     - 1,733 each
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``clk_core``
-     - 1,705
+     - 1,728
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``ring_clk``
-     - 271
+     - 275
 
-The chains hold 13,918 flip-flops. ``scripts/scan_shift.sh`` shifted through
-all nine on the final databases of both revisions of the 1.1 release run
-(commit ce275b8, ECO stage of 98f2026), with the lengths above.
+The chains hold 14,134 flip-flops, 216 of them the spare islands' (13,918 in
+release 1.1, whose chains 0 to 6 held 1,706, chain 7 1,705 and chain 8 271).
+``scripts/scan_shift.sh`` shifted through all nine on the final databases of
+the base, the ECO level and A1 of that build, with the lengths above; A1's
+four new registers are spare flip-flops that keep their place in the chains.
 
 .. list-table:: Test signals
    :header-rows: 1

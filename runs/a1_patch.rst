@@ -1,13 +1,14 @@
 Revision A1 on the spares
 =========================
 
-Revision A1 was made by ``flow/a1.tcl`` of e2f878e (the stage of ``make a1``) on the integrated A0 of the
-development build of 5816583's flow (``runs/release12_flow.rst``), at four threads. The records below are
-the stage's own files in ``build/ebcot_a1/final``. A first run of the stage, before e2f878e, put three taps
-on nets already at the kit's fanout limit of 8 (a core reset leaf, a ring reset leaf and the leaf of the
-held bits' select that it tapped); its sign-off failed the fanout items and was lost to the machine's memory
-after ``equiv`` had passed. The stage now skips full nets and searches the whole buffer tree of each
-source.
+Revision A1 was made by ``flow/a1.tcl`` (the stage of ``make a1``) on the integrated A0 of the second
+development build, the flow of 622e0d6 (``runs/release12_flow.rst``, section Second build), at
+``THREADS=10 ROUTE_THREADS=11``. The records below are the stage's own files in ``build/ebcot_a1/final``.
+The first development build (flow of 5816583) made the same patch on the same spares, with the same three
+attempts; its figures differ from these by a few shapes and held nets. A first run of the stage in that
+build, before e2f878e, put three taps on nets already at the kit's fanout limit of 8 (a core reset leaf, a
+ring reset leaf and the leaf of the held bits' select that it tapped); its sign-off failed the fanout items.
+The stage now skips full nets and searches the whole buffer tree of each source.
 
 Patch
 -----
@@ -17,29 +18,30 @@ A1's synthesized netlist adds four registers to A0's: ``u_rate.g_truncated.searc
 Their D cones in that netlist, written on A0's nets with an island's kinds, are ``flow/a1_patch.tcl``
 (design plan, section Patch). The two other differences are load moves on the revision cell.
 
-.. table:: Spares used (``patch.txt``)
+.. table:: Spares used (``patch.txt``; the distance is that of the farthest pin on any net of the spare)
 
-   ======================================= ===== ========================== ===============================
-   element                                 kind  spare                      its output drives
-   ======================================= ===== ========================== ===============================
-   ``u_rate.g_truncated.search_truncated`` flop  ``spare_2151_881_flop_1``  inv, mux2 (itself), status mux2
-   ``u_rate.status_truncated``             flop  ``spare_1965_881_flop_0``  mux2 (itself), hold mux2
-   ``u_ring.status_hold[50]``              flop  ``spare_1965_688_flop_0``  mux2 (itself), ring mux2
-   ``u_ring.status_truncated_ring``        flop  ``spare_1778_301_flop_1``  mux2 (itself), STATUS[2] read
-   truncated_flag_inverse                  inv   ``spare_2151_881_inv_0``   aoi21 A1
-   step_over_inverse                       inv   ``spare_2151_494_inv_0``   aoi21 A2
-   truncated_flag_next                     aoi21 ``spare_2151_688_aoi21_0`` flag mux2 A1
-   truncated_flag_load                     mux2  ``spare_2151_881_mux2_0``  flag D
-   status_finish_inverse                   nand2 ``spare_1965_688_nand2_0`` status mux2 S
-   truncated_status_load                   mux2  ``spare_1965_881_mux2_0``  status D
-   truncated_hold_load                     mux2  ``spare_1965_688_mux2_0``  bit 50 D
-   truncated_ring_load                     mux2  ``spare_1778_301_mux2_0``  ring copy D
-   ======================================= ===== ========================== ===============================
+   ======================================= ===== ========================== =============================== ========
+   element                                 kind  spare                      its output drives               distance
+   ======================================= ===== ========================== =============================== ========
+   ``u_rate.g_truncated.search_truncated`` flop  ``spare_2151_881_flop_1``  inv, mux2 (itself), status mux2 200 um
+   ``u_rate.status_truncated``             flop  ``spare_1965_881_flop_0``  mux2 (itself), hold mux2        198 um
+   ``u_ring.status_hold[50]``              flop  ``spare_1965_688_flop_0``  mux2 (itself), ring mux2        579 um
+   ``u_ring.status_truncated_ring``        flop  ``spare_1778_301_flop_1``  mux2 (itself), STATUS[2] read   256 um
+   truncated_flag_inverse                  inv   ``spare_2151_881_inv_0``   aoi21 A1                        220 um
+   step_over_inverse                       inv   ``spare_2151_494_inv_0``   aoi21 A2                        914 um
+   truncated_flag_next                     aoi21 ``spare_2151_688_aoi21_0`` flag mux2 A1                    720 um
+   truncated_flag_load                     mux2  ``spare_2151_881_mux2_0``  flag D                          574 um
+   status_finish_inverse                   nand2 ``spare_1965_688_nand2_0`` status mux2 S                   506 um
+   truncated_status_load                   mux2  ``spare_1965_881_mux2_0``  status D                        216 um
+   truncated_hold_load                     mux2  ``spare_1965_688_mux2_0``  bit 50 D                        564 um
+   truncated_ring_load                     mux2  ``spare_1778_301_mux2_0``  ring copy D                     579 um
+   ======================================= ===== ========================== =============================== ========
 
 The spare names give the island's place in micrometres. The rate search's elements sit in the islands at
 x = 2,151 and 1,965 um, between y = 494 and 881 um, and the ring's at x = 1,778 to 1,965 um near the ring
 node. The longest new nets are the held bit's output to the ring copy (579 um between farthest pins) and the
-flag's inverted step decision (215 um); the taps' own nets span up to 914 um (``step_over``'s buffer tree).
+flag's inverted step decision (215 um); the taps' own nets span up to 914 um (``step_over``'s buffer tree),
+which is where the larger distances come from.
 
 Touched nets
 ------------
@@ -76,11 +78,11 @@ pins of chosen spares, or a tie net routed again met a held tie of its island. T
 ``spare_1965_494_flop_0``, ``spare_1965_494_flop_1``, ``spare_1965_494_mux2_0``, ``spare_1965_301_mux2_0``,
 ``spare_2151_494_inv_1`` and ``spare_2151_881_aoi21_0``, and the third attempt passed (``route.txt``)::
 
-   nets held: 86553 (86411 with wires)
-   branch route: 55 s
-   held wires unchanged: 86398 of 86398
-   Via4: 151015 shapes in A0, 151015 now
-   Metal5: 22218 shapes in A0, 22218 now
+   nets held: 86558 (86416 with wires)
+   branch route: 45 s
+   held wires unchanged: 86403 of 86403
+   Via4: 151023 shapes in A0, 151023 now
+   Metal5: 22224 shapes in A0, 22224 now
    TopVia1: 15632 shapes in A0, 15632 now
    TopMetal1: 7243 shapes in A0, 7243 now
    route violations: 0
@@ -94,7 +96,7 @@ tie-high net of ID bit 4, the eleven spare tie nets and thirteen branches.
    ===== ====== ==== ====== ==== ====== ==== ====== ==== ====== ======= =========
    layer Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1
    ===== ====== ==== ====== ==== ====== ==== ====== ==== ====== ======= =========
-   added 0      121  202    146  122    38   20     0    0      0       0
+   added 0      121  198    144  125    39   20     0    0      0       0
    cut   0      101  112    82   50     0    0      0    0      0       0
    ===== ====== ==== ====== ==== ====== ==== ====== ==== ====== ======= =========
 
@@ -103,12 +105,12 @@ Timing of the changed paths
 
 The stage timed every new pin and touched net at both corners on its own extraction, with the ECO's
 constraints read again after the patch (``timing.txt``). The worst setup slack through a new cell is
-+1.570 ns at the slow corner (the flag's next state, through the inverted step decision and the AOI21), and
++1.568 ns at the slow corner (the flag's next state, through the inverted step decision and the AOI21), and
 the worst hold slack +0.187 ns at the fast corner (the D of the held bit 50 and of the status copy). The path
 from bit 50 to the ring's copy, a crossing bound to one core period like every held bit, has +7.329 ns.
 
-The first run of the stage, which read its constraints only before the held bit was renamed, gave that
-path -3.342 ns against no crossing bound; it stands corrected by the reading after the patch.
+In the first development build, a run of the stage that read its constraints only before the held bit
+was renamed gave that path -3.342 ns against no crossing bound; it stands corrected by the reading after the patch.
 
 Picture
 -------
@@ -118,6 +120,6 @@ Picture
    :alt: A1's Metal1 to Metal4 with the added wires in red and the cut ones in blue, around the rate search's spares
 
 ``make a1-picture`` draws A1's Metal1 to Metal4 in the 300 um by 200 um window that holds the most changes
-(x from 1,814 to 2,114 um, y from 675 to 875 um; 104 of the 278 changed wire shapes), with the shapes that
+(x from 1,814 to 2,114 um, y from 675 to 875 um; 104 of the 274 changed wire shapes), with the shapes that
 A1 adds over the integrated A0 in red and those it cuts in blue. The vertical branches run to the islands
 at x = 1,965 and 2,151 um. The GDS holds the vias as cells, so the picture compares wires only.

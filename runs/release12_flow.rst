@@ -1,14 +1,21 @@
-Development build of release 1.2
-================================
+Development builds of release 1.2
+=================================
 
-The three levels of release 1.2 were built once in a development build of the flow of 5816583
-(``THREADS=10 ROUTE_THREADS=11`` for the base and the ECO level, four threads for A1), from synthesis of
-the RTL of 616c9a2 onward, and signed off there with ``signoff run --record``. It is not a release run:
-stages were started by hand in order, the A1 stage ran twice as its taps were fixed, and two sign-off
-runs were lost to the machine's memory, as below.
+The three levels of release 1.2 were built twice in development builds, from synthesis of the RTL of
+616c9a2 onward, and signed off there with ``signoff run --record``. Neither is a release run. The first
+(flow of 5816583, sections Base and ECO level and A1) missed the base's setup goal; the second (flow of
+622e0d6, section Second build) adds the closure stage and reuses the first build's databases up to the trunk
+stage, whose inputs did not change.
+
+First build (flow of 5816583)
+-----------------------------
+
+The stages ran with ``THREADS=10 ROUTE_THREADS=11`` for the base and the ECO level and four threads for A1,
+started by hand in order; the A1 stage ran twice as its taps were fixed, and two sign-off runs were lost to
+the machine's memory, as below.
 
 Base
-----
+~~~~
 
 .. table:: Stage reports of the base (flow's own figures; setup at the slow corner, hold at the worse corner)
 
@@ -54,7 +61,7 @@ The setup miss stands in ``signoff/pending`` with its cause. It is one attempt; 
 two gate clones' branches by useful skew and a placement of the two weak drivers nearer their loads.
 
 ECO level and A1
-----------------
+~~~~~~~~~~~~~~~~
 
 The ECO stage ran on the base's final database and its sign-off read ``SIGNOFF PASS ebcot_eco: 30 passed``
 (108.60 mW, setup +0.160 / +2.188 / +2.865 ns, hold +0.227 / +0.144 / +0.071 ns, arrival 2.350 / 1.491 /
@@ -69,3 +76,68 @@ steps, each run's own process growing to 10 GB beside 4 GB DRC workers; three ru
 kernel's out-of-memory kill, one of them beside a base run started by mistake (``make -n signoff``, whose
 recipe line holds ``$(MAKE)`` and therefore runs). The first, on a database whose taps broke the fanout
 limit, passed ``equiv``; the second passed the 22 checks that it reached, ``frozen`` and power among them.
+
+Second build (flow of 622e0d6)
+------------------------------
+
+The closure stage (``flow/closure.tcl``; design plan, section Repair on extracted wires) follows the trunk
+stage. On the first build's trunk database it read the same +0.170 ns on its own extraction, found 12
+endpoints under its 0.30 ns margin, all in coder 1's packer (``held[27]`` at +0.170 ns to ``held[1]`` at
++0.297 ns), and on their worst paths 10 stages whose slew exceeded 0.35 ns::
+
+   place25612  sg13g2_buf_2 to sg13g2_buf_4      0.420 ns
+   _083632_    buffered by closure_buffer_0      0.992 ns   (sg13g2_a221oi_1)
+   _083590_    buffered by closure_buffer_1      0.625 ns   (sg13g2_a221oi_1)
+   _083524_    buffered by closure_buffer_2      0.526 ns   (sg13g2_nand3_1)
+   _083432_    buffered by closure_buffer_3      0.921 ns   (sg13g2_a221oi_1)
+   _083673_    sg13g2_mux2_1 to sg13g2_mux2_2    0.697 ns
+   _083565_    buffered by closure_buffer_4      0.476 ns   (sg13g2_nand4_1)
+   _083554_    sg13g2_and3_1 to sg13g2_and3_2    0.459 ns
+   _083639_    sg13g2_mux2_1 to sg13g2_mux2_2    0.626 ns
+   place25611  sg13g2_buf_2 to sg13g2_buf_4      0.434 ns
+
+It routed the 26 nets of those cells again with no violation and no antenna; the router changed the wires of
+two clock nets that it was not given, ``clk_core`` and the trunk net ``net38340``, and the stage put both
+back as they were. A detailed-route DRC check of the stage's database (``drt::check_drc``) wrote an empty
+report, and sign-off's DRC of the final GDS passed. The stage took 12 minutes at
+``THREADS=10 ROUTE_THREADS=11``.
+
+The first attempt of this stage read the hold stage's database, before the trunk stage; the router stopped
+there with ``DRT-0206`` on the trunk net, which is open on that database until the trunk stage routes it
+again, so the stage follows the trunk stage.
+
+.. table:: Base of the second build (final stage report and sign-off)
+
+   ================================ ====================== ======================
+   figure                           first build            second build
+   ================================ ====================== ======================
+   setup, slow corner (report)      +0.170 ns              +0.367 ns
+   hold, worst corner (report)      +0.075 ns              +0.075 ns
+   standard cells, spares apart     1,675,337 um2          1,675,424 um2
+   spares                           29,974 um2             29,974 um2
+   sign-off setup, s / t / f        +0.170 / +3.409 /      +0.367 / +3.409 /
+                                    +3.963 ns              +3.963 ns
+   sign-off hold, s / t / f         +0.227 / +0.144 /      +0.227 / +0.144 /
+                                    +0.075 ns              +0.075 ns
+   power on the workload            108.52 mW              108.52 mW
+   mean clk_core arrival at the     2.350 / 1.491 /        2.350 / 1.491 /
+   port registers, s / t / f        0.998 ns               0.998 ns
+   clock skew, port-register skew   0.414, 0.205 ns        0.416, 0.206 ns
+   IR drop, VDD                     0.58%                  0.58%
+   ================================ ====================== ======================
+
+The worst setup path of the second build ends at ``u_coder[0].u_packer.held[5]_reg`` (+0.367 ns). Sign-off of
+the base (``make signoff THREADS=10 ROUTE_THREADS=11 SIGNOFF_FLAGS=--record``) passed every check, DRC and LVS
+among them, but one item of ``goals``: the pending row of the setup goal, under which nothing failed any
+more, had to be removed, and was::
+
+   FAIL  goals        7 of 8 items passed, 0 s
+           fail pending/setup_slack_func_slow_1p08V_125C_ns: nothing fails under the pending row ebcot:goals:setup_slack_func_slow_1p08V_125C_ns: remove the row
+   SIGNOFF FAIL ebcot (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt, levels, record
+
+The project's own checks of the base passed: scan shift through all nine chains, the four-state reset run,
+the clock tree (2.114-2.530 ns, spread 0.416 ns at the slow corner; 0.904-1.085 ns at the fast one), the
+utilization (52.22%), the spares (1,728 cells in 108 islands, 29,974 um2, farthest flip-flop 190.3 um) and
+the views' read-back. A sign-off run held up to about 21 GB while its DRC ran (the machine's use peaked at
+29.2 GB with the ECO stage beside it), which is why ``make signoff`` now signs the ECO level and A1 off one
+after the other.

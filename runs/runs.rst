@@ -58,6 +58,7 @@ stage. The DRC column is the detailed router's own count.
    release12_dev          global route    +0.386 g 0.00       +0.050 g         0         n/a       1,701,154 +
    release12_dev          hold check      +0.170 c 0.00       +0.031 c         n/a       0         n/a
    release12_dev          final           +0.170 s 0.00       +0.075 s         0         0         1,705,311
+   release12_closure      final           +0.367 s 0.00       +0.075 s         0         0         1,705,398
    ====================== =============== ======== ========== ================ ========= ========= ===============
 
 The rows east_column_macros are commit 43835cb. The overflow of the first of them (*) comes from a
@@ -122,7 +123,9 @@ synthesis of the RTL of 616c9a2: spares_root_net with the spare flip-flops on th
 (``spares.rst``), release12_dev the development build of 5816583's flow with them behind their own clock
 gates (``release12_flow.rst``). Their areas include the spares, 26,454 um2 of islands on the port net and
 29,974 um2 with the gates and their clock buffers, and their final row reads the sign-off run (s).
-Revision A1 of that build is recorded in ``a1_patch.rst``.
+Revision A1 of that build is recorded in ``a1_patch.rst``. The row release12_closure is the second
+development build, the flow of 622e0d6 with the closure stage on release12_dev's trunk database
+(``release12_flow.rst``, section Second build); its final row reads the sign-off run (s).
 
 The release run (``make signoff`` from a fresh clone of 37ec71b, tag ``v1.0``) rebuilt the closure_flow rows
 byte for byte at the global and detailed route and gave the same sign-off figures; it is recorded in

@@ -30,16 +30,16 @@ ebcot_eco,bench_planes13_samples_per_us,24.458
 ebcot_eco,bench_workload_end_ns,1.55999e+06
 ebcot_eco,bench_workload_samples_per_us,31.548
 ebcot_eco,bench_workload_start_ns,1994.9
-ebcot_eco,cell_area_um2,1.70953e+06
+ebcot_eco,cell_area_um2,1.70962e+06
 ebcot_eco,core_area_um2,4.53117e+06
 ebcot_eco,die_area_um2,4.62579e+06
 ebcot_eco,excepted_endpoints,21802
 ebcot_eco,exceptions,20
-ebcot_eco,hold_slack_ns,0.070899
+ebcot_eco,hold_slack_ns,0.074825
 ebcot_eco,max_delays_ns,8.695
 ebcot_eco,period_ns,8.695
-ebcot_eco,power_mw,108.602
-ebcot_eco,setup_slack_ns,0.16039
+ebcot_eco,power_mw,108.598
+ebcot_eco,setup_slack_ns,0.366928
 ebcot_eco,synth_cells,76811
 ebcot_eco,timed_endpoints,79348
-ebcot_eco,wire_length_um,4.88266e+06
+ebcot_eco,wire_length_um,4.88259e+06

@@ -4,7 +4,9 @@ Spare cells in the 1.2 base
 Release 1.2 builds spare-cell islands and a revision cell into the base (design plan, section Revision A1),
 so that revision A1 can be made in metal. The figures below come from the development build of the flow of
 5816583 (``THREADS=10 ROUTE_THREADS=11``), whose base stages are those of the commit, and from
-``scripts/spares.tcl`` on its final database.
+``scripts/spares.tcl`` on its final database. The second development build (flow of 622e0d6) keeps those
+stages up to the trunk, and its closure stage touches no spare: ``scripts/spares.tcl`` read the same
+1,728 cells in 108 islands, 29,974 um2 and farthest flip-flop 190.3 um on its final database.
 
 Islands
 -------
