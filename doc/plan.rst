@@ -1898,21 +1898,34 @@ on Metal1 to Metal4, and checks after each route that it did nothing else.
 4. Each touched net gets one branch, from its tap to its new pins. Every other
    net is held for the route as special wiring of its own shapes, which the
    detailed router never changes, and its guides are set aside. Each branch is
-   routed as a net of its own, carrying its touched net's old wire as its own
-   special wiring, on Metal2 to Metal4, and then joins its net. The held wires
-   are put back exactly.
+   routed as a net of its own on Metal2 to Metal4, and then joins its net. The
+   held wires are put back exactly. The touched net's old wire is held on its
+   own net like every other. In the first form of the stage the branch carried
+   it as its own special wiring instead, and since special wiring is no
+   obstacle to other nets while its own net is being routed, the sign-off of
+   A1 on the base of 622e0d6 found two shorts that the router's report did not
+   show (``rate_enable`` over the old wire of a spare flip-flop's output, a tie
+   net routed again over another branch's). The router reports a branch that
+   meets its own net's old wire, at its tap, as a short; those reports are set
+   aside (``drc_own.rpt``), since the branch joins that net.
 5. The stage checks that every instance keeps its master, place and
    orientation, that every other net has exactly its old wire, that no shape
    on Via4, Metal5, TopVia1 or TopMetal1 changed, that every touched net is
-   connected, and that the route left no violation.
+   connected, and that the route left no violation. The router's rules are
+   then checked again on the written database, in a session of its own, in the
+   box of every touched net (``drt::check_drc``): a violation with a touched
+   net among its sources fails the attempt, but two cuts of one net on one
+   spot (a branch's via on its own net's old via), which the layout merges.
+   On the database that failed its sign-off this check reads nine violations,
+   at every place where sign-off's routing, DRC and LVS failed.
 6. A pin over the antenna ratio takes the nearest free spare diode as one more
    branch of its net, routed and checked the same way.
 7. A1's spares had open outputs in A0, and A0's router ran other nets over
    some of their pins, so a chosen spare can be out of reach of a route that
    may move no other wire. The stage therefore runs in up to four attempts,
    each a session of its own from A0's database: a spare with a pin at a
-   violation of the branch route, or on a branch left open, is set aside and
-   the next nearest spare of its kind is taken.
+   violation of the branch route or of the rule check, or on a branch left
+   open, is set aside and the next nearest spare of its kind is taken.
 8. The database is written, extracted, and every changed path is timed at the
    slow and fast corners through each new cell and touched net, for setup and
    for hold, with the ECO's constraints.

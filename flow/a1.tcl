@@ -8,6 +8,95 @@ set patch_file [expr {[info exists ::env(A1_PATCH)] ? $::env(A1_PATCH) : "$flow_
 file mkdir $a1_dir/final
 set out $a1_dir/final
 
+# the router's rules checked again on the final wires around every touched net
+# Special wiring is no obstacle to other nets while its own net is being routed, so a branch may run over the
+# old wire that another branch carries, and the router's report does not show it: on the 1.2 base of
+# 622e0d6 the branch of rate_enable ran over the old wire of a spare flip-flop's output, and a tie net routed
+# again over another branch's, two shorts that sign-off found. A violation here fails the attempt, and the
+# spares at it are set aside for the next, as for the router's own violations. Every
+# violation with a touched net among its sources counts, but two cuts of one net on the same spot (a branch's
+# via on its net's old via), which the layout merges into one.
+proc check_patch_rules {block names out report} {
+  set x0 ""
+  foreach name $names {
+    foreach shape [wire_shapes [[find_net $block $name] getWire]] {
+      lassign $shape - - sx0 sy0 sx1 sy1
+      if {$x0 eq ""} {
+        lassign [list $sx0 $sy0 $sx1 $sy1] x0 y0 x1 y1
+      }
+      set x0 [expr {min($x0, $sx0)}]
+      set y0 [expr {min($y0, $sy0)}]
+      set x1 [expr {max($x1, $sx1)}]
+      set y1 [expr {max($y1, $sy1)}]
+    }
+  }
+  if {$x0 eq ""} {
+    error "no touched net has a wire to check"
+  }
+  set margin [dbu 5.0]
+  set_routing_layers -signal Metal2-Metal5
+  drt::check_drc -box [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] \
+    -output_file $out/drc_check.rpt
+  set names [lmap name $names { string map {\\ {}} $name }]
+  set handle [open $out/drc_check.rpt]
+  set text [read $handle]
+  close $handle
+  set counted {}
+  set merged 0
+  set other 0
+  foreach block_text [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
+    set type [string trim [lindex [split $block_text \n] 0]]
+    set nets [lmap {- net} [regexp -all -inline {net:(\S+)} $block_text] { string map {\\ {}} $net }]
+    if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $block_text -> bx0 by0 bx1 by1]} {
+      error "a violation in drc_check.rpt has no box: $block_text"
+    }
+    set mine 0
+    foreach net $nets {
+      if {$net in $names} {
+        set mine 1
+      }
+    }
+    if {!$mine} {
+      incr other
+    } elseif {$type eq "Cut Short" && [llength [lsort -unique $nets]] == 1 && $bx1 - $bx0 >= 0.189 && $by1 - $by0 >= 0.189} {
+      incr merged
+    } else {
+      lappend counted "violation type:$block_text"
+    }
+  }
+  puts $report "rule check around the touched nets: [llength $counted] violations, $merged cuts of one net on one spot, $other not on touched nets"
+  set handle [open $out/drc.rpt a]
+  puts -nonewline $handle [join $counted ""]
+  close $handle
+  return [llength $counted]
+}
+
+# The check runs in a session of its own on the attempt's written database: after the branch route the
+# detailed router keeps the stage's layers, Metal2 to Metal4, and refuses the database's Metal5 guides
+# (DRT-0155).
+if {[info exists ::env(A1_CHECK)]} {
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach lef $sram_lefs {
+    read_lef $lef
+  }
+  read_db $out/$design.odb
+  set block [ord::get_db_block]
+  set names {}
+  set handle [open $out/touched_nets.txt]
+  gets $handle
+  while {[gets $handle line] >= 0} {
+    lappend names [lindex [split $line \t] 0]
+  }
+  close $handle
+  set report [open $out/route.txt a]
+  set counted [check_patch_rules $block $names $out $report]
+  close $report
+  if {$counted} {
+    error "A1 route failed: $counted violations on touched nets in the rule check of the final wires (drc.rpt)"
+  }
+  exit 0
+}
 # attempts
 # The route holds every wire but the branches, and in A0 the router ran other nets over the pins of spares
 # whose outputs were open, so a chosen spare can be out of reach. Each attempt runs in a session of its own
@@ -18,6 +107,9 @@ if {![info exists ::env(A1_ATTEMPT)]} {
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
     set log $out/attempt_$attempt.log
     set failed [catch {exec env A1_ATTEMPT=$attempt A1_ASIDE=$aside openroad -no_init -no_splash -exit [info script] >& $log}]
+    if {!$failed} {
+      set failed [catch {exec env A1_CHECK=1 openroad -no_init -no_splash -exit [info script] >>& $log}]
+    }
     set handle [open $log]
     set text [read $handle]
     close $handle
@@ -668,6 +760,7 @@ puts $route_report "route violations: $drc_count"
 if {$drc_count} {
   lappend failures "$drc_count violations left by the branch route (drc.rpt)"
 }
+
 
 # antennas
 check_antennas -report_file $out/antenna.rpt

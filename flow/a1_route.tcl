@@ -542,20 +542,50 @@ proc route_branches {block branches new_nets out iterations} {
   set_routing_layers -signal Metal2-Metal4
   global_route -allow_congestion -congestion_report_file $out/congestion.rpt -verbose
 
-  # The global router passes over a net with special wiring, so each branch takes its touched net's old
-  # wire only now.
-  foreach entry $branch_nets {
-    lassign $entry branch_net net
-    if {[dict exists $held [$net getName]]} {
-      special_copy [dict get $held [$net getName]] $branch_net $tech
-      $net destroySWires
-    }
-  }
+  # Each touched net keeps its old wire as its own special wiring, held like every other net, so that no
+  # branch runs over it. Special wiring is no obstacle to other nets while its own net is being routed, and
+  # with the old wire carried by the branch instead, on the 1.2 base of 622e0d6 the branch of rate_enable ran
+  # over the old wire of a spare flip-flop's output, and a tie net routed again over another branch's: two
+  # shorts that sign-off found and the router's report did not. A branch meets its own net's old wire only at
+  # its tap pin, where the router reports the two as a short; those reports are set aside in
+  # drc_own.rpt, since the branch joins that net, and the rule check of the final wires judges the result.
   set start [clock seconds]
   # Without -no_pin_access the router stops with DRT-0300 ("Preferred access point is not found") as it writes
   # access points for the pins of held nets, which it never analysed, and no branch wire is written.
   detailed_route -output_drc $out/drc.rpt -droute_end_iter $iterations -verbose 1 -no_pin_access
   set seconds [expr {[clock seconds] - $start}]
+  set owners [dict create]
+  foreach entry $branch_nets {
+    lassign $entry branch_net net
+    dict set owners [$branch_net getName] [string map {\\ {}} [$net getName]]
+  }
+  set handle [open $out/drc.rpt]
+  set text [read $handle]
+  close $handle
+  set kept ""
+  set own ""
+  foreach violation [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
+    set nets [lsort -unique [lmap {- name} [regexp -all -inline {net:(\S+)} $violation] { string map {\\ {}} $name }]]
+    set mine 0
+    if {[llength $nets] == 2} {
+      foreach {a b} $nets {
+        if {([dict exists $owners $a] && [dict get $owners $a] eq $b) || ([dict exists $owners $b] && [dict get $owners $b] eq $a)} {
+          set mine 1
+        }
+      }
+    }
+    if {$mine} {
+      append own "violation type:$violation"
+    } else {
+      append kept "violation type:$violation"
+    }
+  }
+  foreach {file content} [list $out/drc.rpt $kept $out/drc_own.rpt $own] {
+    set handle [open $file w]
+    puts -nonewline $handle $content
+    close $handle
+  }
+  puts $a1_route_report "route reports between a branch and its own net's old wire: [regexp -all {violation type:} $own]"
 
   # held wires back
   foreach net [$block getNets] {

@@ -1,6 +1,10 @@
 Revision A1 on the spares
 =========================
 
+This database failed its sign-off: two shorts (routing and LVS) and seven DRC faults, all on wires that the
+stage added (``release12_flow.rst``, section Second build). The stage now checks the router's rules on its
+final wires and fails on them, and no attempt of the changed stage passes yet, so A1 is open.
+
 Revision A1 was made by ``flow/a1.tcl`` (the stage of ``make a1``) on the integrated A0 of the second
 development build, the flow of 622e0d6 (``runs/release12_flow.rst``, section Second build), at
 ``THREADS=10 ROUTE_THREADS=11``. The records below are the stage's own files in ``build/ebcot_a1/final``.
@@ -88,7 +92,8 @@ pins of chosen spares, or a tie net routed again met a held tie of its island. T
    route violations: 0
    antenna: 0 pins over the ratio on touched nets
 
-No spare diode was needed. The routed nets were the eight new nets of the patch, the revision cell's
+The route's report showed no violation, and sign-off found two shorts and seven DRC faults on these
+branches. No spare diode was needed. The routed nets were the eight new nets of the patch, the revision cell's
 tie-high net of ID bit 4, the eleven spare tie nets and thirteen branches.
 
 .. table:: Shapes added and cut per layer (``layers.txt``)

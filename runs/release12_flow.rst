@@ -141,3 +141,63 @@ utilization (52.22%), the spares (1,728 cells in 108 islands, 29,974 um2, farthe
 the views' read-back. A sign-off run held up to about 21 GB while its DRC ran (the machine's use peaked at
 29.2 GB with the ECO stage beside it), which is why ``make signoff`` now signs the ECO level and A1 off one
 after the other.
+
+The ECO stage ran on that base in 21 minutes, beside the base's sign-off, and its sign-off read::
+
+   SIGNOFF PASS ebcot_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+with 108.60 mW, 1,709,622 um2, setup +0.367 / +2.219 / +2.879 ns and hold +0.227 / +0.144 / +0.075 ns at
+the slow, typical and fast corners, a mean ``clk_core`` arrival at the port registers of 2.350 / 1.491 /
+0.998 ns, clock skew 0.411 ns, port-register skew 0.201 ns and IR drop 0.58%. Its own checks passed: scan
+shift through all nine chains, the clock tree (2.118-2.530 ns, spread 0.411 ns at the slow corner; within
+4 ps of the base's insertion at both corners over 13,875 sinks), the disturbance (380 cells added and 89
+moved, 469 of 87,342, 0.54%) and the spares.
+
+The A1 stage (``flow/a1.tcl`` of 622e0d6) ran on that ECO level in 12 minutes and passed in its third
+attempt, with the same spares and taps as in the first build (``a1_patch.rst``). Its sign-off failed::
+
+   FAIL  routing      ...
+           fail shorts: 2 shorts: rate_enable to spare_1965_688_flop_0_scan on Metal2 at 1972.800 680.955 um, spare_2151_881_flop_1_scan to spare_2151_881_tied_high_0 on Metal3 at 2153.040 877.800 um
+   FAIL  lvs          12 of 13 items passed, 954 s
+   FAIL  drc          3 of 8 items passed, 3578 s
+           fail rule/M2.b: 3 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.' at (1784.64, 295.89) in ebcot, (2105.82, 477.73) in ebcot, (2167.14, 730.57) in ebcot
+           fail rule/M2.c1: 1 of 'Min. Metal2 endcap enclosure of Via1 ...' at (1979.98, 402.74) in ebcot
+           fail rule/M3.b: 1 of '5.17. M3.b: Min. Metal3 space or notch: 0.21 μm.' at (2045.04, 1078.98) in ebcot
+           fail rule/V1.a: 1 of '5.19. V1.a : Min. and max. Via1 width: 0.19 µm' at (1979.98, 402.74) in ebcot
+           fail rule/V2.a: 1 of '5.20. V2.a : Min. and max. Via2 width: 0.19 µm' at (1979.98, 401.52) in ebcot
+   SIGNOFF FAIL ebcot_a1 (not signed off): 27 passed; failed: routing, drc, lvs; not applicable: rebuilt, levels, faults, record
+
+Every other check passed, ``equiv`` against A1's synthesized netlist, ``rtl`` against A1's RTL, ``frozen``,
+the bench, gate-level simulation, coverage, mutants, power (108.60 mW), slack (setup +0.367 ns, hold
++0.075 ns) and IR drop among them, and so did the project's own checks of A1: scan shift through all nine
+chains, the clock tree, every ``clk_core`` sink within 3.5 ps of the ECO level's (13,875 sinks), the spares
+and the views' read-back. Its ``--record`` rows stand in ``runs/signoff.csv``. The first build's A1 database,
+the same patch routed the same way, was never signed off to its end and holds the same faults.
+
+Every fault lies on a wire that the A1 stage added. The stage routes each branch as a net of its own that
+carries its touched net's old wire as special wiring, and special wiring is no obstacle to other nets while
+its own net is being routed: the branch of ``rate_enable`` ran over the old wire of the output of the spare
+flip-flop ``spare_1965_688_flop_0``, which that net's branch carried, and the tie net of
+``spare_2151_881``, routed again whole, over the old wire of ``spare_2151_881_flop_1``'s output. The
+router's report (``drc.rpt``) showed none of them, nor the spacing faults between branches and held nets or
+the two half-overlapping vias of one net at (1979.98, 402.74).
+
+Two changes followed, each tried on the same ECO level with ``A1_BUILD_DIR`` in a scratch folder:
+
+- A rule check of the final wires (``drt::check_drc`` in the box of every touched net, in a session of its
+  own after each attempt, in ``flow/a1.tcl``). On the signed-off database it read nine violations on
+  touched nets, at every place where sign-off's routing, DRC and LVS failed, and twelve pairs of one net's
+  cuts on one spot, which it leaves, since the layout merges them and sign-off's DRC passed them. A
+  violation fails the attempt like a violation of the route.
+- The old wire stays on its own net, held like every other net, so that no branch runs over another's
+  (``flow/a1_route.tcl``); the router's reports between a branch and its own net's old wire, which the
+  branch joins, are set aside in ``drc_own.rpt``.
+
+With the rule check alone the stage failed all four attempts (6 and 1 route violations, then 9 in the rule
+check, then 7 route violations). With both changes the shorts between nets are gone, and the four attempts
+failed with 6 and 1 route violations, then 15 in the rule check, then 7 route violations. The 15 of the third
+attempt were eleven half-overlapping cuts
+and spacing faults of branches against their own net's old wire, and four spacing faults of branches against
+held nets, two of them clock nets, which the router does not keep to while those nets are special. A1 is
+therefore open: ``make a1`` stops with the stage's error, and the database recorded in ``a1_patch.rst`` is
+the one that failed its sign-off.

@@ -21,6 +21,28 @@ ebcot,setup_slack_ns,0.366926
 ebcot,synth_cells,76811
 ebcot,timed_endpoints,79348
 ebcot,wire_length_um,4.77064e+06
+ebcot_a1,bench_cycles,179183
+ebcot_a1,bench_mq_decisions_per_cycle,0.8212
+ebcot_a1,bench_paced_mq_decisions_per_cycle,0.4642
+ebcot_a1,bench_paced_samples_per_us,18.725
+ebcot_a1,bench_planes13_mq_decisions_per_cycle,0.8216
+ebcot_a1,bench_planes13_samples_per_us,24.458
+ebcot_a1,bench_workload_end_ns,1.55999e+06
+ebcot_a1,bench_workload_samples_per_us,31.548
+ebcot_a1,bench_workload_start_ns,1994.9
+ebcot_a1,cell_area_um2,1.70962e+06
+ebcot_a1,core_area_um2,4.53117e+06
+ebcot_a1,die_area_um2,4.62579e+06
+ebcot_a1,excepted_endpoints,21812
+ebcot_a1,exceptions,20
+ebcot_a1,hold_slack_ns,0.074825
+ebcot_a1,max_delays_ns,8.695
+ebcot_a1,period_ns,8.695
+ebcot_a1,power_mw,108.601
+ebcot_a1,setup_slack_ns,0.366928
+ebcot_a1,synth_cells,77143
+ebcot_a1,timed_endpoints,79362
+ebcot_a1,wire_length_um,4.88689e+06
 ebcot_eco,bench_cycles,179183
 ebcot_eco,bench_mq_decisions_per_cycle,0.8212
 ebcot_eco,bench_paced_mq_decisions_per_cycle,0.4642
