@@ -531,12 +531,22 @@ State of each revision
 Only a sign-off run that ends in ``SIGNOFF PASS``, with the project's own
 checks passing, signs a revision off.
 
-Both revisions are released as ``v1.1``. The release run of release 1.1
+Release 1.2 is not released. In its second development build (flow of
+commit 622e0d6; ``runs/release12_flow.rst``) the base meets every target of
+1.2 and its sign-off run failed only on a stale pending row, since removed;
+the ECO level signed off with ``SIGNOFF PASS``; and A1 failed its sign-off
+on two shorts and seven DRC faults of the wires that the A1 stage added,
+with every other check passing. A1 is not to be used until a sign-off run
+passes on it. The figures of these notes that name release 1.2 come from
+that build.
+
+Release 1.1's two levels, the base and the ECO revision, are released as
+``v1.1``. The release run of release 1.1
 (``make signoff`` from a clean checkout of commit ce275b8) built the base and
 signed it off; its ECO revision was built again in the same checkout with the
 ECO stage of commit 98f2026 and signed off (``runs/recovery_flow.rst``,
 section Release run of ce275b8). The figures of these notes are those of
-release 1.1 unless they name release 1.0. Release 1.0 is tag ``v1.0`` (commit
+release 1.1 unless they name release 1.0 or 1.2. Release 1.0 is tag ``v1.0`` (commit
 37ec71b); 1.1 keeps its RTL, pins, constraints and clock arrival at the port
 registers, and draws 105.1 mW on the workload against 121.7 mW.
 
