@@ -123,9 +123,10 @@ synthesis of the RTL of 616c9a2: spares_root_net with the spare flip-flops on th
 (``spares.rst``), release12_dev the development build of 5816583's flow with them behind their own clock
 gates (``release12_flow.rst``). Their areas include the spares, 26,454 um2 of islands on the port net and
 29,974 um2 with the gates and their clock buffers, and their final row reads the sign-off run (s).
-Revision A1 of that build is recorded in ``a1_patch.rst``. The row release12_closure is the second
+The row release12_closure is the second
 development build, the flow of 622e0d6 with the closure stage on release12_dev's trunk database
-(``release12_flow.rst``, section Second build); its final row reads the sign-off run (s).
+(``release12_flow.rst``, section Second build); its final row reads the sign-off run (s). Revision A1 of
+that build is recorded in ``a1_patch.rst``; its sign-off failed on the A1 stage's branches.
 
 The release run (``make signoff`` from a fresh clone of 37ec71b, tag ``v1.0``) rebuilt the closure_flow rows
 byte for byte at the global and detailed route and gave the same sign-off figures; it is recorded in
