@@ -201,3 +201,19 @@ and spacing faults of branches against their own net's old wire, and four spacin
 held nets, two of them clock nets, which the router does not keep to while those nets are special. A1 is
 therefore open: ``make a1`` stops with the stage's error, and the database recorded in ``a1_patch.rst`` is
 the one that failed its sign-off.
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run signoff/ebcot.toml --release`` on the second build's base, with ``signoff/pending`` as
+committed (only the row ``mutants_release``), read::
+
+   FAIL  mutants      1 of 2 items passed, 649 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent, 3 set aside)
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF FAIL ebcot (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, levels
+
+Every other check passed, and the record check found all 24 figures within 2% of the rows that the base's
+``--record`` run of the same build wrote. The mutation bar counts the design's own bench alone at a release,
+and its survivors are 4, 16, 26, 31 and 35 (and control 95), as the pending row ``mutants_release`` states.
+A run took about 19 GB at its peak (``free`` sampled every 15 s).
