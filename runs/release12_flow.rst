@@ -217,3 +217,10 @@ Every other check passed, and the record check found all 24 figures within 2% of
 ``--record`` run of the same build wrote. The mutation bar counts the design's own bench alone at a release,
 and its survivors are 4, 16, 26, 31 and 35 (and control 95), as the pending row ``mutants_release`` states.
 A run took about 19 GB at its peak (``free`` sampled every 15 s).
+
+The same on the ECO level (``signoff run signoff/ebcot_eco.toml --release``) read::
+
+   SIGNOFF FAIL ebcot_eco (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
+
+with the mutation bar failed the same way and the record check at 24 of 24 items. A1's release run waits
+for an A1 database that passes its own sign-off.
