@@ -9,14 +9,13 @@ file mkdir $a1_dir/final
 set out $a1_dir/final
 
 # the router's rules checked again on the final wires around every touched net
-# Special wiring is no obstacle to other nets while its own net is being routed, so a branch may run over the
-# old wire that another branch carries, and the router's report does not show it: on the 1.2 base of
-# 622e0d6 the branch of rate_enable ran over the old wire of a spare flip-flop's output, and a tie net routed
-# again over another branch's, two shorts that sign-off found. A violation here fails the attempt, and the
-# spares at it are set aside for the next, as for the router's own violations. Every
-# violation with a touched net among its sources counts, but two cuts of one net on the same spot (a branch's
-# via on its net's old via), which the layout merges into one.
-proc check_patch_rules {block names out report} {
+# The router's own report can miss faults of the final wires: while it routes, held wires are special
+# wiring, and on the 1.2 base of 622e0d6 a tie net routed again ran over another branch's old wire, which
+# the router did not space to, and sign-off found the short. This check runs the router's rule check on the
+# final database around every touched net. Every violation with a touched net among its sources counts,
+# but two cuts of one net on the same spot (a branch's via on its net's old via), which the layout merges
+# into one. Returns the counted violations as {type nets layer x0 y0 x1 y1 text}, box in um.
+proc patch_rule_violations {block names out} {
   set x0 ""
   foreach name $names {
     foreach shape [wire_shapes [[find_net $block $name] getWire]] {
@@ -35,6 +34,7 @@ proc check_patch_rules {block names out report} {
   }
   set margin [dbu 5.0]
   set_routing_layers -signal Metal2-Metal5
+  file delete $out/drc_check.rpt
   drt::check_drc -box [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] \
     -output_file $out/drc_check.rpt
   set names [lmap name $names { string map {\\ {}} $name }]
@@ -46,9 +46,9 @@ proc check_patch_rules {block names out report} {
   set other 0
   foreach block_text [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
     set type [string trim [lindex [split $block_text \n] 0]]
-    set nets [lmap {- net} [regexp -all -inline {net:(\S+)} $block_text] { string map {\\ {}} $net }]
-    if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $block_text -> bx0 by0 bx1 by1]} {
-      error "a violation in drc_check.rpt has no box: $block_text"
+    set nets [lsort -unique [lmap {- net} [regexp -all -inline {net:(\S+)} $block_text] { string map {\\ {}} $net }]]
+    if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $block_text -> bx0 by0 bx1 by1 layer]} {
+      error "a violation in drc_check.rpt has no box and layer: $block_text"
     }
     set mine 0
     foreach net $nets {
@@ -58,28 +58,90 @@ proc check_patch_rules {block names out report} {
     }
     if {!$mine} {
       incr other
-    } elseif {$type eq "Cut Short" && [llength [lsort -unique $nets]] == 1 && $bx1 - $bx0 >= 0.189 && $by1 - $by0 >= 0.189} {
+    } elseif {$type eq "Cut Short" && [llength $nets] == 1 && $bx1 - $bx0 >= 0.189 && $by1 - $by0 >= 0.189} {
       incr merged
     } else {
-      lappend counted "violation type:$block_text"
+      lappend counted [list $type $nets $layer $bx0 $by0 $bx1 $by1 "violation type:$block_text"]
     }
   }
-  puts $report "rule check around the touched nets: [llength $counted] violations, $merged cuts of one net on one spot, $other not on touched nets"
-  set handle [open $out/drc.rpt a]
-  puts -nonewline $handle [join $counted ""]
+  return [list $counted $merged $other]
+}
+
+# A gap narrower than the spacing between two shapes of one touched net, where a branch meets its old wire
+# (a via's pad that stands 5 nm past the wire under it, say), is a notch of the merged shape. Each is
+# filled with a patch of the net's own metal over the gap, as the router fills the notches of its own
+# wires. Returns the count of patches.
+proc mend_notches {block violations} {
+  set tech [ord::get_db_tech]
+  set count 0
+  foreach violation $violations {
+    lassign $violation type nets layer bx0 by0 bx1 by1
+    if {$type ne "Metal Spacing" || [llength $nets] != 1} continue
+    set tech_layer [$tech findLayer $layer]
+    if {$tech_layer eq "NULL" || [$tech_layer getType] ne "ROUTING"} continue
+    set net [find_net $block [lindex $nets 0]]
+    set x0 [dbu $bx0]
+    set y0 [dbu $by0]
+    set x1 [dbu $bx1]
+    set y1 [dbu $by1]
+    set encoder [odb::dbWireEncoder]
+    $encoder append [$net getWire]
+    $encoder newPath $tech_layer ROUTED
+    $encoder addPoint $x0 $y0
+    $encoder addRect 0 0 [expr {$x1 - $x0}] [expr {$y1 - $y0}]
+    $encoder end
+    incr count
+  }
+  return $count
+}
+
+# changed paths on the extracted final wires, setup and hold at both corners, through the points that the
+# route session wrote (through.txt: spare outputs, and touched nets after "net")
+# The constraints are read after the spare flip-flops took their registers' names, since the crossing's
+# exceptions name the held status bits by a pattern that the renamed bit 50 joins only then.
+proc time_changed_paths {block out} {
+  global design corner_libs root_dir platform_dir
+  set ::clock_tree_built 1
+  source $platform_dir/setRC.tcl
+  extract_corners $out/$design
+  foreach corner [dict keys $corner_libs] {
+    read_spef -corner $corner $out/${design}_$corner.spef
+    file delete $out/timing_paths_$corner.txt
+  }
+  read_sdc $root_dir/constraints/ebcot_eco_func.sdc
+  set handle [open $out/through.txt]
+  set points [split [string trim [read $handle]] \n]
   close $handle
-  return [llength $counted]
+  set timing [open $out/timing.txt w]
+  puts $timing "point\tcorner\tsetup slack ns\thold slack ns"
+  foreach point $points {
+    if {[lindex $point 0] eq "net"} {
+      set name [lindex $point 1]
+      set object [get_nets $name]
+    } else {
+      set name $point
+      set object [get_pins $name]
+    }
+    foreach corner [dict keys $corner_libs] {
+      set slacks {}
+      foreach side {max min} {
+        set ends [find_timing_paths -path_delay $side -scenes $corner -through $object]
+        lappend slacks [expr {[llength $ends] ? [format %.3f [get_property [lindex $ends 0] slack]] : "none"}]
+        report_checks -path_delay $side -scenes $corner -through $object -format full_clock_expanded -digits 3 \
+          >> $out/timing_paths_$corner.txt
+      }
+      puts $timing "$name\t$corner\t[join $slacks \t]"
+    }
+  }
+  close $timing
 }
 
 # The check runs in a session of its own on the attempt's written database: after the branch route the
 # detailed router keeps the stage's layers, Metal2 to Metal4, and refuses the database's Metal5 guides
-# (DRT-0155).
+# (DRT-0155). Notches are mended and the check runs again; then the changed paths are timed on the final
+# wires.
 if {[info exists ::env(A1_CHECK)]} {
-  read_lef $tech_lef
-  read_lef $cell_lef
-  foreach lef $sram_lefs {
-    read_lef $lef
-  }
+  load_kit
   read_db $out/$design.odb
   set block [ord::get_db_block]
   set names {}
@@ -90,11 +152,29 @@ if {[info exists ::env(A1_CHECK)]} {
   }
   close $handle
   set report [open $out/route.txt a]
-  set counted [check_patch_rules $block $names $out $report]
-  close $report
-  if {$counted} {
-    error "A1 route failed: $counted violations on touched nets in the rule check of the final wires (drc.rpt)"
+  lassign [patch_rule_violations $block $names $out] counted merged other
+  puts $report "rule check around the touched nets: [llength $counted] violations, $merged cuts of one net on one spot, $other not on touched nets"
+  # The router's check reads the database once a session, so the mended wires are checked in the next.
+  file delete $out/mended
+  if {$::env(A1_CHECK) == 1} {
+    set patches [mend_notches $block $counted]
+    if {$patches} {
+      puts $report "notches of one net filled: $patches, checked again in a session of its own"
+      close $report
+      write_db $out/$design.odb
+      write_def $out/$design.def
+      close [open $out/mended w]
+      exit 0
+    }
   }
+  close $report
+  set handle [open $out/drc.rpt a]
+  puts -nonewline $handle [join [lmap violation $counted { lindex $violation 7 }] ""]
+  close $handle
+  if {[llength $counted]} {
+    error "A1 route failed: [llength $counted] violations on touched nets in the rule check of the final wires (drc.rpt)"
+  }
+  time_changed_paths $block $out
   exit 0
 }
 # attempts
@@ -109,6 +189,9 @@ if {![info exists ::env(A1_ATTEMPT)]} {
     set failed [catch {exec env A1_ATTEMPT=$attempt A1_ASIDE=$aside openroad -no_init -no_splash -exit [info script] >& $log}]
     if {!$failed} {
       set failed [catch {exec env A1_CHECK=1 openroad -no_init -no_splash -exit [info script] >>& $log}]
+    }
+    if {!$failed && [file exists $out/mended]} {
+      set failed [catch {exec env A1_CHECK=2 openroad -no_init -no_splash -exit [info script] >>& $log}]
     }
     set handle [open $log]
     set text [read $handle]
@@ -916,42 +999,19 @@ global_connect
 write_db $out/$design.odb
 write_def $out/$design.def
 
-# changed paths on the extracted wires, setup and hold at both corners
-# The constraints are read again, since the crossing's exceptions name the held status bits by a pattern
-# that the renamed bit 50 joins only now.
-extract_corners $out/$design
-foreach corner [dict keys $corner_libs] {
-  read_spef -corner $corner $out/${design}_$corner.spef
-}
-read_sdc $root_dir/constraints/ebcot_eco_func.sdc
-set through {}
+# points for the timing of the changed paths, for the check session
+set handle [open $out/through.txt w]
 dict for {name element} $elements {
   foreach iterm [[dict get $element spare] getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend through "-through [pin_name $iterm]"
+      puts $handle [pin_name $iterm]
     }
   }
 }
 foreach name [dict keys $touched] {
   set net [find_net $block $name]
   if {[llength [$net getITerms]] > 1} {
-    lappend through "-through [$net getName]"
+    puts $handle "net [$net getName]"
   }
 }
-set timing [open $out/timing.txt w]
-puts $timing "point\tcorner\tsetup slack ns\thold slack ns"
-foreach point $through {
-  lassign $point option name
-  set object [expr {[string match */* $name] ? [get_pins $name] : [get_nets $name]}]
-  foreach corner [dict keys $corner_libs] {
-    set slacks {}
-    foreach side {max min} {
-      set ends [find_timing_paths -path_delay $side -scenes $corner -through $object]
-      lappend slacks [expr {[llength $ends] ? [format %.3f [get_property [lindex $ends 0] slack]] : "none"}]
-      report_checks -path_delay $side -scenes $corner -through $object -format full_clock_expanded -digits 3 \
-        >> $out/timing_paths_$corner.txt
-    }
-    puts $timing "$name\t$corner\t[join $slacks \t]"
-  }
-}
-close $timing
+close $handle

@@ -47,22 +47,24 @@ proc distance_um {a b} {
   return [expr {(abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) / double([ord::microns_to_dbu 1])}]
 }
 
-# routing-layer boxes of each via, relative to its origin, and its cut layer
+# routing-layer boxes of each via, relative to its origin, its cut layer and its cut boxes
 proc via_boxes {via} {
   global via_box_cache
   set name [$via getName]
   if {![info exists via_box_cache($name)]} {
     set boxes {}
     set cut ""
+    set cuts {}
     foreach box [$via getBoxes] {
       set layer [$box getTechLayer]
       if {[$layer getType] eq "CUT"} {
         set cut [$layer getName]
+        lappend cuts [list $cut [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       } else {
         lappend boxes [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
-    set via_box_cache($name) [list $cut $boxes]
+    set via_box_cache($name) [list $cut $boxes $cuts]
   }
   return $via_box_cache($name)
 }
@@ -98,6 +100,55 @@ proc wire_shapes {wire} {
   odb::delete_dbWirePath $path
   odb::delete_dbWirePathShape $path_shape
   return $shapes
+}
+
+# The patches of a wire (RECT in DEF: the router's pads for minimum area), which the path iterator of
+# wire_shapes leaves out, as {layer x0 y0 x1 y1}. They are read from the wire's own codes: a path names its
+# layer by number, X and Y codes move the current point, and a RECT code and its three operands give the
+# patch's corners relative to that point. A patch on a path whose layer the codes don't name is an error.
+proc wire_rects {wire} {
+  global wire_layer_by_number
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  if {![info exists wire_layer_by_number]} {
+    foreach layer [[ord::get_db_tech] getLayers] {
+      set wire_layer_by_number([$layer getNumber]) [$layer getName]
+    }
+  }
+  set rects {}
+  set layer ""
+  set x ""
+  set y ""
+  set count [$wire length]
+  for {set i 0} {$i < $count} {incr i} {
+    set code [expr {[$wire getOpcode $i] & 0x1F}]
+    switch $code {
+      0 - 1 - 13 {
+        # path, short, virtual wire: the data is the layer's number
+        set layer $wire_layer_by_number([$wire getData $i])
+      }
+      2 {
+        # a branch from a junction: its layer is not in the codes
+        set layer ""
+      }
+      4 { set x [$wire getData $i] }
+      5 { set y [$wire getData $i] }
+      14 {
+        if {$layer eq "" || $x eq "" || $y eq "" || $i + 3 >= $count} {
+          error "a patch of the wire of [[$wire getNet] getName] has no layer or point in its codes"
+        }
+        set dx0 [$wire getData $i]
+        set dy0 [$wire getData [expr {$i + 1}]]
+        set dx1 [$wire getData [expr {$i + 2}]]
+        set dy1 [$wire getData [expr {$i + 3}]]
+        lappend rects [list $layer [expr {$x + min($dx0, $dx1)}] [expr {$y + min($dy0, $dy1)}] \
+          [expr {$x + max($dx0, $dx1)}] [expr {$y + max($dy0, $dy1)}]]
+        incr i 3
+      }
+    }
+  }
+  return $rects
 }
 
 # routing-layer boxes of one shape
@@ -469,13 +520,13 @@ proc wire_state {block} {
 }
 
 # Branch route with every other wire held.
-# Each held net's wire is copied aside and replaced by special wiring of the same shapes, and the net is
-# marked special, so that the detailed router takes it as a fixed obstacle and never rewires it. Each branch
-# (a touched net's new pins and its tap pin) is routed as a net of its own, carrying the touched net's old
-# wire as its own special wiring, so that it may meet that wire without a short. New nets are routed whole.
-# Their route guides, which reach Metal5 and which the router checks against its layers, are set aside as
-# well. Afterwards the copies and guides go back, the special wiring is deleted, and each branch's wire is appended to its
-# touched net. Returns the route's run time in seconds.
+# Each held net's wire is copied aside and replaced by special wiring of the same shapes, the router's
+# patches included, and the net is marked special, so that the detailed router takes it as a fixed obstacle
+# and never rewires it. Each branch (a touched net's new pins and its tap pin) is routed as a net of its own,
+# with the touched net's old wire held on that net like every other, but for the spot of its via on the tap
+# pin. New nets are routed whole. Route guides, which reach Metal5 and which the router checks against its
+# layers, are set aside as well. Afterwards the copies and guides go back, the special wiring is deleted, and
+# each branch's wire is appended to its touched net. Returns the route's run time in seconds.
 proc route_branches {block branches new_nets out iterations} {
   global a1_route_report
   set tech [ord::get_db_tech]
@@ -498,6 +549,34 @@ proc route_branches {block branches new_nets out iterations} {
     dict set routed [$branch_net getName] 1
   }
 
+  # The spot of each old via on a tap pin is left out of its net's held wire, 0.6 um around, so that the
+  # branch takes the pin where the old wire does, on the same access point: a via beside the old one would
+  # overlap it by half or stand closer than the cut spacing.
+  set hidden [dict create]
+  set reach [dbu 0.6]
+  foreach entry $branch_nets {
+    lassign $entry branch_net net tap
+    set tap_boxes [pin_boxes $tap]
+    foreach shape [wire_shapes [$net getWire]] {
+      lassign $shape id layer x0 y0 x1 y1 via x y
+      if {$via eq ""} continue
+      set on_pin 0
+      foreach box [shape_boxes $shape] {
+        foreach pin_box $tap_boxes {
+          if {[boxes_touch $box $pin_box]} {
+            set on_pin 1
+          }
+        }
+      }
+      if {$on_pin} {
+        dict lappend hidden [$net getName] [list [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]
+      }
+    }
+    if {![dict exists $hidden [$net getName]]} {
+      error "no via of [$net getName]'s old wire lands on its tap pin [pin_name $tap]"
+    }
+  }
+
   # held wires
   set special_before [dict create]
   set held [dict create]
@@ -516,7 +595,7 @@ proc route_branches {block branches new_nets out iterations} {
       $copy append $wire
       $copy detach
       dict set held [$net getName] $copy
-      special_copy $net $net $tech
+      special_copy $net $net $tech [expr {[dict exists $hidden [$net getName]] ? [dict get $hidden [$net getName]] : {}}]
       odb::dbWire_destroy $wire
     }
     set net_guides {}
@@ -543,12 +622,11 @@ proc route_branches {block branches new_nets out iterations} {
   global_route -allow_congestion -congestion_report_file $out/congestion.rpt -verbose
 
   # Each touched net keeps its old wire as its own special wiring, held like every other net, so that no
-  # branch runs over it. Special wiring is no obstacle to other nets while its own net is being routed, and
-  # with the old wire carried by the branch instead, on the 1.2 base of 622e0d6 the branch of rate_enable ran
-  # over the old wire of a spare flip-flop's output, and a tie net routed again over another branch's: two
-  # shorts that sign-off found and the router's report did not. A branch meets its own net's old wire only at
-  # its tap pin, where the router reports the two as a short; those reports are set aside in
-  # drc_own.rpt, since the branch joins that net, and the rule check of the final wires judges the result.
+  # other branch runs over it: special wiring carried by the net being routed is no obstacle to other nets,
+  # and when the branch carried its net's old wire, on the 1.2 base of 622e0d6, two shorts followed that
+  # sign-off found and the router's report did not. A branch may still meet its own net's old wire beside the
+  # hidden spot, which the router reports as a short; those reports are set aside in drc_own.rpt, since the
+  # branch joins that net, and the rule check of the final wires judges the result.
   set start [clock seconds]
   # Without -no_pin_access the router stops with DRT-0300 ("Preferred access point is not found") as it writes
   # access points for the pins of held nets, which it never analysed, and no branch wire is written.
@@ -623,6 +701,10 @@ proc route_branches {block branches new_nets out iterations} {
     if {$wire eq "NULL"} {
       error "branch of [$net getName] from [pin_name $tap] was not routed"
     }
+    set dropped [drop_near_cuts $branch_net $net]
+    if {$dropped} {
+      puts $a1_route_report "[$net getName]: $dropped branch vias dropped beside its old vias"
+    }
     foreach pin [concat [list $tap] $pins] {
       $pin disconnect
       $pin connect $net
@@ -637,16 +719,131 @@ proc route_branches {block branches new_nets out iterations} {
   return $seconds
 }
 
-# the shapes of a wire as special wiring on the target net
-proc special_copy {wire_or_net target tech} {
+# cut boxes {layer x0 y0 x1 y1} of a via shape
+proc shape_cuts {shape} {
+  lassign $shape id layer x0 y0 x1 y1 via x y
+  if {$via eq ""} {
+    return {}
+  }
+  set cuts {}
+  foreach box [lindex [via_boxes [[ord::get_db_tech] findVia $via]] 2] {
+    lassign $box cut_layer bx0 by0 bx1 by1
+    lappend cuts [list $cut_layer [expr {$x + $bx0}] [expr {$y + $by0}] [expr {$x + $bx1}] [expr {$y + $by1}]]
+  }
+  return $cuts
+}
+
+# A branch that reaches its tap pin off the old via's spot puts its via beside the old one, overlapping it
+# in part or closer than the cut spacing, which the layout can't hold. Such a branch via is dropped when
+# the branch's own metal on the via's upper layer still meets the old via's pad there, so that the old via
+# joins the branch to the pin; the connectivity check after the route judges the result. Returns the count.
+proc drop_near_cuts {branch_net net} {
+  set spacing [dict create]
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT"} {
+      dict set spacing [$layer getName] [$layer getSpacing]
+    }
+  }
+  set old_vias {}
+  foreach shape [wire_shapes [$net getWire]] {
+    if {[lindex $shape 6] ne ""} {
+      lappend old_vias $shape
+    }
+  }
+  set graph [net_graph $branch_net]
+  set shapes [dict get $graph shapes]
+  set removed {}
+  for {set i 0} {$i < [llength $shapes]} {incr i} {
+    set shape [lindex $shapes $i]
+    set near ""
+    foreach cut [shape_cuts $shape] {
+      lassign $cut layer cx0 cy0 cx1 cy1
+      foreach old $old_vias {
+        foreach old_cut [shape_cuts $old] {
+          lassign $old_cut old_layer ox0 oy0 ox1 oy1
+          if {$old_layer ne $layer || $old_cut eq $cut} continue
+          set gap [expr {max($ox0 - $cx1, $cx0 - $ox1, $oy0 - $cy1, $cy0 - $oy1, 0)}]
+          if {$gap < [dict get $spacing $layer]} {
+            set near $old
+          }
+        }
+      }
+    }
+    if {$near eq ""} continue
+    # the old via's pads against the branch's other shapes
+    set old_pads [shape_boxes $near]
+    set met 0
+    foreach j [lindex [dict get $graph neighbours] $i] {
+      foreach box [shape_boxes [lindex $shapes $j]] {
+        foreach pad $old_pads {
+          if {[boxes_touch $box $pad]} {
+            set met 1
+          }
+        }
+      }
+    }
+    if {$met} {
+      lappend removed $i
+    }
+  }
+  if {[llength $removed]} {
+    cut_shapes $branch_net $graph $removed
+  }
+  return [llength $removed]
+}
+
+# the shapes of a wire, its patches included, as special wiring on the target net; shapes inside any of
+# the hidden boxes {x0 y0 x1 y1} are left out, and wires that cross one are cut back to its edges
+proc special_copy {wire_or_net target tech {hidden {}}} {
   set wire [expr {[string match *dbNet* $wire_or_net] ? [$wire_or_net getWire] : $wire_or_net}]
   set swire [odb::dbSWire_create $target ROUTED]
+  set boxes {}
   foreach shape [wire_shapes $wire] {
     lassign $shape id layer x0 y0 x1 y1 via x y
     if {$via eq ""} {
-      odb::dbSBox_create $swire [$tech findLayer $layer] $x0 $y0 $x1 $y1 NONE
+      lappend boxes [list $layer $x0 $y0 $x1 $y1]
     } else {
-      odb::dbSBox_create $swire [$tech findVia $via] $x $y NONE
+      set inside 0
+      foreach box $hidden {
+        lassign $box hx0 hy0 hx1 hy1
+        if {$x >= $hx0 && $x <= $hx1 && $y >= $hy0 && $y <= $hy1} {
+          set inside 1
+        }
+      }
+      if {!$inside} {
+        odb::dbSBox_create $swire [$tech findVia $via] $x $y NONE
+      }
     }
   }
+  foreach rect [wire_rects $wire] {
+    lappend boxes $rect
+  }
+  foreach box $hidden {
+    set cut {}
+    foreach piece $boxes {
+      set cut [concat $cut [box_minus $piece $box]]
+    }
+    set boxes $cut
+  }
+  foreach piece $boxes {
+    lassign $piece layer x0 y0 x1 y1
+    odb::dbSBox_create $swire [$tech findLayer $layer] $x0 $y0 $x1 $y1 NONE
+  }
+}
+
+# a box {layer x0 y0 x1 y1} less a hidden box {x0 y0 x1 y1}: the pieces left, up to four
+proc box_minus {piece box} {
+  lassign $piece layer x0 y0 x1 y1
+  lassign $box hx0 hy0 hx1 hy1
+  if {$hx0 >= $x1 || $hx1 <= $x0 || $hy0 >= $y1 || $hy1 <= $y0} {
+    return [list $piece]
+  }
+  set pieces {}
+  if {$y0 < $hy0} { lappend pieces [list $layer $x0 $y0 $x1 $hy0] }
+  if {$y1 > $hy1} { lappend pieces [list $layer $x0 $hy1 $x1 $y1] }
+  set my0 [expr {max($y0, $hy0)}]
+  set my1 [expr {min($y1, $hy1)}]
+  if {$x0 < $hx0} { lappend pieces [list $layer $x0 $my0 $hx0 $my1] }
+  if {$x1 > $hx1} { lappend pieces [list $layer $hx1 $my0 $x1 $my1] }
+  return $pieces
 }
