@@ -13,8 +13,8 @@ set out $a1_dir/final
 # wiring, and on the 1.2 base of 622e0d6 a tie net routed again ran over another branch's old wire, which
 # the router did not space to, and sign-off found the short. This check runs the router's rule check on the
 # final database around every touched net. Every violation with a touched net among its sources counts,
-# but two cuts of one net on the same spot (a branch's via on its net's old via), which the layout merges
-# into one. Returns the counted violations as {type nets layer x0 y0 x1 y1 text}, box in um.
+# two cuts of one net on one spot too, which sign-off's routing check reads as a cut short. Returns the
+# counted violations as {type nets layer x0 y0 x1 y1 text}, box in um, and the count of the others.
 proc patch_rule_violations {block names out} {
   set x0 ""
   foreach name $names {
@@ -42,7 +42,6 @@ proc patch_rule_violations {block names out} {
   set text [read $handle]
   close $handle
   set counted {}
-  set merged 0
   set other 0
   foreach block_text [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
     set type [string trim [lindex [split $block_text \n] 0]]
@@ -58,13 +57,11 @@ proc patch_rule_violations {block names out} {
     }
     if {!$mine} {
       incr other
-    } elseif {$type eq "Cut Short" && [llength $nets] == 1 && $bx1 - $bx0 >= 0.189 && $by1 - $by0 >= 0.189} {
-      incr merged
     } else {
       lappend counted [list $type $nets $layer $bx0 $by0 $bx1 $by1 "violation type:$block_text"]
     }
   }
-  return [list $counted $merged $other]
+  return [list $counted $other]
 }
 
 # A gap narrower than the spacing between two shapes of one touched net, where a branch meets its old wire
@@ -152,8 +149,8 @@ if {[info exists ::env(A1_CHECK)]} {
   }
   close $handle
   set report [open $out/route.txt a]
-  lassign [patch_rule_violations $block $names $out] counted merged other
-  puts $report "rule check around the touched nets: [llength $counted] violations, $merged cuts of one net on one spot, $other not on touched nets"
+  lassign [patch_rule_violations $block $names $out] counted other
+  puts $report "rule check around the touched nets: [llength $counted] violations, $other not on touched nets"
   # The router's check reads the database once a session, so the mended wires are checked in the next.
   file delete $out/mended
   if {$::env(A1_CHECK) == 1} {

@@ -733,10 +733,11 @@ proc shape_cuts {shape} {
   return $cuts
 }
 
-# A branch that reaches its tap pin off the old via's spot puts its via beside the old one, overlapping it
-# in part or closer than the cut spacing, which the layout can't hold. Such a branch via is dropped when
-# the branch's own metal on the via's upper layer still meets the old via's pad there, so that the old via
-# joins the branch to the pin; the connectivity check after the route judges the result. Returns the count.
+# A branch via on the spot of its net's old via doubles that cut, and one that reaches the tap pin off the
+# spot overlaps the old cut in part or stands closer than the cut spacing: sign-off's routing check reads
+# all three as cut shorts. Such a branch via is dropped when the branch's metal beside it meets the old
+# via's pad, so that the old via joins the branch to the pin; the connectivity check after the route judges
+# the result. Returns the count.
 proc drop_near_cuts {branch_net net} {
   set spacing [dict create]
   foreach layer [[ord::get_db_tech] getLayers] {
@@ -761,7 +762,7 @@ proc drop_near_cuts {branch_net net} {
       foreach old $old_vias {
         foreach old_cut [shape_cuts $old] {
           lassign $old_cut old_layer ox0 oy0 ox1 oy1
-          if {$old_layer ne $layer || $old_cut eq $cut} continue
+          if {$old_layer ne $layer} continue
           set gap [expr {max($ox0 - $cx1, $cx0 - $ox1, $oy0 - $cy1, $cy0 - $oy1, 0)}]
           if {$gap < [dict get $spacing $layer]} {
             set near $old
