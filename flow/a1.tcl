@@ -76,17 +76,7 @@ proc mend_notches {block violations} {
     if {$type ne "Metal Spacing" || [llength $nets] != 1} continue
     set tech_layer [$tech findLayer $layer]
     if {$tech_layer eq "NULL" || [$tech_layer getType] ne "ROUTING"} continue
-    set net [find_net $block [lindex $nets 0]]
-    set x0 [dbu $bx0]
-    set y0 [dbu $by0]
-    set x1 [dbu $bx1]
-    set y1 [dbu $by1]
-    set encoder [odb::dbWireEncoder]
-    $encoder append [$net getWire]
-    $encoder newPath $tech_layer ROUTED
-    $encoder addPoint $x0 $y0
-    $encoder addRect 0 0 [expr {$x1 - $x0}] [expr {$y1 - $y0}]
-    $encoder end
+    add_patch [find_net $block [lindex $nets 0]] $layer [dbu $bx0] [dbu $by0] [dbu $bx1] [dbu $by1]
     incr count
   }
   return $count

@@ -104,8 +104,9 @@ proc wire_shapes {wire} {
 
 # The patches of a wire (RECT in DEF: the router's pads for minimum area), which the path iterator of
 # wire_shapes leaves out, as {layer x0 y0 x1 y1}. They are read from the wire's own codes: a path names its
-# layer by number, X and Y codes move the current point, and a RECT code and its three operands give the
-# patch's corners relative to that point. A patch on a path whose layer the codes don't name is an error.
+# layer by the layer's database id, X and Y codes move the current point, and a RECT code and its three
+# operands give the patch's corners relative to that point. A patch on a path whose layer the codes don't
+# name is an error.
 proc wire_rects {wire} {
   global wire_layer_by_number
   if {$wire eq "NULL"} {
@@ -113,7 +114,7 @@ proc wire_rects {wire} {
   }
   if {![info exists wire_layer_by_number]} {
     foreach layer [[ord::get_db_tech] getLayers] {
-      set wire_layer_by_number([$layer getNumber]) [$layer getName]
+      set wire_layer_by_number([$layer getId]) [$layer getName]
     }
   }
   set rects {}
@@ -399,12 +400,14 @@ proc stub_shapes {net graph leaving} {
 }
 
 # the given shapes taken out of the net's wire
+# The wire graph keeps no patches, so the patches that still touch a kept shape on their layer are put back.
 proc cut_shapes {net graph removed} {
   set wire [$net getWire]
   if {[llength $removed] == [llength [dict get $graph shapes]]} {
     odb::dbWire_destroy $wire
     return
   }
+  set rects [wire_rects $wire]
   set wire_graph [odb::new_dbWireGraph]
   $wire_graph decode $wire
   foreach i $removed {
@@ -416,6 +419,30 @@ proc cut_shapes {net graph removed} {
   }
   $wire_graph encode $wire
   odb::delete_dbWireGraph $wire_graph
+  set kept {}
+  for {set i 0} {$i < [llength [dict get $graph shapes]]} {incr i} {
+    if {$i ni $removed} {
+      set kept [concat $kept [shape_boxes [lindex [dict get $graph shapes] $i]]]
+    }
+  }
+  foreach rect $rects {
+    foreach box $kept {
+      if {[boxes_touch $rect $box]} {
+        add_patch $net {*}$rect
+        break
+      }
+    }
+  }
+}
+
+# a patch of metal on the net's wire
+proc add_patch {net layer x0 y0 x1 y1} {
+  set encoder [odb::dbWireEncoder]
+  $encoder append [$net getWire]
+  $encoder newPath [[ord::get_db_tech] findLayer $layer] ROUTED
+  $encoder addPoint $x0 $y0
+  $encoder addRect 0 0 [expr {$x1 - $x0}] [expr {$y1 - $y0}]
+  $encoder end
 }
 
 # every pin of the net joined by its wire
