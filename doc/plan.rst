@@ -1896,39 +1896,60 @@ on Metal1 to Metal4, and checks after each route that it did nothing else.
    graph of the net. A source behind buffers may take any net of its buffer
    tree. A pin with no such tap stops the stage.
 4. Each touched net gets one branch, from its tap to its new pins. Every other
-   net is held for the route as special wiring of its own shapes, which the
-   detailed router never changes, and its guides are set aside. Each branch is
-   routed as a net of its own on Metal2 to Metal4, and then joins its net. The
-   held wires are put back exactly. The touched net's old wire is held on its
-   own net like every other. In the first form of the stage the branch carried
-   it as its own special wiring instead, and since special wiring is no
-   obstacle to other nets while its own net is being routed, the sign-off of
-   A1 on the base of 622e0d6 found two shorts that the router's report did not
-   show (``rate_enable`` over the old wire of a spare flip-flop's output, a tie
-   net routed again over another branch's). The router reports a branch that
-   meets its own net's old wire, at its tap, as a short; those reports are set
-   aside (``drc_own.rpt``), since the branch joins that net.
-5. The stage checks that every instance keeps its master, place and
+   net is held for the route as special wiring of its own shapes, the
+   router's patches included, which the detailed router never changes, and
+   its guides are set aside. Each branch is routed as a net of its own on
+   Metal2 to Metal4, and then joins its net. The held wires are put back
+   exactly. The touched net's old wire is held on its own net like every
+   other, but for the spot of its via on the tap pin, which is left out 0.6 um
+   around so that the branch takes the pin on the same access point and its
+   via falls on the old one. In the first form of the stage the branch carried
+   the old wire as its own special wiring instead, and since special wiring is
+   no obstacle to other nets while its own net is being routed, the sign-off
+   of A1 on the base of 622e0d6 found two shorts that the router's report did
+   not show (``rate_enable`` over the old wire of a spare flip-flop's output, a
+   tie net routed again over another branch's). In the second form the held
+   copies lacked the router's patches, which the wire's path iterator leaves
+   out, and the rule check below found four spacing faults against patches of
+   held nets, and the branches' vias stood beside the old ones on the tap
+   pins. The router reports a branch that meets its own net's old wire as a
+   short; those reports are set aside (``drc_own.rpt``), since the branch joins
+   that net.
+5. A branch via on the spot of its net's old via doubles that cut, and one
+   that reaches the tap pin off the spot overlaps the old cut in part or
+   stands closer than the cut spacing; sign-off's routing check reads all
+   three as cut shorts (a run limited to the layout checks on the stage's
+   result of 154a85a read ten doubled cuts). Such a branch via is dropped when
+   the branch's metal beside it meets the old via's pad, so that the old via
+   joins the branch to the pin; the connectivity check judges the result.
+   The wire graph that cuts stubs and drops vias keeps no patches, so the
+   patches that still touch a kept shape on their layer are put back after
+   each cut; without them, one attempt left six via pads under the minimum
+   area.
+6. The stage checks that every instance keeps its master, place and
    orientation, that every other net has exactly its old wire, that no shape
    on Via4, Metal5, TopVia1 or TopMetal1 changed, that every touched net is
    connected, and that the route left no violation. The router's rules are
    then checked again on the written database, in a session of its own, in the
    box of every touched net (``drt::check_drc``): a violation with a touched
-   net among its sources fails the attempt, but two cuts of one net on one
-   spot (a branch's via on its own net's old via), which the layout merges.
-   On the database that failed its sign-off this check reads nine violations,
-   at every place where sign-off's routing, DRC and LVS failed.
-6. A pin over the antenna ratio takes the nearest free spare diode as one more
+   net among its sources fails the attempt. On the database that failed its sign-off this check reads nine violations,
+   at every place where sign-off's routing, DRC and LVS failed. A spacing
+   fault between two shapes of one touched net is a notch where the branch
+   meets the old wire (a via pad 5 nm wider than the wire under it, say): it
+   is filled with a patch of the net's metal over the gap, and the check runs
+   again in a session of its own, since the router's check reads the database
+   once a session.
+7. A pin over the antenna ratio takes the nearest free spare diode as one more
    branch of its net, routed and checked the same way.
-7. A1's spares had open outputs in A0, and A0's router ran other nets over
+8. A1's spares had open outputs in A0, and A0's router ran other nets over
    some of their pins, so a chosen spare can be out of reach of a route that
    may move no other wire. The stage therefore runs in up to four attempts,
    each a session of its own from A0's database: a spare with a pin at a
    violation of the branch route or of the rule check, or on a branch left
    open, is set aside and the next nearest spare of its kind is taken.
-8. The database is written, extracted, and every changed path is timed at the
-   slow and fast corners through each new cell and touched net, for setup and
-   for hold, with the ECO's constraints.
+9. The last check session extracts the final wires, and every changed path is
+   timed at the slow and fast corners through each new cell and touched net,
+   for setup and for hold, with the ECO's constraints.
 
 .. list-table:: A1 stage records in ``build/ebcot_a1/final``
    :header-rows: 1
@@ -1945,7 +1966,12 @@ on Metal1 to Metal4, and checks after each route that it did nothing else.
    * - ``layers.txt``
      - Shapes added and cut per layer
    * - ``route.txt``
-     - Nets held, nets routed, route time, the identity checks and antennas
+     - Nets held, nets routed, route time, branch vias dropped, the identity
+       checks, antennas, and the rule check's counts with the notches filled
+   * - ``drc.rpt``, ``drc_own.rpt``, ``drc_check.rpt``
+     - The route's violations and those of the rule check that count; the
+       route's reports of a branch against its own net's old wire; the rule
+       check's whole report
    * - ``timing.txt``, ``timing_paths_*.txt``
      - Setup and hold slack through each changed point, per corner, and the
        paths
