@@ -44,9 +44,15 @@ scan flip-flops on the chains, and a revision cell of tie cells that sets
 ID[7:4]. These take part in scan shift as ordinary chain flip-flops and draw
 clock power in A0, and they are counted in the block's power and area. A
 metal-only revision keeps the block's abstract, pins and the grid on Metal5 and
-TopMetal1, so the chip's floorplan and top-level routing stand as they are; only
-the block's GDS, netlist, SPEF and timing views change. What A1 changed, net by
-net and layer by layer, is listed in ``patch.txt`` beside its views.
+TopMetal1, so the chip's floorplan and top-level routing stand as they are;
+only the block's GDS, netlist, SPEF and timing views change. What A1 changed
+cell by cell and net by net is listed in ``patch.txt`` beside its views. In the
+release run of 1.2, A1 added 111 Via1, 246 Metal2, 167 Via2, 134 Metal3, 39
+Via3 and 23 Metal4 shapes and cut 101 Via1, 112 Metal2, 82 Via2 and 50 Metal3
+shapes, no Metal1 wire (the Via1 cells carry their Metal1 pads) and nothing
+from Via4 up; its four new registers are spare flip-flops renamed to their RTL
+names, and eight spare gates (four MUX2, two inverters, an AOI21 and a NAND2)
+make their logic (``runs/a1_patch.rst``).
 
 
 Hand-off views
@@ -306,9 +312,8 @@ The chip balances the clocks of the block's neighbours to the mean arrival at
 the block's registers. The figures below come from the final databases of the
 base of release 1.1, built by the flow of commit ce275b8
 (``runs/recovery_flow.rst``, section Release run of ce275b8), and of the base
-of release 1.2 in the development build of the flow of commit 622e0d6
-(``runs/release12_flow.rst``, section Second build), which the release run of
-1.2 rebuilds. Both keep the mean ``clk_core`` arrival at the port registers
+of release 1.2 from its release run (``runs/release12_flow.rst``, section
+Release run). Both keep the mean ``clk_core`` arrival at the port registers
 within 20 ps of release 1.0's (2.333, 1.479 and 0.989 ns), so a chip balanced
 to 1.0 needs no change; 1.2's spare flip-flops hang on their own always-on
 clock gates and are balanced with the tree. Revision A1 edits no clock net:
@@ -360,7 +365,7 @@ to it and belongs to the chip's share. The sign-off of the base of release 1.1
 (flow of commit ce275b8) measured 7.61 mV (0.63%) on VDD and 3.41 mV (0.28%) on
 VSS, with the TopMetal1 pins as ideal supplies, and 105.1 mW on the workload
 run at the typical corner (release 1.0: 121.7 mW). That of the base of release
-1.2 (development build of 622e0d6) measured 6.97 mV (0.58%) on VDD, 2.94 mV
+1.2 (release run) measured 6.97 mV (0.58%) on VDD, 2.94 mV
 (0.25%) on VSS and 108.5 mW, the spare islands' flip-flops, clock gates and
 clock buffers included.
 
@@ -415,7 +420,7 @@ path, shortened by 2-opt and cut into eight chains of equal length; the
 chains). The order of the flops within a chain is therefore set at placement
 and read from the final netlist.
 
-.. list-table:: Scan chains of the base (release 1.2, development build of 622e0d6)
+.. list-table:: Scan chains of the base (release 1.2, release run)
    :header-rows: 1
    :widths: 30 30 20 20
 
@@ -439,7 +444,7 @@ and read from the final netlist.
 The chains hold 14,134 flip-flops, 216 of them the spare islands' (13,918 in
 release 1.1, whose chains 0 to 6 held 1,706, chain 7 1,705 and chain 8 271).
 ``scripts/scan_shift.sh`` shifted through all nine on the final databases of
-the base, the ECO level and A1 of that build, with the lengths above; A1's
+the base, the ECO level and A1 of the release run, with the lengths above; A1's
 four new registers are spare flip-flops that keep their place in the chains.
 
 .. list-table:: Test signals
@@ -531,14 +536,22 @@ State of each revision
 Only a sign-off run that ends in ``SIGNOFF PASS``, with the project's own
 checks passing, signs a revision off.
 
-Release 1.2 is not released. In its second development build (flow of
-commit 622e0d6; ``runs/release12_flow.rst``) the base meets every target of
-1.2 and its sign-off run failed only on a stale pending row, since removed;
-the ECO level signed off with ``SIGNOFF PASS``; and A1 failed its sign-off
-on two shorts and seven DRC faults of the wires that the A1 stage added,
-with every other check passing. A1 is not to be used until a sign-off run
-passes on it. The figures of these notes that name release 1.2 come from
-that build.
+Release 1.2 (the flow of commit 01f8e72) is signed off on its three levels:
+the base (A0), the ECO level (A0 as integrated) and revision A1. Its release
+run (``make signoff`` from a fresh clone; ``runs/release12_flow.rst``, section
+Release run) built all three and gave ``SIGNOFF PASS`` for each, 30 checks
+with no open item, and the project's own checks passed: scan shift through all
+nine chains, the clock tree, the spares and the views' read-back on all three
+levels, the four-state reset run and the utilization on the base, the clock
+tree and disturbance against the base on the ECO level, and every ``clk_core``
+sink of A1 against the ECO level's. A1's route has no router violation, no
+open net and no antenna violation, its GDS has no DRC violation without waiver
+and is LVS clean, its netlist is proved equivalent to A1's synthesized netlist
+and to A1's RTL, and its cells, pins, clock tree and the layers from Via4 up
+are the ECO level's (the sign-off's ``frozen`` check). The figures of these
+notes that name release 1.2 come from that run. The release bars fail on the
+mutation bar alone on all three levels (design's own bench 25 of 30 drawn
+mutants, 85% required), as on the databases of release 1.0.
 
 Release 1.1's two levels, the base and the ECO revision, are released as
 ``v1.1``. The release run of release 1.1

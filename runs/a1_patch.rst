@@ -1,18 +1,12 @@
 Revision A1 on the spares
 =========================
 
-This database failed its sign-off: two shorts (routing and LVS) and seven DRC faults, all on wires that the
-stage added (``release12_flow.rst``, section Second build). The stage now checks the router's rules on its
-final wires and fails on them, and no attempt of the changed stage passes yet, so A1 is open.
-
-Revision A1 was made by ``flow/a1.tcl`` (the stage of ``make a1``) on the integrated A0 of the second
-development build, the flow of 622e0d6 (``runs/release12_flow.rst``, section Second build), at
-``THREADS=10 ROUTE_THREADS=11``. The records below are the stage's own files in ``build/ebcot_a1/final``.
-The first development build (flow of 5816583) made the same patch on the same spares, with the same three
-attempts; its figures differ from these by a few shapes and held nets. A first run of the stage in that
-build, before e2f878e, put three taps on nets already at the kit's fanout limit of 8 (a core reset leaf, a
-ring reset leaf and the leaf of the held bits' select that it tapped); its sign-off failed the fanout items.
-The stage now skips full nets and searches the whole buffer tree of each source.
+Revision A1 was made by ``flow/a1.tcl`` (the stage of ``make a1``) in the release run of 1.2
+(``release12_flow.rst``, section Release run), on the integrated A0 of that run, at
+``THREADS=10 ROUTE_THREADS=11``, with the stage's scripts of c5a1f47. The records below are the stage's own
+files in ``build/ebcot_a1/final``. The integrated A0 of the release run is the second development build's
+(its DEF is byte for byte the same), and a scratch run of the same scripts at six threads on that build
+wrote the same A1 DEF, byte for byte.
 
 Patch
 -----
@@ -77,13 +71,24 @@ revision cell's two tie-low nets lost their only loads.
 Route
 -----
 
-The first attempt left six violations, the second one; in both the branches met the wires of held nets at
-pins of chosen spares, or a tie net routed again met a held tie of its island. The stage set aside
-``spare_1965_494_flop_0``, ``spare_1965_494_flop_1``, ``spare_1965_494_mux2_0``, ``spare_1965_301_mux2_0``,
-``spare_2151_494_inv_1`` and ``spare_2151_881_aoi21_0``, and the third attempt passed (``route.txt``)::
+The first attempt left six route violations and the second two; in both the branches met the wires of
+held nets at pins of chosen spares. The stage set aside ``spare_1965_494_flop_0``,
+``spare_1965_494_flop_1``, ``spare_1965_494_mux2_0``, ``spare_1965_301_mux2_0``, ``spare_2151_494_inv_1``
+and ``spare_2151_881_aoi21_0``, and the third attempt passed (``route.txt``)::
 
    nets held: 86558 (86416 with wires)
-   branch route: 45 s
+   route reports between a branch and its own net's old wire: 0
+   net33586: 1 branch vias dropped beside its old vias
+   net33572: 1 branch vias dropped beside its old vias
+   net33069: 1 branch vias dropped beside its old vias
+   spare_2151_881_flop_1_scan: 1 branch vias dropped beside its old vias
+   _061794_: 2 branch vias dropped beside its old vias
+   _061357_: 1 branch vias dropped beside its old vias
+   spare_1965_881_flop_0_scan: 1 branch vias dropped beside its old vias
+   _062483_: 1 branch vias dropped beside its old vias
+   spare_1965_688_flop_0_scan: 1 branch vias dropped beside its old vias
+   u_ring.status_capture: 2 branch vias dropped beside its old vias
+   branch route: 29 s
    held wires unchanged: 86403 of 86403
    Via4: 151023 shapes in A0, 151023 now
    Metal5: 22224 shapes in A0, 22224 now
@@ -91,31 +96,49 @@ pins of chosen spares, or a tie net routed again met a held tie of its island. T
    TopMetal1: 7243 shapes in A0, 7243 now
    route violations: 0
    antenna: 0 pins over the ratio on touched nets
+   rule check around the touched nets: 3 violations, 0 not on touched nets
+   notches of one net filled: 3, checked again in a session of its own
+   rule check around the touched nets: 0 violations, 0 not on touched nets
 
-The route's report showed no violation, and sign-off found two shorts and seven DRC faults on these
-branches. No spare diode was needed. The routed nets were the eight new nets of the patch, the revision cell's
-tie-high net of ID bit 4, the eleven spare tie nets and thirteen branches.
+Ten of the thirteen branches had a via on or beside their net's old via at the tap pin (twelve vias, two
+of them stacked on Via2), and the stage dropped them, each where the branch's metal met the old via's pad.
+The rule check's first session found three spacing faults between two shapes of one touched net, notches
+where a branch met its old wire, and filled them; its second session found none. No spare diode was needed. The routed nets were the eight new nets of the
+patch, the revision cell's tie-high net of ID bit 4, the eleven spare tie nets and thirteen branches.
 
 .. table:: Shapes added and cut per layer (``layers.txt``)
 
    ===== ====== ==== ====== ==== ====== ==== ====== ==== ====== ======= =========
    layer Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1
    ===== ====== ==== ====== ==== ====== ==== ====== ==== ====== ======= =========
-   added 0      121  198    144  125    39   20     0    0      0       0
+   added 0      111  246    167  134    39   23     0    0      0       0
    cut   0      101  112    82   50     0    0      0    0      0       0
    ===== ====== ==== ====== ==== ====== ==== ====== ==== ====== ======= =========
 
 Timing of the changed paths
 ---------------------------
 
-The stage timed every new pin and touched net at both corners on its own extraction, with the ECO's
-constraints read again after the patch (``timing.txt``). The worst setup slack through a new cell is
-+1.568 ns at the slow corner (the flag's next state, through the inverted step decision and the AOI21), and
-the worst hold slack +0.187 ns at the fast corner (the D of the held bit 50 and of the status copy). The path
-from bit 50 to the ring's copy, a crossing bound to one core period like every held bit, has +7.329 ns.
+The stage's last check session extracted the final wires and timed every new pin and touched net at both
+corners, with the ECO's constraints read after the spare flip-flops took their registers' names
+(``timing.txt``). The worst setup slack through a new cell is +1.562 ns at the slow corner (the flag's next
+state, through the inverted step decision and the AOI21); through a touched net it is +1.474 ns, on A0's
+path from ``u_rate.bank_reg`` to ``u_rate.threshold[11]_reg`` through ``step_over``'s buffer net, which
+gained the inverter's pin. The worst hold slack is +0.187 ns at the fast corner (the D of the held bit 50
+and of the status copy). The path from bit 50 to the ring's copy, a crossing bound to one core period like
+every held bit, has +7.293 ns.
 
-In the first development build, a run of the stage that read its constraints only before the held bit
-was renamed gave that path -3.342 ns against no crossing bound; it stands corrected by the reading after the patch.
+Earlier forms of the stage
+--------------------------
+
+On the second development build (flow of 622e0d6) the first form of the stage passed its own checks and
+its sign-off found two shorts and seven DRC faults on the branches: each branch carried its net's old wire
+as its own special wiring, which is no obstacle to other nets. The second form held the old wire on its
+own net and checked the router's rules on the final wires; all four attempts failed, with half-overlapping
+cuts and notches where the branches met their old wires and four spacing faults against patches of held
+nets, which the held copies lacked. The form of c5a1f47 holds the patches, leaves the old via's spot on the
+tap pin free, drops branch vias on or beside old ones and fills the notches; a run limited to the routing
+check on its result passed. A run of 154a85a, which kept doubled cuts, read ten cut shorts in sign-off's
+routing check and passed LVS, antenna, electrical, slack, frozen and equiv (``release12_flow.rst``).
 
 Picture
 -------
@@ -124,7 +147,18 @@ Picture
    :width: 600
    :alt: A1's Metal1 to Metal4 with the added wires in red and the cut ones in blue, around the rate search's spares
 
-``make a1-picture`` draws A1's Metal1 to Metal4 in the 300 um by 200 um window that holds the most changes
-(x from 1,814 to 2,114 um, y from 675 to 875 um; 104 of the 274 changed wire shapes), with the shapes that
-A1 adds over the integrated A0 in red and those it cuts in blue. The vertical branches run to the islands
-at x = 1,965 and 2,151 um. The GDS holds the vias as cells, so the picture compares wires only.
+The picture was drawn by ``scripts/a1_picture.py`` (the recipe of ``make a1-picture``) from the release
+run's GDS of the ECO level and of A1. It shows A1's Metal1 to Metal4 in the 300 um by 200 um window that
+holds the most changes (x from 1,815 to 2,115 um, y from 676 to 876 um; 109 of the 303 changed wire
+shapes), with the shapes that A1 adds over the integrated A0 in red and those it cuts in blue. The vertical
+branches run to the islands at x = 1,965 and 2,151 um. The GDS holds the vias as cells, so the picture
+compares wires only.
+
+Sign-off
+--------
+
+The release run's sign-off of this database read ``SIGNOFF PASS ebcot_a1: 30 passed`` (DRC 0 in 3,521 s,
+LVS clean, routing with no short, open or rule fault, antenna clean, ``equiv``, ``rtl`` and ``frozen``
+passing, 108.60 mW, setup +0.367 ns and hold +0.075 ns), and the project's own checks of A1 passed
+(``release12_flow.rst``, section Release run). The release bars on a copy of it failed on the mutation bar
+alone (section Release bars there).

@@ -1,11 +1,97 @@
-Development builds of release 1.2
-=================================
+Builds of release 1.2
+=====================
 
 The three levels of release 1.2 were built twice in development builds, from synthesis of the RTL of
-616c9a2 onward, and signed off there with ``signoff run --record``. Neither is a release run. The first
-(flow of 5816583, sections Base and ECO level and A1) missed the base's setup goal; the second (flow of
-622e0d6, section Second build) adds the closure stage and reuses the first build's databases up to the trunk
-stage, whose inputs did not change.
+616c9a2 onward, and signed off there with ``signoff run --record``, and then in the release run (section
+Release run). The first development build (flow of 5816583, sections Base and ECO level and A1) missed the
+base's setup goal; the second (flow of 622e0d6, section Second build) adds the closure stage and reuses the
+first build's databases up to the trunk stage, whose inputs did not change. The release run rebuilt every
+level from an empty build folder; its base and ECO level are the second build's, byte for byte, and its A1
+is made by the A1 stage of c5a1f47 (section A1 stage of c5a1f47).
+
+Release run
+-----------
+
+``make signoff THREADS=10 ROUTE_THREADS=11 SIGNOFF_FLAGS=--record`` ran from a fresh clone of 794fac5 with
+an empty build folder, from 16:13 to 21:03 (4 h 50 min). While the base was built, the clone was brought forward
+to 154a85a, 3240e38, c5a1f47 and 01f8e72, which changed only the A1 stage's scripts (``flow/a1.tcl``,
+``flow/a1_route.tcl``), the design plan and records; the A1 stage began at 18:00 with the scripts of
+c5a1f47, and every file that a stage or a sign-off run reads was then as in 01f8e72.
+
+The base took 79 minutes from synthesis to its GDS, the ECO stage 25 minutes beside its sign-off, and the
+A1 stage 11. The base's final DEF and database are byte for byte those of the second development build,
+and so are the ECO level's. Sign-off of the base read::
+
+   SIGNOFF PASS ebcot: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+with 108.52 mW on the workload, 1,705,398 um2 of standard cells (1,675,424 um2 without the spares' 29,974),
+setup +0.367 / +3.409 / +3.963 ns and hold +0.227 / +0.144 / +0.075 ns at the slow, typical and fast
+corners, a mean ``clk_core`` arrival at the port registers of 2.350 / 1.491 / 0.998 ns, clock skew 0.416 ns,
+port-register skew 0.206 ns, clock slew 130 ps, IR drop 0.58% (VDD, 6.97 mV), DRC 0 and LVS clean, and the
+mutation check at 90% and 95% with the extra bench. The DRC took 3,796 s, beside the ECO and A1 stages and
+the scratch runs of the A1 stage's check. The project's own checks of the base passed: scan shift through
+all nine chains (1,733 flip-flops in seven chains, 1,728 and 275), the four-state reset run, the clock tree
+(2.114-2.530 ns, spread 0.416 ns at the slow corner; 0.904-1.085 ns at the fast one), the utilization
+(52.22%), the spares (1,728 cells in 108 islands, 29,974 um2, farthest flip-flop 190.3 um) and the views'
+read-back. The trunk stage measured an offset of -9.9 / -6.9 ps (slow / fast) without a load and +1.9 / +3.5
+ps with ``sg13g2_inv_1`` and ``sg13g2_inv_2``.
+
+The ECO level's sign-off read::
+
+   SIGNOFF PASS ebcot_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+with 108.60 mW, 1,709,622 um2, setup +0.367 / +2.219 / +2.879 ns and hold +0.227 / +0.144 / +0.075 ns,
+a mean ``clk_core`` arrival at the port registers of 2.350 / 1.491 / 0.998 ns, clock skew 0.411 ns,
+port-register skew 0.201 ns, IR drop 0.58%, DRC 0 (3,641 s) and LVS clean. Its own checks passed: scan
+shift through all nine chains, the clock tree (2.118-2.530 ns, spread 0.411 ns at the slow corner; within
+4 ps of the base's insertion at both corners over 13,875 sinks), the disturbance (380 cells added and 89
+moved, 469 of 87,342, 0.54%), the spares and the views' read-back.
+
+The A1 stage passed in its third attempt (``a1_patch.rst``), and A1's sign-off read::
+
+   PASS  drc          3 of 3 items passed, 3521 s
+   SIGNOFF PASS ebcot_a1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+with ``equiv`` against A1's synthesized netlist, ``rtl`` against A1's RTL and ``frozen`` against the ECO
+level passing, 108.60 mW, 1,709,622 um2, setup +0.367 / +2.219 / +2.879 ns and hold +0.227 / +0.144 /
++0.075 ns, a mean ``clk_core`` arrival at the port registers of 2.350 / 1.491 / 0.998 ns, clock skew
+0.410 ns, port-register skew 0.200 ns, IR drop 0.58%, the bench at 16 of 16 items, gate-level simulation
+at 24 of 24, coverage 99.5% of lines and branches and the mutation check at 90% and 95% with the extra
+bench. Its own checks passed: scan shift through all nine chains, the clock tree (2.120-2.530 ns, spread
+0.410 ns at the slow corner), every ``clk_core`` sink within 3.4 ps of the ECO level's at the slow corner
+and 1.2 ps at the fast one (13,875 sinks), the spares (eight gates and four flip-flops used) and the views'
+read-back. The ``--record`` runs left every row of the base and the ECO level in ``runs/signoff.csv`` as
+the second build wrote them, and changed two of A1's, which came from the database that failed its
+sign-off: power from 108.601 to 108.600 mW and wire length from 4,886,890 to 4,886,920 um.
+
+The mutation check's proofs in the base's run hold ``prlimit --cpu=20`` in all 56 of their command lines
+(``mutants/proofs/*.cmd``) and the analyses that set mutants aside ``prlimit --cpu=43`` in 16, at
+``patience = 3``, as in the development builds; signoff 1.6d's ``PROOF_SECONDS`` is still 20, so the
+pending row ``mutants_release`` keeps its reason.
+
+A1 stage of c5a1f47
+-------------------
+
+Three forms of the A1 stage were tried on the ECO level of the second development build (equal to the
+release run's), each as the whole stage (``flow/a1.tcl`` with ``A1_BUILD_DIR`` in a scratch folder):
+
+- 154a85a: the held copies of every wire carry the router's patches, which the wire's path iterator of
+  the stage had left out (all four spacing faults against held nets in the second form were against such
+  patches); the old wire's via on the tap pin is left out of the hold, 0.6 um around, so that the branch
+  takes the pin on the same access point; a branch via beside an old one is dropped where the branch's
+  metal meets the old pad; a notch of one net is filled with a patch and checked again. The third attempt
+  passed every own check. A sign-off run limited to routing, antenna, DRC, LVS, frozen, equiv, slack and
+  electrical passed antenna, electrical, slack, frozen, equiv and LVS, and its routing check read ten cut
+  shorts, eight on Via1 and two on Via2, each a branch via on the spot of its own net's old via, which the
+  stage's rule check had passed as one merged cut. The run was stopped in its DRC to leave the machine's
+  memory to the release run.
+- 3240e38: such a doubled via is dropped as well, and the rule check counts every cut short. The third
+  attempt failed the rule check with six minimum-area faults on via pads: the wire graph that drops vias
+  keeps no patches, and the patch reader took a path's layer code for the layer's number (it is the
+  database id), so held patches lay on the cut layer above.
+- c5a1f47: patches are read on their own layer and put back after every cut where they still touch a kept
+  shape. The third attempt passed every own check, and a sign-off run limited to routing passed it (6 of 6
+  items). At six threads it wrote the same DEF and database as the release run's A1 stage at eleven.
 
 First build (flow of 5816583)
 -----------------------------
@@ -222,5 +308,19 @@ The same on the ECO level (``signoff run signoff/ebcot_eco.toml --release``) rea
 
    SIGNOFF FAIL ebcot_eco (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
 
-with the mutation bar failed the same way and the record check at 24 of 24 items. A1's release run waits
-for an A1 database that passes its own sign-off.
+with the mutation bar failed the same way and the record check at 24 of 24 items. Both databases are the
+release run's, byte for byte (section Release run).
+
+On A1, ``signoff run signoff/ebcot_a1.toml --release`` ran on a copy of the release run's A1 database and
+GDS (the database and DEF written by the scratch run of c5a1f47, identical to the release run's, and the
+release run's GDS), with the pending list and ``runs/signoff.csv`` of 01f8e72, whose A1 rows were those of
+the second development build's A1. It read::
+
+   FAIL  mutants      1 of 2 items passed, 1385 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent, 3 set aside)
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF FAIL ebcot_a1 (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
+
+The survivors are those of the base (4, 16, 26, 31 and 35, and control 95). At a release the DRC leaves
+the kit's extra rules out for a design of over 10,000 cells, as its note says; the release run's
+sign-off of A1 ran them.

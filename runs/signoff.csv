@@ -38,11 +38,11 @@ ebcot_a1,exceptions,20
 ebcot_a1,hold_slack_ns,0.074825
 ebcot_a1,max_delays_ns,8.695
 ebcot_a1,period_ns,8.695
-ebcot_a1,power_mw,108.601
+ebcot_a1,power_mw,108.6
 ebcot_a1,setup_slack_ns,0.366928
 ebcot_a1,synth_cells,77143
 ebcot_a1,timed_endpoints,79362
-ebcot_a1,wire_length_um,4.88689e+06
+ebcot_a1,wire_length_um,4.88692e+06
 ebcot_eco,bench_cycles,179183
 ebcot_eco,bench_mq_decisions_per_cycle,0.8212
 ebcot_eco,bench_paced_mq_decisions_per_cycle,0.4642
