@@ -536,15 +536,15 @@ State of each revision
 Only a sign-off run that ends in ``SIGNOFF PASS``, with the project's own
 checks passing, signs a revision off.
 
-Release 1.2 (the flow of commit 01f8e72) is signed off on its three levels:
-the base (A0), the ECO level (A0 as integrated) and revision A1. Its release
-run (``make signoff`` from a fresh clone; ``runs/release12_flow.rst``, section
-Release run) built all three and gave ``SIGNOFF PASS`` for each, 30 checks
-with no open item, and the project's own checks passed: scan shift through all
-nine chains, the clock tree, the spares and the views' read-back on all three
-levels, the four-state reset run and the utilization on the base, the clock
-tree and disturbance against the base on the ECO level, and every ``clk_core``
-sink of A1 against the ECO level's. A1's route has no router violation, no
+Release 1.2 (commit 1031e5c, the flow of commit 01f8e72) is signed off on its
+three levels: the base (A0), the ECO level (A0 as integrated) and revision A1.
+Its release run (``make signoff`` from a clean checkout of commit 1031e5c;
+``runs/release12_flow.rst``, section Release run) built all three and gave
+``SIGNOFF PASS`` for each, 30 checks with no open item, and the project's own
+checks passed: scan shift through all nine chains, the clock tree, the spares
+and the views' read-back on all three levels, the four-state reset run and the
+utilization on the base, the clock tree and disturbance against the base on
+the ECO level, and every ``clk_core`` sink of A1 against the ECO level's. A1's route has no router violation, no
 open net and no antenna violation, its GDS has no DRC violation without waiver
 and is LVS clean, its netlist is proved equivalent to A1's synthesized netlist
 and to A1's RTL, and its cells, pins, clock tree and the layers from Via4 up

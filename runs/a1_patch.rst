@@ -1,10 +1,11 @@
 Revision A1 on the spares
 =========================
 
-Revision A1 was made by ``flow/a1.tcl`` (the stage of ``make a1``) in the release run of 1.2
-(``release12_flow.rst``, section Release run), on the integrated A0 of that run, at
+Revision A1 was made by ``flow/a1.tcl`` (the stage of ``make a1``) in the first release run of 1.2
+(``release12_flow.rst``, section First release run), on the integrated A0 of that run, at
 ``THREADS=10 ROUTE_THREADS=11``, with the stage's scripts of c5a1f47. The records below are the stage's own
-files in ``build/ebcot_a1/final``. The integrated A0 of the release run is the second development build's
+files in ``build/ebcot_a1/final``. The release run from a clean checkout of 1031e5c (section Release run
+there) wrote the same files but for the branch route's time (31 s), and the same A1 DEF. The integrated A0 of the release run is the second development build's
 (its DEF is byte for byte the same), and a scratch run of the same scripts at six threads on that build
 wrote the same A1 DEF, byte for byte.
 
@@ -140,6 +141,25 @@ tap pin free, drops branch vias on or beside old ones and fills the notches; a r
 check on its result passed. A run of 154a85a, which kept doubled cuts, read ten cut shorts in sign-off's
 routing check and passed LVS, antenna, electrical, slack, frozen and equiv (``release12_flow.rst``).
 
+Keeping the spare ties' wire
+----------------------------
+
+The stage routes again whole each spare tie net that loses pins (design plan, A1 stage). A form that keeps
+part of those ties' wire was tried beside the release run, as the whole stage at four threads in a scratch
+folder on the first release run's ECO level (the stage of 747e028, changed in that folder only): a tie that
+loses pins also lost each shape of its wire within 0.5 um of a pin that the patch takes, with the wire that
+only such a shape joins to the driver, and its pins left without wire joined it again by a branch from its
+kept wire, as a new pin joins a net; the spares on such a branch keep their ``dont_touch``, lifted only for
+the route, and a violation on a branch's own net (``a1_branch_N``) counts against the spares of the net that
+it joins. In the first attempt the eleven ties kept 139 of their 330 shapes, and 28 of their pins joined
+again. All four attempts failed, with 8, 1, 2 and 2 route violations, and 13 spares set aside. Four of the
+first attempt's eight involved a tie: one tie's branch came too close to a held signal net twice, and two ties
+whose every shape lay on the way to taken pins, and which were so routed again whole, met a held net and the
+other tie of their island. The other four, and all five of the later attempts, lay between a new net or branch
+and a held net other than a tie, the kind that the stage of c5a1f47 meets too and cleared in three attempts.
+With part of the ties' wire kept, the stage set aside more spares and found no clean route, and the form was
+not taken into the flow.
+
 Picture
 -------
 
@@ -157,8 +177,10 @@ compares wires only.
 Sign-off
 --------
 
-The release run's sign-off of this database read ``SIGNOFF PASS ebcot_a1: 30 passed`` (DRC 0 in 3,521 s,
-LVS clean, routing with no short, open or rule fault, antenna clean, ``equiv``, ``rtl`` and ``frozen``
-passing, 108.60 mW, setup +0.367 ns and hold +0.075 ns), and the project's own checks of A1 passed
-(``release12_flow.rst``, section Release run). The release bars on a copy of it failed on the mutation bar
+The first release run's sign-off of this database read ``SIGNOFF PASS ebcot_a1: 30 passed`` (DRC 0 in
+3,521 s, LVS clean, routing with no short, open or rule fault, antenna clean, ``equiv``, ``rtl`` and
+``frozen`` passing, 108.60 mW, setup +0.367 ns and hold +0.075 ns), and the project's own checks of A1
+passed (``release12_flow.rst``, section First release run). The release run's sign-off of its A1, with
+the same DEF, read the same verdict and figures (DRC 0 in 4,274 s), and its own checks passed (section
+Release run there). The release bars on a copy of it failed on the mutation bar
 alone (section Release bars there).

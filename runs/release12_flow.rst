@@ -2,15 +2,59 @@ Builds of release 1.2
 =====================
 
 The three levels of release 1.2 were built twice in development builds, from synthesis of the RTL of
-616c9a2 onward, and signed off there with ``signoff run --record``, and then in the release run (section
-Release run). The first development build (flow of 5816583, sections Base and ECO level and A1) missed the
-base's setup goal; the second (flow of 622e0d6, section Second build) adds the closure stage and reuses the
-first build's databases up to the trunk stage, whose inputs did not change. The release run rebuilt every
-level from an empty build folder; its base and ECO level are the second build's, byte for byte, and its A1
-is made by the A1 stage of c5a1f47 (section A1 stage of c5a1f47).
+616c9a2 onward, and signed off there with ``signoff run --record``, then in a first release run that was
+brought forward while it ran (section First release run), and last in the release run from a clean
+checkout of the release commit, 1031e5c (section Release run). The first development build (flow of
+5816583, sections Base and ECO level and A1) missed the base's setup goal; the second (flow of 622e0d6,
+section Second build) adds the closure stage and reuses the first build's databases up to the trunk stage,
+whose inputs did not change. Both release runs rebuilt every level from an empty build folder; their base
+and ECO level have the second build's DEF, byte for byte, and their A1 is made by the A1 stage of c5a1f47
+(section A1 stage of c5a1f47).
 
 Release run
 -----------
+
+``make signoff THREADS=10 ROUTE_THREADS=11 SIGNOFF_FLAGS=--record`` ran from a fresh clone of 1031e5c, the
+release commit, with an empty build folder, from 21:24 to 02:51 (5 h 27 min); nothing in the clone was
+changed while it ran. 1031e5c holds the flow, sources, limits, pending list and ``runs/signoff.csv`` of
+01f8e72 and, beside them, only records and documents.
+
+The base took 78 minutes from synthesis to its GDS, the ECO stage 24 minutes beside the base's sign-off,
+and the A1 stage 13; it passed in its third attempt, with the same six spares set aside as in the first
+release run. The final DEF of each level is byte for byte the first release run's (base c176694e, ECO
+level aa35d761, A1 b708b420, the first eight hex digits of their MD5 sums), and so are the trunk stage's
+trims, arrivals and wires. The databases themselves differ in their bytes from the hold stage on (hold,
+trunk, closure and the final database, and the ECO level's and A1's after them), while the stages up to
+the detailed route wrote the same databases as the first release run.
+
+The three sign-off runs read::
+
+   SIGNOFF PASS ebcot: 30 passed; not applicable: frozen, rebuilt, levels, record
+   SIGNOFF PASS ebcot_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS ebcot_a1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+with every figure of their reports as in the first release run (section First release run), but the RTL
+simulation's run time: 108.52 mW on the base and
+108.60 mW on the ECO level and A1, 1,705,398 um2 of standard cells on the base, setup +0.367 ns at the slow
+corner and hold +0.227 / +0.144 / +0.075 ns on all three, a mean ``clk_core`` arrival at the port registers
+of 2.350 / 1.491 / 0.998 ns, DRC 0 and LVS clean on all three. The DRC took 4,275 s on the base, 4,399 s
+on the ECO level and 4,274 s on A1. The ``--record`` runs left ``runs/signoff.csv`` unchanged: the
+clone's ``git status`` was clean at the end.
+
+Every own check passed on all three levels, with the first release run's figures: scan shift through all
+nine chains (1,733 flip-flops in seven chains, 1,728 and 275) on each level, the four-state reset run and
+the utilization (52.22%) on the base, the clock tree (2.114-2.530 ns at the slow corner on the base), the
+spares (1,728 cells in 108 islands, 29,974 um2, farthest flip-flop 190.3 um; in A1, 1,724 cells once
+four flip-flops took registers' names, eight gates of them used), the ECO level's clock tree within 4 ps of the base's and its disturbance (380
+added, 89 moved, 0.54%), every ``clk_core`` sink of A1 within 3.4 ps of the ECO level's at the slow corner
+and 1.2 ps at the fast one, and the views' read-back of each level.
+
+The mutation check's proofs in the base's run hold ``prlimit --cpu=20`` in all 56 of their command lines
+and the analyses ``prlimit --cpu=43`` in 16, at ``patience = 3``, with signoff 1.6d unchanged since the
+first release run, so the pending row ``mutants_release`` keeps its reason.
+
+First release run
+-----------------
 
 ``make signoff THREADS=10 ROUTE_THREADS=11 SIGNOFF_FLAGS=--record`` ran from a fresh clone of 794fac5 with
 an empty build folder, from 16:13 to 21:03 (4 h 50 min). While the base was built, the clone was brought forward
@@ -73,7 +117,7 @@ A1 stage of c5a1f47
 -------------------
 
 Three forms of the A1 stage were tried on the ECO level of the second development build (equal to the
-release run's), each as the whole stage (``flow/a1.tcl`` with ``A1_BUILD_DIR`` in a scratch folder):
+first release run's), each as the whole stage (``flow/a1.tcl`` with ``A1_BUILD_DIR`` in a scratch folder):
 
 - 154a85a: the held copies of every wire carry the router's patches, which the wire's path iterator of
   the stage had left out (all four spacing faults against held nets in the second form were against such
@@ -84,14 +128,14 @@ release run's), each as the whole stage (``flow/a1.tcl`` with ``A1_BUILD_DIR`` i
   electrical passed antenna, electrical, slack, frozen, equiv and LVS, and its routing check read ten cut
   shorts, eight on Via1 and two on Via2, each a branch via on the spot of its own net's old via, which the
   stage's rule check had passed as one merged cut. The run was stopped in its DRC to leave the machine's
-  memory to the release run.
+  memory to the first release run.
 - 3240e38: such a doubled via is dropped as well, and the rule check counts every cut short. The third
   attempt failed the rule check with six minimum-area faults on via pads: the wire graph that drops vias
   keeps no patches, and the patch reader took a path's layer code for the layer's number (it is the
   database id), so held patches lay on the cut layer above.
 - c5a1f47: patches are read on their own layer and put back after every cut where they still touch a kept
   shape. The third attempt passed every own check, and a sign-off run limited to routing passed it (6 of 6
-  items). At six threads it wrote the same DEF and database as the release run's A1 stage at eleven.
+  items). At six threads it wrote the same DEF and database as the first release run's A1 stage at eleven.
 
 First build (flow of 5816583)
 -----------------------------
@@ -309,11 +353,11 @@ The same on the ECO level (``signoff run signoff/ebcot_eco.toml --release``) rea
    SIGNOFF FAIL ebcot_eco (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
 
 with the mutation bar failed the same way and the record check at 24 of 24 items. Both databases are the
-release run's, byte for byte (section Release run).
+first release run's, byte for byte (section First release run).
 
-On A1, ``signoff run signoff/ebcot_a1.toml --release`` ran on a copy of the release run's A1 database and
-GDS (the database and DEF written by the scratch run of c5a1f47, identical to the release run's, and the
-release run's GDS), with the pending list and ``runs/signoff.csv`` of 01f8e72, whose A1 rows were those of
+On A1, ``signoff run signoff/ebcot_a1.toml --release`` ran on a copy of the first release run's A1 database and
+GDS (the database and DEF written by the scratch run of c5a1f47, identical to the first release run's, and the
+first release run's GDS), with the pending list and ``runs/signoff.csv`` of 01f8e72, whose A1 rows were those of
 the second development build's A1. It read::
 
    FAIL  mutants      1 of 2 items passed, 1385 s
@@ -322,5 +366,5 @@ the second development build's A1. It read::
    SIGNOFF FAIL ebcot_a1 (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
 
 The survivors are those of the base (4, 16, 26, 31 and 35, and control 95). At a release the DRC leaves
-the kit's extra rules out for a design of over 10,000 cells, as its note says; the release run's
+the kit's extra rules out for a design of over 10,000 cells, as its note says; the first release run's
 sign-off of A1 ran them.

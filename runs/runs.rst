@@ -125,10 +125,10 @@ gates (``release12_flow.rst``). Their areas include the spares, 26,454 um2 of is
 29,974 um2 with the gates and their clock buffers, and their final row reads the sign-off run (s).
 The row release12_closure is the second
 development build, the flow of 622e0d6 with the closure stage on release12_dev's trunk database
-(``release12_flow.rst``, section Second build); its final row reads the sign-off run (s). The release run
-of 1.2 rebuilt that base and its ECO level byte for byte, so their rows stand for it too, and made revision
-A1 with the A1 stage of c5a1f47, which is recorded in ``a1_patch.rst`` and signed off
-(``release12_flow.rst``, section Release run).
+(``release12_flow.rst``, section Second build); its final row reads the sign-off run (s). Both release
+runs of 1.2 rebuilt that base and its ECO level with the same DEFs, byte for byte, so their rows stand for
+them too, and made revision A1 with the A1 stage of c5a1f47, which is recorded in ``a1_patch.rst`` and
+signed off (``release12_flow.rst``, sections First release run and Release run).
 
 The release run (``make signoff`` from a fresh clone of 37ec71b, tag ``v1.0``) rebuilt the closure_flow rows
 byte for byte at the global and detailed route and gave the same sign-off figures; it is recorded in
