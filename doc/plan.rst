@@ -1892,7 +1892,9 @@ on Metal1 to Metal4, and checks after each route that it did nothing else.
    Metal1 to Metal3 and has no Metal5. Every other touched net keeps its
    wire. A form that kept each tie's wire but for the shapes within 0.5 um
    of a taken pin, and joined the pins thus cut off again by a branch, kept
-   139 of the eleven ties' 330 shapes and failed its route in four attempts
+   139 of the eleven ties' 330 shapes and failed its route in four attempts;
+   with the released stage's spares it routed clean and left one cut
+   spacing fault between a branch via and a kept via of one tie
    (``runs/a1_patch.rst``, section Keeping the spare ties' wire).
 3. Each pin goes to the net of its source through a tap: the driver pin, or a
    load pin reached from the driver over Metal1 to Metal4 alone, on the wire

@@ -160,6 +160,16 @@ and a held net other than a tie, the kind that the stage of c5a1f47 meets too an
 With part of the ties' wire kept, the stage set aside more spares and found no clean route, and the form was
 not taken into the flow.
 
+A third form took the same tie handling with the six spares that the stage of c5a1f47 sets aside in its third
+attempt set aside from the start, so that it differs from the released stage in the ties alone (one attempt,
+``A1_ATTEMPT=1`` with ``A1_ASIDE``, at eight threads). The eleven ties kept 178 of their 333 shapes, and 17 of
+their pins joined again. The branch route passed with no violation and every held wire unchanged; the rule
+check of the final wires found six faults on touched nets and filled five notches, and its second session
+found one left: a Via1 cut spacing fault between two cuts of ``spare_1778_301_tied_low_0``, a branch via
+beside a kept via of the same tie away from the branch's tap, where the stage drops only the vias at the tap.
+That is the best of the three forms that keep tie wire; the stage keeps routing such ties again whole, and the
+next step is to drop a branch via beside any kept via of its net.
+
 Picture
 -------
 
