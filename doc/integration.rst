@@ -481,7 +481,8 @@ leave on ``ring_out_*`` to the next one, with a valid/ready handshake on
 addressed to it, and no other node of the ring may use its address. The
 message format and the registers (ID, ENABLE, BUDGET, STATUS, GROUP,
 GROUP_BUDGET and GROUP_TOTAL) are given in the Beverley-EBCOT interface,
-Register ring. A write reaches the core, and a status change reaches the ring,
+Register ring. A write reaches the core within 40 ``ring_clk`` cycles of the
+transfer of its data word on ``ring_out``, and a status change reaches the ring
 within 40 ``ring_clk`` cycles.
 
 

@@ -264,13 +264,17 @@ ring use one valid/ready handshake. A transfer happens at a rising edge of the
 interface's clock at which valid and ready are both 1. The sender raises valid
 without waiting for ready, and valid never depends combinationally on ready.
 Once valid is high, the sender holds valid and all data and sideband signals
-of the interface stable until the transfer. A reset of the sender is the only
-exception, and it drops valid at once. The receiver may raise and lower ready in
-any cycle. These rules bind the block's neighbours on its inputs as well.
+of the interface stable until the transfer. A reset of the sender drops valid
+at once. The wavelet source may also drop ``wv_valid`` or replace its word while
+the core is in reset. The receiver may raise and lower ready in any cycle. These
+rules bind the block's neighbours on its inputs as well.
 
 Because ``t2_ready``, ``tr_ready`` and ``ring_out_ready`` act on the load enable
 of the output registers, the block can present a new word in the cycle after
-each transfer, and a link that stays ready moves one word per cycle.
+each transfer. A truncation or ring link that stays ready moves one word per
+cycle while the block holds words to send. A tier-2 link that stays ready takes
+at most m + 2 cycles for each segment of m words in the merge FIFO, because the
+output stage reads each segment's header and words through a three-cycle read.
 
 
 Wavelet input
@@ -304,8 +308,9 @@ beat 0 and ignored on the other beats.
 The source sends the 256 beats of a code-block as one burst, with ``wv_valid``
 low for no more than a few cycles inside it, because the chosen coder waits
 until its code-block is loaded. The block accepts gaps of any length, at a
-lower chip rate. ``wv_ready`` can also be low for a few cycles inside a
-code-block. Before beat 0 of a code-block it stays low in the following cases:
+lower chip rate. ``wv_ready`` can also be low for up to four cycles in a row
+inside a code-block. Before beat 0 of a code-block it is low in the following
+cases only, and it rises within eight cycles after none of them holds:
 
 * The core is in reset, or does not yet hold a configuration after its reset.
 * No coder is both idle and enabled.
@@ -314,8 +319,8 @@ code-block. Before beat 0 of a code-block it stays low in the following cases:
 
 A ``wv_first`` on any beat other than beat 0, or a code-block cut short by
 another ``wv_first``, is outside this specification and its result is not
-defined. After a core reset the source starts again with beat 0 of a
-code-block.
+defined. While the core is in reset the source may drop ``wv_valid`` or replace
+its word, and after the reset it starts again with beat 0 of a code-block.
 
 
 Tier-2 output
@@ -345,7 +350,13 @@ Truncation output
 Each code-block gets one truncation record of two words, including a
 code-block with no passes. Records leave in load order. A group's records are
 sent after its rate search, and the group's hull bank becomes free when the
-second word of its last record is accepted. Bits not listed are 0.
+second word of its last record is accepted. On a link that stays ready, the
+two words of a record leave in consecutive cycles, and records leave 5 to 14
+cycles apart as the rate search forms them. Bits not listed are 0.
+
+The tier-2 receiver takes words without waiting for truncation records. The
+records need every code-block of the group coded, and a coder stops while its
+words are not taken.
 
 .. list-table:: Truncation record
    :header-rows: 1
@@ -404,13 +415,14 @@ data word has it clear.
      - Value written, or the value read on the way out
 
 Each word taken from ``ring_in`` is forwarded on ``ring_out`` in order, with
-its first marker. A write addressed to this node (node address equal to
-``RING_NODE``) updates the register at the edge at which its data word is
-taken, and the message is forwarded unchanged. A read addressed to this node
-forwards the header and replaces the data word with the register's value at the
-edge at which the data word is taken. Messages for other nodes are forwarded
-unchanged. A write to a read-only register or to an unused address changes
-nothing.
+its first marker. The node handles each word, in order, at an edge from the one
+at which it is taken to the one at which it is sent on ``ring_out``. A write
+addressed to this node (node address equal to ``RING_NODE``) updates the
+register when its data word is handled, and the message is forwarded unchanged.
+A read addressed to this node forwards the header and replaces the data word
+with the register's value taken when the data word is handled. Messages for
+other nodes are forwarded unchanged. A write to a read-only register or to an
+unused address changes nothing.
 
 A header word always starts a new message. A header that arrives while the node
 is waiting for a data word ends the earlier message, which writes nothing. A
@@ -420,8 +432,9 @@ message are forwarded unchanged like any other word.
 ``ring_in_ready`` is low while the ring is in reset and for the first two
 rising edges of ``ring_clk`` after ``ring_rst_n`` rises, and no word is taken
 then. It is also low while the node cannot store another word because
-``ring_out`` is not being taken. ``ring_out`` holds its word until
-``ring_out_ready`` takes it.
+``ring_out`` is not being taken, and low for no other reason. Once it has risen
+after a ring reset, it is high whenever ``ring_out_ready`` was high at the three
+edges before. ``ring_out`` holds its word until ``ring_out_ready`` takes it.
 
 .. list-table:: Registers of the node
    :header-rows: 1
@@ -476,8 +489,8 @@ then. It is also low while the node cannot store another word because
 Other addresses read 0 and ignore writes. With four coders ID reads 0xEB04 in
 revision A0 and 0xEB14 in revision A1, and ENABLE resets to 0x000F. STATUS,
 GROUP, GROUP_BUDGET and GROUP_TOTAL are the ring's copies of the core's status.
-A group's status is set in the core no later than the acceptance of the group's
-last truncation word.
+A group's status is set in the core at the ``clk_core`` edge after the one at
+which the group's last truncation word is accepted.
 
 TRUNCATED is set with the rest of a group's status. It is 1 when the group's
 ``t*`` is above 0, that is when ``total(0)`` exceeded the group's budget and at
@@ -510,14 +523,19 @@ when it sees the request low. The word stays stable while the request is high.
 
    * - Event
      - Bound
-   * - Ring write to the value used by the core, from the acceptance of the
-       data word on ``ring_in``
+   * - Ring write to the value used by the core, from the transfer of the
+       data word on ``ring_out``
      - 40 ``ring_clk`` cycles
    * - Core status change to the value read on the ring
      - 40 ``ring_clk`` cycles
    * - First configuration after a core reset, from the release of the
        later of the two resets
      - 40 ``ring_clk`` cycles
+
+The bounds count whole ``ring_clk`` cycles. A read whose data word is taken 40
+cycles or more after a status change returns the new status, and a first beat
+offered 40 cycles or more after a write's data word leaves on ``ring_out`` meets
+the new enables and budget.
 
 One transfer takes about eight ``ring_clk`` cycles, and a write that just
 misses a transfer waits for the next one, so about 16 cycles are needed. The
@@ -566,7 +584,9 @@ edge after ``ring_rst_n`` rises instead of the third.
    * - After release
      - The core waits for a configuration word, and ``wv_ready`` stays low
        until it holds one. Within the crossing bound GROUP, GROUP_BUDGET and
-       GROUP_TOTAL read 0 on the ring and STATUS bits 1 and 2 read 0.
+       GROUP_TOTAL read 0 on the ring and STATUS bits 1 and 2 read 0. STATUS
+       bit 0 reads 1 within the crossing bound after the core takes its first
+       configuration, and may read either value before.
      - ``ring_in_ready`` stays low for two ``ring_clk`` edges. Within the
        crossing bound the core receives ENABLE and BUDGET at their reset
        values, and the ring's status copies are refreshed from the core.
@@ -647,8 +667,9 @@ below, or the order is stated to be free.
    * - A ring write and a later ring read of the same register
      - Messages are handled in order, so the read returns the written value.
    * - A status update and a ring read of that register
-     - The read returns the value held at the edge at which its data word is
-       taken.
+     - The read returns a value that the register held between the edge at
+       which its data word is taken and the edge at which it is sent on
+       ``ring_out``.
    * - Flag SRAM read and write of one column
      - Never sent to the SRAM in one cycle. A read of the column being written is
        served from the bypass. At a pass change, reads wait until all

@@ -267,15 +267,19 @@ without overflow (19 bits).
 The chosen point of each slot is ``point(slot, t*)``. Its pass number k and
 length ``L_k`` form the slot's truncation record, with 0 passes and length 0
 when the slot has no point. Records leave in slot order and groups in group
-order, so they follow the load order of the code-blocks. When a group's search
-is done, its number, budget and selected total become the group status that the
-ring reports.
+order, so they follow the load order of the code-blocks. At the ``clk_core``
+edge after the one at which the group's last truncation word is accepted, its
+number, budget and selected total become the group status that the ring
+reports.
 
 A search step reads the hull points of all eight slots. With one bank read per
-cycle, pruning and search of a group take at most about 14,000 cycles, against
-about 37,000 cycles that four coders spend on a group of eight 12-plane
-code-blocks. The search of one group finishes while the next group
-is coded, and the loader does not wait for a bank in steady operation.
+cycle, pruning and search of a group take an estimated 16,000 cycles in the
+worst case, from the group's last end record to its first truncation word:
+eight slots of 43 passes with every pass on the hull, about 1,200 cycles of
+pruning a slot, then 17 search steps of about 350 bank reads. The interface
+does not bound this time. Four coders spend about 37,000 cycles on a group of
+eight 12-plane code-blocks, so the search of one group finishes while the next
+group is coded, and the loader does not wait for a bank in steady operation.
 
 
 Groups, loader and output merge
@@ -1703,7 +1707,8 @@ TRUNCATED is 1 when the group's ``t*`` is above 0. The search raises the
 threshold only in a step whose total exceeds the budget, so ``t*`` leaves 0
 exactly when such a step occurs. A1 therefore keeps a flag in the rate search
 that is cleared when a search starts and set by that decision, and copies it
-to the status when the group's last record has left, with GROUP, GROUP_BUDGET
+to the status at the edge after the acceptance of the group's last truncation
+word, with GROUP, GROUP_BUDGET
 and GROUP_TOTAL. An OR over the 16 threshold bits would need about fifteen
 gates from several spare islands and would load the bisection's paths. The
 status word that crosses to the ring takes TRUNCATED as its bit 50, and the
