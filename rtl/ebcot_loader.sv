@@ -85,7 +85,6 @@ module ebcot_loader #(
   logic [1:0]       side_band;
   logic [15:0]      side_weight;
   logic             side_group_end;
-  logic [15:0]      side_budget;
 
   assign head_valid = buffer_count != 3'd0;
   assign head_data = buffer_data[read_pointer];
@@ -115,20 +114,40 @@ module ebcot_loader #(
     end
   end
 
-  // the sideband and budget are kept once, since two first beats are always 256 beats apart
+  // the sideband is kept once, since two first beats are always 256 beats apart
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       side_tag <= 16'd0;
       side_band <= 2'd0;
       side_weight <= 16'd0;
       side_group_end <= 1'b0;
-      side_budget <= 16'd0;
     end else if (beat_taken && input_first) begin
       side_tag <= input_tag;
       side_band <= input_band;
       side_weight <= input_weight;
       side_group_end <= input_group_end;
-      side_budget <= budget;
+    end
+  end
+
+  // configuration copy
+  // The copy is held at an edge that can take a first beat and at the edge after one is taken, because wv_ready
+  // for that beat was raised from the copy and the coder choice and the group budget read it two edges later.
+  logic [NUM_CODERS-1:0] held_enable;
+  logic [15:0]           held_budget;
+  logic                  config_changed;
+  logic                  config_update;
+  logic                  first_at_pin;
+
+  assign config_changed = (coder_enable != held_enable) | (budget != held_budget);
+  assign config_update = config_changed & !first_at_pin & !(beat_taken & input_first);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_enable <= '0;
+      held_budget <= 16'd0;
+    end else if (config_update) begin
+      held_enable <= coder_enable;
+      held_budget <= budget;
     end
   end
 
@@ -159,7 +178,7 @@ module ebcot_loader #(
   logic [2:0]            slot;
   logic [14:0]           head_magnitude;
 
-  assign available = coder_idle & coder_enable;
+  assign available = coder_idle & held_enable;
   assign release_event = release_toggle ^ release_seen;
 
   always_comb begin
@@ -242,7 +261,7 @@ module ebcot_loader #(
         group_count[group_bank] <= {1'b0, slot} + 4'd1;
         if (!group_open) begin
           bank_open[group_bank] <= 1'b1;
-          group_budget[group_bank] <= side_budget;
+          group_budget[group_bank] <= held_budget;
         end
         if (closes_group) begin
           group_closed[group_bank] <= 1'b1;
@@ -301,8 +320,8 @@ module ebcot_loader #(
   end
 
   // ready for the beat after next
-  // wv_ready is a register, so it is lowered ahead of a possible first beat that could not be placed, and the
-  // buffer takes the beats still in flight when it fills.
+  // wv_ready is a register, so it is lowered ahead of a possible first beat that could not be placed or that
+  // would meet a change of the configuration copy, and the buffer takes the beats still in flight when it fills.
   logic [7:0] position;
   logic [7:0] pin_position;
   logic       first_possible;
@@ -324,9 +343,10 @@ module ebcot_loader #(
     end
   end
 
+  assign first_at_pin = wv_ready & (pin_position == 8'd0);
   assign first_possible = (pin_position == 8'd0) | (wv_ready & (pin_position == 8'd255));
   assign room = ({1'b0, buffer_count} + {3'd0, beat_taken} + {3'd0, wv_ready}) < 4'd4;
-  assign ready_next = config_valid & room & (!first_possible | can_start);
+  assign ready_next = config_valid & room & (!first_possible | (can_start & !config_changed));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -338,6 +358,6 @@ module ebcot_loader #(
 
   // clock request
   assign clock_request = ready_next | wv_ready | ready_delayed | head_valid | in_block | start_pending
-                       | (|load_valid) | (|start_valid) | (|release_event);
+                       | (|load_valid) | (|start_valid) | (|release_event) | config_changed;
 
 endmodule
