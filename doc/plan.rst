@@ -288,14 +288,16 @@ hull bank ``g mod 2``. A bank is free again when all truncation records of its
 group have been accepted on the truncation link. The loader does not accept the
 first beat of a code-block that would open a group whose bank is not yet free.
 
-A group's budget is the core's copy of the BUDGET register at the clock edge at
-which the first beat of the group's first code-block is accepted. A budget
-written later applies to the next group that opens, never to a group already
-open.
+The loader keeps a copy of ENABLE and BUDGET that follows the core's copy
+within three cycles and is held from the edge before a first beat is accepted
+to the edge after it. A group's budget is the loader's copy of the BUDGET
+register at the clock edge at which the first beat of the group's first
+code-block is accepted. A budget written later applies to the next group that
+opens, never to a group already open.
 
 When a first beat is accepted, the loader gives the code-block to the
-lowest-numbered coder that is idle and enabled, using the core's copy of ENABLE
-at that edge. A coder disabled while it is busy finishes its code-block and is
+lowest-numbered coder that is idle and enabled, using its copy of ENABLE at
+that edge. A coder disabled while it is busy finishes its code-block and is
 not chosen again until it is enabled. While no coder is idle and enabled, the
 loader does not accept a first beat.
 
@@ -554,8 +556,8 @@ idle, or an output that has not yet been taken.
    * - Loader
      - While ``wv_ready`` is high or about to rise, since a beat can arrive
        at any edge and meets a register of the loader, and while beats it has
-       taken are written, a code-block start is passed on or a bank release
-       is taken in
+       taken are written, a code-block start is passed on, a bank release
+       is taken in or its copy of ENABLE and BUDGET differs from the core's
    * - Hull
      - While a coder offers a record, a complete group waits for pruning or
        is pruned, the rate search reads a bank, a bank release is taken in,
