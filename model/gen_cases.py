@@ -52,6 +52,9 @@ hazards      flag write and read at a pass change in the last row and column, fu
 directed     3 groups of 4 equal code-blocks, one on each coder: a column left open for cleanup after SPP between
              two closed columns, 15 coded planes at weight 0xFFFF with a budget that truncates, and a last cleanup
              pass whose distortion is exactly 1
+markers      5 groups, four of one code-block and one of an all-zero code-block and a second, with 4 to 6 coded
+             planes and a budget of exactly the length L of a hull point whose codeword byte L - 1 is 0xFF
+enables      2 code-blocks of one coded plane, each closed by the group end flag
 ============ =========================================================================================================
 """
 
@@ -146,6 +149,34 @@ def _planes13(rng):
     return [("keep", [_laplacian(rng, 13) for _ in range(4)], True)]
 
 
+def _marker_block(rng):
+    for _ in range(1000):
+        block = _laplacian(rng, rng.randint(4, 6))
+        encoded = model.encode_block(block["samples"], block["band"], block["weight"])
+        codeword = encoded["bytes"]
+        words = model.hull(encoded["records"])
+        for number, (raw, _) in enumerate(encoded["records"][:-1], start=1):
+            if not words[number - 1][1] or raw >= len(codeword) or codeword[raw - 1] != 0xFF:
+                continue
+            if model.rate_search([encoded], raw)["points"][0][0] == number:
+                return block, raw
+    raise ValueError("markers: no hull point ends on 0xFF in 1000 code-blocks")
+
+
+def _markers(rng):
+    groups = []
+    for _ in range(4):
+        block, length = _marker_block(rng)
+        groups.append((length, [block], True))
+    block, length = _marker_block(rng)
+    groups.append((length, [_zero(rng), block], True))
+    return groups
+
+
+def _enables(rng):
+    return [("keep", [_laplacian(rng, 1)], True) for _ in range(2)]
+
+
 def _hazards(rng):
     blocks = [
         _block(model.corner_block(rng), model.BAND_HH, rng.randint(0x0100, 0xFFFF)),
@@ -170,6 +201,8 @@ CASES = (
     ("planes13", 1007, _planes13),
     ("hazards", 1008, _hazards),
     ("directed", 1009, _directed),
+    ("markers", 1010, _markers),
+    ("enables", 1011, _enables),
 )
 
 
