@@ -407,6 +407,7 @@ module ebcot_tb;
   logic [15:0] ring_budget_model = 16'hFFFF;
   longint budget_change_edge = 0;
   longint enable_change_edge = 0;
+  longint enable_change_core_edge = 0;
   bit budget_changing = 1'b0;
   bit ring_reset_pending = 1'b0;
   logic [15:0] budget_before_reset = 16'hFFFF;
@@ -438,6 +439,8 @@ module ebcot_tb;
   longint beat_count = 0;
 
   // progress
+  localparam int INNER_READY_LOW_CYCLES = 4;
+  int ready_low_run = 0;
   longint core_idle_cycles = 0;
   bit sequencer_ready = 1'b0;
   longint enable_zero_since = -1;
@@ -674,6 +677,7 @@ module ebcot_tb;
           if (node_header[7:0] == REG_ENABLE) begin
             ring_enable_model = id_known ? (word.data & enable_mask()) : word.data;
             enable_change_edge = ring_edge_count;
+            enable_change_core_edge = core_edge_count;
           end
           if (node_header[7:0] == REG_BUDGET) begin
             if (ring_budget_model != word.data) budget_change_edge = ring_edge_count;
@@ -811,13 +815,13 @@ module ebcot_tb;
   endfunction
 
   function automatic int inner_gap();
-    if (test_is("workload") || test_is("backpressure") || test_is("planes13") || test_is("paced")) return 0;
+    if (test_is("workload") || test_is("backpressure") || test_is("planes13") || test_is("paced") || test_is("enables")) return 0;
     if ($urandom_range(0, 31) == 0) return $urandom_range(1, 3);
     return 0;
   endfunction
 
   function automatic int block_gap();
-    if (test_is("workload") || test_is("backpressure") || test_is("planes13") || test_is("paced")) return 0;
+    if (test_is("workload") || test_is("backpressure") || test_is("planes13") || test_is("paced") || test_is("enables")) return 0;
     case ($urandom_range(0, 7))
       0: return $urandom_range(1, 400);
       1, 2: return $urandom_range(1, 8);
@@ -968,6 +972,15 @@ module ebcot_tb;
     if (!group_loaded[group]) begin
       fail($sformatf("truncation word %08h for block %0d of group %0d before the group was loaded", tr_data, block, group - group_base));
     end
+
+    // a length short of the codeword must not end on 0xFF, since the next contribution would follow it as a marker
+    if (which == 1 && tr_data[15:0] != 0 && int'(tr_data[15:0]) < length_of(block)) begin
+      logic [7:0] last_byte;
+      last_byte = byte_file[case_byte_offset[case_block(block)] + int'(tr_data[15:0]) - 1][7:0];
+      if (last_byte == 8'hFF) begin
+        fail($sformatf("block %0d (tag %04h, group %0d, budget %04h): included length %0d of %0d ends on byte %02h", block, tag_of(block), group - group_base, group_budget(group), tr_data[15:0], length_of(block), last_byte));
+      end
+    end
     if (tr_data !== expected || tr_last !== 1'(which)) begin
       fail($sformatf("truncation word %0d (block %0d, tag %04h, group %0d, budget %04h): got %08h last=%0d, expected %08h last=%0d", record_index, block, tag_of(block), group - group_base, group_budget(group), tr_data, tr_last, expected, which));
     end
@@ -990,7 +1003,7 @@ module ebcot_tb;
   function automatic void ready_drive();
     logic t2_next;
     logic tr_next;
-    if (test_is("workload") || test_is("paced") || test_is("planes13")) begin
+    if (test_is("workload") || test_is("paced") || test_is("planes13") || test_is("enables")) begin
       t2_next = 1'b1;
       tr_next = 1'b1;
     end else if (test_is("backpressure")) begin
@@ -1100,6 +1113,7 @@ module ebcot_tb;
       core_idle_cycles++;
       if (!rst_n) begin
         core_edges_since_release = 0;
+        ready_low_run = 0;
         if (sample.wv_ready !== 1'b0 || sample.t2_valid !== 1'b0 || sample.tr_valid !== 1'b0) begin
           fail($sformatf("during core reset wv_ready=%b t2_valid=%b tr_valid=%b, expected 0", sample.wv_ready, sample.t2_valid, sample.tr_valid));
         end
@@ -1126,6 +1140,14 @@ module ebcot_tb;
               fail("truncation word withdrawn or changed while tr_ready was low");
             end
           end
+        end
+        if (source_beat != 0 && wv_valid && !sample.wv_ready) begin
+          ready_low_run++;
+          if (ready_low_run == INNER_READY_LOW_CYCLES + 1) begin
+            fail($sformatf("block %0d beat %0d: wv_ready low for %0d cycles inside the code-block%s", source_block, source_beat, ready_low_run, sweep_context()));
+          end
+        end else begin
+          ready_low_run = 0;
         end
         if (wv_valid && sample.wv_ready) begin
           if (core_edges_since_release <= CORE_SYNC_EDGES) begin
@@ -1882,6 +1904,73 @@ module ebcot_tb;
     if (enable_zero_since >= 0 && ring_edge_count >= enable_zero_since + CROSSING_RING_CYCLES && wv_valid && wv_first) enable_zero_attempts++;
   end
 
+  // every coder disabled by a write that meets a first beat (enables test)
+  localparam int ENABLE_OFFSETS = 141;
+  localparam int ENABLE_HOLD_RING_CYCLES = 60;
+  localparam int ENABLE_STEP_CYCLES = 20000;
+  bit sweep_finished = 1'b0;
+  int sweep_step = -1;
+  int sweep_offset = 0;
+  int sweep_taken_early = 0;
+  int sweep_kept_out = 0;
+
+  function automatic string sweep_context();
+    if (sweep_step < 0) return "";
+    return $sformatf(" (step %0d, first beat offered %0d cycles after the ENABLE write of 0)", sweep_step, sweep_offset);
+  endfunction
+
+  function automatic bit blocks_finished(input int count);
+    return first_open_t2 >= count && record_index >= 2 * count;
+  endfunction
+
+  // the case's blocks are offered back to back from a chosen cycle after the write, while the source holds
+  // wv_valid high; a first beat taken then must bring its whole block, and none may be taken once the write
+  // has crossed
+  task automatic enable_sweep_step(input int step);
+    int first;
+    int last;
+    longint deadline;
+    first = step * case_blocks;
+    last = first + case_blocks - 1;
+    while (!blocks_finished(first)) @(posedge clk_core);
+    enable_wanted = enable_mask();
+    while (ring_enable_model != enable_mask() || ring_edge_count < enable_change_edge + CROSSING_RING_CYCLES) @(posedge clk_core);
+
+    sweep_step = step;
+    sweep_offset = step % ENABLE_OFFSETS;
+    enable_wanted = 16'h0000;
+    while (ring_enable_model != 16'h0000) @(posedge clk_core);
+    enable_zero_since = enable_change_edge;
+    source_next_edge = enable_change_core_edge + sweep_offset;
+    source_stop_group = (step + 1) * case_groups;
+    while (ring_edge_count < enable_zero_since + CROSSING_RING_CYCLES + ENABLE_HOLD_RING_CYCLES) @(posedge clk_core);
+    if (block_started[first]) sweep_taken_early++;
+    if (!block_started[last]) sweep_kept_out++;
+    if (verbose) $display("%0.3f ns: step %0d, offset %0d: %0d of %0d blocks taken while ENABLE was 0", $realtime, step, sweep_offset, source_block - first, case_blocks);
+
+    enable_zero_since = -1;
+    enable_wanted = enable_mask();
+    deadline = core_edge_count + ENABLE_STEP_CYCLES;
+    while (!blocks_finished(last + 1) && core_edge_count < deadline) @(posedge clk_core);
+    if (!blocks_finished(last + 1)) begin
+      fail($sformatf("blocks %0d to %0d not finished %0d cycles after ENABLE was written back%s: source at block %0d beat %0d, tier-2 waiting on block %0d, records at word %0d", first, last, ENABLE_STEP_CYCLES, sweep_context(), source_block, source_beat, first_open_t2, record_index));
+    end
+  endtask
+
+  initial begin : enable_sweep
+    while (!run_started) #(10.0);
+    if (!test_is("enables")) begin
+      sweep_finished = 1'b1;
+    end else begin
+      while (!sequencer_ready) @(posedge clk_core);
+      for (int step = 0; step < repeat_count; step++) enable_sweep_step(step);
+      sweep_step = -1;
+      sweep_finished = 1'b1;
+      $display("ENABLE written to 0 before %0d steps: first block taken before the write crossed in %0d, last block kept out until ENABLE returned in %0d", repeat_count, sweep_taken_early, sweep_kept_out);
+      if (sweep_taken_early == 0 || sweep_kept_out == 0) fail("the sweep did not reach both a block taken and a block kept out while ENABLE was 0");
+    end
+  end
+
   // watchdog and time limit
   int idle_limit;
   int held_resets;
@@ -2011,6 +2100,7 @@ module ebcot_tb;
       "reset_ring", "reset_both": return 4;
       "backpressure", "hazards", "planes13": return 2;
       "paced": return 3;
+      "enables": return ENABLE_OFFSETS;
       default: return 1;
     endcase
   endfunction
@@ -2029,7 +2119,8 @@ module ebcot_tb;
     if (!$value$plusargs("stall_cycles=%d", stall_cycles)) stall_cycles = 20000;
     void'($value$plusargs("gates=%d", gates_required));
     if (!(test_is("workload") || test_is("backpressure") || test_is("reset_core") || test_is("reset_ring") || test_is("reset_both") ||
-          test_is("budgets") || test_is("special") || test_is("paced") || test_is("planes13") || test_is("hazards") || test_is("ring") || test_is("directed"))) begin
+          test_is("budgets") || test_is("special") || test_is("paced") || test_is("planes13") || test_is("hazards") || test_is("ring") || test_is("directed") ||
+          test_is("markers") || test_is("enables"))) begin
       fail($sformatf("unknown test %s", test_name));
     end
     $display("test %s, seed %0d, clk_core %0.3f ns, ring_clk %0.1f ns from %0.2f ns", test_name, seed, period_ns, RING_PERIOD_NS, ring_phase_ns);
@@ -2041,6 +2132,7 @@ module ebcot_tb;
     for (int block = 0; block < total_blocks; block++) block_t2_done[block] = (length_of(block) == 0);
     foreach (phase_writes[i]) phase_writes[i] = 0;
     ring_enable_model = 16'h000F;
+    if (test_is("enables")) source_stop_group = 0;
 
     // both resets from time zero
     rst_n = 1'b0;
@@ -2060,7 +2152,7 @@ module ebcot_tb;
       enable_test_state = 1;
     end
 
-    while (!(all_done() && resets_finished)) @(posedge clk_core);
+    while (!(all_done() && resets_finished && sweep_finished)) @(posedge clk_core);
     repeat (400) @(posedge clk_core);
     if (!all_done()) fail("outputs changed after completion");
 
