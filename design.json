@@ -71,7 +71,9 @@
       "+test=planes13",
       "+test=hazards",
       "+test=ring",
-      "+test=directed"
+      "+test=directed",
+      "+test=markers",
+      "+test=enables"
     ]
   },
   "spec": "doc/plan.rst",
