@@ -66,13 +66,11 @@
       "+test=reset_ring",
       "+test=reset_both",
       "+test=budgets",
-      "+test=special",
       "+test=paced",
       "+test=planes13",
       "+test=hazards",
       "+test=ring",
       "+test=directed",
-      "+test=markers",
       "+test=enables"
     ]
   },

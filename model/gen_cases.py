@@ -51,9 +51,9 @@ hazards      flag write and read at a pass change in the last row and column, fu
              significance pass through its neighbour in stripe 1
 directed     3 groups of 4 equal code-blocks, one on each coder: a column left open for cleanup after SPP between
              two closed columns, 15 coded planes at weight 0xFFFF with a budget that truncates, and a last cleanup
-             pass whose distortion is exactly 1
-markers      5 groups, four of one code-block and one of an all-zero code-block and a second, with 4 to 6 coded
-             planes and a budget of exactly the length L of a hull point whose codeword byte L - 1 is 0xFF
+             pass whose distortion is exactly 1; then 5 groups, four of one code-block and one of an all-zero
+             code-block and a second, with 4 to 6 coded planes and a budget of exactly the length R of a hull point
+             whose codeword byte R - 1 is 0xFF
 enables      2 code-blocks of one coded plane, each closed by the group end flag
 ============ =========================================================================================================
 """
@@ -138,7 +138,7 @@ def _directed(rng):
     summary = _block(model.open_summary_block(rng), model.BAND_LH, rng.randint(0x0100, 0xFFFF))
     exponent = _block(model.laplacian_block(rng, 15), model.BAND_HH, 0xFFFF)
     unit = _block(model.unit_distortion_block(rng), model.BAND_LL, 0x05DC)
-    return [("keep", [summary] * 4, True), (0.2, [exponent] * 4, True), ("keep", [unit] * 4, True)]
+    return [("keep", [summary] * 4, True), (0.2, [exponent] * 4, True), ("keep", [unit] * 4, True)] + _markers(rng)
 
 
 def _paced(rng):
@@ -201,7 +201,6 @@ CASES = (
     ("planes13", 1007, _planes13),
     ("hazards", 1008, _hazards),
     ("directed", 1009, _directed),
-    ("markers", 1010, _markers),
     ("enables", 1011, _enables),
 )
 

@@ -2120,7 +2120,7 @@ module ebcot_tb;
     void'($value$plusargs("gates=%d", gates_required));
     if (!(test_is("workload") || test_is("backpressure") || test_is("reset_core") || test_is("reset_ring") || test_is("reset_both") ||
           test_is("budgets") || test_is("special") || test_is("paced") || test_is("planes13") || test_is("hazards") || test_is("ring") || test_is("directed") ||
-          test_is("markers") || test_is("enables"))) begin
+          test_is("enables"))) begin
       fail($sformatf("unknown test %s", test_name));
     end
     $display("test %s, seed %0d, clk_core %0.3f ns, ring_clk %0.1f ns from %0.2f ns", test_name, seed, period_ns, RING_PERIOD_NS, ring_phase_ns);
@@ -2137,7 +2137,7 @@ module ebcot_tb;
     // both resets from time zero
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
-    if (test_is("special")) scan_mode_reset();
+    if (test_is("special") || test_is("ring")) scan_mode_reset();
     run_started = 1'b1;
     repeat (6) @(posedge ring_clk);
     #(0.3 * RING_PERIOD_NS);
