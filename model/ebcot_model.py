@@ -370,6 +370,7 @@ def encode_block(samples, band, weight, tag=0):
         "bytes": b"",
         "length": 0,
         "records": [],
+        "marks": [],
         "decisions": 0,
         "trace": [],
         "positions": [],
@@ -476,6 +477,7 @@ def encode_block(samples, band, weight, tag=0):
         records.append([final_bytes[-1] + LENGTH_MARGIN, distortion16(acc, weight, plane)])
     codeword = coder.flush()
     records[-1][0] = len(codeword)
+    marks = [1 if r < len(codeword) and codeword[r - 1] == 0xFF else 0 for r, _ in records]
 
     result.update({
         "msb": msb,
@@ -483,6 +485,7 @@ def encode_block(samples, band, weight, tag=0):
         "bytes": codeword,
         "length": len(codeword),
         "records": [tuple(record) for record in records],
+        "marks": marks,
         "decisions": coder.decisions,
         "trace": trace,
         "positions": positions,
@@ -590,14 +593,21 @@ def beats(samples):
     return words
 
 
-def hull(records):
+def pass_lengths(records, marks):
+    """Included length L_k of every pass: min(R_k, R_n), one less where that length would end on 0xFF."""
+    if not records:
+        return []
+    last = records[-1][0]
+    return [r - mark if r < last else last for (r, _), mark in zip(records, marks)]
+
+
+def hull(records, marks):
     """Prune raw pass records [(R, D16), ...] to the 43 bank words [(L, slope), ...]."""
     passes = len(records)
     words = [(0, 0)] * MAX_PASSES
     if passes == 0:
         return words
-    last = records[-1][0]
-    length = [0] + [min(r, last) for r, _ in records]
+    length = [0] + pass_lengths(records, marks)
     total = [0]
     for _, d16 in records:
         total.append(total[-1] + distortion_value(d16))
@@ -642,7 +652,7 @@ def _total(hulls, threshold):
 
 def rate_search(blocks, budget):
     """Truncate one group of encoded blocks to its budget and return the truncation records."""
-    hulls = [hull(block["records"]) for block in blocks]
+    hulls = [hull(block["records"], block["marks"]) for block in blocks]
 
     # the 16 steps find the last threshold that still exceeds the budget, so one more is the answer
     threshold = 0
@@ -914,9 +924,14 @@ def check_block(samples, band, weight, truncations=True):
     if not truncations:
         return block, None
 
-    final = block["records"][-1][0]
+    lengths = pass_lengths(block["records"], block["marks"])
+    for k in range(1, block["passes"] + 1):
+        if lengths[k - 1] and block["bytes"][lengths[k - 1] - 1] == 0xFF:
+            return block, "pass %d length %d ends on 0xFF" % (k, lengths[k - 1])
+        if k > 1 and lengths[k - 1] < lengths[k - 2]:
+            return block, "pass %d length %d below the length of pass %d" % (k, lengths[k - 1], k - 1)
     for k in range(1, block["passes"]):
-        length = min(block["records"][k - 1][0], final)
+        length = lengths[k - 1]
         decoded = decode_block(block["bytes"][:length], band, block["msb"], block["passes"], stop=k)
         error = _compare(block, decoded, samples, k)
         if error:
