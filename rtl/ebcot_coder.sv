@@ -52,6 +52,13 @@ module ebcot_coder #(
   logic [8:0]  record_address;
   logic [31:0] record_data;
   logic        end_push;
+  logic        pass_push;
+
+  // marker check of the pass ends waiting for their last byte
+  logic [4:0]  waiting;
+  logic        mark_push;
+  logic [2:0]  mark_offset;
+  logic        mark_value;
 
   // free-running side
   logic                   busy;
@@ -264,12 +271,24 @@ module ebcot_coder #(
     .word_last  (packed_last)
   );
 
-  // pass records, then the end record
+  // pass records, marker checks and the end record
   assign length_ready = distortion_valid && !end_pending;
+  assign pass_push = length_valid && length_ready;
   assign end_push = end_pending;
-  assign record_push = (length_valid && length_ready) || end_push;
-  assign record_address = end_push ? {slot, 6'd63} : {slot, pass_count};
-  assign record_data = end_push ? {tag, 2'd0, pass_count, 4'd0, msb} : {length, distortion_value};
+  assign record_push = pass_push || mark_push || end_push;
+
+  always_comb begin
+    if (end_push) begin
+      record_address = {slot, 6'd63};
+      record_data = {tag, 2'd0, pass_count, 4'd0, msb};
+    end else if (mark_push) begin
+      record_address = {slot, 6'd43 + {2'd0, pass_count[5:2]}};
+      record_data = {{20{mark_value}}, 7'd0, pass_count[1:0], mark_offset};
+    end else begin
+      record_address = {slot, pass_count};
+      record_data = {length, distortion_value};
+    end
+  end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -280,9 +299,35 @@ module ebcot_coder #(
       end_pending <= begin_zero;
     end else if (end_push) begin
       end_pending <= 1'b0;
-    end else if (length_valid && length_ready) begin
+    end else if (pass_push) begin
       pass_count <= pass_count + 6'd1;
       end_pending <= length_last;
+    end
+  end
+
+  // waiting[d] is set when a pass ended d bytes ago. With waiting[4] set, the byte leaving is byte R - 1 of that
+  // pass, and whether it is 0xFF goes to the bank. A byte never leaves in the cycle of a pass record.
+  assign mark_push = byte_valid && waiting[4];
+  assign mark_value = byte_data == 8'hff;
+
+  always_comb begin
+    mark_offset = 3'd4;
+    for (int d = 3; d >= 0; d--) begin
+      if (waiting[d]) begin
+        mark_offset = 3'(d);
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting <= '0;
+    end else if (begin_coding || begin_zero) begin
+      waiting <= '0;
+    end else if (byte_valid) begin
+      waiting <= {waiting[3:0], 1'b0};
+    end else if (pass_push) begin
+      waiting[0] <= 1'b1;
     end
   end
 

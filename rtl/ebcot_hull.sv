@@ -36,7 +36,11 @@ module ebcot_hull #(
     SWEEP_CHECK,
     SWEEP_WAIT,
     SWEEP_WRITE,
-    NEXT
+    NEXT,
+    MARK_READ,
+    FIX_READ,
+    FIX_WAIT,
+    FIX_WRITE
   } prune_state_t;
 
   prune_state_t prune_state;
@@ -98,6 +102,9 @@ module ebcot_hull #(
   logic [1:0][8:0]  port_address;
   logic [1:0][31:0] port_data;
   logic [1:0][31:0] macro_data;
+  logic [1:0]       mark_write;
+  logic [1:0][19:0] mark_select;
+  logic [1:0][31:0] write_mask;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -142,6 +149,17 @@ module ebcot_hull #(
     end
   end
 
+  // a coder's write to words 43 to 62 writes the one marker bit that data[4:0] selects
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      mark_write[b] = (port_address[b][5:0] >= 6'd43) && (port_address[b][5:0] != 6'd63);
+      for (int i = 0; i < 20; i++) begin
+        mark_select[b][i] = (port_data[b][4:3] == 2'(i / 5)) && (port_data[b][2:0] == 3'(i % 5));
+      end
+      write_mask[b] = {~{20{mark_write[b]}} | mark_select[b], 12'hfff};
+    end
+  end
+
   for (genvar b = 0; b < 2; b++) begin : u_bank
     ebcot_sram_hull u_sram (
       .clk(clk),
@@ -149,6 +167,7 @@ module ebcot_hull #(
       .write_enable(port_write[b]),
       .address(port_address[b]),
       .write_data(port_data[b]),
+      .write_mask(write_mask[b]),
       .read_data(macro_data[b])
     );
   end
@@ -174,6 +193,18 @@ module ebcot_hull #(
   logic         scan_read;
   logic         scan_finished;
 
+  // marker walk, from pass n-1 down to pass 1
+  logic [5:0]   walk_pass;
+  logic         walk_first;
+  logic [15:0]  walk_length;
+  logic [15:0]  walk_step;
+  logic         walk_wide;
+  logic [4:0]   walk_field;
+  logic [4:0]   walk_carried;
+  logic [4:0]   walk_valid;
+  logic [4:0]   walk_marks;
+  logic         walk_cut;
+
   logic         best_valid;
   logic [5:0]   best_pass;
   logic [15:0]  best_slope;
@@ -194,6 +225,17 @@ module ebcot_hull #(
       LAST_READ: begin
         prune_read = 1'b1;
         prune_word = passes - 6'd1;
+      end
+      MARK_READ: begin
+        prune_read = 1'b1;
+        prune_word = 6'd43 + {2'd0, walk_pass[5:2]};
+      end
+      FIX_READ: begin
+        prune_read = 1'b1;
+      end
+      FIX_WRITE: begin
+        prune_write = 1'b1;
+        prune_data = {data[31:16] - 16'd1, data[15:0]};
       end
       SCAN: begin
         prune_read = 1'b1;
@@ -226,6 +268,19 @@ module ebcot_hull #(
       return_pass <= {return_pass[1:0], word + 6'd1};
     end
   end
+
+  // The walk keeps the marker bits of the pass in on_hull[41:37] and the pending marks in on_hull[36:32], since
+  // on_hull is cleared before the scan. Bit j of the marks stands for length R - 4 + j of the pass just read.
+  assign walk_pass = word + 6'd1;
+  assign walk_first = word == passes - 6'd2;
+  assign walk_length = data[31:16];
+  assign walk_step = point_length - walk_length;
+  assign walk_wide = walk_first || (walk_step >= 16'd5);
+  assign walk_field = on_hull[41:37];
+  assign walk_carried = walk_wide ? 5'd0 : on_hull[36:32] << walk_step[2:0];
+  assign walk_valid = walk_wide ? 5'h1f : ~(5'h1f << walk_step[2:0]);
+  assign walk_marks = walk_carried | (walk_field & walk_valid);
+  assign walk_cut = walk_marks[4] && (walk_length < final_length);
 
   logic wait_done;
   logic [1:0] wait_count;
@@ -286,6 +341,53 @@ module ebcot_hull #(
             word <= 6'd0;
             on_hull <= '0;
             prune_state <= SCAN;
+            if (passes > 6'd1) begin
+              word <= passes - 6'd2;
+              prune_state <= MARK_READ;
+            end
+          end
+        end
+
+        // lengths that end on a 0xFF byte lose that byte
+        MARK_READ: begin
+          prune_state <= FIX_READ;
+        end
+        FIX_READ: begin
+          prune_state <= FIX_WAIT;
+        end
+        FIX_WAIT: begin
+          wait_count <= wait_count + 2'd1;
+          if (wait_count == 2'd1) begin
+            case (walk_pass[1:0])
+              2'd0: on_hull[41:37] <= data[16:12];
+              2'd1: on_hull[41:37] <= data[21:17];
+              2'd2: on_hull[41:37] <= data[26:22];
+              default: on_hull[41:37] <= data[31:27];
+            endcase
+          end
+          if (wait_done) begin
+            on_hull[36:32] <= walk_marks;
+            point_length <= walk_length;
+            if (walk_cut) begin
+              prune_state <= FIX_WRITE;
+            end else if (word == 6'd0) begin
+              point_length <= 16'd0;
+              on_hull <= '0;
+              prune_state <= SCAN;
+            end else begin
+              word <= word - 6'd1;
+              prune_state <= MARK_READ;
+            end
+          end
+        end
+        FIX_WRITE: begin
+          if (word == 6'd0) begin
+            point_length <= 16'd0;
+            on_hull <= '0;
+            prune_state <= SCAN;
+          end else begin
+            word <= word - 6'd1;
+            prune_state <= MARK_READ;
           end
         end
 

@@ -4,6 +4,7 @@ module ebcot_sram_hull (
   input  logic        write_enable,
   input  logic [8:0]  address,
   input  logic [31:0] write_data,
+  input  logic [31:0] write_mask,
   output logic [31:0] read_data
 );
 
@@ -16,7 +17,7 @@ module ebcot_sram_hull (
     .A_DIN(write_data),
     .A_DLY(1'b1),
     .A_DOUT(read_data),
-    .A_BM({32{1'b1}}),
+    .A_BM(write_mask),
     .A_BIST_CLK(1'b0),
     .A_BIST_EN(1'b0),
     .A_BIST_MEN(1'b0),

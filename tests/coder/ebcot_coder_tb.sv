@@ -523,6 +523,17 @@ module ebcot_coder_tb;
     end
   endtask
 
+  // marker bit writes to words 43 to 53 of the slot may come between its records
+  task automatic skip_marks(inout int r, input logic bank, input logic [2:0] slot);
+    while ((r < records.size()) && (records[r][37:32] >= 6'd43) && (records[r][37:32] != 6'd63)) begin
+      if ((records[r][41:38] != {bank, slot}) || (records[r][37:32] > 6'd53) || (records[r][11:5] != '0)
+          || (records[r][31:12] != {20{records[r][31]}}) || (records[r][2:0] > 3'd4)) begin
+        fail($sformatf("marker record %0d is %h", r, records[r]));
+      end
+      r++;
+    end
+  endtask
+
   // expected records and words of every block
   task automatic check_run();
     int r;
@@ -540,6 +551,7 @@ module ebcot_coder_tb;
       slot = 3'(b % 8);
       bank = 1'((b / 3) % 2);
       for (int k = 0; k < block_passes[b]; k++) begin
+        skip_marks(r, bank, slot);
         if (r >= records.size()) begin
           fail($sformatf("block %0d: record of pass %0d missing", b, k + 1));
           return;
@@ -555,6 +567,7 @@ module ebcot_coder_tb;
         end
         r++;
       end
+      skip_marks(r, bank, slot);
       if (r >= records.size()) begin
         fail($sformatf("block %0d: end record missing", b));
         return;
