@@ -145,10 +145,15 @@ The constant 5 covers the bytes that a decoder reads beyond the final ones to
 decode through the end of pass k. Five bytes past the final ones always hold
 the 27 bits of the code register, bit stuffing included. A margin of 3 failed
 the round trip on sparse code-blocks, where a long run of MPS decisions leaves
-the code value near the top of the interval. The reference model checks it on each
-code-block by decoding the first ``L_k`` bytes, padded with 0xFF, and comparing
-the decisions of passes 1 to k. The hull uses ``L_k = min(R_k, R_n)``, which
-never decreases with k.
+the code value near the top of the interval.
+
+The included length of pass k is ``L_k = min(R_k, R_n)``, less 1 where byte
+``L_k - 1`` of the codeword is 0xFF, so that no included length ends on 0xFF.
+The shorter length decodes the same passes, because a decoder pads with 0xFF,
+and ``L_k`` never decreases with k, because a codeword never holds two 0xFF
+bytes in a row. The reference model checks each code-block by decoding the
+first ``L_k`` bytes, padded with 0xFF, and comparing the decisions of passes 1
+to k.
 
 
 Distortion
@@ -196,26 +201,39 @@ position in its group.
      - Pass k. The coder writes the raw record with ``R_k[15:0]`` in [31:16]
        and D16 in [15:0]. The hull unit replaces it with ``L_k`` in [31:16]
        and the slope in [15:0].
-   * - 43 to 62
+   * - 43 to 53
+     - Marker bits. Bit ``12 + 5 (k mod 4) + j`` of word ``43 + floor(k / 4)``
+       (j = 0 to 4) is 1 when byte ``N_k + j`` is 0xFF. The coder writes it
+       when that byte leaves while k is the last pass recorded and a pass
+       with ``R = N_k + j + 1`` exists. Other bits keep earlier contents.
+   * - 54 to 62
      - Unused
    * - 63
      - End record with the tag in [31:16], the pass count n (0 to 43) in
        [13:8] and msb in [3:0]. Other bits are 0.
 
-A coder writes its pass records in pass order and the end record last. It
-writes the end record for each code-block, including one with no passes. The
-loader passes each group's block count to the hull unit when the group closes,
-and the group is complete when that many end records have been written to its
-bank.
+A coder writes its pass records in pass order and the end record last, with
+its marker bit writes between them. A marker bit write carries the bit in
+every position of [31:12], ``k mod 4`` in [4:3] and j in [2:0], and the bank
+writes that bit alone through the macro's bit mask. The coder writes the end
+record for each code-block, including one with no passes. The loader passes
+each group's block count to the hull unit when the group closes, and the group
+is complete when that many end records have been written to its bank.
 
-When a group is complete, the hull unit prunes each slot in place. The slope
-is a difference of quantized base-2 logarithms. For ``x >= 1``, with
-``q = floor(log2(x))`` and f equal to bits ``q-1`` to ``q-8`` of x (bits below
-bit 0 read as 0)::
+When a group is complete, the hull unit first reads the passes of each slot
+from n-1 down to 1 with their marker bits. A set bit of pass k at offset j
+marks byte ``R - 1`` as 0xFF for the passes with ``R = N_k + j + 1``. It counts
+only when ``j < N_(k+1) - N_k`` or k is n-1, because other bits can be left
+from an earlier group. The hull unit writes ``R_k - 1`` into word k-1 of every
+marked pass with ``R_k < R_n``.
+
+The hull unit then prunes each slot in place. The slope is a difference of
+quantized base-2 logarithms. For ``x >= 1``, with ``q = floor(log2(x))`` and f
+equal to bits ``q-1`` to ``q-8`` of x (bits below bit 0 read as 0)::
 
     log2q(x) = 256 q + f
 
-The cumulative values of a slot are ``L_k = min(R_k, R_n)`` and
+The cumulative values of a slot are the included lengths ``L_k`` and
 ``Dsum_k = value(D16_1) + ... + value(D16_k)``, with ``L_0 = Dsum_0 = 0``.
 Dsum fits 52 bits. The hull is found by gift wrapping from the origin::
 
@@ -234,7 +252,8 @@ Dsum fits 52 bits. The hull is found by gift wrapping from the origin::
 
 A slope of 0 marks a pass off the hull, and the word address still
 gives the pass number. Pruning reads the words of a slot in order from ``j + 1``
-on, so it costs at most about 1,000 bank cycles per slot with 43 passes.
+on, so it costs at most about 1,000 bank cycles per slot with 43 passes, and
+the marker walk before it about 200.
 
 
 Rate search
