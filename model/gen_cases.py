@@ -154,7 +154,7 @@ def _marker_block(rng):
         block = _laplacian(rng, rng.randint(4, 6))
         encoded = model.encode_block(block["samples"], block["band"], block["weight"])
         codeword = encoded["bytes"]
-        words = model.hull(encoded["records"])
+        words = model.hull(encoded["records"], encoded["marks"])
         for number, (raw, _) in enumerate(encoded["records"][:-1], start=1):
             if not words[number - 1][1] or raw >= len(codeword) or codeword[raw - 1] != 0xFF:
                 continue
