@@ -214,8 +214,8 @@ position in its group.
 
 A coder writes its pass records in pass order and the end record last, with
 its marker bit writes between them. A marker bit write carries the bit in
-every position of [31:12], ``k mod 4`` in [4:3] and j in [2:0], and the bank
-writes that bit alone through the macro's bit mask. The coder writes the end
+[31], ``k mod 4`` in [4:3] and j in [2:0], and the bank writes that bit alone
+through the macro's bit mask. The coder writes the end
 record for each code-block, including one with no passes. The loader passes
 each group's block count to the hull unit when the group closes, and the group
 is complete when that many end records have been written to its bank.

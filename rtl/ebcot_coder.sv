@@ -283,7 +283,7 @@ module ebcot_coder #(
       record_data = {tag, 2'd0, pass_count, 4'd0, msb};
     end else if (mark_push) begin
       record_address = {slot, 6'd43 + {2'd0, pass_count[5:2]}};
-      record_data = {{20{mark_value}}, 7'd0, pass_count[1:0], mark_offset};
+      record_data = {mark_value, 26'd0, pass_count[1:0], mark_offset};
     end else begin
       record_address = {slot, pass_count};
       record_data = {length, distortion_value};

@@ -104,6 +104,7 @@ module ebcot_hull #(
   logic [1:0][31:0] macro_data;
   logic [1:0]       mark_write;
   logic [1:0][19:0] mark_select;
+  logic [1:0][31:0] write_data;
   logic [1:0][31:0] write_mask;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -149,13 +150,14 @@ module ebcot_hull #(
     end
   end
 
-  // a coder's write to words 43 to 62 writes the one marker bit that data[4:0] selects
+  // a coder's write to words 43 to 62 writes data[31] to the one marker bit that data[4:0] selects
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       mark_write[b] = (port_address[b][5:0] >= 6'd43) && (port_address[b][5:0] != 6'd63);
       for (int i = 0; i < 20; i++) begin
         mark_select[b][i] = (port_data[b][4:3] == 2'(i / 5)) && (port_data[b][2:0] == 3'(i % 5));
       end
+      write_data[b] = {mark_write[b] ? {20{port_data[b][31]}} : port_data[b][31:12], port_data[b][11:0]};
       write_mask[b] = {~{20{mark_write[b]}} | mark_select[b], 12'hfff};
     end
   end
@@ -166,7 +168,7 @@ module ebcot_hull #(
       .read_enable(port_read[b]),
       .write_enable(port_write[b]),
       .address(port_address[b]),
-      .write_data(port_data[b]),
+      .write_data(write_data[b]),
       .write_mask(write_mask[b]),
       .read_data(macro_data[b])
     );

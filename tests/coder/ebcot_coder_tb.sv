@@ -526,8 +526,8 @@ module ebcot_coder_tb;
   // marker bit writes to words 43 to 53 of the slot may come between its records
   task automatic skip_marks(inout int r, input logic bank, input logic [2:0] slot);
     while ((r < records.size()) && (records[r][37:32] >= 6'd43) && (records[r][37:32] != 6'd63)) begin
-      if ((records[r][41:38] != {bank, slot}) || (records[r][37:32] > 6'd53) || (records[r][11:5] != '0)
-          || (records[r][31:12] != {20{records[r][31]}}) || (records[r][2:0] > 3'd4)) begin
+      if ((records[r][41:38] != {bank, slot}) || (records[r][37:32] > 6'd53) || (records[r][30:5] != '0)
+          || (records[r][2:0] > 3'd4)) begin
         fail($sformatf("marker record %0d is %h", r, records[r]));
       end
       r++;
