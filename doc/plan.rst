@@ -292,11 +292,11 @@ number, budget and selected total become the group status that the ring
 reports.
 
 A search step reads the hull points of all eight slots. With one bank read per
-cycle, pruning and search of a group take an estimated 16,000 cycles in the
-worst case, from the group's last end record to its first truncation word:
-eight slots of 43 passes with every pass on the hull, about 1,200 cycles of
-pruning a slot, then 17 search steps of about 350 bank reads. The interface
-does not bound this time. Four coders spend about 37,000 cycles on a group of
+cycle, the marker walk, pruning and search of a group take an estimated 17,500
+cycles in the worst case, from the group's last end record to its first
+truncation word: eight slots of 43 passes with every pass on the hull, about
+1,400 cycles of marker walk and pruning a slot, then 17 search steps of about
+350 bank reads. The interface does not bound this time. Four coders spend about 37,000 cycles on a group of
 eight 12-plane code-blocks, so the search of one group finishes while the next
 group is coded, and the loader does not wait for a bank in steady operation.
 
