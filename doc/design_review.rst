@@ -51,7 +51,7 @@ recorded in ``runs/``.
        a pass off the hull. The truncation record is two words, with
        ``tr_last`` on the second.
      - Each truncation record compared with the model in ``workload``,
-       ``budgets`` and ``special``, and the model's decoding of each
+       ``budgets`` and ``ring`` (the special case), and the model's decoding of each
        truncated code-block
    * - R4
      - serious
@@ -98,8 +98,8 @@ recorded in ``runs/``.
      - Every code-block ends with an end record carrying its pass count, zero
        included, and the hull counts end records. A code-block with no passes
        gets a zero truncation record and no tier-2 words.
-     - ``special`` (an all-zero code-block inside a group, a group of only
-       all-zero code-blocks, a 43-pass code-block)
+     - ``ring`` on the special case (an all-zero code-block inside a group, a
+       group of only all-zero code-blocks, a 43-pass code-block)
    * - R8
      - serious
      - With ``t2_ready`` low for 10,000 cycles the merge FIFO fills in about
@@ -307,3 +307,57 @@ the mutation check, that A1's checks fit into the existing ring, budget and
 reset runs within twelve, that the spares with diodes come to about 22,000 to
 25,000 um2, and that ``ebcot_a1`` needs its rows in ``runs/signoff.csv`` before
 its record check.
+
+
+Review of the length and loader mends
+-------------------------------------
+
+The two mends after release 1.2, marker bits that keep an included length off
+a final 0xFF byte and the loader's own copy of ENABLE and BUDGET, were read in
+the same way against the plan, the interface and the RTL, with the model and
+the bench. The reading compared a bit-level copy of the coder's marker writes
+and the hull's walk with the model's lengths over 200,000 random pass layouts
+with random leftover bits in the marker words, and dumped every pruned hull
+bank in the bench's runs against the model's hull. Neither showed a mismatch.
+
+.. list-table:: Findings on the mends
+   :header-rows: 1
+   :widths: 5 8 33 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - L1
+     - minor
+     - The core's BUDGET changes at one edge and a first beat is offered two
+       edges later, with a coder idle and enabled and the bank free.
+       ``wv_ready`` stays low for two cycles, a case that the interface's
+       list of reasons before beat 0 did not hold.
+     - The interface lists it: up to two cycles after the core takes a
+       changed ENABLE or BUDGET. The loader needs those cycles to keep its
+       copy steady around a first beat.
+     - ``enables`` and ``budgets``
+   * - L2
+     - minor
+     - Eight 43-pass code-blocks with every pass on the hull need about 1,600
+       cycles a slot for the marker walk and pruning, not 1,200, because
+       each hull point takes eight cycles to write.
+     - The plan's estimate is about 19,000 cycles from the last end record
+       to the first truncation word, well below the 37,000 cycles that the
+       coders spend on a group of 12-plane code-blocks.
+     - Design plan, Rate search
+   * - L3
+     - minor
+     - The cases cut lengths only with marker bits at offset 4 in words 43
+       to 48, so a walk that dropped the bits carried from a later pass was
+       not caught.
+     - The directed case adds groups whose budget selects a pass cut by a
+       bit at an offset below 4, and one cut by a bit in word 53.
+     - ``directed``
+
+A walk that reads every marker bit of a pass, including those that an
+earlier code-block left in the bank, still passes all runs, because no case
+holds a leftover bit where the new code-block writes none. It is listed in the
+README's open items.

@@ -314,6 +314,7 @@ cases only, and it rises within eight cycles after none of them holds:
 
 * The core is in reset, or does not yet hold a configuration after its reset.
 * No coder is both idle and enabled.
+* For up to two cycles after the core takes a changed ENABLE or BUDGET.
 * The code-block would open a group whose hull bank is not yet free. Group g
   waits until all truncation records of group g - 2 have been accepted.
 

@@ -252,8 +252,8 @@ Dsum fits 52 bits. The hull is found by gift wrapping from the origin::
 
 A slope of 0 marks a pass off the hull, and the word address still
 gives the pass number. Pruning reads the words of a slot in order from ``j + 1``
-on, so it costs at most about 1,000 bank cycles per slot with 43 passes, and
-the marker walk before it about 200.
+on and takes eight cycles to write each hull point, so it costs at most about
+1,400 cycles per slot with 43 passes, and the marker walk before it about 210.
 
 
 Rate search
@@ -292,10 +292,10 @@ number, budget and selected total become the group status that the ring
 reports.
 
 A search step reads the hull points of all eight slots. With one bank read per
-cycle, the marker walk, pruning and search of a group take an estimated 17,500
+cycle, the marker walk, pruning and search of a group take an estimated 19,000
 cycles in the worst case, from the group's last end record to its first
 truncation word: eight slots of 43 passes with every pass on the hull, about
-1,400 cycles of marker walk and pruning a slot, then 17 search steps of about
+1,600 cycles of marker walk and pruning a slot, then 17 search steps of about
 350 bank reads. The interface does not bound this time. Four coders spend about 37,000 cycles on a group of
 eight 12-plane code-blocks, so the search of one group finishes while the next
 group is coded, and the loader does not wait for a bank in steady operation.

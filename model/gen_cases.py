@@ -53,7 +53,8 @@ directed     3 groups of 4 equal code-blocks, one on each coder: a column left o
              two closed columns, 15 coded planes at weight 0xFFFF with a budget that truncates, and a last cleanup
              pass whose distortion is exactly 1; then 5 groups, four of one code-block and one of an all-zero
              code-block and a second, with 4 to 6 coded planes and a budget of exactly the length R of a hull point
-             whose codeword byte R - 1 is 0xFF
+             whose codeword byte R - 1 is 0xFF; then 3 groups of one code-block whose budget selects such a point
+             with its marker bit at an offset below 4 (two of 4 to 6 planes) or in the last marker word (15 planes)
 enables      2 code-blocks of one coded plane, each closed by the group end flag
 ============ =========================================================================================================
 """
@@ -138,7 +139,7 @@ def _directed(rng):
     summary = _block(model.open_summary_block(rng), model.BAND_LH, rng.randint(0x0100, 0xFFFF))
     exponent = _block(model.laplacian_block(rng, 15), model.BAND_HH, 0xFFFF)
     unit = _block(model.unit_distortion_block(rng), model.BAND_LL, 0x05DC)
-    return [("keep", [summary] * 4, True), (0.2, [exponent] * 4, True), ("keep", [unit] * 4, True)] + _markers(rng)
+    return [("keep", [summary] * 4, True), (0.2, [exponent] * 4, True), ("keep", [unit] * 4, True)] + _markers(rng) + _walk(rng)
 
 
 def _paced(rng):
@@ -170,6 +171,35 @@ def _markers(rng):
         groups.append((length, [block], True))
     block, length = _marker_block(rng)
     groups.append((length, [_zero(rng), block], True))
+    return groups
+
+
+def _walk_block(rng, planes, deep):
+    """A code-block whose budget selects a pass cut by a marker bit at offset j below 4, or stored under pass 40 or later."""
+    for _ in range(2000):
+        block = _laplacian(rng, planes)
+        encoded = model.encode_block(block["samples"], block["band"], block["weight"])
+        emitted = encoded["final_bytes"]
+        passes = encoded["passes"]
+        for number, ((raw, _), mark) in enumerate(zip(encoded["records"], encoded["marks"]), start=1):
+            if not mark or raw >= encoded["length"]:
+                continue
+            owner = max(k for k in range(1, passes) if emitted[k - 1] <= raw - 1)
+            offset = raw - 1 - emitted[owner - 1]
+            if (owner < 40) if deep else (offset >= 4):
+                continue
+            if model.rate_search([encoded], raw)["points"][0][0] == number:
+                return block, raw
+    raise ValueError("walk: no selected pass with its marker bit where asked in 2000 code-blocks")
+
+
+def _walk(rng):
+    groups = []
+    for _ in range(2):
+        block, length = _walk_block(rng, rng.randint(4, 6), False)
+        groups.append((length, [block], True))
+    block, length = _walk_block(rng, 15, True)
+    groups.append((length, [block], True))
     return groups
 
 
