@@ -220,18 +220,19 @@ define need_files
 	@for file in $(1); do test -f $$file || { echo "$$file is missing, so the $(2) views can't be written"; exit 1; }; done
 endef
 
-# revision, view file, inputs, command
+# revision, view files written by one command, inputs, command
 define view_rule
-build/$(1)/views/$(2).sha: $(FINAL_TARGET_$(1)) $(filter build/$(1)/views/%,$(3)) FORCE
+build/$(1)/views/$(firstword $(2)).sha: $(FINAL_TARGET_$(1)) $(filter build/$(1)/views/%,$(3)) FORCE
 	$$(call need_files,$(3),$(1))
 	$$(call update_hash,$(3),$(VIEW_SETTINGS))
 
-build/$(1)/views/$(2): build/$(1)/views/$(2).sha
-	$$(call run_stage,$(4),build/$(1)/views/$(2).log)
-	@test -s $$@ || { echo "$$@ was not written, see build/$(1)/views/$(2).log"; exit 1; }
-	@touch $$@
+$(addprefix build/$(1)/views/,$(2)) &: build/$(1)/views/$(firstword $(2)).sha
+	$$(call run_stage,$(4),build/$(1)/views/$(firstword $(2)).log)
+	@for file in $(addprefix build/$(1)/views/,$(2)); do \
+	  test -s $$$$file || { echo "$$$$file was not written, see build/$(1)/views/$(firstword $(2)).log"; exit 1; }; done
+	@touch $(addprefix build/$(1)/views/,$(2))
 
-views-$(1): build/$(1)/views/$(2)
+views-$(1): $(addprefix build/$(1)/views/,$(2))
 endef
 
 # revision, extra files copied from its final folder
@@ -239,11 +240,11 @@ define revision_views
 $(call view_rule,$(1),$(DESIGN).gds,build/$(1)/final/$(DESIGN).gds,cp build/$(1)/final/$(DESIGN).gds build/$(1)/views/$(DESIGN).gds)
 $(call view_rule,$(1),$(DESIGN).lef,build/$(1)/final/$(DESIGN).odb $(VIEW_SCRIPTS),env VIEWS_REVISION=$(1) VIEWS_VIEW=lef $(OPENROAD) flow/views.tcl)
 $(call view_rule,$(1),$(DESIGN).v,build/$(1)/final/$(DESIGN).odb $(VIEW_SCRIPTS),env VIEWS_REVISION=$(1) VIEWS_VIEW=verilog $(OPENROAD) flow/views.tcl)
-$(call view_rule,$(1),$(DESIGN).spef,build/$(1)/final/$(DESIGN).odb $(VIEW_SCRIPTS),env VIEWS_REVISION=$(1) VIEWS_VIEW=spef $(OPENROAD) flow/views.tcl)
+$(call view_rule,$(1),$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).spef),build/$(1)/final/$(DESIGN).odb flow/extract.tcl $(VIEW_SCRIPTS),env VIEWS_REVISION=$(1) VIEWS_VIEW=spef $(OPENROAD) flow/views.tcl)
 $(foreach mode,$(VIEW_MODES),
-$(call view_rule,$(1),$(DESIGN)_$(mode).sdc,build/$(1)/final/$(DESIGN).odb build/$(1)/views/$(DESIGN).spef $(sort constraints/$(DESIGN)_$(mode).sdc constraints/$(or $(TIMING_REVISION_$(1)),$(1))_$(mode).sdc) $(VIEW_SCRIPTS),env VIEWS_REVISION=$(1) VIEWS_VIEW=sdc VIEWS_MODE=$(mode) $(OPENROAD) flow/views.tcl)
+$(call view_rule,$(1),$(DESIGN)_$(mode).sdc,build/$(1)/final/$(DESIGN).odb build/$(1)/views/$(DESIGN)_slow.spef build/$(1)/views/$(DESIGN)_fast.spef $(sort constraints/$(DESIGN)_$(mode).sdc constraints/$(or $(TIMING_REVISION_$(1)),$(1))_$(mode).sdc) $(VIEW_SCRIPTS),env VIEWS_REVISION=$(1) VIEWS_VIEW=sdc VIEWS_MODE=$(mode) $(OPENROAD) flow/views.tcl)
 $(foreach corner,$(VIEW_CORNERS),
-$(call view_rule,$(1),$(DESIGN)_$(mode)_$(corner).lib,build/$(1)/final/$(DESIGN).odb build/$(1)/views/$(DESIGN).spef $(sort constraints/$(DESIGN)_$(mode).sdc constraints/$(or $(TIMING_REVISION_$(1)),$(1))_$(mode).sdc) $(VIEW_SCRIPTS),env VIEWS_REVISION=$(1) VIEWS_VIEW=liberty VIEWS_MODE=$(mode) VIEWS_CORNER=$(corner) $(OPENROAD) flow/views.tcl)))
+$(call view_rule,$(1),$(DESIGN)_$(mode)_$(corner).lib,build/$(1)/final/$(DESIGN).odb build/$(1)/views/$(DESIGN)_$(corner).spef $(sort constraints/$(DESIGN)_$(mode).sdc constraints/$(or $(TIMING_REVISION_$(1)),$(1))_$(mode).sdc) $(VIEW_SCRIPTS),env VIEWS_REVISION=$(1) VIEWS_VIEW=liberty VIEWS_MODE=$(mode) VIEWS_CORNER=$(corner) $(OPENROAD) flow/views.tcl)))
 $(foreach file,$(2),
 $(call view_rule,$(1),$(file),build/$(1)/final/$(file),cp build/$(1)/final/$(file) build/$(1)/views/$(file)))
 endef

@@ -57,11 +57,11 @@ switch $view {
   spef {
     read_db $final_dir/$design.odb
 
-    # The platform has one extraction rule set for all corners, which the flow's reports use too, so one SPEF
-    # serves every corner.
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-    write_spef $out/$design.spef
+    # The slow and fast SPEFs carry the capacitance factors of sign-off's maximum and minimum RC in their
+    # capacitance unit, and the typical SPEF is the nominal extraction.
+    source $flow_dir/extract.tcl
+    extract_corners $out/$design
+    file rename -force $out/$design.spef $out/${design}_typical.spef
   }
 
   liberty {
@@ -78,7 +78,7 @@ switch $view {
       read_liberty $lib
     }
     read_db $final_dir/$design.odb
-    read_spef $out/$design.spef
+    read_spef $out/${design}_$corner.spef
 
     # The chip's timing adds its own port drivers, so set_driving_cell, which write_timing_model would count
     # into every arc, is skipped while the mode's SDC is read, in the files that it sources too.
@@ -132,7 +132,7 @@ switch $view {
     }
     read_db $final_dir/$design.odb
     foreach corner [dict keys $corner_libs] {
-      read_spef -corner $corner $out/$design.spef
+      read_spef -corner $corner $out/${design}_$corner.spef
     }
     set ::clock_tree_built 1
     read_sdc $root_dir/constraints/${timing_revision}_$mode.sdc
