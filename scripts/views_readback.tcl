@@ -7,15 +7,18 @@
 # model takes another corner's delays), keeps each part's log in build/REVISION/views_readback, and then
 # compares the parts:
 # - abstract: the LEF's macro, its size against the outline, its signal pins and its supply pins;
-# - netlist: the netlist links with the kit's slow Liberty; its ports are the LEF's pins; the SPEF annotates
-#   every driven net with no warning; the written SDC of each mode reads with no warning and no unconstrained
-#   endpoint, and gives the same worst setup and hold slack as the committed constraints at the slow corner;
+# - netlist: the netlist links with the kit's slow Liberty; its ports are the LEF's pins; the slow SPEF
+#   annotates every driven net with no warning; the written SDC of each mode reads with no warning and no
+#   unconstrained endpoint, and gives the same worst setup and hold slack as the committed constraints at the
+#   slow corner;
+# - parasitics: one SPEF for each corner, with the corner's capacitance factor in its unit;
 # - model: each Liberty model is cell ebcot with the LEF's pins, supply pins at its corner's voltage, and a
 #   clock to t2_valid that falls from slow to typical to fast;
 # - gds: one top cell ebcot of the outline's size, read by KLayout.
 # Any missing file, failed session, warning or unparsed figure fails the check.
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
+source [file join [file dirname [info script]] .. flow extract.tcl]
 
 set revision [expr {[info exists ::env(READBACK_REVISION)] ? $::env(READBACK_REVISION) : $design}]
 # revision A1 is timed with the constraints of the integrated A0, on whose database it is built
@@ -105,7 +108,7 @@ switch $part {
     result ports [port_names]
     result instances [llength [get_cells *]]
     result macros [llength [get_cells -filter "ref_name =~ RM_IHPSG13_*"]]
-    read_spef $views/$design.spef
+    read_spef $views/${design}_slow.spef
 
     # A driver without annotation must drive no load: the clock tree's dummy loads and unused SRAM outputs.
     set text [capture { report_parasitic_annotation -report_unannotated }]
@@ -244,8 +247,26 @@ switch $part {
       dict get $figures $key
     }
 
-    foreach view [list $design.gds $design.lef $design.v $design.spef] {
+    foreach view [list $design.gds $design.lef $design.v] {
       check [file exists $views/$view] "$views/$view exists"
+    }
+
+    # parasitics of each corner
+    foreach corner $corners {
+      set spef $views/${design}_$corner.spef
+      set unit ""
+      if {[file exists $spef]} {
+        set handle [open $spef]
+        for {set line 0} {$line < 40 && [gets $handle text] >= 0} {incr line} {
+          if {[regexp {^\*C_UNIT (\S+) PF$} $text -> unit]} {
+            break
+          }
+        }
+        close $handle
+      }
+      set factor [expr {[dict exists $corner_capacitance $corner] ? [dict get $corner_capacitance $corner] : 1}]
+      check [expr {[string is double -strict $unit] && $unit == $factor}] \
+        "$corner SPEF: capacitance unit [expr {$unit eq "" ? "missing" : "$unit PF"}], factor $factor"
     }
 
     # abstract
