@@ -79,13 +79,14 @@ the build stops when that stage or its database is missing.
    * - ``ebcot_MODE_CORNER.lib``
      - Timing model of mode ``func`` or ``shift`` at corner ``slow``,
        ``typical`` or ``fast``, cell ``ebcot``, with VDD and VSS as supply
-       pins at the corner's voltage
+       pins at the corner's voltage, written on that corner's SPEF
    * - ``ebcot.v``
      - Netlist without fill and decap cells, which have no signal pin, and
        without supply connections. Antenna diodes stay, so that every pin
        that the SPEF names is in the netlist
-   * - ``ebcot.spef``
-     - Parasitics of the routed block, one extraction for every corner
+   * - ``ebcot_CORNER.spef``
+     - Parasitics of the routed block at corner ``slow``, ``typical`` or
+       ``fast``
    * - ``ebcot_func.sdc``, ``ebcot_shift.sdc``
      - The block's constraints of each mode as read on the final database, with
        every name resolved
@@ -125,16 +126,18 @@ with propagated clocks. The function and shift models differ only at
 ``rst_n`` and ``ring_rst_n``, which reach every register in shift. ``scan_en``
 and ``scan_mode`` are constants in both modes and have no arcs.
 
-The flow platform has one extraction rule set for all corners, and the block's
-flow extracts with it. The kit also holds minimum, nominal and maximum rule sets
-made with other tools, which its own flow configuration leaves unused, and the
-block uses none of them. The SPEF therefore holds one extraction. On the base
-built by the flow of commit b061772 the sign-off timed 789.2 pF of wire
-capacitance at the typical corner, and 883.9 pF and 694.5 pF at the slow and
-fast corners, 12% either side. A chip that
-reads this SPEF at the slow or fast corner must apply its own corner scaling to
-match the block's sign-off. The abstract gives no antenna areas for its pins,
-so the chip's nets into the block must be protected by the chip.
+The flow platform has one extraction rule set, at nominal capacitance. The
+block's sign-off times the slow corner with maximum RC and the fast corner with
+minimum RC, which it takes from that extraction with the capacitance scaled by
+1.12 and 0.88. The three SPEFs are one extraction of the final database written
+the same way: ``ebcot_typical.spef`` at the nominal capacitance, and
+``ebcot_slow.spef`` and ``ebcot_fast.spef`` with ``*C_UNIT 1.12 PF`` and
+``*C_UNIT 0.88 PF``. A chip that reads each corner's SPEF at that corner
+therefore needs no scaling of its own. Each timing model is written on its own
+corner's SPEF. ``scripts/views_arcs.tcl`` prints a model's clock-to-output and
+clock-tree arcs beside those of the final database timed with the same SPEF.
+The abstract gives no antenna areas for its pins, so the chip's nets into the
+block must be protected by the chip.
 
 
 Pins
