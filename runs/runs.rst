@@ -108,7 +108,8 @@ Records of the runs that decided something are ``place_first.rst``, ``place_rate
 ``release12_flow.rst`` and ``a1_patch.rst``. The per-unit cell count and the choice of ``NUM_CODERS`` are in ``cells.rst``. The first hand-off views, written from
 the final database of 508dd36, are checked in ``views_trial.rst``.
 The views of the closure run's base are read back by ``scripts/views_readback.tcl`` in
-``views_readback.rst``, which also records why the netlist view keeps the antenna diodes since 37ec71b.
+``views_readback.rst``, which also records why the netlist view keeps the antenna diodes since 37ec71b. The views on each
+corner's own extraction, and the arcs of their models against the database, are in ``views_corners.rst``.
 
 The rows recovery_flow and recovery_trial are the 1.1 flow (``recovery_flow.rst``), from the synthesis,
 floorplan and placement databases of the 1.0 release run. The global-route row times on the global routes
