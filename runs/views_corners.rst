@@ -32,7 +32,7 @@ the date line. The read-back passed 76 items and failed two, the GDS that the st
    pass: slow SPEF: capacitance unit 1.12 PF, factor 1.12
    pass: func SDC: worst setup_ns 0.1281 at the slow corner, committed constraints 0.1281
    pass: func models: clock to t2_valid 3.3640 / 2.1036 / 1.3821 ns, slow / typical / fast
-   FAIL: /work/wt_views/build/ebcot/views/ebcot.gds exists
+   FAIL: build/ebcot/views/ebcot.gds exists
 
 The old models were written by ``flow/views.tcl`` of 5b939ca on the nominal SPEF of the same extraction.
 ``scripts/views_arcs.tcl`` read each model at 15 fF and timed the database with the corner's Liberty and
