@@ -125,6 +125,13 @@ while {[trunk_worst $offset] > ($round ? 1000 * $trunk_arrival_window : 5)} {
   lassign [trunk_load_choice $offset_before $load_delay $capacitance] chosen predicted
   puts "trunk round [expr {$round + 1}]: offset [trunk_format $offset] ps, load delay [join $load_delay { }] ps/fF,\
     loads [expr {[llength $chosen] ? $chosen : "none"}], predicted offset [trunk_format $predicted] ps"
+  # loads only add delay, so a trunk that arrives late without any is left as routed, and sign-off reports
+  # the arrival against its goal
+  if {[trunk_worst $predicted] > 1000 * $trunk_arrival_window && ![llength $chosen] && ![llength $loads]} {
+    puts "trunk arrival offset [trunk_format $offset_before] ps is late by more than $trunk_arrival_window ns without loads:\
+      left without loads"
+    break
+  }
   if {[trunk_worst $predicted] > 1000 * $trunk_arrival_window} {
     error "no set of trunk loads ($trunk_load_cells, up to three of each) brings the arrival offset\
       [trunk_format $offset_before] ps within $trunk_arrival_window ns: best [expr {[llength $chosen] ? $chosen : "none"}] at [trunk_format $predicted] ps"
