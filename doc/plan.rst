@@ -1118,7 +1118,9 @@ both corners, places them beside the root buffer, routes the trunk again and
 measures again. A second round takes the delay per fF from the first. The
 stage stops with an error if the arrival is still more than 20 ps from the
 target, and writes the offset before, the loads and the offset after into
-``trunk/trim.txt``, which the stage report repeats.
+``trunk/trim.txt``, which the stage report repeats. Loads only add delay, so a
+trunk that arrives more than 20 ps late without any is left without loads, and
+sign-off reports the arrival against its goal.
 
 .. list-table:: Clock tree before and after the leaf resizing, placement of 37ec71b, placement parasitics
    :header-rows: 1

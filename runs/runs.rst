@@ -59,6 +59,9 @@ stage. The DRC column is the detailed router's own count.
    release12_dev          hold check      +0.170 c 0.00       +0.031 c         n/a       0         n/a
    release12_dev          final           +0.170 s 0.00       +0.075 s         0         0         1,705,311
    release12_closure      final           +0.367 s 0.00       +0.075 s         0         0         1,705,398
+   mends_flow             global route    +0.537 g 0.00       +0.027 g         0         n/a       n/a
+   mends_flow             hold check      +0.316 c 0.00       +0.030 c         n/a       0         n/a
+   mends_flow             final           +0.316 e 0.00       +0.066 e         0         0         1,718,340
    ====================== =============== ======== ========== ================ ========= ========= ===============
 
 The rows east_column_macros are commit 43835cb. The overflow of the first of them (*) comes from a

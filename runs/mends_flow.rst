@@ -1,0 +1,99 @@
+Builds after the length and loader mends
+========================================
+
+Two faults of release 1.2 were mended in the RTL, and the hand-off views were moved onto each corner's
+extraction. The three levels were then built again from synthesis, in one ``make signoff`` from a fresh
+clone, and signed off.
+
+Faults and tests
+----------------
+
+A truncation record could end its contribution on a 0xFF byte. The coder writes ``R_k = N_k + 5`` into the
+record of pass k before byte ``R_k - 1`` exists, and the hull formed ``L_k = min(R_k, R_n)`` without seeing
+that byte. The coder now writes one marker bit for each byte ``R - 1`` of a waiting pass as the byte leaves,
+through the hull bank's bit mask into words 43 to 53 of its slot, and the hull unit walks each slot before
+pruning and writes ``R_k - 1`` where the bit is set and ``R_k < R_n`` (design plan, MQ coder and pass
+lengths; Pass records and hull banks). The model applies the same rule.
+
+A first beat accepted as ENABLE dropped to 0 stopped its code-block in the loader after beat 3, because the
+coder choice read the enables of a later cycle than the acceptance. The loader now keeps its own copy of
+ENABLE and BUDGET, held around a first beat, and its coder choice and group budget read that copy (design
+plan, Groups, loader and output merge).
+
+The bench checks on every run that no included length shorter than the codeword ends on a 0xFF byte, and
+that ``wv_ready`` is low for at most four cycles in a row inside a code-block. The directed case adds eight
+groups whose budgets select a hull point cut by a marker bit, and the ``enables`` run sweeps the first beat
+over 141 offsets after a ring write of ENABLE = 0. The bench keeps twelve runs: the ring run codes the
+special case and starts with the scan-mode reset that the special run made, which ``+test=special`` still
+does in the extra bench. On the RTL of 5b939ca, with the bench of 15c1519::
+
+   fail run/test=backpressure: BENCH FAIL ... block 7 (tag cd4f, group 0, budget 0be3): included length 361 of 668 ends on byte ff
+   fail run/test=directed: BENCH FAIL ... block 12 (tag e677, group 3, budget 016a): included length 362 of 517 ends on byte ff
+   fail run/test=enables: BENCH FAIL ... block 96 beat 4: wv_ready low for 5 cycles inside the code-block (step 48, first beat offered 48 cycles after the ENABLE write of 0)
+
+With the loader mend alone, the enables run passed and the two others failed as above. With both mends all
+twelve runs pass, on revision A1 too, and the coder's unit bench and its two fault runs pass. In a scratch
+copy, a hull walk without the bits carried from a later pass failed the directed run (block 18, length 10
+ends on 0xFF); a walk that also reads bits left in the bank by an earlier code-block passed every run.
+
+.. table:: RTL figures before and after the mends
+
+   =================================== =============== ===============
+   figure                              5b939ca         after the mends
+   =================================== =============== ===============
+   Yosys chip area (um2)               1,332,562.6     1,348,021.2
+   workload samples per us (bench)     31.548          31.333
+   MQ decisions per cycle (workload)   0.8212          0.8212
+   mutants caught, own bench           25 of 30        25 of 30
+   coverage, lines and branches        99.5%, 99.5%    99.3%, 99.4%
+   =================================== =============== ===============
+
+The marker writes take bank write cycles of the record path, and the walk takes about 210 cycles a slot, so
+the workload's rate falls by 0.7%. The mutation check drew the same survivors (26, 30, 34 and control 95).
+
+Build
+-----
+
+``make signoff THREADS=10 ROUTE_THREADS=11 SIGNOFF_FLAGS=--record`` ran from a fresh clone of 5162c72, with an
+empty build folder, from 10:48. The clone was brought forward while it ran, and every file that a stage
+read when it started was that of the commit named here:
+
+* 15c1519 during the clock-tree stage (bench cases and documents only);
+* 5dd1fe0 when the route stage had ended: the views on each corner's extraction. ``make signoff`` was
+  stopped in the hold stage's first session and started again, and the stages up to the route were kept
+  by their input hashes;
+* 2b347bc after the trunk stage had stopped the build, below;
+* 78754e2 before the base's sign-off began (pending rows only).
+
+Synthesis gave 78,299 cells against 76,822 on 5b939ca. Global routing had no overflow, the route no
+violation and no antenna fault, and the hold stage's check read +0.316 ns of setup and +0.030 ns of hold.
+
+The trunk stage stopped the first attempt::
+
+   trunk arrival at 215 port registers: slow 2.3794 ns, fast 1.0052 ns
+   trunk round 1: offset slow +71.4 fast +26.2 ps, load delay slow 1.1 fast 0.9 ps/fF, loads none, predicted offset slow +71.4 fast +26.2 ps
+   Error: trunk.tcl, 143 no set of trunk loads (...) brings the arrival offset slow +71.4 fast +26.2 ps within 0.020 ns: best none at slow +71.4 fast +26.2 ps
+
+The tree builder had balanced the new netlist about 70 ps later than the 1.2 base, whose trunk came in
+9.9 / 6.9 ps early and took loads. In this tree two delay buffers sit between the root buffer
+``clkbuf_0_clk_core`` and the branch ``clkbuf_1_1_0_clk_core``, where 5b939ca's tree had none. The trunk
+stage's dummy loads can only add delay, so from 2b347bc it leaves a late trunk without loads and sign-off
+reports the arrival against its goal. The closure stage found no endpoint under its 0.30 ns margin.
+
+.. table:: Final stage's report of the base
+
+   ============================== =============== ===============
+   figure                         1.2 release run after the mends
+   ============================== =============== ===============
+   setup WNS, slow (ns)           +0.367          +0.316
+   hold WNS (ns)                  +0.075          +0.066
+   cells (final stage's count)    n/a             88,477
+   standard-cell area (um2)       1,705,398       1,718,340
+   spares (um2)                   29,974          30,299
+   other standard cells (um2)     1,675,424       1,688,042
+   port-register arrival (ns)     2.350 / 0.998   2.379 / 1.005
+   ============================== =============== ===============
+
+The 1.2 column gives sign-off's figures of its release run. The area goal of 1,710,000 um2, the spares'
+30,000 and the others' 1,680,000 um2 (``scripts/spares.tcl``) and the arrival goal of 2.313 to 2.353 ns are
+missed and stand in ``signoff/pending``.
