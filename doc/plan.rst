@@ -1790,8 +1790,11 @@ of tie cells (``u_ring.u_revision``), so that synthesis keeps that part of the
 multiplexer as logic rather than as constants. Each ID bit has an
 ``sg13g2_tielo`` and an ``sg13g2_tiehi``, of which only the one of the
 revision's value is connected, and STATUS bit 2 has an ``sg13g2_tielo``. A1
-moves the loads of ID bit 4 from its tie-low to its tie-high, and the loads of
-STATUS bit 2 from its tie-low to the ring's copy of TRUNCATED. The placement
+moves the loads of ID bit 4 from its tie-low to a tie-high of the cell, and the
+loads of STATUS bit 2 from its tie-low to the ring's copy of TRUNCATED. The
+route can run a wire over the output pin of a tie that has no load, so the
+patch names a tie-high whose pin is clear: that of bit 3 since the build after
+the length and loader mends, where a wire covers bit 0's own. The placement
 stage puts each bit's unconnected tie beside its connected partner, and no
 stage merges or splits these ties.
 
@@ -1883,7 +1886,8 @@ written with the kinds that an island holds, on A0's nets. The result is
        ``status_truncated_ring``
    * - ID bit 4
      - none
-     - Loads of bit 0's tie-low move to its tie-high
+     - Loads of bit 0's tie-low move to bit 3's tie-high, which stays
+       unconnected in A0
 
 The kept net ``status_load`` has no load in A0: synthesis drives the select of
 every held bit's MUX2 from other gates, with the load inverted, and the kept

@@ -34,10 +34,12 @@ set a1_gates {
 }
 
 # load moves: from net or driver pin, to source, load pins (empty for every load)
-# STATUS[2] leaves the spare status tie for the ring copy; ID[4] takes the high tie of the revision cell
+# STATUS[2] leaves the spare status tie for the ring copy; ID[4] takes a high tie of the revision cell
+# A0's route runs net30560 on Metal2 over the output pin of bit 0's own tie-high, which the branch route then
+# shorts, so ID[4] takes bit 3's tie-high, whose pin is clear and whose own bit stays on its tie-low.
 set a1_moves {
   {u_ring.u_revision.u_status_low/L_LO u_ring.status_truncated_ring_reg {}}
-  {u_ring.u_revision.g_bit[0].u_low/L_LO u_ring.u_revision.g_bit[0].u_high/L_HI {}}
+  {u_ring.u_revision.g_bit[0].u_low/L_LO u_ring.u_revision.g_bit[3].u_high/L_HI {}}
 }
 
 # fixed tap pins by net name, where the nearest one is not wanted
