@@ -170,6 +170,25 @@ beside a kept via of the same tie away from the branch's tap, where the stage dr
 That is the best of the three forms that keep tie wire; the stage keeps routing such ties again whole, and the
 next step is to drop a branch via beside any kept via of its net.
 
+Build after the length and loader mends
+---------------------------------------
+
+The A1 stage ran on the ECO level of the build after the length and loader mends (``mends_flow.rst``),
+with the patch of 09ee2a2. The first try, with the patch of 5b939ca, failed in its first attempt::
+
+   A1 attempt 1 failed: Error: a1.tcl, 954 A1 route failed: 1 checks (2 violations left by the branch route (drc.rpt))
+   Error: a1.tcl, 236 A1 attempt 1 failed, and no chosen spare lies at its violations or open branches
+
+Both violations were shorts on Metal2 at (1,944.38, 301.0) um between the new wire of
+``u_ring.u_revision.high[0]`` and ``net30560``, a long net that A0's route runs over the output pin of bit
+0's tie-high, which has no load in A0. No spare lay there, so the stage had nothing to set aside. The DEF of
+that ECO level has Metal2 over the pins of the tie-highs of bits 0 and 2 and none over those of bits 1 and
+3, so the patch now moves ID bit 4's loads to bit 3's tie-high, 5 um from them. The stage then passed in
+its first attempt with no spare set aside, using the same kinds of spares as in release 1.2 from the
+islands at (1,965, 301), (1,965, 494), (1,965, 688), (2,151, 881) and (2,151, 1,074) um. It changed 250
+wire shapes on Metal2 to Metal4 and Via1 to Via3 (``layers.txt``: Metal2 181 added and 92 cut, Metal3 115
+and 44, Metal4 16 and 0) and none on Metal1 or from Via4 up.
+
 Picture
 -------
 
@@ -177,11 +196,12 @@ Picture
    :width: 600
    :alt: A1's Metal1 to Metal4 with the added wires in red and the cut ones in blue, around the rate search's spares
 
-The picture was drawn by ``scripts/a1_picture.py`` (the recipe of ``make a1-picture``) from the release
-run's GDS of the ECO level and of A1. It shows A1's Metal1 to Metal4 in the 300 um by 200 um window that
-holds the most changes (x from 1,815 to 2,115 um, y from 676 to 876 um; 109 of the 303 changed wire
-shapes), with the shapes that A1 adds over the integrated A0 in red and those it cuts in blue. The vertical
-branches run to the islands at x = 1,965 and 2,151 um. The GDS holds the vias as cells, so the picture
+The picture was drawn by ``scripts/a1_picture.py`` (the recipe of ``make a1-picture``) from the GDS of the
+ECO level and of A1 of the build after the mends. It shows A1's Metal1 to Metal4 in the 300 um by 200 um
+window that holds the most changes (x from 2,001 to 2,301 um, y from 974 to 1,174 um; 82 of the 250 changed
+wire shapes), with the shapes that A1 adds over the integrated A0 in red and those it cuts in blue. The
+changes gather at the island at (2,151, 1,074) um, and the vertical branch runs down towards the one at
+(2,151, 881) um. The GDS holds the vias as cells, so the picture
 compares wires only.
 
 Sign-off

@@ -97,3 +97,60 @@ reports the arrival against its goal. The closure stage found no endpoint under 
 The 1.2 column gives sign-off's figures of its release run. The area goal of 1,710,000 um2, the spares'
 30,000 and the others' 1,680,000 um2 (``scripts/spares.tcl``) and the arrival goal of 2.313 to 2.353 ns are
 missed and stand in ``signoff/pending``.
+
+Sign-off of the base
+--------------------
+
+The base's sign-off run read::
+
+   FAIL  goals        5 of 8 items passed, 0 s
+           fail pending/clock_latency_ns: nothing fails under the pending row ebcot:goals:clock_latency_ns: remove the row
+   SIGNOFF FAIL ebcot (not signed off): 28 passed; failed: goals; not applicable: lock, frozen, rebuilt, levels, record
+
+The goals check failed on ``cell_area_um2`` (1,718,340 um2 against at most 1,710,000), which its pending
+row covers, and on ``clock_latency_ns/max`` (2.3532 ns against at most 2.353), whose row named the figure
+and not its item, so the check also failed that row. The row is ``ebcot:goals:clock_latency_ns/max`` from
+the commit after the run. Every other check passed: DRC 0 (5,351 s), LVS clean, setup +0.316 ns at the slow
+corner and hold +0.066 ns at the fast one, 108.51 mW on the workload, IR drop 0.55%, and the mutation check
+at 90% and 95%. Sign-off's clock skew over all sinks read 0.609 ns, against 0.416 ns for release 1.2.
+
+The project's own checks passed but two: scan shift through all nine chains (1,736 flip-flops in each of
+seven chains, 1,733 and 275), the four-state reset run, the utilization (52.50%) and the views' read-back
+passed, and
+
+   FAIL clock_tree slow skew 0.609 ns over 0.6; slow insertion 2.032-2.641 ns spread 0.609 ns, fast insertion 0.875-1.133 ns spread 0.259 ns
+   FAIL spare cells take 30299 um2, over 30000
+   FAIL standard cells other than spares take 1688042 um2, over 1680000
+
+The latest sinks at the slow corner are ``u_coder[2].word_data`` and ``u_merge.capture_data`` registers at
+2.641 ns and the earliest ``u_merge.push_entry`` registers at 2.032 ns. The specification's skew limit of
+0.6 ns is missed by 9 ps, and it stands in ``signoff/pending`` with the area and arrival goals.
+
+Views against sign-off
+----------------------
+
+``scripts/views_arcs.tcl`` read the base's ``func`` models, each against its own corner's SPEF. Sign-off's
+arrival at an output follows from its output slack: at the slow corner the required time is the period
+plus the reference pin's latency (2.3532 ns) under the 5% late derate, less the 40% budget (3.478 ns) and
+the 0.26 ns uncertainty; at the fast corner the hold requirement is the reference latency (0.9948 ns) under
+the early derate plus 0.05 ns.
+
+.. table:: Base, ``func``: model arcs at 15 fF against sign-off's timing of the same database, ns
+
+   ============================== ============== ========================== ============================
+   arc                            model          sign-off slack             sign-off arrival
+   ============================== ============== ========================== ============================
+   slow, clock to ``t2_valid``    3.515 / 3.356  setup +3.633               3.795
+   slow, clock to ``tr_valid``    3.248 / 3.144  setup +3.905               3.523
+   fast, clock to ``t2_valid``    1.426 / 1.364  hold +0.324                1.319
+   fast, clock to ``tr_valid``    1.339 / 1.298  hold +0.263                1.258
+   slow, ``clk_core`` tree        1.915 to 2.523 skew 0.609                 2.032 to 2.641 (a)
+   fast, ``clk_core`` tree        0.844 to 1.102 n/a                        0.875 to 1.133 (a)
+   ============================== ============== ========================== ============================
+
+The model columns give rise and fall, and the tree rows the model's minimum and maximum clock-tree path arcs.
+Rows marked (a) are ``scripts/clock_tree.tcl`` on the same SPEFs without derates, whose spread equals
+sign-off's skew. The script's own timing of the database with the constraints' drivers and derates gave
+3.7950, 3.5229, 1.3194 and 1.2584 ns, sign-off's four arrivals to 0.1 ps. The models leave out the 5%
+derates and the driving cell of ``clk_core``, about 0.12 ns at the slow corner and 0.03 ns at the fast one,
+which the chip applies with its own clock; the model's tree arcs are the database's (a) less that driver.
