@@ -154,3 +154,32 @@ sign-off's skew. The script's own timing of the database with the constraints' d
 3.7950, 3.5229, 1.3194 and 1.2584 ns, sign-off's four arrivals to 0.1 ps. The models leave out the 5%
 derates and the driving cell of ``clk_core``, about 0.12 ns at the slow corner and 0.03 ns at the fast one,
 which the chip applies with its own clock; the model's tree arcs are the database's (a) less that driver.
+
+ECO level and A1
+----------------
+
+The ECO stage ran on the new base beside the base's sign-off. The ECO level's sign-off read::
+
+   SIGNOFF PASS ebcot_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+with 108.58 mW, setup +0.316 ns at the slow corner, hold +0.066 ns at the fast one and DRC 0 in 4,033 s. Its
+own checks: scan shift passed, the disturbance was 377 instances added and 89 moved of 88,488 (0.53%), the
+tree equal to the base's within 1 ps at both corners, and the clock tree and spares' checks failed as on the
+base (0.609 ns; 30,299 um2 of spares and 1,692,242 um2 of other cells).
+
+The A1 stage's first try stopped on the revision cell's tie (``a1_patch.rst``, section Build after the
+length and loader mends); with the patch of 09ee2a2 it passed in its first attempt, built by ``make a1
+views-ebcot_a1 THREADS=10 ROUTE_THREADS=11`` in the clone while the base was signed off. To end within the
+session, A1 was then signed off beside the ECO level (``signoff run signoff/ebcot_a1.toml --out
+build/signoff/ebcot_a1_beside``, at ``oom_score_adj`` 1000), which ``make signoff`` would run after it. The
+two DRC runs together left 1 to 5 GB of the machine's 47 GB free for about 35 minutes. The run read::
+
+   FAIL  record       23 of 24 items passed, 0 s
+   SIGNOFF FAIL ebcot_a1 (not signed off): 29 passed; failed: record; not applicable: lock, rebuilt, levels, faults
+
+The record check compared with release 1.2's A1 rows in ``runs/signoff.csv``, since this run had no
+``--record``, and failed on ``excepted_endpoints`` (21,852 against 21,812). Every other check passed: DRC 0 in
+4,078 s, LVS clean, ``frozen``, ``equiv`` and ``rtl``, 108.58 mW, setup +0.316 ns and hold +0.066 ns. Its own
+checks passed on scan shift, on every ``clk_core`` sink within 1.9 ps of the ECO level's and on the views'
+read-back, and failed on the clock tree (0.609 ns) and the spares (30,045 um2 of spares and 1,692,496 um2 of
+other cells).
