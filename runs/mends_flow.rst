@@ -164,8 +164,8 @@ The ECO stage ran on the new base beside the base's sign-off. The ECO level's si
 
 with 108.58 mW, setup +0.316 ns at the slow corner, hold +0.066 ns at the fast one and DRC 0 in 4,033 s. Its
 own checks: scan shift passed, the disturbance was 377 instances added and 89 moved of 88,488 (0.53%), the
-tree equal to the base's within 1 ps at both corners, and the clock tree and spares' checks failed as on the
-base (0.609 ns; 30,299 um2 of spares and 1,692,242 um2 of other cells).
+tree equal to the base's within 1 ps at both corners and the views' read-back passed, and the clock tree and
+spares' checks failed as on the base (0.609 ns; 30,299 um2 of spares and 1,692,242 um2 of other cells).
 
 The A1 stage's first try stopped on the revision cell's tie (``a1_patch.rst``, section Build after the
 length and loader mends); with the patch of 09ee2a2 it passed in its first attempt, built by ``make a1
@@ -183,3 +183,7 @@ The record check compared with release 1.2's A1 rows in ``runs/signoff.csv``, si
 checks passed on scan shift, on every ``clk_core`` sink within 1.9 ps of the ECO level's and on the views'
 read-back, and failed on the clock tree (0.609 ns) and the spares (30,045 um2 of spares and 1,692,496 um2 of
 other cells).
+
+The mutation check's proofs in the base's sign-off hold ``prlimit --cpu=20`` in all 56 command lines and the
+analyses ``prlimit --cpu=43`` in 16, at ``patience = 3`` with signoff 1.6d, so the pending row
+``mutants_release`` keeps its reason.
