@@ -124,7 +124,12 @@ passed, and
 
 The latest sinks at the slow corner are ``u_coder[2].word_data`` and ``u_merge.capture_data`` registers at
 2.641 ns and the earliest ``u_merge.push_entry`` registers at 2.032 ns. The specification's skew limit of
-0.6 ns is missed by 9 ps, and it stands in ``signoff/pending`` with the area and arrival goals.
+0.6 ns is missed by 9 ps, and it stands in ``signoff/pending`` with the area and arrival goals. Traced in
+the final database, the latest sinks hang on the tree of the registers without a clock gate
+(``clkbuf_0_clk_core_regs``), which the tree builder fed from the trunk's input buffer through a chain of
+eleven ``sg13g2_buf_16`` delay buffers (``delaybuf_128`` to ``delaybuf_138``, 19 levels from the pin), and the
+earliest on the tree of the merge's clock gate clone 9 (12 levels, two delay buffers below the root). The
+chain and the clone's branch are where a next run can even the tree out.
 
 Views against sign-off
 ----------------------
