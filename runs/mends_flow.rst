@@ -183,7 +183,14 @@ two DRC runs together left 1 to 5 GB of the machine's 47 GB free for about 35 mi
    SIGNOFF FAIL ebcot_a1 (not signed off): 29 passed; failed: record; not applicable: lock, rebuilt, levels, faults
 
 The record check compared with release 1.2's A1 rows in ``runs/signoff.csv``, since this run had no
-``--record``, and failed on ``excepted_endpoints`` (21,852 against 21,812). Every other check passed: DRC 0 in
+``--record``, and failed on ``excepted_endpoints`` (21,852 against 21,812). ``make signoff`` then ran A1's
+sign-off itself, with ``--record``, after the ECO level's own checks, from 16:02 to 17:10::
+
+   SIGNOFF PASS ebcot_a1: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+with the same figures (108.58 mW, setup +0.316 ns, hold +0.066 ns, DRC 0 in 3,638 s), and its own checks
+gave the results below again. ``make signoff`` ended with status 2, for the base's goals and the own checks.
+``runs/signoff.csv`` is the file that the three ``--record`` runs of this build wrote. Every other check passed: DRC 0 in
 4,078 s, LVS clean, ``frozen``, ``equiv`` and ``rtl``, 108.58 mW, setup +0.316 ns and hold +0.066 ns. Its own
 checks passed on scan shift, on every ``clk_core`` sink within 1.9 ps of the ECO level's and on the views'
 read-back, and failed on the clock tree (0.609 ns) and the spares (30,045 um2 of spares and 1,692,496 um2 of
