@@ -269,10 +269,15 @@ proc resize_clock_leaves {keep span report} {
   }
 
   # branches whose loads are all resized leaves
+  # A branch whose leaves lie more than twice a leaf's span apart keeps its cell. One that reached a leaf
+  # 600 um away (a net of 1,095 um) was 70 ps slower as sg13g2_buf_8, and its five leaves were the latest
+  # sinks of the tree.
   set branches 0
   foreach net $clock_nets {
     set driver [clock_driver $net]
     if {$driver eq "" || [[$driver getMaster] getName] ne "sg13g2_buf_16"} continue
+    set box [$net getTermBBox]
+    if {[ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]] > 2 * $span} continue
     set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; $iterm getInst }]
     if {![llength $loads] || [lsearch -exact [lmap inst $loads { dict exists $resized [$inst getName] }] 0] >= 0} continue
     puts $report "[$driver getName] sg13g2_buf_16 sg13g2_buf_8 [llength $loads]"
@@ -280,6 +285,141 @@ proc resize_clock_leaves {keep span report} {
     incr branches
   }
   return [list [dict size $resized] $branches $removed]
+}
+
+# Leaves of the gate tree at sg13g2_buf_8
+# The tree builder drives the clock gates from sg13g2_buf_4 leaves, three or four gates over about 120 um,
+# and each such leaf and the weak gate behind its slow edge took about 550 ps of the insertion. Every branch
+# behind a gate was balanced to that. A leaf whose loads are all clock gates goes to sg13g2_buf_8, so that
+# the gated branches, which hold all but a few of the port registers, come early enough for the trunk stage
+# to trim them with loads. Returns the number of leaves resized.
+proc resize_gate_leaves {gate_cell report} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set resized 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [clock_driver $net]
+    if {$driver eq "" || [[$driver getMaster] getName] ne "sg13g2_buf_4"} continue
+    set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; $iterm getInst }]
+    if {![llength $loads] || [lsearch -exact [lmap inst $loads { expr {[[$inst getMaster] getName] eq $gate_cell} }] 0] >= 0} continue
+    puts $report "gate leaf [$driver getName] sg13g2_buf_4 sg13g2_buf_8 [llength $loads]"
+    $driver swapMaster $master
+    incr resized
+  }
+  return $resized
+}
+
+# Roots of the spare trees at sg13g2_buf_8
+# The tree builder gives each spare clock gate a sg13g2_buf_16 root ahead of two sg13g2_buf_16 branches.
+# The spare flip-flops start and end no timed path until a revision uses one, so the root, which drives
+# only the two branches, goes to sg13g2_buf_8 to keep the spares within their area. Returns the number of
+# roots resized.
+proc resize_spare_roots {report} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set resized 0
+  foreach gate [$block getInsts] {
+    set output [$gate findITerm GCLK]
+    if {![string match spare_clock_gate_* [$gate getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} continue
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] ne "sg13g2_buf_16"} continue
+      puts $report "spare root [$inst getName] sg13g2_buf_16 sg13g2_buf_8"
+      $inst swapMaster $master
+      incr resized
+    }
+  }
+  return $resized
+}
+
+# Delay buffers of the tree builder at sg13g2_buf_4
+# The tree builder pads its early branches with sg13g2_buf_16 delay buffers (140 on the build after the
+# length and loader mends, 6,350 um2). Where such a buffer drives a net of at most `span` um, it is a delay
+# element and not a repeater, and sg13g2_buf_4 gives about the same delay in a third of the area. The early
+# gates below are measured after this swap. Returns the number of buffers resized.
+proc resize_delay_buffers {span report} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set resized 0
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_16"} continue
+    set box [[[$inst findITerm X] getNet] getTermBBox]
+    if {[ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]] > $span} continue
+    puts $report "delay buffer [$inst getName] sg13g2_buf_16 sg13g2_buf_4"
+    $inst swapMaster $master
+    incr resized
+  }
+  return $resized
+}
+
+# Delay buffers ahead of early clock gates
+# The tree builder balances a gate's branch against the others only coarsely. On the build after the length
+# and loader mends, one merge gate clone hung directly on a branch buffer, without the leaf that the other
+# gates have, and its 56 flip-flops came 0.3 ns before the bulk of the tree at the slow corner, the earliest
+# sinks. The sinks behind each clk_core gate are timed on the placement's parasitics, and a gate whose mean
+# arrival lies more than `threshold` ns below the median of every clk_core register gets a buffer ahead of
+# its clock pin, up to `rounds` of them. A buffer behind the weak gate would speed it up instead. Spare gates
+# are left, since their flip-flops have no timed path. Returns the number of buffers added.
+proc delay_early_gates {gate_cell buffer_cell threshold rounds report} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set added 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set arrivals [lsort -real [lmap pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
+      get_property $pin arrival_max_rise
+    }]]
+    set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+    set early {}
+    foreach gate [$block getInsts] {
+      if {[[$gate getMaster] getName] ne $gate_cell || [string match spare_* [$gate getName]]} continue
+      set clock_pin [get_pins -quiet "[string map {\\ {}} [$gate getName]]/CLK"]
+      if {$clock_pin eq "" || [get_full_name [get_property $clock_pin clocks]] ne "clk_core"} continue
+      set sinks {}
+      set nets [list [[$gate findITerm GCLK] getNet]]
+      while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set inst [$iterm getInst]
+          if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            lappend nets [[$inst findITerm X] getNet]
+          } elseif {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+            set pin [get_pins -quiet "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"]
+            if {$pin ne ""} {
+              lappend sinks [get_property $pin arrival_max_rise]
+            }
+          }
+        }
+      }
+      if {![llength $sinks]} continue
+      set mean [expr {[tcl::mathop::+ {*}$sinks] / [llength $sinks]}]
+      if {$mean < $median - $threshold} {
+        lappend early [list $gate $mean [llength $sinks]]
+      }
+    }
+    if {![llength $early]} break
+    foreach entry $early {
+      lassign $entry gate mean count
+      set clock_iterm [$gate findITerm CLK]
+      set input_net [$clock_iterm getNet]
+      set buffer [odb::dbInst_create $block $master "clkbuf_early_${round}_[$gate getName]"]
+      set net [odb::dbNet_create $block "clknet_early_${round}_[$gate getName]"]
+      $net setSigType CLOCK
+      $clock_iterm disconnect
+      $clock_iterm connect $net
+      [$buffer findITerm A] connect $input_net
+      [$buffer findITerm X] connect $net
+      $buffer setLocation {*}[$gate getLocation]
+      $buffer setPlacementStatus PLACED
+      puts $report [format "early gate %s: %d sinks at %.3f ns, median %.3f ns, round %d, %s added" \
+        [$gate getName] $count $mean $median $round $buffer_cell]
+      incr added
+    }
+  }
+  return $added
 }
 
 proc clock_driver {net} {

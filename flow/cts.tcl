@@ -56,6 +56,12 @@ lassign [resize_clock_leaves [port_registers] 150 $report] leaves branches dummi
 close $report
 puts "clock leaves at sg13g2_buf_4: $leaves, branches at sg13g2_buf_8: $branches, dummy loads removed: $dummies"
 
+# balance and area of the tree
+set report [open $out/clock_balance.txt w]
+puts "gate leaves at sg13g2_buf_8: [resize_gate_leaves sg13g2_slgcp_1 $report]"
+puts "spare tree roots at sg13g2_buf_8: [resize_spare_roots $report]"
+puts "delay buffers at sg13g2_buf_4: [resize_delay_buffers 50 $report]"
+
 # tie cells shared by near loads
 foreach master [list [lindex $tie_high 0] [lindex $tie_low 0]] {
   lassign [share_tie_cells $master 8 60] ties removed
@@ -95,6 +101,11 @@ set ::clock_tree_built 1
 read_sdc $sdc_func
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
+
+# early gates, timed with the tree
+puts "delay buffers ahead of early clock gates: [delay_early_gates sg13g2_slgcp_1 sg13g2_buf_4 0.15 3 $report]"
+close $report
+detailed_placement
 estimate_parasitics -placement
 
 # setup and hold repair at both corners
