@@ -4,6 +4,14 @@ set out [stage_dir trunk]
 
 load_kit
 
+set trunk_load_cells {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+# The mean clk_core arrival at the port registers is trimmed to release 1.0's sign-off figures (2.333 ns
+# slow, 0.989 ns fast) plus the flow's offset from sign-off. On the build after the length and loader mends
+# the final report read 2.379 / 1.005 ns where sign-off read 2.353 / 0.995 ns, 26 ps above sign-off at the
+# slow corner and 10 ps at the fast one.
+set trunk_arrival_target {slow 2.359 fast 0.999}
+set trunk_arrival_window 0.020
+
 # mean clk_core arrival at the port registers, in a session of its own
 # Extraction rewrites the routed wires, so the trim below writes each route to a database and measures it
 # here (TRUNK_MEASURE names the database), as the stage report does: the extraction of each corner, no
