@@ -110,7 +110,9 @@ estimate_parasitics -placement
 
 # setup and hold repair at both corners
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 50
-repair_timing -hold -hold_margin 0.10 -max_buffer_percent 10
+# Hold is repaired to the margin of the global-route stage. The placement's estimate is not the final word
+# on hold, and the stage after the detailed route repairs it to 0.10 ns on extracted wires.
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
