@@ -242,6 +242,8 @@ proc clock_port_nets {block} {
 # timed right on it.
 proc size_up_slew_drivers {block prefix rounds} {
   set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+  set buffered 0
   for {set round 1} {$round <= $rounds} {incr round} {
     report_check_types -max_slew -violators > $prefix$round.txt
     set drivers [dict create]
@@ -257,19 +259,40 @@ proc size_up_slew_drivers {block prefix rounds} {
       }
       foreach driver [[$iterm getNet] getITerms] {
         if {[$driver isOutputSignal]} {
-          dict set drivers [$driver getInst] 1
+          dict lappend drivers [$driver getInst] $iterm
         }
       }
     }
     close $handle
     set resized 0
-    foreach inst [dict keys $drivers] {
+    dict for {inst loads} $drivers {
       set index [lsearch -exact $sizes [[$inst getMaster] getName]]
-      if {$index < 0 || $index == [llength $sizes] - 1} continue
-      replace_cell [$inst getName] [lindex $sizes [expr {$index + 1}]]
-      incr resized
+      if {$index >= 0 && $index < [llength $sizes] - 1} {
+        replace_cell [$inst getName] [lindex $sizes [expr {$index + 1}]]
+        incr resized
+        continue
+      }
+
+      # A driver that has no larger size, such as a logic gate on an SRAM input, gets a buffer beside each
+      # load over the limit, so that its long wire ends on a cell input and the load sees a short one.
+      foreach load [lsort -unique $loads] {
+        set name slew_buffer_$buffered
+        set buffer [odb::dbInst_create $block $buffer_master $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        set source [$load getNet]
+        $load disconnect
+        $load connect $net
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm X] connect $net
+        set box [$load getBBox]
+        $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $buffer setPlacementStatus PLACED
+        puts "[[$load getInst] getName]/[[$load getMTerm] getName]: driver [[$inst getMaster] getName] has no larger size, buffered by $name"
+        incr buffered
+        incr resized
+      }
     }
-    puts "slew round $round: [dict size $drivers] drivers over the limit, $resized sized up"
+    puts "slew round $round: [dict size $drivers] drivers over the limit, $resized sized up or buffered"
     if {$resized == 0} break
   }
 }
