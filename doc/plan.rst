@@ -1080,7 +1080,10 @@ their delays. In release 1.0 the leaf buffers drew 23.2 mW of the workload's
 it is built: a buffer that drives only flip-flops, whose pins span at most
 150 um (half-perimeter),
 becomes ``sg13g2_buf_4`` and loses its dummy loads, and an ``sg13g2_buf_16``
-whose loads are all such leaves becomes ``sg13g2_buf_8``. A leaf that drives a
+whose loads are all such leaves becomes ``sg13g2_buf_8`` where its own pins span
+at most 300 um. A branch that reached a leaf 600 um away (a net of 1,095 um) was
+70 ps slower as ``sg13g2_buf_8``, and its five leaves held the latest sinks of
+the build after the length and loader mends. A leaf that drives a
 port register keeps its cells, and so does every buffer above it, so that the
 clock arrival at the port registers, to which the wavelet stage and the
 packetizer are balanced, stays within 20 ps of where release 1.0 put it at each
@@ -1102,15 +1105,35 @@ beside the root buffer put the arrival back at 1.0's at all three corners; the
 skew between sinks is unchanged (``recovery_flow.rst``, section Trunk on the
 upper layers).
 
+Four more steps of the same stage even out the tree and trim its area. Every
+``sg13g2_buf_4`` leaf of the tree builder whose loads are all clock gates
+becomes ``sg13g2_buf_8``: such a leaf drives three or four gates over about
+120 um, and with the weak gate behind its slow edge it took about 550 ps of the
+insertion, to which every branch behind a gate was balanced. The root of each
+spare gate's small tree becomes ``sg13g2_buf_8``, since the spare flip-flops
+start and end no timed path, which keeps the spares within their share of the
+area (section Spare cells). Each ``sg13g2_buf_16`` delay buffer of the tree
+builder that drives a net of at most 50 um becomes ``sg13g2_buf_4``: it is a
+delay element there and not a repeater, and 64 of the 140 are such. Once the
+tree is timed on the placement's parasitics, every ``clk_core`` gate whose
+sinks arrive on average more than 0.15 ns before the median of all
+``clk_core`` registers gets an ``sg13g2_buf_4`` ahead of its clock pin
+(``clkbuf_early_*``). A buffer behind the gate would speed the weak gate up
+instead. On the build after the mends one merge gate clone hung directly on a
+branch buffer and its 56 flip-flops were the earliest sinks, 0.3 ns before the
+bulk of the tree.
+
 In release 1.1 one ``sg13g2_inv_8`` (21 fF) did this, tuned on one route. The
 upper tree's delay moves by more than 20 ps from one route to the next, and the
 spare cells of 1.2 change the route, so the trim is a measured step of the
 trunk stage. The stage routes the trunk without a load, extracts each corner
 and measures the mean ``clk_core`` arrival at the port registers without
-derates, as the stage report does. Its target is 1.0's sign-off arrival less the
-flow's offset from sign-off, measured on one database of 1.1 (flow 2.311 and
-0.983 ns, sign-off 2.336 and 0.993 ns): 2.308 ns at the slow corner and
-0.979 ns at the fast one. An offset within 5 ps, the route's own scatter, is
+derates, as the stage report does. Its target is 1.0's sign-off arrival plus the
+flow's offset from sign-off, measured on the build after the length and loader
+mends (flow 2.379 and 1.005 ns, sign-off 2.353 and 0.995 ns): 2.359 ns at the
+slow corner and 0.999 ns at the fast one. The offset is not constant: it was
+25 ps the other way on 1.1's database and 4 ps on the build that took this
+target. An offset within 5 ps, the route's own scatter, is
 left. Otherwise the stage chooses up to three of each of ``sg13g2_inv_1`` to
 ``sg13g2_inv_16`` whose input capacitance, at 1.1 ps per fF at the slow corner
 and 0.9 at the fast one (from the trials of 1.1), best cancels the offset at
@@ -1289,7 +1312,11 @@ critical paths run on long nets, whose ratio is 0.865. Setup is therefore
 repaired at the global route to 0.52 ns, the 95th percentile of the
 estimate's optimism (0.32 ns) on top of the block's margin of 0.20 ns, and
 hold to 0.05 ns, which covers the 95th percentile at the fast corner. The
-hold repair there keeps the setup margin. Release 1.0 used a scale of 1.25,
+hold repair there keeps the setup margin. The clock-tree stage repairs hold to
+the same 0.05 ns on the placement's parasitics, since the stage after the
+detailed route repairs it to 0.10 ns on extracted wires. On the placement of
+the build after the length and loader mends and the tree of this section, it
+added 854 hold buffers at 0.10 ns and 486 at 0.05 ns. Release 1.0 used a scale of 1.25,
 derived from a route of an earlier netlist (36a2987) with the mean ratio of
 wire capacitance and route length, and margins of 20%, 0.10 ns and 0.10 ns.
 
@@ -1313,7 +1340,9 @@ once extracted again), so the setup margin of this repair is 0.30 ns, the
 block's 0.20 ns and that allowance. Once the extraction is read,
 ``repair_design`` times the nets that it changes with wire-load models, so it
 reports slew and capacitance violations on extracted nets and leaves them. The
-stage therefore sizes up the driver of every pin over its slew limit, and
+stage therefore sizes up the driver of every pin over its slew limit, puts an
+``sg13g2_buf_4`` beside each such pin whose driver has no larger size (an
+``sg13g2_o21ai_1`` on a hull bank's bit mask reached 0.62 ns), and
 buffers at its pin every SRAM output above 51 fF, 80% of the 64 fF at which the
 SRAM's output tables end. On the 1.1 route that is the drivers of an address
 bit and of the enable of coder 2's two SRAMs (up to 0.72 ns against 0.6 ns)
