@@ -1316,9 +1316,9 @@ hold repair there keeps the setup margin. The clock-tree stage repairs hold to
 the same 0.05 ns on the placement's parasitics, since the stage after the
 detailed route repairs it to 0.10 ns on extracted wires. On the placement of
 the build after the length and loader mends and the tree of section Clock tree,
-it added 854 hold buffers at 0.10 ns and 486 at 0.05 ns, but the global-route
-stage then added 211 where it had added 63, so the three stages together put
-in 1,067 hold buffers against 1,100 on the earlier tree at 0.10 ns. Release 1.0 used a scale of 1.25,
+it added 854 hold buffers at 0.10 ns and 486 at 0.05 ns. The later stages made
+up most of the difference, and the three stages together put in 1,067 hold
+buffers against 1,131 at 0.10 ns (``tree_area_flow.rst``). Release 1.0 used a scale of 1.25,
 derived from a route of an earlier netlist (36a2987) with the mean ratio of
 wire capacitance and route length, and margins of 20%, 0.10 ns and 0.10 ns.
 
