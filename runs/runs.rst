@@ -62,6 +62,9 @@ stage. The DRC column is the detailed router's own count.
    mends_flow             global route    +0.537 g 0.00       +0.027 g         0         n/a       n/a
    mends_flow             hold check      +0.316 c 0.00       +0.030 c         n/a       0         n/a
    mends_flow             final           +0.316 e 0.00       +0.066 e         0         0         1,718,340
+   tree_area_flow         global route    +0.537 g 0.00       +0.051 g         0         n/a       n/a
+   tree_area_flow         hold check      +0.315 c 0.00       +0.036 c         n/a       0         n/a
+   tree_area_flow         final           +0.315 s 0.00       +0.054 s         0         0         1,715,958
    ====================== =============== ======== ========== ================ ========= ========= ===============
 
 The rows east_column_macros are commit 43835cb. The overflow of the first of them (*) comes from a
@@ -133,6 +136,10 @@ development build, the flow of 622e0d6 with the closure stage on release12_dev's
 runs of 1.2 rebuilt that base and its ECO level with the same DEFs, byte for byte, so their rows stand for
 them too, and made revision A1 with the A1 stage of c5a1f47, which is recorded in ``a1_patch.rst`` and
 signed off (``release12_flow.rst``, sections First release run and Release run).
+
+The rows tree_area_flow are the base of the clock-tree and area run (``tree_area_flow.rst``), the flow of
+bc80274 from the clock-tree stage on the placement of the build after the mends; its final row reads the
+sign-off run (s).
 
 The release run (``make signoff`` from a fresh clone of 37ec71b, tag ``v1.0``) rebuilt the closure_flow rows
 byte for byte at the global and detailed route and gave the same sign-off figures; it is recorded in

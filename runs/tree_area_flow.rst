@@ -53,10 +53,12 @@ Changes
 Build
 -----
 
-The base was built in a worktree of these commits at the default thread counts (8, and 12 for routing).
-Its synthesis, floorplan and placement were taken from the build after the mends: their inputs are the
-same by content hash, and a synthesis and floorplan run again here gave the same netlist and database,
-byte for byte. The stages from the clock tree on ran here, the first time up to the final stage, the
+The base was built in a worktree of these commits, from the clock-tree stage on at the default thread
+counts (``THREADS=8``, ``ROUTE_THREADS=12``). Its synthesis, floorplan and placement were taken from the
+build after the mends, which ran them at ``THREADS=10``: their inputs are the same by content hash, and a
+synthesis and floorplan run again here gave the same netlist and database, byte for byte. The placement
+was not run again, so a build of these commits from an empty folder at one thread count can place the
+cells otherwise. The stages from the clock tree on ran here, the first time up to the final stage, the
 second time again from the hold stage with the slew buffer. The trunk stage measured the tree 23.9 ps
 early at the slow corner and 6.5 ps at the fast one, and took an ``sg13g2_inv_2`` and an ``sg13g2_inv_4``::
 
@@ -103,3 +105,31 @@ clock pin.
 The clock-tree stage's view of skew, on placement parasitics, read 0.561 ns for the tree of the build
 after the mends (0.609 ns once routed and extracted) and 0.507 ns for this run's, and named other sinks
 as the latest. The run was judged on the extracted route.
+
+Sign-off
+--------
+
+The base's sign-off run (``signoff run signoff/ebcot.toml --record``) read::
+
+   FAIL  goals        6 of 8 items passed, 0 s
+           fail pending/clock_latency_ns/max: nothing fails under the pending row ebcot:goals:clock_latency_ns/max: remove the row
+           fail cell_area_um2: 1.716e+06 (at most 1.71e+06) [open: ...]
+   SIGNOFF FAIL ebcot (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt, levels, record
+
+The arrival goal now holds (2.3426 ns, at least 2.313 and at most 2.353), so its pending row, which the run
+read at its start, failed as unneeded; it was removed once the run had ended. The area goal stays open
+with its row. Every other check passed: DRC 0 (3,715 s), LVS clean, setup +0.315 ns and hold +0.054 ns,
+107.69 mW on the workload, IR drop 0.47% on VDD and 0.31% on VSS, clock skew 0.531 ns and port-register
+skew 0.159 ns, and the mutation check at 90% and 95%. The mutation check's 56 proofs again held
+``prlimit --cpu=20`` and its 16 analyses ``prlimit --cpu=43``. The project's own checks passed on the base
+(scan shift through all nine chains, the four-state reset run, the clock tree at 0.531 / 0.249 ns, the
+utilization at 52.50% and the views' read-back) but for the spares' check::
+
+   FAIL standard cells other than spares take 1686051 um2, over 1680000
+
+The ECO level was built beside the base's sign-off (54 cells added and 89 moved by sign-off's count) and
+its sign-off ran beside the base's, both in their DRC for most of an hour, with at least 3.4 GB of the
+machine's memory free. It read ``SIGNOFF PASS ebcot_eco: 30 passed``, with setup +0.315 ns and 107.77 mW.
+Its own checks passed but the spares' check (1,690,286 um2 of other cells): the tree within 6 ps of the
+base's (2.046 to 2.573 ns against 2.040 to 2.571 ns at the slow corner) and 0.53% of the base's instances
+added or moved.
