@@ -1105,7 +1105,29 @@ beside the root buffer put the arrival back at 1.0's at all three corners; the
 skew between sinks is unchanged (``recovery_flow.rst``, section Trunk on the
 upper layers).
 
-Four more steps of the same stage even out the tree and trim its area. Every
+In release 1.1 one ``sg13g2_inv_8`` (21 fF) did this, tuned on one route. The
+upper tree's delay moves by more than 20 ps from one route to the next, and the
+spare cells of 1.2 change the route, so the trim is a measured step of the
+trunk stage. The stage routes the trunk without a load, extracts each corner
+and measures the mean ``clk_core`` arrival at the port registers without
+derates, as the stage report does. Its target is 1.0's sign-off arrival plus the
+flow's offset from sign-off, measured on the build after the length and loader
+mends (flow 2.379 and 1.005 ns, sign-off 2.353 and 0.995 ns): 2.359 ns at the
+slow corner and 0.999 ns at the fast one. The offset is not constant: it was
+25 ps the other way on 1.1's database, and 4 ps the same way on the first build
+that took this target (``tree_area_flow.rst``). An offset within 5 ps, the route's own scatter, is
+left. Otherwise the stage chooses up to three of each of ``sg13g2_inv_1`` to
+``sg13g2_inv_16`` whose input capacitance, at 1.1 ps per fF at the slow corner
+and 0.9 at the fast one (from the trials of 1.1), best cancels the offset at
+both corners, places them beside the root buffer, routes the trunk again and
+measures again. A second round takes the delay per fF from the first. The
+stage stops with an error if the arrival is still more than 20 ps from the
+target, and writes the offset before, the loads and the offset after into
+``trunk/trim.txt``, which the stage report repeats. Loads only add delay, so a
+trunk that arrives more than 20 ps late without any is left without loads, and
+sign-off reports the arrival against its goal.
+
+Four more steps of the clock-tree stage even out the tree and trim its area. Every
 ``sg13g2_buf_4`` leaf of the tree builder whose loads are all clock gates
 becomes ``sg13g2_buf_8``: such a leaf drives three or four gates over about
 120 um, and with the weak gate behind its slow edge it took about 550 ps of the
@@ -1122,28 +1144,6 @@ sinks arrive on average more than 0.15 ns before the median of all
 instead. On the build after the mends one merge gate clone hung directly on a
 branch buffer and its 56 flip-flops were the earliest sinks, 0.3 ns before the
 bulk of the tree.
-
-In release 1.1 one ``sg13g2_inv_8`` (21 fF) did this, tuned on one route. The
-upper tree's delay moves by more than 20 ps from one route to the next, and the
-spare cells of 1.2 change the route, so the trim is a measured step of the
-trunk stage. The stage routes the trunk without a load, extracts each corner
-and measures the mean ``clk_core`` arrival at the port registers without
-derates, as the stage report does. Its target is 1.0's sign-off arrival plus the
-flow's offset from sign-off, measured on the build after the length and loader
-mends (flow 2.379 and 1.005 ns, sign-off 2.353 and 0.995 ns): 2.359 ns at the
-slow corner and 0.999 ns at the fast one. The offset is not constant: it was
-25 ps the other way on 1.1's database and 4 ps on the build that took this
-target. An offset within 5 ps, the route's own scatter, is
-left. Otherwise the stage chooses up to three of each of ``sg13g2_inv_1`` to
-``sg13g2_inv_16`` whose input capacitance, at 1.1 ps per fF at the slow corner
-and 0.9 at the fast one (from the trials of 1.1), best cancels the offset at
-both corners, places them beside the root buffer, routes the trunk again and
-measures again. A second round takes the delay per fF from the first. The
-stage stops with an error if the arrival is still more than 20 ps from the
-target, and writes the offset before, the loads and the offset after into
-``trunk/trim.txt``, which the stage report repeats. Loads only add delay, so a
-trunk that arrives more than 20 ps late without any is left without loads, and
-sign-off reports the arrival against its goal.
 
 .. list-table:: Clock tree before and after the leaf resizing, placement of 37ec71b, placement parasitics
    :header-rows: 1
@@ -1870,7 +1870,8 @@ design's own cell (``sg13g2_slgcp_1``, ``spare_clock_gate_<n>``) with GATE tied
 high and the test enable on ``scan_en``, each serving about 12 spare flip-flops
 of neighbouring islands. Each gate is one more sink of the gate tree, like the
 flow's gate clones, and the tree builder gives its flip-flops a small tree of
-their own (skew 0.406 ns at the clock-tree stage). A spare flip-flop's clock is
+their own (skew 0.406 ns at the clock-tree stage), whose root the stage then
+makes ``sg13g2_buf_8`` (section Clock tree). A spare flip-flop's clock is
 thus free-running, and ``scripts/spares.tcl`` traces it through its gate to the
 port.
 
