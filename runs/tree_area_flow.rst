@@ -133,3 +133,24 @@ machine's memory free. It read ``SIGNOFF PASS ebcot_eco: 30 passed``, with setup
 Its own checks passed but the spares' check (1,690,286 um2 of other cells): the tree within 6 ps of the
 base's (2.046 to 2.573 ns against 2.040 to 2.571 ns at the slow corner) and 0.53% of the base's instances
 added or moved.
+
+A1's stage ran on the ECO level's database beside the base's sign-off. Its first two attempts left five and
+three violations of the branch route, and the third passed with eight spares set aside
+(``spare_2151_1074_flop_1``, ``spare_2151_881_flop_0``, ``spare_1965_494_flop_1``, ``spare_2151_1074_mux2_0``,
+``spare_2151_881_mux2_0``, ``spare_1965_494_mux2_0``, ``spare_1965_494_flop_0``, ``spare_1965_881_mux2_0``),
+changing Via1 to Via3 and Metal2 to Metal4 only. A1's sign-off ran after the base's and read ``SIGNOFF PASS
+ebcot_a1: 30 passed``. Its own checks passed but the spares' check (1,690,540 um2 of other cells): scan
+shift through all nine chains, the tree at 0.527 / 0.246 ns, and every ``clk_core`` sink within 3.3 ps of
+the ECO level's.
+
+.. table:: Sign-off verdicts of the clock-tree and area run
+
+   ========== ================================ ========= ========== ========= =============================
+   level      verdict                          power     setup      hold      own checks
+   ========== ================================ ========= ========== ========= =============================
+   base       FAIL on goals (area), 29 passed  107.69 mW +0.315 ns  +0.054 ns all but spares
+   ECO level  PASS, 30 passed                  107.77 mW +0.315 ns  +0.054 ns all but spares
+   A1         PASS, 30 passed                  107.77 mW +0.315 ns  +0.054 ns all but spares
+   ========== ================================ ========= ========== ========= =============================
+
+Not run: a ``make signoff`` of one thread count from an empty build folder, and the release bars.
