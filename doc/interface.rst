@@ -352,8 +352,9 @@ Each code-block gets one truncation record of two words, including a
 code-block with no passes. Records leave in load order. A group's records are
 sent after its rate search, and the group's hull bank becomes free when the
 second word of its last record is accepted. On a link that stays ready, the
-two words of a record leave in consecutive cycles, and records leave 5 to 14
-cycles apart as the rate search forms them. Bits not listed are 0.
+two words of a record leave in consecutive cycles, and each later record of a
+group leaves at most max(n, 1) + 6 cycles after the first word of the record
+before it, n being the pass count of its code-block. Bits not listed are 0.
 
 The tier-2 receiver takes words without waiting for truncation records. The
 records need every code-block of the group coded, and a coder stops while its
