@@ -33,7 +33,7 @@ FLOORPLAN_SETTINGS := $(shell openroad -version 2>/dev/null)
 PLACE_SETTINGS := PLACE_DENSITY=$(PLACE_DENSITY) $(shell openroad -version 2>/dev/null)
 ROUTE_SETTINGS := $(SPACE)ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 
-.PHONY: all synth floorplan place cts grt route hold trunk closure final gds check-floorplan early ci picture routed-picture signoff own-checks clean FORCE
+.PHONY: all synth floorplan place cts grt route hold trunk closure recover final gds check-floorplan early ci picture routed-picture signoff own-checks clean FORCE
 all: gds
 
 synth: $(BUILD)/synth/done
@@ -45,6 +45,7 @@ route: $(BUILD)/route/done
 trunk: $(BUILD)/trunk/done
 hold: $(BUILD)/hold/done
 closure: $(BUILD)/closure/done
+recover: $(BUILD)/recover/done
 final: $(BUILD)/final/report.done
 gds: $(BUILD)/final/$(DESIGN).gds
 
@@ -136,7 +137,16 @@ $(BUILD)/closure/done: $(BUILD)/closure/inputs.sha
 	$(call run_stage,$(OPENROAD) flow/closure.tcl,$(BUILD)/closure/closure.log)
 	@touch $@
 
-$(eval $(call later_stage,final,closure))
+# area recovery on the extracted route, in a session of its own after the extraction's (flow/recover.tcl)
+$(BUILD)/recover/inputs.sha: $(BUILD)/closure/done FORCE
+	$(call update_hash,$(BUILD)/closure/$(DESIGN).odb flow/setup.tcl flow/incremental.tcl flow/extract.tcl flow/recover.tcl $(SDC),$(PLACE_SETTINGS)$(ROUTE_SETTINGS))
+
+$(BUILD)/recover/done: $(BUILD)/recover/inputs.sha
+	$(call run_stage,env RECOVER_STEP=extract $(OPENROAD) flow/recover.tcl,$(BUILD)/recover/extract.log)
+	$(call run_stage,$(OPENROAD) flow/recover.tcl,$(BUILD)/recover/recover.log)
+	@touch $@
+
+$(eval $(call later_stage,final,recover))
 
 # GDS: cell and macro layouts merged under the routed DEF, with a technology file that finds the LEFs by full path
 KLAYOUT_TECH := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
@@ -161,18 +171,23 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/report.done
 
 # full sign-off on the routed layout, then the project's own checks; each check runs even when an earlier one
 # fails, and the target fails if any did. The ECO revision and revision A1 are built one after the other
-# meanwhile, since A1 starts from the ECO's database, with their output in build/signoff/ebcot_revisions.log,
-# and signed off one after the other once the base's sign-off has ended. A sign-off run of this block held
-# about 21 GB in its DRC (7.5 GB of its own, 11 GB in four KLayout runs, 2 GB in Magic), and two at once
-# overran the machine's 47 GB.
+# meanwhile, since A1 starts from the ECO's database, and the ECO's sign-off follows at once, beside the
+# base's; A1's starts once the base's has ended. A sign-off run of this block holds about 21 GB in its DRC
+# (7.5 GB of its own, 11 GB in four KLayout runs, 2 GB in Magic), so two of them leave a few GB of the
+# machine's 47 GB, and no build runs beside two. The output of the revisions' builds and the ECO's sign-off
+# is in build/signoff/ebcot_revisions.log.
 signoff: $(BUILD)/final/$(DESIGN).gds
-	@mkdir -p build/signoff; status=0; \
-	$(MAKE) --no-print-directory revisions > build/signoff/$(DESIGN)_revisions.log 2>&1 & revisions=$$!; \
+	@mkdir -p build/signoff; rm -f build/signoff/revisions.status; status=0; \
+	{ $(MAKE) --no-print-directory revisions; echo $$? > build/signoff/revisions.status; \
+	  test "$$(cat build/signoff/revisions.status)" = 0 && $(MAKE) --no-print-directory signoff-eco-run; } \
+	  > build/signoff/$(DESIGN)_revisions.log 2>&1 & revisions=$$!; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	while test ! -s build/signoff/revisions.status; do sleep 20; done; \
+	if test "$$(cat build/signoff/revisions.status)" = 0; then \
+	  $(MAKE) --no-print-directory signoff-a1-run || status=1; else status=1; fi; \
 	wait $$revisions || status=1; \
 	cat build/signoff/$(DESIGN)_revisions.log; \
-	$(MAKE) --no-print-directory signoff-revisions || status=1; \
 	exit $$status
 
 own-checks:
@@ -376,7 +391,7 @@ own-checks-a1:
 .PHONY: revisions
 revisions: $(ECO_BUILD)/final/$(DESIGN).gds $(A1_BUILD)/final/$(DESIGN).gds views-ebcot_eco views-ebcot_a1
 
-# one after the other: two sign-off runs of this block side by side overran the machine's memory as well
+# one after the other
 signoff-revisions: $(ECO_BUILD)/final/$(DESIGN).gds $(A1_BUILD)/final/$(DESIGN).gds views-ebcot_eco views-ebcot_a1
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-eco-run || status=1; \

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set out [stage_dir final]
 
 load_kit
-read_db $build_dir/closure/$design.odb
+read_db $build_dir/recover/$design.odb
 global_connect
 
 write_db $out/$design.odb
