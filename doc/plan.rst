@@ -1393,23 +1393,40 @@ stays; every clock net's wire is held, the trunk's among them, and put back if
 the router changed it. The stage writes the paths it read
 (``closure/paths.txt``) and its changes (``closure/changes.tsv``).
 
-The stage chain is route, hold, trunk, closure and final. A post-route stage that
+The stage chain is route, hold, trunk, closure, recover and final. A post-route stage that
 reordered the scan chains on the routed database served the route of 36a2987,
 whose chains the old strip order had stitched across the block
 (``postroute_trial.rst``); the placement stage's path order leaves it nothing
 to do, and it was removed from the flow.
 
-Power recovery on the extracted wires was tried for release 1.1 and left out
-(``recovery_flow.rst``). ``repair_timing -recover_power``, with the cells of
-the ``wv_*``, ``t2_*`` and ``tr_*`` port paths held, sized about 360 cells
-down. Left to itself it took delay cells for low-power buffers; with those
-barred it took 248 buffers to ``sg13g2_buf_2``, 192 of them before SRAM data
-pins, whose 0.6 ns slew limit they then broke, and the reroute of its cells
-took the worst setup slack from 0.208 ns to 0.104 ns. With slew repaired again
-after it and a 0.30 ns margin, 42 SRAM pins still broke the limit and two
-endpoints were below 0.20 ns once rerouted. The 332 of its cells that release
-1.0 also had drew 0.14 mW together in 1.0's power table, which bounds what
-sizing them down can save, so the recovery is not worth its reroutes here.
+Area recovery
+~~~~~~~~~~~~~
+
+The recovery stage (``flow/recover.tcl``) takes back the area that the
+repairs left where the extracted route no longer needs it, on the closure
+stage's database timed on an extraction of it in a session of its own. A
+delay cell whose paths keep 0.12 ns of hold at both corners without it is
+removed, and its loads move to its input net. One that keeps that much with
+0.135 ns less delay at the fast corner and 0.30 ns less at the slow corner
+goes from ``sg13g2_dlygate4sd3_1`` to ``sg13g2_dlygate4sd2_1``. The cell's own
+delay is the smaller of its two corners' arcs, taken as the fast corner's,
+and 2.2 times that at the slow corner, the ratio of the library's tables at
+the loads that these cells drive. Logic cells and data buffers then go down one size,
+largest saving first and by setup slack among equal savings, where every path
+through the cell keeps 0.40 ns of setup and no pin of its net goes above
+0.30 ns of slew, until the standard cells are down to 1,700,000 um2. The setup
+margin is the hold stage's 0.30 ns and the 0.10 ns that a repair lost once its
+nets were routed. The slew bar keeps the SRAM inputs well within their 0.6 ns
+limit, which buffers sized down to ``sg13g2_buf_2`` broke before SRAM data
+pins in a power recovery by ``repair_timing -recover_power``. That command also
+takes delay cells for buffers and ignores its setup margin, so the stage
+does not use it. The flow bars ``sg13g2_buf_1`` from repair, which strings it
+into chains on large fanouts, and the recovery takes an ``sg13g2_buf_2`` down to
+it only where the buffer's one net keeps both bars. Registers, cells on clock nets, the port
+buffers and cells that the flow holds keep their size. Slew, capacitance and
+hold are repaired once more, with no margin, and the changed nets are routed
+again as in the closure stage, every clock wire held. The stage writes its
+changes (``recover/changes.tsv``).
 
 Power and area
 --------------
@@ -1444,7 +1461,7 @@ saves. By unit the four coders drew 84% of the power.
      - repair at the global route: 63 buffers and 22 sizes up in 1.0
      - small
      - a few thousand um2
-   * - Capped recovery after the route (Repair on extracted wires)
+   * - Recovery after the route (Area recovery)
      - about 360 cells sized down
      - under 0.14 mW
      - about -6,000 um2
@@ -1465,9 +1482,8 @@ of the flip-flops' clock pins in the cycles that their enables are low, less
 one gate per bank. The last line also needs no enable multiplexer for the
 gated banks, which accounts for its area.
 
-Release 1.1 takes the first three. The recovery after the route was tried
-and left out, as its reroutes broke the SRAM inputs' slew limit and the setup
-margin for less than 0.14 mW. Fewer clones would push the tree back
+Release 1.1 takes the first three, and the flow after release 1.2 the
+recovery after the route, for area (section Area recovery). Fewer clones would push the tree back
 towards the 1.5 ns spread of one gate per unit, for too little power. Clock
 gates on register banks would recover the most after the leaves, but each bank
 would sit behind its unit's gate, so registers would see two gates in series,

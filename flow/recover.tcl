@@ -11,12 +11,15 @@ set step [expr {[info exists ::env(RECOVER_STEP)] ? $::env(RECOVER_STEP) : "repa
 # 0.10 ns more setup, since the repair on extracted wires lost up to 0.10 ns once its nets were routed. The
 # slew bar keeps the SRAM inputs well inside their 0.6 ns limit, which weaker buffers broke in the power
 # recovery tried for release 1.1. Cells on clock nets, registers, port buffers and cells held by the flow
-# keep their size.
+# keep their size, and so does every cell on a net whose pins span more than recover_span: such a net is
+# routed again once its pins move, and a 0.8 mm net of coder 1's packer came back 30% longer and took the
+# worst setup slack from 0.40 to 0.225 ns.
 set recover_setup 0.40
 set recover_hold 0.10
 set recover_guard 0.02
 set recover_slew 0.30
 set recover_target 1700000.0
+set recover_span 150.0
 
 load_kit
 read_db $build_dir/closure/$design.odb
@@ -64,6 +67,18 @@ proc setup_slack {pin} {
 proc master_area {name} {
   set master [[ord::get_db] findMaster $name]
   return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+# longest half perimeter of the pins of a cell's signal nets, in um
+proc net_span {inst} {
+  set span 0.0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set box [$net getTermBBox]
+    set span [expr {max($span, [microns [expr {[$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]}]])}]
+  }
+  return $span
 }
 
 # worst slew on the net of a driver pin, at its pins, in ns
@@ -122,7 +137,7 @@ puts $changes "instance\tchange\tslow_hold_ns\tfast_hold_ns"
 set removed {}
 set swapped 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_dlygate4sd3_1" || [$inst isDoNotTouch]} continue
+  if {[[$inst getMaster] getName] ne "sg13g2_dlygate4sd3_1" || [$inst isDoNotTouch] || [net_span $inst] > $recover_span} continue
   set output [sta_pin $inst X]
   set arc [get_timing_edges -from [sta_pin $inst A] -to $output]
   set delay [expr {min([get_property $arc delay_min_rise], [get_property $arc delay_min_fall])}]
@@ -174,7 +189,7 @@ for {set round 1} {$round <= 3 && $area > $recover_target} {incr round} {
     if {[$master isBlock] || [$master isSequential] || [$inst isDoNotTouch] || [dict exists $clock_cells $name]
         || [regexp {^(input|output)[0-9]+$} $name]} continue
     set weaker [weaker_master [$master getName]]
-    if {$weaker eq ""} continue
+    if {$weaker eq "" || [net_span $inst] > $recover_span} continue
     set outputs [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? [sta_pin $inst [[$iterm getMTerm] getName]] : [continue]} }]
     if {[llength $outputs] != 1} continue
     set slack [setup_slack [lindex $outputs 0]]
@@ -216,15 +231,23 @@ if {[info exists ::env(RECOVER_TRIAL)]} {
   exit
 }
 
-# detailed route of the changed nets, every clock net held
+# detailed route of the changed nets
+# Only the clock port nets' wires are held, as in the hold stage: a clock wire that the router moves for a
+# new neighbour cannot be put back. In a trial that held every clock net, 363 of them were put back over the
+# new wires, and a detailed route of the result found 902 shorts on Metal2.
 set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : $threads}]
 set iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 30}]
+set trunk [lmap net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL" || [llength [$net getBTerms]]} continue
+  set net
+}]
+set trunk_before [lmap net $trunk { list [[$net getWire] count] [[$net getWire] length] }]
 set rerouted [nets_to_reroute $block $base_pins $touched]
 puts "recover: cells touched: [llength $touched], nets to reroute: [dict size $rerouted]"
 unroute [dict values $rerouted]
 global_route -end_incremental -allow_congestion
 set clock_report [open $out/clock_wires.txt w]
-route_holding_clocks $block $out/drc.rpt $iterations $clock_report
+route_holding_clocks $block $out/drc.rpt $iterations $clock_report [clock_port_nets $block]
 
 # antennas on the rerouted nets, as in the hold stage
 set all_nets [dict create]
@@ -242,7 +265,15 @@ for {set round 1} {$round <= 3} {incr round} {
   legalise $block $diodes
   unroute [lsort -unique [lmap iterm $violating { $iterm getNet }]]
   global_route -end_incremental -allow_congestion
-  route_holding_clocks $block $out/drc_antenna_$round.rpt $iterations $clock_report
+  route_holding_clocks $block $out/drc_antenna_$round.rpt $iterations $clock_report [clock_port_nets $block]
+}
+
+# the trunk routed again alone on its upper layers where the router moved it, as in the trunk stage
+set trunk_after [lmap net $trunk { list [[$net getWire] count] [[$net getWire] length] }]
+if {$trunk_after ne $trunk_before} {
+  puts "recover: trunk moved by the router, routed again"
+  global_route -start_incremental -allow_congestion -congestion_report_file $out/congestion_trunk.rpt
+  route_trunk $block $trunk $out/drc_trunk.rpt $iterations $clock_report
 }
 close $clock_report
 check_antennas -report_file $out/antenna.rpt
