@@ -1423,10 +1423,16 @@ takes delay cells for buffers and ignores its setup margin, so the stage
 does not use it. The flow bars ``sg13g2_buf_1`` from repair, which strings it
 into chains on large fanouts, and the recovery takes an ``sg13g2_buf_2`` down to
 it only where the buffer's one net keeps both bars. Registers, cells on clock nets, the port
-buffers and cells that the flow holds keep their size. Slew, capacitance and
+buffers and cells that the flow holds keep their size, and so does every
+cell on a net whose pins span more than 150 um, since such a net is routed
+again once its pins move and can come back much longer. Slew, capacitance and
 hold are repaired once more, with no margin, and the changed nets are routed
-again as in the closure stage, every clock wire held. The stage writes its
-changes (``recover/changes.tsv``).
+again as in the hold stage, with only the clock port nets' wires held. A
+clock wire that the router moves for a new neighbour cannot be put back over
+that neighbour, so the other clock nets take the router's wires. Where the
+router moved the trunk, the stage routes it again alone on Metal4 and Metal5,
+as the trunk stage does. The stage writes its changes
+(``recover/changes.tsv``).
 
 Power and area
 --------------
