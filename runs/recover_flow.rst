@@ -1,0 +1,116 @@
+Area recovery after the route
+=============================
+
+The base of the clock-tree and area run (``tree_area_flow.rst``) missed the area goal, 1,715,958 um2 of
+standard cells against 1,710,000, and the spares' check failed on the other cells of all three levels
+(1,686,051 um2 on the base against 1,680,000). The marker bits of the length mend added about 15,500 um2 in
+synthesis. This run adds a recovery stage after the closure stage (design plan, section Area recovery) and
+builds the base again from that stage on, then the ECO level and A1 on it, and signs all three off with
+one ``make signoff``.
+
+Where the area is
+-----------------
+
+On the base's final database the repairs had left 1,047 ``sg13g2_dlygate4sd3_1`` hold cells (17,097 um2;
+486, 211 and 370 from the clock-tree, global-route and hold stages), 12,560 ``sg13g2_buf_2`` (113,944 um2)
+from the fanout repair of placement, and 543 data buffers of ``sg13g2_buf_4`` and up outside the clock
+tree. The hold stage's 370 delay cells alone were 6,040 um2. Timed on the final extraction, 81 delay cells
+had at least 0.1 ns of fast-corner hold to spare beyond their own delay, and 779 others would keep 0.1 ns
+one size down.
+
+``repair_timing -recover_power 100`` on that database, with its setup margin at 0.30 ns and also with
+``-slack_margin 0.40``, resized the same 631 cells each time: 495 buffers became delay cells (252
+``sg13g2_buf_4`` to ``sg13g2_dlygate4sd2_1``, 243 ``sg13g2_buf_8`` and ``sg13g2_buf_16`` to
+``sg13g2_dlygate4sd3_1``), and the worst setup slack went from +0.315 to +0.229 ns and hold from +0.054 to
++0.035 ns on the estimate, for 4,966 um2. With the delay cells barred it took 112 ``sg13g2_buf_16`` and 134
+``sg13g2_buf_8`` straight to ``sg13g2_buf_2``, again to +0.229 ns, for 6,882 um2. The stage therefore sizes
+cells itself.
+
+First build (flow of 5ef0651)
+-----------------------------
+
+The first stage took every cell whose paths kept 0.40 ns of setup and whose net kept its slew under
+0.30 ns, largest saving first, and held every clock net's wire while the changed nets were routed, as the
+closure stage does. It removed 60 delay cells, took 631 to ``sg13g2_dlygate4sd2_1`` and 6,217 cells one
+size down (5,765 of them ``sg13g2_buf_2`` to ``sg13g2_buf_1``), and routed 10,495 nets again::
+
+   recover: delay cells removed 60, one size down 631
+   recover: round 1, 6217 of 12974 candidates one size down, 1699998 um2
+   recover: cells touched: 6849, nets to reroute: 10495
+   clock nets restored after routing: 363 of 3945
+
+The final report read 1,700,165 um2, but setup at +0.225 ns against the 0.40 ns that the stage had kept on
+the estimate. The worst path, in coder 1's packer, runs through ``_085455_`` (``sg13g2_mux2_1``), whose net
+``_018235_`` has two loads 0.8 mm apart. One of them went from ``sg13g2_buf_2`` to ``sg13g2_buf_1``, the
+net was routed again with the buffer's new pins and came back about 30% longer::
+
+      Cap     Slew    Delay     Time   Description
+    0.205    1.294    1.142    9.280 ^ _085455_/X (sg13g2_mux2_1)
+
+A detailed route of the stage's database, run only to check it (``detailed_route -droute_end_iter 1``),
+found 1,009 violations, 902 of them Metal2 shorts, nearly all between one of the 363 restored clock nets and
+a new signal wire; the same check on the signed-off base's database found 6. The router had moved those
+clock wires for the new neighbours, and putting them back laid them over the neighbours.
+
+Second build (flow of 47bf5c1)
+------------------------------
+
+A cell now keeps its size where any of its nets' pins span more than 150 um, the stage holds only the clock
+port nets' wires, as the hold stage does, and routes the trunk again alone where the router moved it::
+
+   recover: delay cells removed 61, one size down 523
+   recover: round 1, 4724 of 8145 candidates one size down, 1705135 um2
+   recover: round 2, 14 of 3428 candidates one size down, 1705102 um2
+   recover: round 3, 3 of 3417 candidates one size down, 1705097 um2
+   recover: cells touched: 5256, nets to reroute: 8507
+
+The route took seven rounds to no violations, and the antenna rounds added diodes on three, two and one
+pins. The router had moved the trunk net ``net38930``, which the stage then routed again alone on Metal4
+and Metal5 (16 guides). The same check by detailed route found 9 violations, all of the kind that it found
+on the signed-off base (6): spacing between the wide wires of ``clk_core`` and ``net38930`` and the supply
+rails or themselves, which KLayout's deck passes.
+
+.. table:: Base, final stage's report, slow corner
+
+   ================================ ======================= ======================= =======================
+   figure                           clock-tree and area run first build (5ef0651)   second build (47bf5c1)
+   ================================ ======================= ======================= =======================
+   setup WNS (ns)                   +0.315                  +0.225                  +0.304
+   hold WNS (ns)                    +0.054                  +0.054                  +0.055
+   port-register arrival (ns)       2.347 / 1.004           2.353 / 1.006           2.352 / 1.008
+   delay cells removed / smaller    n/a                     60 / 631                61 / 523
+   cells one size down              n/a                     6,217                   4,724
+   nets routed again                n/a                     10,495                  8,507
+   standard-cell area (um2)         1,715,958               1,700,165               1,705,139
+   other standard cells (um2)       1,686,051               1,670,258               1,675,232
+   ================================ ======================= ======================= =======================
+
+Of the second build's 4,724 cells, 4,618 went from ``sg13g2_buf_2`` to ``sg13g2_buf_1``, 38
+``sg13g2_a21oi_2`` and 68 other logic cells of size 2 to size 1, four ``sg13g2_buf_4`` to ``sg13g2_buf_2``
+and one ``sg13g2_buf_8`` to ``sg13g2_buf_4``. The span bar kept the large buffers ahead of the SRAM pins,
+which lie on long nets. The clock arrival at the port registers came 5 ps later at the slow corner than on
+the clock-tree and area run, since the clock nets that the router moved keep its wires; the trunk stage's
+loads were not trimmed again.
+
+Views against the database
+--------------------------
+
+``scripts/views_arcs.tcl`` read the base's ``func`` models of this build, each against its own corner's
+SPEF, at 15 fF::
+
+   views_arcs ebcot func slow: ebcot_func_slow.lib against ebcot_slow.spef, outputs at 15 fF
+   clock to output, ns      model rise/fall   as modelled max/min   as signed off max/min
+   t2_valid                 3.4515   3.2937       3.4342   3.2793         3.7280   3.2258
+   tr_valid                 3.1812   3.0799       3.1716   3.0716         3.4523   3.0286
+   clock tree, ns             model min/max   as modelled min/max   as signed off min/max
+   clk_core                 1.9252   2.4695       1.9252   2.4695         1.9394   2.7165
+   ring_clk                 0.5990   0.7767       0.5990   0.7767         0.6382   0.8919
+   views_arcs ebcot func fast: ebcot_func_fast.lib against ebcot_fast.spef, outputs at 15 fF
+   t2_valid                 1.4201   1.3592       1.4127   1.3529         1.5157   1.3146
+   tr_valid                 1.3307   1.2907       1.3257   1.2864         1.4244   1.2514
+   clk_core                 0.8470   1.1078       0.8470   1.1078         0.8340   1.1960
+   ring_clk                 0.2675   0.3386       0.2675   0.3386         0.2754   0.3791
+
+The "as signed off" columns are the script's timing of the database with the constraints' drivers and
+the 5% derates, as sign-off times it; the models leave out both, and the chip applies them with its own
+clock and drivers (``views_corners.rst``).
