@@ -321,9 +321,8 @@ within 20 ps of release 1.0's (2.333, 1.479 and 0.989 ns), so a chip balanced
 to 1.0 needs no change; 1.2's spare flip-flops hang on their own always-on
 clock gates and are balanced with the tree. Revision A1 edits no clock net:
 every ``clk_core`` sink of A1 lies within 3.4 ps of the ECO level's. The base
-of the clock-tree and area run after the length and loader mends, which is not
-signed off since it misses its area goal, keeps that window too, 10 ps under
-release 1.0's at the slow corner (``runs/tree_area_flow.rst``).
+of the area recovery run after the length and loader mends keeps that window
+too, 13 ps over release 1.0's at the slow corner (``runs/recover_flow.rst``).
 
 .. list-table:: Clock figures of the base, slow / typical / fast
    :header-rows: 1
@@ -332,23 +331,23 @@ release 1.0's at the slow corner (``runs/tree_area_flow.rst``).
    * - Figure
      - Release 1.1
      - Release 1.2 (A0)
-     - Clock-tree and area run (A0)
+     - Area recovery run (A0)
    * - ``clk_core`` insertion over all sinks (a)
      - 2.074 to 2.499 / not measured / 0.893 to 1.070 ns
      - 2.114 to 2.530 / not measured / 0.904 to 1.085 ns
-     - 2.040 to 2.571 / not measured / 0.875 to 1.125 ns
+     - 2.042 to 2.587 / not measured / 0.878 to 1.139 ns
    * - ``clk_core`` skew over all sinks (a)
      - 0.425 / not measured / 0.177 ns
      - 0.416 / not measured / 0.181 ns
-     - 0.531 / not measured / 0.249 ns
+     - 0.546 / not measured / 0.261 ns
    * - ``clk_core`` mean arrival at the port registers (b)
      - 2.335 / 1.482 / 0.993 ns
      - 2.350 / 1.491 / 0.998 ns
-     - 2.343 / 1.488 / 1.000 ns
+     - 2.346 / 1.491 / 1.003 ns
    * - Port register skew, ``clk_core`` (b)
      - 0.171 / 0.100 / 0.065 ns
      - 0.206 / 0.107 / 0.063 ns
-     - 0.159 / 0.095 / 0.064 ns
+     - 0.162 / 0.097 / 0.066 ns
    * - ``ring_clk`` mean arrival at the port registers (b)
      - 0.771 / 0.488 / 0.329 ns
      - 0.768 / 0.486 / 0.326 ns

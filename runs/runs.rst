@@ -65,6 +65,8 @@ stage. The DRC column is the detailed router's own count.
    tree_area_flow         global route    +0.537 g 0.00       +0.051 g         0         n/a       n/a
    tree_area_flow         hold check      +0.315 c 0.00       +0.036 c         n/a       0         n/a
    tree_area_flow         final           +0.315 s 0.00       +0.054 s         0         0         1,715,958
+   recover_first          final           +0.225 e 0.00       +0.054 e         0         0 p       1,700,165
+   recover_flow           final           +0.304 s 0.00       +0.055 s         0         0         1,705,139
    ====================== =============== ======== ========== ================ ========= ========= ===============
 
 The rows east_column_macros are commit 43835cb. The overflow of the first of them (*) comes from a
@@ -111,7 +113,7 @@ Records of the runs that decided something are ``place_first.rst``, ``place_rate
 ``place_timing_driven.rst``, ``grt_middle_band.rst`` (floorplan trials in global routing) and
 ``grt_antenna_stall.rst``, ``grt_flags_beside_samples.rst``, ``cts_clock_gate_clones.rst``,
 ``route_first.rst``, ``grt_vertical_capacity.rst``, ``signoff_first.rst``, ``closure_cells_grid.rst``, ``route_clean.rst``, ``postroute_trial.rst``, ``frontend_trial.rst``, ``closure_flow.rst``, ``power_breakdown.rst``, ``recovery_flow.rst``, ``mutants_patience.rst``, ``mutants_proofs.rst``, ``spares.rst``,
-``release12_flow.rst`` and ``a1_patch.rst``. The per-unit cell count and the choice of ``NUM_CODERS`` are in ``cells.rst``. The first hand-off views, written from
+``release12_flow.rst``, ``a1_patch.rst``, ``mends_flow.rst``, ``tree_area_flow.rst`` and ``recover_flow.rst``. The per-unit cell count and the choice of ``NUM_CODERS`` are in ``cells.rst``. The first hand-off views, written from
 the final database of 508dd36, are checked in ``views_trial.rst``.
 The views of the closure run's base are read back by ``scripts/views_readback.tcl`` in
 ``views_readback.rst``, which also records why the netlist view keeps the antenna diodes since 37ec71b. The views on each
@@ -140,6 +142,12 @@ signed off (``release12_flow.rst``, sections First release run and Release run).
 The rows tree_area_flow are the base of the clock-tree and area run (``tree_area_flow.rst``), the flow of
 bc80274 from the clock-tree stage on the placement of the build after the mends; its final row reads the
 sign-off run (s).
+
+The rows recover_first and recover_flow are the recovery stage on the closure database of tree_area_flow
+(``recover_flow.rst``): recover_first the flow of 5ef0651, timed by the final stage's report on its own
+extraction (e), whose route the router called clean but a later detailed route of it found 1,009
+violations (p); recover_flow the flow of 47bf5c1 in ``make signoff``, whose final row reads the sign-off
+run (s).
 
 The release run (``make signoff`` from a fresh clone of 37ec71b, tag ``v1.0``) rebuilt the closure_flow rows
 byte for byte at the global and detailed route and gave the same sign-off figures; it is recorded in
