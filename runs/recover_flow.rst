@@ -114,3 +114,26 @@ SPEF, at 15 fF::
 The "as signed off" columns are the script's timing of the database with the constraints' drivers and
 the 5% derates, as sign-off times it; the models leave out both, and the chip applies them with its own
 clock and drivers (``views_corners.rst``).
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran at 3280a73 with the default thread counts in the build folder
+of the clock-tree and area run, from 02:11: the stages up to the closure stage were current by content
+hash and did not run, so the base's synthesis, floorplan and placement are those of the build after the
+mends (``THREADS=10``) and its later stages up to the closure stage those of the clock-tree and area run.
+The base's run read::
+
+   PASS  drc          3 of 3 items passed, 3653 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS ebcot: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+with setup +0.304 ns and hold +0.055 ns, 107.45 mW on the workload (107.69 mW before, 0.24 mW less from the
+weaker buffers), 1,705,139 um2 of standard cells, a mean ``clk_core`` arrival of 2.3463 ns at the port
+registers (2.3426 ns before), clock skew 0.546 ns, port-register skew 0.162 ns and IR drop 0.47% on VDD and
+0.31% on VSS. The mutation check's 56 proofs again held ``prlimit --cpu=20`` and its 16 analyses
+``prlimit --cpu=43``. The project's own checks passed on the base, the spares' check among them::
+
+   PASS clock_tree slow insertion 2.042-2.587 ns spread 0.546 ns, fast insertion 0.878-1.139 ns spread 0.261 ns (limits 3.0 and 0.6 ns)
+   PASS spares 1744 cells in 109 islands, 29907 um2, farthest flop 189.2 um
+   spare area 29907 um2 (limit 30000), other standard cells 1675232 um2 (limit 1680000)
