@@ -269,9 +269,8 @@ proc resize_clock_leaves {keep span report} {
   }
 
   # branches whose loads are all resized leaves
-  # A branch whose leaves lie more than twice a leaf's span apart keeps its cell. One that reached a leaf
-  # 600 um away (a net of 1,095 um) was 70 ps slower as sg13g2_buf_8, and its five leaves were the latest
-  # sinks of the tree.
+  # A branch whose leaves lie more than twice a leaf's span apart keeps its cell: as sg13g2_buf_8 such a
+  # branch is about 70 ps slower than its neighbours on a net of 1 mm.
   set branches 0
   foreach net $clock_nets {
     set driver [clock_driver $net]
@@ -289,10 +288,10 @@ proc resize_clock_leaves {keep span report} {
 
 # Leaves of the gate tree at sg13g2_buf_8
 # The tree builder drives the clock gates from sg13g2_buf_4 leaves, three or four gates over about 120 um,
-# and each such leaf and the weak gate behind its slow edge took about 550 ps of the insertion. Every branch
-# behind a gate was balanced to that. A leaf whose loads are all clock gates goes to sg13g2_buf_8, so that
-# the gated branches, which hold all but a few of the port registers, come early enough for the trunk stage
-# to trim them with loads. Returns the number of leaves resized.
+# and such a leaf and the weak gate behind its slow edge take about 550 ps of the insertion, to which every
+# other branch is balanced. A leaf whose loads are all clock gates goes to sg13g2_buf_8, so that the gated
+# branches, which hold all but a few of the port registers, come early enough for the trunk stage to trim
+# them with loads. Returns the number of leaves resized.
 proc resize_gate_leaves {gate_cell report} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_buf_8]
@@ -335,10 +334,10 @@ proc resize_spare_roots {report} {
 }
 
 # Delay buffers of the tree builder at sg13g2_buf_4
-# The tree builder pads its early branches with sg13g2_buf_16 delay buffers (140 on the build after the
-# length and loader mends, 6,350 um2). Where such a buffer drives a net of at most `span` um, it is a delay
-# element and not a repeater, and sg13g2_buf_4 gives about the same delay in a third of the area. The early
-# gates below are measured after this swap. Returns the number of buffers resized.
+# The tree builder pads its early branches with sg13g2_buf_16 delay buffers. Where such a buffer drives a
+# net of at most `span` um, it is a delay element and not a repeater, and sg13g2_buf_4 gives about the same
+# delay in a third of the area. The early gates below are measured after this swap. Returns the number of
+# buffers resized.
 proc resize_delay_buffers {span report} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_buf_4]
@@ -355,13 +354,13 @@ proc resize_delay_buffers {span report} {
 }
 
 # Delay buffers ahead of early clock gates
-# The tree builder balances a gate's branch against the others only coarsely. On the build after the length
-# and loader mends, one merge gate clone hung directly on a branch buffer, without the leaf that the other
-# gates have, and its 56 flip-flops came 0.3 ns before the bulk of the tree at the slow corner, the earliest
-# sinks. The sinks behind each clk_core gate are timed on the placement's parasitics, and a gate whose mean
-# arrival lies more than `threshold` ns below the median of every clk_core register gets a buffer ahead of
-# its clock pin, up to `rounds` of them. A buffer behind the weak gate would speed it up instead. Spare gates
-# are left, since their flip-flops have no timed path. Returns the number of buffers added.
+# The tree builder balances a gate's branch against the others only coarsely, and a gate clone that hangs
+# directly on a branch buffer, without the leaf that the other gates have, clocks its flip-flops up to
+# 0.3 ns before the bulk of the tree at the slow corner. The sinks behind each clk_core gate are timed on the
+# placement's parasitics, and a gate whose mean arrival lies more than `threshold` ns below the median of
+# every clk_core register gets a buffer ahead of its clock pin, up to `rounds` of them. A buffer behind the
+# weak gate would speed it up instead. Spare gates are left, since their flip-flops have no timed path.
+# Returns the number of buffers added.
 proc delay_early_gates {gate_cell buffer_cell threshold rounds report} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_cell]

@@ -8,12 +8,11 @@ set step [expr {[info exists ::env(RECOVER_STEP)] ? $::env(RECOVER_STEP) : "repa
 # the extracted wires no longer need are removed, those with hold to spare go one size down, and logic
 # cells and data buffers go down one size at a time where every path through them keeps recover_setup of
 # setup slack and no pin on the net goes above recover_slew. The margins are those of the hold stage, with
-# 0.10 ns more setup, since the repair on extracted wires lost up to 0.10 ns once its nets were routed. The
-# slew bar keeps the SRAM inputs well inside their 0.6 ns limit, which weaker buffers broke in the power
-# recovery tried for release 1.1. Cells on clock nets, registers, port buffers and cells held by the flow
-# keep their size, and so does every cell on a net whose pins span more than recover_span: such a net is
-# routed again once its pins move, and a 0.8 mm net of coder 1's packer came back 30% longer and took the
-# worst setup slack from 0.40 to 0.225 ns.
+# 0.10 ns more setup, since a repair on extracted wires loses up to 0.10 ns once its nets are routed. The
+# slew bar keeps the SRAM inputs well inside their 0.6 ns limit. Cells on clock nets, registers, port
+# buffers and cells held by the flow keep their size, and so does every cell on a net whose pins span more
+# than recover_span: such a net is routed again once its pins move and can come back far longer, which no
+# setup margin on the old wire covers.
 set recover_setup 0.40
 set recover_hold 0.10
 set recover_guard 0.02
@@ -233,8 +232,7 @@ if {[info exists ::env(RECOVER_TRIAL)]} {
 
 # detailed route of the changed nets
 # Only the clock port nets' wires are held, as in the hold stage: a clock wire that the router moves for a
-# new neighbour cannot be put back. In a trial that held every clock net, 363 of them were put back over the
-# new wires, and a detailed route of the result found 902 shorts on Metal2.
+# new neighbour cannot be put back over that neighbour without a short.
 set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : $threads}]
 set iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 30}]
 set trunk [lmap net [$block getNets] {
