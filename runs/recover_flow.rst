@@ -128,8 +128,8 @@ The base's run read::
    PASS  goals        7 of 7 items passed, 0 s
    SIGNOFF PASS ebcot: 30 passed; not applicable: frozen, rebuilt, levels, record
 
-with setup +0.304 ns and hold +0.055 ns, 107.45 mW on the workload (107.69 mW before, 0.24 mW less from the
-weaker buffers), 1,705,139 um2 of standard cells, a mean ``clk_core`` arrival of 2.3463 ns at the port
+with setup +0.304 ns and hold +0.055 ns, 107.45 mW on the workload (107.69 mW before),
+1,705,139 um2 of standard cells, a mean ``clk_core`` arrival of 2.3463 ns at the port
 registers (2.3426 ns before), clock skew 0.546 ns, port-register skew 0.162 ns and IR drop 0.47% on VDD and
 0.31% on VSS. The mutation check's 56 proofs again held ``prlimit --cpu=20`` and its 16 analyses
 ``prlimit --cpu=43``. The project's own checks passed on the base, the spares' check among them::
@@ -137,3 +137,40 @@ registers (2.3426 ns before), clock skew 0.546 ns, port-register skew 0.162 ns a
    PASS clock_tree slow insertion 2.042-2.587 ns spread 0.546 ns, fast insertion 0.878-1.139 ns spread 0.261 ns (limits 3.0 and 0.6 ns)
    PASS spares 1744 cells in 109 islands, 29907 um2, farthest flop 189.2 um
    spare area 29907 um2 (limit 30000), other standard cells 1675232 um2 (limit 1680000)
+
+The ECO level was built beside the base's sign-off and its sign-off ran beside the base's and then beside
+A1's. It read ``SIGNOFF PASS ebcot_eco: 30 passed``, with setup +0.304 ns, hold +0.055 ns, 107.52 mW and
+DRC 0 in 3,554 s. Its own checks all passed::
+
+   PASS eco_clock_tree slow insertion 2.045-2.588 ns against 2.042-2.587, spread 0.543 against 0.546 ns, 13901 sinks, extracted; fast insertion 0.880-1.140 ns against 0.878-1.139, spread 0.259 against 0.261 ns, 13901 sinks, extracted (tolerance 20.0 ps)
+   PASS eco_disturbance added 384, moved 89, together 473 of 88405 base instances (0.54%, limit 3.0%); resized 0, removed 0
+   spare area 29907 um2 (limit 30000), other standard cells 1679478 um2 (limit 1680000)
+
+A1's stage ran on the ECO level's database beside the base's sign-off. As on the clock-tree and area run,
+its first two attempts left five and three violations of the branch route, and the third passed with the
+same eight spares set aside, adding shapes on Via1 to Via3 and Metal2 to Metal4 only. A1's sign-off started
+once the base's own checks had ended and read ``SIGNOFF PASS ebcot_a1: 30 passed``, with DRC 0 in 3,575 s and
+every frozen item unchanged. Its own checks all passed::
+
+   PASS a1_clock_tree slow 13901 sinks, largest change +0.0034 ns at u_merge.stage_data[860]_reg/CLK; fast 13901 sinks, largest change +0.0010 ns at u_merge.stage_data[799]_reg/CLK (tolerance 20.0 ps)
+   spare area 29653 um2 (limit 30000), other standard cells 1679732 um2 (limit 1680000)
+
+``make signoff`` ended at 04:30 with exit status 0, 2 h 19 min after it started; the recovery stage, the
+final stage and the GDS had taken 38 minutes before it. Two sign-off runs side by side, each in its DRC,
+left at least 6 GB of the machine's 47 GB free.
+
+.. table:: Sign-off verdicts of the area recovery run
+
+   ========== ================= ========= ========== ========= ================== =============================
+   level      verdict           power     setup      hold      standard cells     own checks
+   ========== ================= ========= ========== ========= ================== =============================
+   base       PASS, 30 passed   107.45 mW +0.304 ns  +0.055 ns 1,705,139 um2      all pass
+   ECO level  PASS, 30 passed   107.52 mW +0.304 ns  +0.055 ns 1,709,384 um2      all pass
+   A1         PASS, 30 passed   107.53 mW +0.304 ns  +0.055 ns 1,709,384 um2      all pass
+   ========== ================= ========= ========== ========= ================== =============================
+
+The margins are thin in three places: the ECO level's and A1's other cells lie 522 and 268 um2 under the
+spares' check's 1,680,000 um2, and the base's mean port-register arrival 7 ps under the goal's 2.353 ns.
+
+Not run: a ``make signoff`` of one thread count from an empty build folder, the release bars, and a
+timing of the delay cells' slow-corner delay in the recovery stage, which takes 2.2 times the fast corner's.
