@@ -156,8 +156,8 @@ every frozen item unchanged. Its own checks all passed::
    spare area 29653 um2 (limit 30000), other standard cells 1679732 um2 (limit 1680000)
 
 ``make signoff`` ended at 04:30 with exit status 0, 2 h 19 min after it started; the recovery stage, the
-final stage and the GDS had taken 38 minutes before it. Two sign-off runs side by side, each in its DRC,
-left at least 6 GB of the machine's 47 GB free.
+final stage and the GDS had taken 38 minutes before it. In the few readings of memory taken while two
+sign-off runs were in their DRC, at least 11 GB of the machine's 47 GB stayed available.
 
 .. table:: Sign-off verdicts of the area recovery run
 
