@@ -11,12 +11,13 @@ one ``make signoff``.
 Where the area is
 -----------------
 
-On the base's final database the repairs had left 1,047 ``sg13g2_dlygate4sd3_1`` hold cells (17,097 um2;
-486, 211 and 370 from the clock-tree, global-route and hold stages), 12,560 ``sg13g2_buf_2`` (113,944 um2)
+On the base's final database the repairs had left 1,067 hold buffers (486, 211 and 370 from the clock-tree,
+global-route and hold stages), 1,047 of them ``sg13g2_dlygate4sd3_1`` (17,097 um2), 12,560 ``sg13g2_buf_2`` (113,944 um2)
 from the fanout repair of placement, and 543 data buffers of ``sg13g2_buf_4`` and up outside the clock
 tree. The hold stage's 370 delay cells alone were 6,040 um2. Timed on the final extraction, 81 delay cells
 had at least 0.1 ns of fast-corner hold to spare beyond their own delay, and 779 others would keep 0.1 ns
-one size down.
+at both corners one size down, by the library's step of about 0.13 ns (fast) and 0.30 ns (slow) between
+the two sizes.
 
 ``repair_timing -recover_power 100`` on that database, with its setup margin at 0.30 ns and also with
 ``-slack_margin 0.40``, resized the same 631 cells each time: 495 buffers became delay cells (252
