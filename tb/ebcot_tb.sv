@@ -1600,6 +1600,72 @@ module ebcot_tb;
     $display("%0.3f ns: TRUNCATED of group %0d read before and after a %s reset", $realtime, group, ring_side ? "ring" : "core");
   endtask
 
+  // core resets while every coder sends words
+  localparam int BUSY_RESETS = 96;
+  localparam int BUSY_WAIT_CYCLES = 30000;
+  int busy_resets = 0;
+  int busy_resets_shown = 0;
+
+  // every coder is idle after a core reset, and the loader takes the lowest idle one, so the first num_coders
+  // blocks go to distinct coders unless one of them finishes before the last is taken
+  function automatic bit coders_shown(input int first);
+    if (first + num_coders > total_blocks) return 1'b0;
+    for (int block = first; block < first + num_coders; block++) begin
+      if (!block_started[block] || block_position[block] == 0) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // each reset comes one cycle later than the one before, counted from the first tier-2 word of the last coder to
+  // get a block. A stale word kept through a reset would go out ahead of its coder's next words, so the next
+  // reset waits until every coder has sent a word.
+  task automatic busy_reset_phase();
+    int first;
+    longint deadline;
+    bit taken [];
+    enable_wanted = enable_mask();
+    while (ring_enable_model != enable_mask() || ring_edge_count < enable_change_edge + CROSSING_RING_CYCLES) @(posedge clk_core);
+    for (int step = 0; step <= BUSY_RESETS; step++) begin
+      if (step > 0) repeat (step - 1) @(posedge clk_core);
+      wait_core_phase(off_edge_fraction());
+      assert_core_reset();
+      budget_override_active = 1'b0;
+      first = source_block;
+      #(real'(CORE_RESET_MIN_CYCLES) * period_ns);
+      wait_core_phase(off_edge_fraction());
+      release_core_reset();
+      busy_resets++;
+
+      taken = new[num_coders];
+      deadline = core_edge_count + BUSY_WAIT_CYCLES;
+      while (!coders_shown(first) && core_edge_count < deadline) begin
+        @(posedge clk_core);
+        for (int k = 0; k < num_coders && first + k < total_blocks; k++) begin
+          if (block_started[first + k] && !taken[k]) begin
+            taken[k] = 1'b1;
+            for (int earlier = 0; earlier < k; earlier++) begin
+              if (block_t2_done[first + earlier]) fail($sformatf("busy reset %0d: block %0d was taken after block %0d had finished, so a coder may have had no block", step, first + k, first + earlier));
+            end
+
+            // the first group's budget is written back once every coder has a block, so that the group can
+            // start at once after the next reset
+            if (k == num_coders - 1 && step < BUSY_RESETS) begin
+              budget_override = group_budget(group_of(first));
+              budget_override_active = 1'b1;
+            end
+          end
+        end
+      end
+      if (!coders_shown(first)) begin
+        fail($sformatf("busy reset %0d: blocks %0d to %0d sent no tier-2 word within %0d cycles", step, first, first + num_coders - 1, BUSY_WAIT_CYCLES));
+        budget_override_active = 1'b0;
+        return;
+      end
+      busy_resets_shown++;
+    end
+    $display("%0d core resets while every coder sent words, one to start and then at 0 to %0d cycles after a tier-2 word, %0d of them followed by a tier-2 word of every coder", busy_resets, BUSY_RESETS - 1, busy_resets_shown);
+  endtask
+
   initial begin : reset_controller
     while (!run_started) #(10.0);
     if (!(test_is("reset_core") || test_is("reset_ring") || test_is("reset_both") || test_is("ring"))) begin
@@ -1608,7 +1674,10 @@ module ebcot_tb;
       int count;
       count = test_is("ring") ? 3 : reset_count;
       while (!(sequencer_ready && first_beat_time >= 0.0)) @(posedge clk_core);
-      if (test_is("reset_core")) truncated_reset_check(1'b0);
+      if (test_is("reset_core")) begin
+        truncated_reset_check(1'b0);
+        busy_reset_phase();
+      end
       if (test_is("reset_ring") || test_is("ring")) truncated_reset_check(1'b1);
       repeat ($urandom_range(100, 2000)) @(posedge clk_core);
       for (int index = 0; index < count; index++) begin
@@ -2113,7 +2182,7 @@ module ebcot_tb;
     if (!$value$plusargs("resets=%d", reset_count)) reset_count = 48;
     if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 1;
     if (!$value$plusargs("verbose=%d", verbose)) verbose = 0;
-    if (!$value$plusargs("limit_us=%f", limit_us)) limit_us = 4000.0;
+    if (!$value$plusargs("limit_us=%f", limit_us)) limit_us = test_is("reset_core") ? 6000.0 : 4000.0;
     if (!$value$plusargs("idle_limit=%d", idle_limit)) idle_limit = 60000;
     if (!$value$plusargs("held_resets=%d", held_resets)) held_resets = 1;
     if (!$value$plusargs("stall_cycles=%d", stall_cycles)) stall_cycles = 20000;
@@ -2197,6 +2266,7 @@ module ebcot_tb;
       $display("tier-2 words in the first 600 cycles after the stall: %0d", burst_after_stall);
       if (burst_after_stall < 300) fail("the stall did not fill the merge FIFO");
     end
+    if (test_is("reset_core") && busy_resets_shown != BUSY_RESETS + 1) fail($sformatf("%0d of %0d busy core resets were followed by a tier-2 word of every coder", busy_resets_shown, BUSY_RESETS + 1));
     if (resets_done > 0) begin
       $display("accesses in the first cycle after a reset: %0d core, %0d ring, of %0d resets", core_accesses_after_reset, ring_accesses_after_reset, resets_done);
       if ((test_is("reset_core") || test_is("reset_both")) && core_accesses_after_reset < resets_done / 2) fail("too few beats offered in the first cycle after a core reset");
