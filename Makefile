@@ -109,7 +109,7 @@ $(BUILD)/$(1)/report.done: $(BUILD)/$(1)/report.sha
 	@touch $$@
 endef
 $(eval $(call later_stage,cts,place,flow/clock_gates.tcl))
-$(eval $(call later_stage,grt,cts,flow/wire_rc.tcl flow/extract.tcl))
+$(eval $(call later_stage,grt,cts,flow/wire_rc.tcl flow/extract.tcl flow/incremental.tcl))
 $(eval $(call later_stage,route,grt,,$(ROUTE_SETTINGS)))
 
 # repair on the extracted wires of the route: extraction rewrites the routed wires, so it runs in a session
@@ -170,7 +170,8 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/report.done
 	@grep -i "warn\|error" $(BUILD)/final/gds.log | head -5 || true
 
 # full sign-off on the routed layout, then the project's own checks; each check runs even when an earlier one
-# fails, and the target fails if any did. The ECO revision and revision A1 are built one after the other
+# fails, and the target fails if any did. The strict antenna checks start as soon as each level's GDS is there,
+# and each level's own checks wait for its verdict. The ECO revision and revision A1 are built one after the other
 # meanwhile, since A1 starts from the ECO's database, and the ECO's sign-off follows at once, beside the
 # base's; A1's starts once the base's has ended. A sign-off run of this block holds about 21 GB in its DRC
 # (7.5 GB of its own, 11 GB in four KLayout runs, 2 GB in Magic), so two of them leave a few GB of the
@@ -178,8 +179,11 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/report.done
 # is in build/signoff/ebcot_revisions.log.
 signoff: $(BUILD)/final/$(DESIGN).gds
 	@mkdir -p build/signoff; rm -f build/signoff/revisions.status; status=0; \
+	$(MAKE) --no-print-directory antenna-$(DESIGN) > build/signoff/antenna_$(DESIGN).log 2>&1 & \
 	{ $(MAKE) --no-print-directory revisions; echo $$? > build/signoff/revisions.status; \
-	  test "$$(cat build/signoff/revisions.status)" = 0 && $(MAKE) --no-print-directory signoff-eco-run; } \
+	  test "$$(cat build/signoff/revisions.status)" = 0 && \
+	  { $(MAKE) --no-print-directory -j2 antenna-$(DESIGN)_eco antenna-$(DESIGN)_a1 > build/signoff/antenna_revisions.log 2>&1 & \
+	    $(MAKE) --no-print-directory signoff-eco-run; }; } \
 	  > build/signoff/$(DESIGN)_revisions.log 2>&1 & revisions=$$!; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -198,6 +202,7 @@ own-checks:
 	env UTILIZATION_ODB=$(BUILD)/floorplan/$(DESIGN).odb $(OPENROAD) scripts/utilization.tcl || status=1; \
 	env SPARES_ODB=$(BUILD)/final/$(DESIGN).odb $(OPENROAD) scripts/spares.tcl || status=1; \
 	env READBACK_REVISION=$(DESIGN) PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) scripts/views_readback.tcl || status=1; \
+	$(MAKE) --no-print-directory antenna-$(DESIGN) || status=1; \
 	exit $$status
 
 check-floorplan: $(BUILD)/place/done
@@ -333,6 +338,7 @@ own-checks-eco:
 	  || status=1; \
 	env SPARES_ODB=$(ECO_BUILD)/final/$(DESIGN).odb $(OPENROAD) scripts/spares.tcl || status=1; \
 	env READBACK_REVISION=$(DESIGN)_eco PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) scripts/views_readback.tcl || status=1; \
+	$(MAKE) --no-print-directory antenna-$(DESIGN)_eco || status=1; \
 	exit $$status
 
 # revision A1: the RTL with its define synthesized alone, and a metal-only fix on the integrated A0's routed
@@ -385,7 +391,25 @@ own-checks-a1:
 	  || status=1; \
 	env SPARES_ODB=$(A1_BUILD)/final/$(DESIGN).odb SPARES_USED=1 $(OPENROAD) scripts/spares.tcl || status=1; \
 	env READBACK_REVISION=$(DESIGN)_a1 PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) scripts/views_readback.tcl || status=1; \
+	$(MAKE) --no-print-directory antenna-$(DESIGN)_a1 || status=1; \
 	exit $$status
+
+# strict antenna check of each revision's GDS (scripts/antenna_strict.py)
+# The verdict is kept with the hash of its inputs and reused while they stay the same, and a lock lets a
+# check started early by make signoff finish before the level's own checks read it.
+ANTENNA_THREADS ?= 4
+.PHONY: antenna-selftest
+antenna-selftest:
+	tests/antenna/run.sh build/antenna_selftest
+
+define antenna_rule
+.PHONY: antenna-$(1)
+antenna-$(1):
+	@mkdir -p build/$(1)/final/antenna_strict
+	@flock build/$(1)/final/antenna_strict/lock python3 scripts/antenna_strict.py build/$(1)/final/$(DESIGN).gds \
+	  --out build/$(1)/final/antenna_strict --name $(1) --threads $(ANTENNA_THREADS) --keep
+endef
+$(foreach revision,$(DESIGN) $(DESIGN)_eco $(DESIGN)_a1,$(eval $(call antenna_rule,$(revision))))
 
 # the two revisions' databases and views, built without sign-off
 .PHONY: revisions

@@ -1322,6 +1322,36 @@ buffers against 1,131 at 0.10 ns (``tree_area_flow.rst``). Release 1.0 used a sc
 derived from a route of an earlier netlist (36a2987) with the mean ratio of
 wire capacitance and route length, and margins of 20%, 0.10 ns and 0.10 ns.
 
+Antennas at the SRAM pins
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macro's own wire to an SRAM input takes up to 82 of the kit's antenna
+ratio of 200 (the views' largest cumulative ratio), and ``check_antennas``
+does not see the metal and gates inside the macro. The kit's rule counts a
+layer's metal until the layer that joins the driver or a diode to the gate,
+and the kit's antenna deck passes a driver that only a higher metal joins. A
+route that climbs to Metal3 between a driver and an SRAM address pin and comes
+down beside the macro can therefore break the rule in the GDS while both pass
+it. Before the global route the
+global-route stage places an ``sg13g2_antennanp`` diode beside every SRAM
+input that a logic cell drives and beside every gate input that an SRAM output
+drives (990 pins on the clock-tree stage's database), and legalizes the
+diodes alone. Most land within 15 um of their pin, and the most crowded up to
+30 um. The hold, closure and recovery stages add a diode wherever their
+changes leave such a pin without one within 30 um, such as a hold buffer in
+front of an SRAM input. Tied inputs get none, since each tie net joins up to
+eight SRAM inputs within 70 um, whose gates together keep it far below the
+ratio. The diodes add about 5,400 um2 of standard cells.
+
+``scripts/antenna_strict.py`` checks each level's GDS, with the metal and
+gates inside the macros, with a copy of the kit's antenna deck made strict in
+that way: a layer's metal counts while no diffusion has joined the gate up to
+that layer. Its ratios from 200 to 220 are listed and accepted, and any higher
+ratio or any other antenna rule fails the check. ``tests/antenna/run.sh`` runs
+it on small layouts: a bare gate under a long Metal2 wire and one whose diode
+joins only over Metal3 fail, and a gate with its diode on Metal1 and one at a
+ratio of 210 pass.
+
 Repair on extracted wires
 -------------------------
 

@@ -124,6 +124,7 @@ dict for {inst_name entry} $weak {
   puts $changes [format "%s\tbuffered by %s\t%.3f" $inst_name $name $slew]
 }
 close $changes
+macro_pin_diodes $block closure_macro_antenna
 global_connect
 set touched [touched_since $block $base_state]
 legalise $block $touched

@@ -10,6 +10,13 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 set_dont_use [concat $dont_use sg13g2_buf_1]
 
+# antenna diodes at the SRAMs' pins
+source $flow_dir/incremental.tcl
+set block [ord::get_db_block]
+set diodes [macro_pin_diodes $block macro_antenna]
+global_connect
+legalise $block $diodes
+
 # global route
 # Metal2 keeps 40% of its tracks back for the access to the cells' pins: at 0.10 the detailed route left
 # about 210,000 shorts and spacing violations on Metal2. The vertical capacity is short, so Metal4 stays

@@ -65,6 +65,8 @@ if {$step eq "extract"} {
 
   # hold, keeping the setup margin
   repair_timing -hold -hold_margin 0.1 -setup_margin $setup_margin -max_buffer_percent 2
+  macro_pin_diodes $block hold_macro_antenna
+  global_connect
   legalise $block [touched_since $block $base_state]
   report_worst_slack -max > $out/repaired.txt
   report_worst_slack -min >> $out/repaired.txt

@@ -78,6 +78,60 @@ proc add_diodes {block pins prefix} {
 }
 set ::diode_count 0
 
+# a diode beside each SRAM input and beside each gate that an SRAM output drives
+# The kit's rule counts the metal inside the macro, and a driver only from the layer that joins it, so these
+# nets can break the rule in the GDS while check_antennas passes. Tied inputs are left out, since a tie net
+# joins up to eight SRAM inputs within 70 um, whose gates together keep it far below the ratio. Legalisation
+# puts a few diodes up to 30 um from a crowded pin, which still counts as beside it.
+proc macro_pin_diodes {block prefix} {
+  set reach [dbu 30.0]
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set drivers {}
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          lappend drivers [[[$other getInst] getMaster] getName]
+        }
+      }
+      if {[$iterm isInputSignal] && [lsearch -glob $drivers sg13g2_tie*] < 0} {
+        lappend pins $iterm
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          set master [[$load getInst] getMaster]
+          if {[$load isInputSignal] && ![$master isBlock] && [$master getName] ne "sg13g2_antennanp"} {
+            lappend pins $load
+          }
+        }
+      }
+    }
+  }
+
+  set missing {}
+  foreach pin $pins {
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set found 0
+    foreach other [[$pin getNet] getITerms] {
+      if {[[[$other getInst] getMaster] getName] ne "sg13g2_antennanp"} continue
+      set diode [$other getBBox]
+      if {abs(([$diode xMin] + [$diode xMax]) / 2 - $x) + abs(([$diode yMin] + [$diode yMax]) / 2 - $y) <= $reach} {
+        set found 1
+        break
+      }
+    }
+    if {!$found} {
+      lappend missing $pin
+    }
+  }
+  puts "$prefix: [llength $pins] pins at the SRAMs, [llength $missing] without a diode beside them"
+  return [add_diodes $block $missing $prefix]
+}
+
 # gate pins of the nets whose pins span more than the given length
 proc long_net_inputs {nets span} {
   set pins {}

@@ -219,6 +219,7 @@ close $changes
 # slew and capacitance of the weaker drivers, and any hold miss
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 0.0 -setup_margin 0.30 -max_buffer_percent 2
+macro_pin_diodes $block recover_macro_antenna
 global_connect
 set touched [touched_since $block $base_state]
 legalise $block $touched
