@@ -37,3 +37,31 @@ word, and each waits until every coder has sent a tier-2 word. On the mutant cop
 In a probe copy of the RTL, 4 of the phase's 97 resets hit a captured word at the default seed, and 6 to 13
 at seeds 11 to 19, on each of which the mutant failed. The bench's twelve runs took 24 to 27 s of
 simulation together, against 14 to 22 s before.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran at b75e581 (flow of a54bf8a) from an empty build folder at the
+default thread counts. The base took 4 h 1 min from the empty folder to its GDS, the recovery stage's route
+alone about 50 minutes. The base's run read::
+
+   PASS  drc          3 of 3 items passed, 9072 s
+   FAIL  goals        5 of 8 items passed, 0 s
+   SIGNOFF FAIL ebcot (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt, levels, record
+
+The goals that failed are the standard-cell area, 1,711,041 um2 against 1,710,000, and the mean
+``clk_core`` arrival at the port registers, 2.3561 ns against 2.353 ns. Both had pending rows, but the
+arrival's row named ``clock_latency_ns`` where the item is ``clock_latency_ns/max``, so the check failed on
+the row as well; the row is named correctly since. Setup was +0.387 ns at the slow corner and power 107.51 mW.
+The base's own checks passed except the spares' check, on 1,681,134 um2 of other cells against 1,680,000.
+The clock tree spread over 0.527 ns at the slow corner and 0.263 ns at the fast one.
+
+The ECO level read ``SIGNOFF PASS ebcot_eco: 30 passed``; its own checks passed except the spares' check,
+on 1,685,353 um2 of other cells. A1's sign-off had run for two hours and not ended when this record was
+written, so ``runs/signoff.csv`` holds this run's rows for the base and the ECO level and the area recovery
+run's for A1.
+
+The strict antenna check passed on all three GDS files, with no gate over 220 and the same four gates from
+200.3 to 200.5: two of ``u_hull.bank_data[52]_reg`` at 200.5 on Metal2 and two of ``_121180_``
+(``sg13g2_mux2_1``, on ``start_tag[9]``'s fan-out) at 200.3 on Metal3, none on an SRAM net. Each run took
+38 to 46 minutes and up to 4.5 GB. A continuous-integration trial of a54bf8a passed all ten steps.

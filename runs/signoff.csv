@@ -8,19 +8,19 @@ ebcot,bench_planes13_samples_per_us,24.009
 ebcot,bench_workload_end_ns,1.57071e+06
 ebcot,bench_workload_samples_per_us,31.333
 ebcot,bench_workload_start_ns,1994.9
-ebcot,cell_area_um2,1.70514e+06
+ebcot,cell_area_um2,1.71104e+06
 ebcot,core_area_um2,4.53117e+06
 ebcot,die_area_um2,4.62579e+06
 ebcot,excepted_endpoints,21842
 ebcot,exceptions,20
-ebcot,hold_slack_ns,0.054861
+ebcot,hold_slack_ns,0.083168
 ebcot,max_delays_ns,8.695
 ebcot,period_ns,8.695
-ebcot,power_mw,107.451
-ebcot,setup_slack_ns,0.304099
+ebcot,power_mw,107.509
+ebcot,setup_slack_ns,0.387296
 ebcot,synth_cells,78288
 ebcot,timed_endpoints,79572
-ebcot,wire_length_um,4.85803e+06
+ebcot,wire_length_um,4.85943e+06
 ebcot_a1,bench_cycles,180416
 ebcot_a1,bench_mq_decisions_per_cycle,0.8212
 ebcot_a1,bench_paced_mq_decisions_per_cycle,0.4642
@@ -52,16 +52,16 @@ ebcot_eco,bench_planes13_samples_per_us,24.009
 ebcot_eco,bench_workload_end_ns,1.57071e+06
 ebcot_eco,bench_workload_samples_per_us,31.333
 ebcot_eco,bench_workload_start_ns,1994.9
-ebcot_eco,cell_area_um2,1.70938e+06
+ebcot_eco,cell_area_um2,1.71526e+06
 ebcot_eco,core_area_um2,4.53117e+06
 ebcot_eco,die_area_um2,4.62579e+06
 ebcot_eco,excepted_endpoints,21842
 ebcot_eco,exceptions,20
-ebcot_eco,hold_slack_ns,0.054861
+ebcot_eco,hold_slack_ns,0.084389
 ebcot_eco,max_delays_ns,8.695
 ebcot_eco,period_ns,8.695
-ebcot_eco,power_mw,107.524
-ebcot_eco,setup_slack_ns,0.304099
+ebcot_eco,power_mw,107.582
+ebcot_eco,setup_slack_ns,0.377752
 ebcot_eco,synth_cells,78288
 ebcot_eco,timed_endpoints,79572
-ebcot_eco,wire_length_um,4.96953e+06
+ebcot_eco,wire_length_um,4.97121e+06
