@@ -7,16 +7,19 @@ set step [expr {[info exists ::env(RECOVER_STEP)] ? $::env(RECOVER_STEP) : "repa
 # Area recovery on the routed database after the closure stage, timed on its extraction. Delay cells that
 # the extracted wires no longer need are removed, those with hold to spare go one size down, and logic
 # cells and data buffers go down one size at a time where every path through them keeps recover_setup of
-# setup slack and no pin on the net goes above recover_slew. The margins are those of the hold stage, with
-# 0.10 ns more setup, since a repair on extracted wires loses up to 0.10 ns once its nets are routed. The
-# slew bar keeps the SRAM inputs well inside their 0.6 ns limit. Cells on clock nets, registers, port
-# buffers and cells held by the flow keep their size, and so does every cell on a net whose pins span more
-# than recover_span: such a net is routed again once its pins move and can come back far longer, which no
-# setup margin on the old wire covers.
+# setup slack and no pin on the net goes above its slew bar. The margins are those of the hold stage, with
+# 0.10 ns more setup, since a repair on extracted wires loses up to 0.10 ns once its nets are routed. On a
+# net with an SRAM pin the slew bar, recover_slew_sram, keeps the SRAM inputs well inside their 0.6 ns
+# limit. Elsewhere recover_slew is a fifth of the cells' 2.5 ns limit and below the 0.6 ns that logic nets
+# on the worst setup paths already reach; the setup bar times the slower edge at every cell behind it.
+# Cells on clock nets, registers, port buffers and cells held by the flow keep their size, and so does every
+# cell on a net whose pins span more than recover_span: such a net is routed again once its pins move and
+# can come back far longer, which no setup margin on the old wire covers.
 set recover_setup 0.40
 set recover_hold 0.10
 set recover_guard 0.02
-set recover_slew 0.30
+set recover_slew 0.50
+set recover_slew_sram 0.30
 set recover_target 1700000.0
 set recover_span 150.0
 
@@ -87,6 +90,20 @@ proc net_slew {pin} {
     set worst [expr {max($worst, [get_property $net_pin slew_max])}]
   }
   return $worst
+}
+
+# whether the net of an instance pin has an SRAM pin
+proc macro_net {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach other [$net getITerms] {
+    if {[[[$other getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # next smaller size of the same function, or "" where the library has none or the flow bars it
@@ -203,7 +220,8 @@ for {set round 1} {$round <= 3 && $area > $recover_target} {incr round} {
     lassign $candidate name output weaker saving
     set original [[[$block findInst $name] getMaster] getName]
     replace_cell $name $weaker
-    if {[setup_slack $output] < $recover_setup || [net_slew $output] > $recover_slew} {
+    set bar [expr {[macro_net [[$block findInst $name] findITerm [get_property $output lib_pin_name]]] ? $recover_slew_sram : $recover_slew}]
+    if {[setup_slack $output] < $recover_setup || [net_slew $output] > $bar} {
       replace_cell $name $original
       continue
     }

@@ -6,10 +6,10 @@ load_kit
 
 set trunk_load_cells {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 # The mean clk_core arrival at the port registers is trimmed to release 1.0's sign-off figures (2.333 ns
-# slow, 0.989 ns fast) plus the flow's offset from sign-off. On the build after the length and loader mends
-# the final report read 2.379 / 1.005 ns where sign-off read 2.353 / 0.995 ns, 26 ps above sign-off at the
-# slow corner and 10 ps at the fast one.
-set trunk_arrival_target {slow 2.359 fast 0.999}
+# slow, 0.989 ns fast). The recovery stage's route puts the final report's arrival about 5 ps after this
+# stage's measure at the slow corner and 3 ps at the fast one, and sign-off reads 4 to 6 ps and 3.5 ps under
+# the final report, so the two offsets cancel and the target is 1.0's figures.
+set trunk_arrival_target {slow 2.333 fast 0.989}
 set trunk_arrival_window 0.020
 
 # mean clk_core arrival at the port registers, in a session of its own
@@ -72,6 +72,14 @@ if {![llength $trunk]} {
   error "no clock trunk net with a non-default rule"
 }
 puts "trunk nets: [lmap net $trunk { $net getName }]"
+
+# The trunk's wire at triple width, double spacing: its resistance, which sets most of its delay, falls by a
+# third. At the double width of the clock-tree stage the trunk arrived 20 ps after the target without any
+# load, and loads only add delay.
+create_ndr -name clock_trunk_upper -width *3 -spacing *2
+foreach net $trunk {
+  assign_ndr -ndr clock_trunk_upper -net [$net getName]
+}
 
 set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : $threads}]
 set iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 30}]
