@@ -1031,7 +1031,8 @@ Clock tree
 
 ``clk_core`` enters at the southwest corner pin, beside the chip's clock pad and
 root buffer. Most flip-flops and all coder SRAMs lie north and east of it. A
-trunk on Metal4 and Metal5 with double width and spacing takes the clock about
+trunk on Metal4 and Metal5 with double spacing, at triple width from the trunk
+stage on (double from the clock-tree stage), takes the clock about
 1.8 mm to the center of the middle band, and a balanced tree serves all
 flip-flops and all SRAM clock pins from there. The insertion delay is at most
 3.0 ns and the skew at most 0.6 ns, both over all ``clk_core`` sinks including
@@ -1110,12 +1111,14 @@ upper tree's delay moves by more than 20 ps from one route to the next, and the
 spare cells of 1.2 change the route, so the trim is a measured step of the
 trunk stage. The stage routes the trunk without a load, extracts each corner
 and measures the mean ``clk_core`` arrival at the port registers without
-derates, as the stage report does. Its target is 1.0's sign-off arrival plus the
-flow's offset from sign-off, measured on the build after the length and loader
-mends (flow 2.379 and 1.005 ns, sign-off 2.353 and 0.995 ns): 2.359 ns at the
-slow corner and 0.999 ns at the fast one. The offset is not constant: it was
-25 ps the other way on 1.1's database, and 4 ps the same way on the first build
-that took this target (``tree_area_flow.rst``). An offset within 5 ps, the route's own scatter, is
+derates, as the stage report does. Its target is 1.0's sign-off arrival, 2.333
+ns at the slow corner and 0.989 ns at the fast one: the recovery stage's route
+puts the final report's arrival about 5 ps after this stage's measure at the
+slow corner (3 ps at the fast one), and sign-off reads 4 to 6 ps (3.5 ps) under
+the final report, so the two cancel. The stage routes the trunk at triple width
+and double spacing, which takes a third off its resistance: at the clock-tree
+stage's double width the trunk could arrive 20 ps after the target without a
+load. An offset within 5 ps, the route's own scatter, is
 left. Otherwise the stage chooses up to three of each of ``sg13g2_inv_1`` to
 ``sg13g2_inv_16`` whose input capacitance, at 1.1 ps per fF at the slow corner
 and 0.9 at the fast one (from the trials of 1.1), best cancels the offset at
@@ -1443,12 +1446,15 @@ delay is the smaller of its two corners' arcs, taken as the fast corner's,
 and 2.2 times that at the slow corner, the ratio of the library's tables at
 the loads that these cells drive. Logic cells and data buffers then go down one size,
 largest saving first and by setup slack among equal savings, where every path
-through the cell keeps 0.40 ns of setup and no pin of its net goes above
-0.30 ns of slew, until the standard cells are down to 1,700,000 um2. The setup
+through the cell keeps 0.40 ns of setup and no pin of its net goes above its
+slew bar, until the standard cells are down to 1,700,000 um2. The setup
 margin is the hold stage's 0.30 ns and the 0.10 ns that a repair lost once its
-nets were routed. The slew bar keeps the SRAM inputs well within their 0.6 ns
-limit, which buffers sized down to ``sg13g2_buf_2`` broke before SRAM data
-pins in a power recovery by ``repair_timing -recover_power``. That command also
+nets were routed. On a net with an SRAM pin the slew bar is 0.30 ns, well
+within the SRAM inputs' 0.6 ns limit, which buffers sized down to
+``sg13g2_buf_2`` broke before SRAM data pins in a power recovery by
+``repair_timing -recover_power``. On other nets it is 0.50 ns, a fifth of the
+cells' 2.5 ns limit and below the 0.6 ns that logic nets on the worst setup
+paths already reach; the setup bar times each step with its slower edge. That command also
 takes delay cells for buffers and ignores its setup margin, so the stage
 does not use it. The flow bars ``sg13g2_buf_1`` from repair, which strings it
 into chains on large fanouts, and the recovery takes an ``sg13g2_buf_2`` down to
