@@ -1116,9 +1116,10 @@ ns at the slow corner and 0.989 ns at the fast one: the recovery stage's route
 puts the final report's arrival about 5 ps after this stage's measure at the
 slow corner (3 ps at the fast one), and sign-off reads 4 to 6 ps (3.5 ps) under
 the final report, so the two cancel. The stage routes the trunk at triple width
-and double spacing, which takes a third off its resistance: at the clock-tree
-stage's double width the trunk could arrive 20 ps after the target without a
-load. An offset within 5 ps, the route's own scatter, is
+and double spacing. The width moves the arrival by no more than the route's own
+scatter: the trunk's driver, not its wire's resistance, sets most of its delay,
+and at single, double and triple width the port registers' mean came within
+2 ps of each other on one database (``area_arrival_flow.rst``). An offset within 5 ps, the route's own scatter, is
 left. Otherwise the stage chooses up to three of each of ``sg13g2_inv_1`` to
 ``sg13g2_inv_16`` whose input capacitance, at 1.1 ps per fF at the slow corner
 and 0.9 at the fast one (from the trials of 1.1), best cancels the offset at
