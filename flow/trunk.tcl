@@ -73,9 +73,9 @@ if {![llength $trunk]} {
 }
 puts "trunk nets: [lmap net $trunk { $net getName }]"
 
-# The trunk's wire at triple width, double spacing: its resistance, which sets most of its delay, falls by a
-# third. At the double width of the clock-tree stage the trunk arrived 20 ps after the target without any
-# load, and loads only add delay.
+# The trunk's wire at triple width, double spacing. Its driver, not its wire, sets most of its delay, so the
+# width moves the arrival by no more than the route's own scatter (design specification, section Clock
+# tree). Without any load the trunk arrives after the target on this placement, and loads only add delay.
 create_ndr -name clock_trunk_upper -width *3 -spacing *2
 foreach net $trunk {
   assign_ndr -ndr clock_trunk_upper -net [$net getName]
