@@ -1115,7 +1115,12 @@ derates, as the stage report does. Its target is 1.0's sign-off arrival, 2.333
 ns at the slow corner and 0.989 ns at the fast one: the recovery stage's route
 puts the final report's arrival about 5 ps after this stage's measure at the
 slow corner (3 ps at the fast one), and sign-off reads 4 to 6 ps (3.5 ps) under
-the final report, so the two cancel. The stage routes the trunk at triple width
+the final report, so the two cancel. Sign-off's figure, its clock latency, is
+the mean arrival over all of the clock's sinks, 13,885 for ``clk_core``, where
+the stage and the final report take the 215 port registers: on the layout of
+f69d8e9, built from an empty build folder, the sinks' mean read 2.3506 ns and
+the port registers' 2.3562 ns at the slow corner in sign-off's timing
+(``area_arrival_flow.rst``, section Run from an empty build folder). The stage routes the trunk at triple width
 and double spacing. The width moves the arrival by no more than the route's own
 scatter: the trunk's driver, not its wire's resistance, sets most of its delay,
 and at single, double and triple width the port registers' mean came within

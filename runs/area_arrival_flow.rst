@@ -73,6 +73,14 @@ Loads only add delay, so a trunk that arrives late needs another lever:
   (double spacing) measured 2.3527 ns. The trunk's wire takes about 45 ps of the 0.32 ns from the pin to
   the root and its driver about 175 ps, so the width moves the arrival by no more than the route's scatter.
 
+The offset has a cause: sign-off's clock latency is the mean arrival over all of the clock's sinks
+(13,885 for ``clk_core``), where the trunk stage and the final report take the 215 port registers. In the
+run from an empty build folder below, sign-off's timing of the slow corner put the sinks' mean at 2.3506 ns
+and the same 215 port registers' at 2.3562 ns, against 2.356 ns in the final stage's report: the two
+sets differ by 5.6 ps, and sign-off's timing and the final report agree on the port registers to the
+report's last digit. The typical and fast corners read
+1.4885 and 0.9962 ns over the sinks and 1.4949 and 0.9996 ns over the port registers.
+
 Run
 ---
 
@@ -114,3 +122,58 @@ When this was first written the base's sign-off had passed every check up to its
 them bench, coverage, mutants, electrical, slack, corners, clocks, power, equivalence, routing, IR drop and
 LVS); its DRC, goals and faults were still running, and so was the ECO level's. The strict antenna check
 passed on the base's GDS (no gate over 220, four from 200.3 to 200.5, none on an SRAM net).
+
+Run from an empty build folder
+------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from a fresh clone of f69d8e9 (the flow of a475e7b; f69d8e9
+changes only a comment of ``flow/trunk.tcl``) with an empty build folder at the default thread counts
+(``THREADS=8``, ``ROUTE_THREADS=12``), from 23:59 on. Nothing in the clone was changed while it ran. The
+base took 2 h 6 min from the empty folder to its GDS: synthesis to placement 13 minutes, the clock tree and
+global route 7, the detailed route 30, the hold stage 16, the trunk stage 6, the closure stage 8, the
+recovery stage 43 and the final stage and GDS 3.
+
+The hold stage's check read setup +0.366 ns and hold +0.040 ns. From there on every figure repeats the
+run above: the trunk stage's 2.3544 / 0.9977 ns without loads, left without loads, the closure stage's 0
+endpoints under 0.30 ns, the recovery stage's rounds, cells touched (8,531), nets rerouted (12,380) and
+antenna rounds (9, 1, 0), and the final stage's report::
+
+   setup_wns_ns 0.378
+   hold_wns_ns 0.081
+   cell_area_um2 1704799
+   spare_area_um2 29907
+   cell_area_without_spares_um2 1674893
+   port_register_clock_ns slow 2.356 fast 1.000 (215 registers)
+
+While the sign-off runs went on, the strict antenna checks and the ECO level's sign-off ran at a lower
+scheduling priority (``renice 15``) than the base's and A1's, which the make target starts one after the
+other; the priority changes no result.
+
+The base's sign-off read::
+
+   PASS  drc          3 of 3 items passed, 4777 s
+   FAIL  goals        7 of 9 items passed, 0 s
+           fail pending/cell_area_um2: nothing fails under the pending row ebcot:goals:cell_area_um2: remove the row
+           fail pending/clock_latency_ns/max: nothing fails under the pending row ebcot:goals:clock_latency_ns/max: remove the row
+   SIGNOFF FAIL ebcot (not signed off): 28 passed; failed: goals; not applicable: lock, frozen, rebuilt, levels, record
+
+Every goal was met: 1,704,799 um2 of standard cells, a clock latency of 2.3506 ns, 107.42 mW and setup
++0.378 ns; the check failed on the two pending rows of f69d8e9 under which nothing failed. The lock check
+was not applicable, since the clone lay where sign-off finds no locked limits to compare with; run in the
+project's own checkout, ``signoff run signoff/ebcot.toml --only lock`` passes. The other figures: hold
++0.237 / +0.155 / +0.081 ns and setup +0.378 / +3.052 / +3.731 ns at the slow, typical and fast corners,
+clock skew 0.544 ns, port-register skew 0.150 ns, clock slew 63 ps, IR drop 0.49% (VDD) and 0.31% (VSS),
+DRC 0 and LVS clean, mutants 27 of 30 and 19 of 20 control ones. The base's sign-off took from 02:05 to
+03:33, its DRC 4,777 s.
+
+Every own check of the base passed: scan shift through all nine chains, the four-state reset run, the
+clock tree (2.051-2.595 ns at the slow corner, spread 0.544 ns; 0.872-1.147 ns at the fast one), the
+utilization (52.50%), the spares (1,744 cells in 109 islands, 29,907 um2, other cells 1,674,893 um2,
+farthest flip-flop 189.2 um), the views' read-back and the strict antenna check (no gate over 220, four
+from 200.3 to 200.5). The mutation check's 56 proofs hold ``prlimit --cpu=20`` and its 16 analyses
+``prlimit --cpu=43`` at ``patience = 3``, with signoff 1.6d, so the pending row ``mutants_release`` keeps
+its reason.
+
+A1's patch routed in the A1 stage's third attempt, with the same eight spares set aside as in the run
+above. The ECO level's and A1's sign-off runs had not ended when this was written.
+

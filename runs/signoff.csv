@@ -8,19 +8,19 @@ ebcot,bench_planes13_samples_per_us,24.009
 ebcot,bench_workload_end_ns,1.57071e+06
 ebcot,bench_workload_samples_per_us,31.333
 ebcot,bench_workload_start_ns,1994.9
-ebcot,cell_area_um2,1.71104e+06
+ebcot,cell_area_um2,1.7048e+06
 ebcot,core_area_um2,4.53117e+06
 ebcot,die_area_um2,4.62579e+06
 ebcot,excepted_endpoints,21842
 ebcot,exceptions,20
-ebcot,hold_slack_ns,0.083168
+ebcot,hold_slack_ns,0.081357
 ebcot,max_delays_ns,8.695
 ebcot,period_ns,8.695
-ebcot,power_mw,107.509
-ebcot,setup_slack_ns,0.387296
+ebcot,power_mw,107.421
+ebcot,setup_slack_ns,0.377796
 ebcot,synth_cells,78288
 ebcot,timed_endpoints,79572
-ebcot,wire_length_um,4.85943e+06
+ebcot,wire_length_um,4.85814e+06
 ebcot_a1,bench_cycles,180416
 ebcot_a1,bench_mq_decisions_per_cycle,0.8212
 ebcot_a1,bench_paced_mq_decisions_per_cycle,0.4642

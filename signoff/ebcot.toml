@@ -18,8 +18,8 @@ sdc = ["constraints/ebcot_shift.sdc"]
 
 # release 1.1 against release 1.0: power on the workload 8% and standard-cell area 4% below 1.0's (121.7 mW,
 # 1,749,666 um2), a setup margin at the slow corner for the chip's own extraction, and the mean clk_core
-# arrival at the port registers within 20 ps of 1.0's 2.333 ns, to which the wavelet stage and the
-# packetizer are balanced. Release 1.2 adds up to 30,000 um2 of spare cells to the 1,680,000 um2 of the
+# arrival over the clock's sinks (clock_latency_ns) within 20 ps of 1.0's 2.333 ns, to which the wavelet
+# stage and the packetizer are balanced. Release 1.2 adds up to 30,000 um2 of spare cells to the 1,680,000 um2 of the
 # other standard cells; scripts/spares.tcl holds each part to its own share.
 [[goal]]
 figure = "power_mw"
