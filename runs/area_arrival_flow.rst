@@ -175,5 +175,14 @@ from 200.3 to 200.5). The mutation check's 56 proofs hold ``prlimit --cpu=20`` a
 its reason.
 
 A1's patch routed in the A1 stage's third attempt, with the same eight spares set aside as in the run
-above. The ECO level's and A1's sign-off runs had not ended when this was written.
+above.
+
+The ECO level's sign-off read ``SIGNOFF PASS ebcot_eco: 29 passed; not applicable: lock, rebuilt, levels,
+faults, record``, with 107.49 mW, 1,709,012 um2 of standard cells, setup +0.338 / +2.059 / +2.784 ns and
+hold +0.247 / +0.162 / +0.081 ns at the slow, typical and fast corners, a clock latency of 2.3508 ns and
+DRC 0 in 4,460 s. Its own checks all passed: scan shift through all nine chains, the clock tree
+(2.049-2.595 ns at the slow corner), the clock tree against the base (spread 0.545 against 0.544 ns), the
+disturbance (378 added, 89 moved, 0.52%), the spares (29,907 um2, other cells 1,679,106 um2 against
+1,680,000), the views' read-back and the strict antenna check (no gate over 220, four from 200 to 220).
+A1's sign-off had not ended when this was written.
 

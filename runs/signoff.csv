@@ -52,16 +52,16 @@ ebcot_eco,bench_planes13_samples_per_us,24.009
 ebcot_eco,bench_workload_end_ns,1.57071e+06
 ebcot_eco,bench_workload_samples_per_us,31.333
 ebcot_eco,bench_workload_start_ns,1994.9
-ebcot_eco,cell_area_um2,1.71526e+06
+ebcot_eco,cell_area_um2,1.70901e+06
 ebcot_eco,core_area_um2,4.53117e+06
 ebcot_eco,die_area_um2,4.62579e+06
 ebcot_eco,excepted_endpoints,21842
 ebcot_eco,exceptions,20
-ebcot_eco,hold_slack_ns,0.084389
+ebcot_eco,hold_slack_ns,0.080524
 ebcot_eco,max_delays_ns,8.695
 ebcot_eco,period_ns,8.695
-ebcot_eco,power_mw,107.582
-ebcot_eco,setup_slack_ns,0.377752
+ebcot_eco,power_mw,107.493
+ebcot_eco,setup_slack_ns,0.338065
 ebcot_eco,synth_cells,78288
 ebcot_eco,timed_endpoints,79572
-ebcot_eco,wire_length_um,4.97121e+06
+ebcot_eco,wire_length_um,4.96996e+06
