@@ -184,5 +184,13 @@ DRC 0 in 4,460 s. Its own checks all passed: scan shift through all nine chains,
 (2.049-2.595 ns at the slow corner), the clock tree against the base (spread 0.545 against 0.544 ns), the
 disturbance (378 added, 89 moved, 0.52%), the spares (29,907 um2, other cells 1,679,106 um2 against
 1,680,000), the views' read-back and the strict antenna check (no gate over 220, four from 200 to 220).
-A1's sign-off had not ended when this was written.
+A1's sign-off read ``SIGNOFF PASS ebcot_a1: 29 passed; not applicable: lock, rebuilt, levels, faults,
+record``, with 107.49 mW, setup +0.338 ns, hold +0.081 ns, a clock latency of 2.3509 ns, DRC 0 in 4,168 s
+and no change from Via4 up, to the base layers, pins, outline or clock tree. Its own checks all passed:
+scan shift, the clock tree, every ``clk_core`` sink within 2.4 ps of the ECO level's at the slow corner and
+0.8 ps at the fast one, the spares (1,740 cells, 29,653 um2, other cells 1,679,360 um2), the views'
+read-back and the strict antenna check (no gate over 220).
+
+``make signoff`` ended at 04:58 with exit status 2, 4 h 59 min after it started, on the base's failure.
+The ECO level's and A1's lock checks were not applicable for the same reason as the base's.
 

@@ -30,19 +30,19 @@ ebcot_a1,bench_planes13_samples_per_us,24.009
 ebcot_a1,bench_workload_end_ns,1.57071e+06
 ebcot_a1,bench_workload_samples_per_us,31.333
 ebcot_a1,bench_workload_start_ns,1994.9
-ebcot_a1,cell_area_um2,1.70938e+06
+ebcot_a1,cell_area_um2,1.70901e+06
 ebcot_a1,core_area_um2,4.53117e+06
 ebcot_a1,die_area_um2,4.62579e+06
 ebcot_a1,excepted_endpoints,21852
 ebcot_a1,exceptions,20
-ebcot_a1,hold_slack_ns,0.054861
+ebcot_a1,hold_slack_ns,0.080745
 ebcot_a1,max_delays_ns,8.695
 ebcot_a1,period_ns,8.695
-ebcot_a1,power_mw,107.526
-ebcot_a1,setup_slack_ns,0.304099
+ebcot_a1,power_mw,107.495
+ebcot_a1,setup_slack_ns,0.338024
 ebcot_a1,synth_cells,77908
 ebcot_a1,timed_endpoints,79586
-ebcot_a1,wire_length_um,4.97337e+06
+ebcot_a1,wire_length_um,4.97378e+06
 ebcot_eco,bench_cycles,180416
 ebcot_eco,bench_mq_decisions_per_cycle,0.8212
 ebcot_eco,bench_paced_mq_decisions_per_cycle,0.4642
