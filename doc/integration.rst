@@ -316,13 +316,14 @@ the block's registers. The figures below come from the final databases of the
 base of release 1.1, built by the flow of commit ce275b8
 (``runs/recovery_flow.rst``, section Release run of ce275b8), and of the base
 of release 1.2 from its release run (``runs/release12_flow.rst``, section
-Release run). Both keep the mean ``clk_core`` arrival at the port registers
-within 20 ps of release 1.0's (2.333, 1.479 and 0.989 ns), so a chip balanced
-to 1.0 needs no change; 1.2's spare flip-flops hang on their own always-on
+Release run). Both keep the mean ``clk_core`` arrival over the clock's sinks,
+sign-off's clock latency, within 20 ps of release 1.0's (2.333, 1.479 and
+0.989 ns), so a chip balanced to 1.0 needs no change; 1.2's spare flip-flops hang on their own always-on
 clock gates and are balanced with the tree. Revision A1 edits no clock net:
 every ``clk_core`` sink of A1 lies within 3.4 ps of the ECO level's. The base
-of the area recovery run after the length and loader mends keeps that window
-too, 13 ps over release 1.0's at the slow corner (``runs/recover_flow.rst``).
+of the layout with the SRAM-pin diodes, built from an empty build folder at
+f69d8e9, keeps that window too, 18 ps over release 1.0's at the slow corner
+(``runs/area_arrival_flow.rst``, section Run from an empty build folder).
 
 .. list-table:: Clock figures of the base, slow / typical / fast
    :header-rows: 1
@@ -331,24 +332,24 @@ too, 13 ps over release 1.0's at the slow corner (``runs/recover_flow.rst``).
    * - Figure
      - Release 1.1
      - Release 1.2 (A0)
-     - Area recovery run (A0)
+     - Run of f69d8e9 (A0)
    * - ``clk_core`` insertion over all sinks (a)
      - 2.074 to 2.499 / not measured / 0.893 to 1.070 ns
      - 2.114 to 2.530 / not measured / 0.904 to 1.085 ns
-     - 2.042 to 2.587 / not measured / 0.878 to 1.139 ns
+     - 2.051 to 2.595 / not measured / 0.872 to 1.147 ns
    * - ``clk_core`` skew over all sinks (a)
      - 0.425 / not measured / 0.177 ns
      - 0.416 / not measured / 0.181 ns
-     - 0.546 / not measured / 0.261 ns
-   * - ``clk_core`` mean arrival at the port registers (b)
+     - 0.544 / not measured / 0.275 ns
+   * - ``clk_core`` mean arrival over its sinks (b)
      - 2.335 / 1.482 / 0.993 ns
      - 2.350 / 1.491 / 0.998 ns
-     - 2.346 / 1.491 / 1.003 ns
+     - 2.351 / 1.489 / 0.996 ns
    * - Port register skew, ``clk_core`` (b)
      - 0.171 / 0.100 / 0.065 ns
      - 0.206 / 0.107 / 0.063 ns
-     - 0.162 / 0.097 / 0.066 ns
-   * - ``ring_clk`` mean arrival at the port registers (b)
+     - 0.150 / 0.092 / 0.060 ns
+   * - ``ring_clk`` mean arrival over its sinks (b)
      - 0.771 / 0.488 / 0.329 ns
      - 0.768 / 0.486 / 0.326 ns
      - 0.755 / 0.478 / 0.322 ns
