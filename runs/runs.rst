@@ -67,6 +67,8 @@ stage. The DRC column is the detailed router's own count.
    tree_area_flow         final           +0.315 s 0.00       +0.054 s         0         0         1,715,958
    recover_first          final           +0.225 e 0.00       +0.054 e         0         0 p       1,700,165
    recover_flow           final           +0.304 s 0.00       +0.055 s         0         0         1,705,139
+   diodes_empty_build     hold check      +0.366 c 0.00       +0.040 c         n/a       0         n/a
+   diodes_empty_build     final           +0.378 s 0.00       +0.081 s         0         0         1,704,799
    ====================== =============== ======== ========== ================ ========= ========= ===============
 
 The rows east_column_macros are commit 43835cb. The overflow of the first of them (*) comes from a
@@ -113,7 +115,7 @@ Records of the runs that decided something are ``place_first.rst``, ``place_rate
 ``place_timing_driven.rst``, ``grt_middle_band.rst`` (floorplan trials in global routing) and
 ``grt_antenna_stall.rst``, ``grt_flags_beside_samples.rst``, ``cts_clock_gate_clones.rst``,
 ``route_first.rst``, ``grt_vertical_capacity.rst``, ``signoff_first.rst``, ``closure_cells_grid.rst``, ``route_clean.rst``, ``postroute_trial.rst``, ``frontend_trial.rst``, ``closure_flow.rst``, ``power_breakdown.rst``, ``recovery_flow.rst``, ``mutants_patience.rst``, ``mutants_proofs.rst``, ``spares.rst``,
-``release12_flow.rst``, ``a1_patch.rst``, ``mends_flow.rst``, ``tree_area_flow.rst`` and ``recover_flow.rst``. The per-unit cell count and the choice of ``NUM_CODERS`` are in ``cells.rst``. The first hand-off views, written from
+``release12_flow.rst``, ``a1_patch.rst``, ``mends_flow.rst``, ``tree_area_flow.rst``, ``recover_flow.rst``, ``antenna_flow.rst`` and ``area_arrival_flow.rst``. The per-unit cell count and the choice of ``NUM_CODERS`` are in ``cells.rst``. The first hand-off views, written from
 the final database of 508dd36, are checked in ``views_trial.rst``.
 The views of the closure run's base are read back by ``scripts/views_readback.tcl`` in
 ``views_readback.rst``, which also records why the netlist view keeps the antenna diodes since 37ec71b. The views on each
@@ -148,6 +150,11 @@ The rows recover_first and recover_flow are the recovery stage on the closure da
 extraction (e), whose route the router called clean but a later detailed route of it found 1,009
 violations (p); recover_flow the flow of 47bf5c1 in ``make signoff``, whose final row reads the sign-off
 run (s).
+
+The rows diodes_empty_build are the base of the flow of a475e7b with the diodes beside the SRAM pins,
+built by ``make signoff`` from a fresh clone of f69d8e9 with an empty build folder
+(``area_arrival_flow.rst``, section Run from an empty build folder); its final row reads the sign-off run
+(s).
 
 The release run (``make signoff`` from a fresh clone of 37ec71b, tag ``v1.0``) rebuilt the closure_flow rows
 byte for byte at the global and detailed route and gave the same sign-off figures; it is recorded in
