@@ -194,3 +194,15 @@ read-back and the strict antenna check (no gate over 220).
 ``make signoff`` ended at 04:58 with exit status 2, 4 h 59 min after it started, on the base's failure.
 The ECO level's and A1's lock checks were not applicable for the same reason as the base's.
 
+``signoff run signoff/ebcot.toml --out`` a folder of its own then ran in the project's checkout at d807709,
+which removes the two pending rows, on the build folder of this run, from 04:44 to 05:56. While it ran the
+checkout's ``runs/signoff.csv`` took the ECO level's rows of this run and its pending list lost the row
+``spares``, which names no sign-off item; the base's rows and every file that the base's checks read were
+those of d807709. It read::
+
+   PASS  drc          3 of 3 items passed, 4282 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 40 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS ebcot: 31 passed; not applicable: frozen, rebuilt, levels
+
